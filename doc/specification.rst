@@ -1,0 +1,561 @@
+Rudbeckia-EQ specification
+==========================
+
+Rudbeckia-EQ is the adaptive equalizer for one polarization of a 1024-QAM
+microwave backhaul modem. It takes T/2-spaced complex samples from the front
+end on its west edge, filters them with a fractionally spaced feed-forward
+equalizer (FFE) of ``6 * LANES`` taps and a decision-feedback equalizer (DFE)
+of eight taps, and delivers one equalized symbol every six core clocks on its
+east edge, for carrier recovery. At 142.857 MHz that is 23.8 Mbaud.
+
+The block starts blind. Constant-modulus (CMA) error drives the FFE during
+acquisition, radius-directed (RDE) error takes over once the eye opens, and
+decision-directed (DD) error drives both sections after lock, when the DFE
+engages. Lock status goes to the LDPC decoder on the north edge. An AXI4-Lite
+register bank on the south edge configures and observes the block.
+
+Every output obeys one invariant: the soft symbol is the feed-forward sum
+minus the feedback sum, rounded and saturated as stated below.
+
+The block is implemented flat in IHP SG13G2. ``LANES`` is 4 (24 FFE taps).
+Ports and registers are listed in the interface specification.
+
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (7.0 ns). ``clk_reg`` is ``clk`` divided by two in
+the modem's clock generator. It enters on its own pin with its rising edges
+aligned to rising edges of ``clk``. The two are one synchronous pair. Paths
+between them are timed by STA, and no signal between them is synchronized.
+The register bank alone runs on ``clk_reg``.
+
+Each reset enters through a two-flop synchronizer of its own clock. Every
+flop of the block is reset synchronously, through its D input, so both the
+assertion and the release of a reset fall on an edge of its own clock and
+every change that a reset causes in the other domain is timed by STA. In test
+mode the synchronizers are bypassed and the reset pins act directly on the D
+inputs.
+
+When ``rst_n`` is first sampled low at ``clk`` edge ``t``, the core's
+registers take their reset values at every edge from ``t + 2`` on. When it
+is first sampled high at edge ``t``, edge ``t + 2`` is the first at which
+they update normally. That edge is called *edge 0* of the core, and core edge
+numbers count from it. The same holds for the register bank with
+``reg_rst_n`` and ``clk_reg``.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+     - Kept
+     - Ports while in reset
+   * - ``rst_n`` alone
+     - 3 ``clk`` cycles
+     - input FIFO, delay line, sample counts, pipelines, DFE taps and their
+       snapshot, decision history, statistics, mode controller, snapshot
+       valid bit, sticky bits and event counters
+     - configuration registers, SRAM contents (the live taps are written
+       again after release)
+     - samples are dropped, ``symbol_valid`` is low, status outputs hold
+       their reset values, tap window accesses return SLVERR, other register
+       accesses complete normally
+   * - ``reg_rst_n`` alone
+     - 3 ``clk_reg`` cycles
+     - every configuration register returns to its reset value, the AXI
+       interface returns to idle and any transfer in progress is dropped
+       without a response
+     - the core keeps running and adapts under the reset values from the
+       first ``clk`` edge at which they appear
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+   * - both
+     - 3 ``clk_reg`` cycles
+     - everything above
+     -
+     - as above
+
+A reset pulse shorter than its minimum length may or may not be seen. A
+transfer presented in the first cycle after a reset ends is accepted
+normally.
+
+
+Number formats
+--------------
+
+All quantities are two's-complement integers. A complex value has equal
+widths for I and Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Scale
+   * - sample ``x``
+     - 10
+     - a constellation level ``a`` arrives as ``8a`` at unit channel gain
+   * - FFE tap ``w``
+     - 16
+     - 14 fraction bits, 16384 is 1.0
+   * - DFE tap ``b``
+     - 16
+     - 14 fraction bits
+   * - soft symbol ``y``
+     - 12
+     - level ``a`` is ``32a``
+   * - decision ``d``
+     - 5 per axis (code ``h``)
+     - level ``2h + 1``, odd integers from -31 to +31
+   * - error ``e``
+     - 14
+     - soft-symbol units
+   * - power ``q``, modulus, radii
+     - 16 unsigned
+     - ``q = (yi^2 + yq^2) >> 8``, so level ``a`` gives ``4|a|^2``
+
+The 1024-QAM levels have ``E|a|^2 = 682`` and ``E|a|^4 = 650628``. The CMA
+modulus constant is therefore ``4 * 650628 / 682 = 3816`` and the nominal
+output power is ``4 * 682 = 2728``. Both are register reset values.
+
+``>>>`` is an arithmetic shift right. ``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s``
+for ``s > 0`` and ``v`` for ``s = 0``. ``satN(v)`` clips ``v`` to the range of
+an N-bit signed integer.
+
+
+Data path
+---------
+
+Slot grid
+~~~~~~~~~
+
+The core works in symbol slots of six clocks on a free-running grid. Slot
+boundaries are edges ``0, 6, 12, ...`` of the core. The slot whose boundary
+is edge 0 is never active, because the live taps are written during it.
+
+Samples arrive valid-only, with no back-pressure, at most two in any six
+consecutive clocks and exactly two per slot on average. A sample presented
+before edge ``c`` is captured by the input register at edge ``c`` and written
+into the 4-entry input FIFO at edge ``c + 1``.
+
+At a slot boundary ``P`` (``P >= 6``) the slot is active when the FIFO holds
+two or more samples. The two oldest are then popped at edge ``P`` and enter
+the delay line, and the slot produces one symbol. The active slots are
+numbered ``n = 0, 1, 2, ...`` from reset, and ``P_n`` is the boundary of
+slot ``n``. A sample that reaches the FIFO while it is full, after the pops
+of the same edge, is dropped. The drop sets the sticky overflow bit and
+increments the overflow counter.
+
+Feed-forward section
+~~~~~~~~~~~~~~~~~~~~
+
+Samples are numbered ``x[0], x[1], ...`` in order of arrival since reset, and
+``x[i] = 0`` for ``i < 0``. Slot ``n`` shifts in ``x[2n]`` and ``x[2n + 1]``.
+Tap ``k`` (``0 <= k < 6 * LANES``) multiplies ``x[2n + 1 - k]``, so tap 0
+holds the newest sample:
+
+.. code-block:: none
+
+   F(n) = sum over k of  w_k(n) * x[2n + 1 - k]            (complex, exact)
+
+Lane ``l`` holds taps ``6l`` to ``6l + 5``. Local tap ``j`` of lane ``l`` is
+global tap ``k = 6l + j``.
+
+Each lane reads one tap from its tap bank on every clock, active slot or
+not. Lane ``l`` issues the read of local tap ``j`` at every edge ``c`` with
+``(c - 1 - l) mod 6 = j``. For slot ``n`` the read of tap ``k`` that the FFE
+uses is issued at
+
+.. code-block:: none
+
+   R(n, k) = P_n + 1 + l + j
+
+``w_k(n)`` is the value returned by that read (see the tap update rules).
+
+Feedback section and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol ``n`` is loaded into the output register at edge
+
+.. code-block:: none
+
+   E_n = P_n + 12 + LANES
+
+The feedback sum uses the decisions of the eight previous symbols:
+
+.. code-block:: none
+
+   G(n) = 8 * sum over k = 1..8 of  b_k(n) * d(n - k)          (complex)
+   y(n) = sat12( rnd(F(n) - G(n), 12) )
+   h    = min(max(y >>> 6, -16), 15)                           (each axis)
+   d(n) = 2h + 1
+
+``d(m) = 0`` for ``m < 0``. ``b_k(n)`` is the value of DFE tap ``k`` held in
+its register after edge ``E_n - 5``. ``symbol_hard_i`` and ``symbol_hard_q``
+carry ``h``.
+
+Error
+~~~~~
+
+Every symbol has an error, chosen by the mode in which the symbol was
+produced (``symbol_mode``):
+
+.. code-block:: none
+
+   q       = (yi^2 + yq^2) >> 8
+   R_cma   = (modulus * scale) >> 8
+   R_rde   = (4 * (di^2 + dq^2) * scale) >> 8
+   e_cma   = sat14( rnd(y * (R_cma - q), 12) )        BLIND
+   e_rde   = sat14( rnd(y * (R_rde - q), 12) )        RDE
+   e_dd    = 32 * d - y                               LOCK, TRIAL
+
+``y * t`` multiplies each axis of ``y`` by the real ``t``. ``scale`` comes
+from the modulus estimator.
+
+Tap update
+~~~~~~~~~~
+
+An admitted error ``e(m)`` updates every FFE tap, and in LOCK and TRIAL also
+every DFE tap. With ``mu`` the step-size shift of the mode:
+
+.. code-block:: none
+
+   w_k  <-  sat16( w_k + rnd(e(m) * conj(x[2m + 1 - k]), mu) )
+   b_k  <-  sat16( b_k - rnd(e(m) * conj(d(m - k)), mu_dfe) )
+
+The FFE update of tap ``k`` is made from the read of tap ``k`` that its lane
+issues in the window of edges ``E_m + 8`` to ``E_m + 13``: port B writes the
+new value three clocks after that read. As a result, **a read issued at or
+after edge E_m + 14 carries the update of e(m), and a read issued earlier
+does not.** Because the reads of ``y(n)`` are spread over ``LANES + 5``
+clocks, a symbol can carry an update on some taps and not on others. Back to
+back, ``y(m + 4)`` carries ``e(m)`` on taps with ``l + j >= 5`` only. With
+one idle slot in between it carries it on every tap.
+
+The DFE taps take the update of ``e(m)`` at edge ``E_m + 8``.
+
+The sample ``x[2m + 1 - k]`` comes from the lane's history bank, a circular
+buffer at address ``i mod 256`` for sample ``x[i]``. A lane uses zero for a
+sample with ``i < 0``, which it knows from its count of samples since reset.
+A history word not written since reset is therefore never used.
+
+Modulus estimator
+~~~~~~~~~~~~~~~~~
+
+The estimator tracks output power and scales the CMA constant and the RDE
+radii by the ratio of nominal to measured power. At unit gain the scale is
+1.0, and a gain below or above unity raises or lowers it, which drives the
+gain back to unity. Symbols are counted from 0 after reset.
+
+.. code-block:: none
+
+   pwr_acc <- pwr_acc + q - (pwr_acc >> 6)      22 bits, reset p_nom << 6
+   P        = pwr_acc >> 6
+   scale    = min(max(floor(256 * p_nom / max(P, 1)), 128), 512)
+
+The scale is reset to 256. It is recomputed from ``P`` after each symbol
+``n`` with ``n mod 64 = 63`` and applies to the errors of symbols
+``n + 16`` onwards. It is updated in every mode and during freeze.
+
+Statistics
+~~~~~~~~~~
+
+.. code-block:: none
+
+   m        = min((e_dd_i^2 + e_dd_q^2) >> 4, 4095)
+   mse_acc <- mse_acc + m - (mse_acc >> 6)      18 bits, reset 4095 << 6
+   mse      = mse_acc >> 6                      12 bits
+   v        = min(|R_cma - q|, 65535)
+   disp_acc <- disp_acc + v - (disp_acc >> 6)   22 bits, reset 65535 << 6
+   disp     = disp_acc >> 6                     16 bits
+
+``e_dd`` is computed for every symbol, whatever the mode. The statistics of
+symbol ``n`` include symbol ``n``. On the first symbol after freeze is
+released, ``mse_acc`` and ``disp_acc`` restart at ``m << 6`` and ``v << 6``.
+
+
+Modes and adaptation
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Mode
+     - Error
+     - DFE
+   * - 0
+     - BLIND
+     - CMA
+     - taps held at zero
+   * - 1
+     - RDE
+     - RDE
+     - taps held at zero
+   * - 2
+     - LOCK
+     - DD
+     - engaged and adapting
+   * - 3
+     - TRIAL
+     - DD
+     - engaged and adapting, after a restore
+
+After reset the mode is BLIND. The mode controller acts once per symbol,
+after the statistics of that symbol are updated. Its decision for symbol
+``n`` sets the mode of the next symbol and chooses what takes the place of
+``e(n)``: the update (the error is admitted), nothing, or one of three tap
+actions.
+
+.. list-table:: Tap actions
+   :header-rows: 1
+
+   * - Action
+     - FFE (port A reads at ``E_n + 8`` to ``E_n + 13``)
+     - DFE (at ``E_n + 8``)
+   * - SNAPSHOT
+     - live tap ``k`` read, written to snapshot word ``8 + j``
+     - ``b`` copied to its snapshot registers
+   * - RESTORE
+     - snapshot word ``8 + j`` read in place of the live word, used by the
+       FFE, written to live word ``j``
+     - snapshot copied to ``b``
+   * - INIT
+     - the initial value written to live word ``j``
+     - ``b`` cleared
+
+Each action occupies exactly the six port B writes that ``e(n)`` would have
+used, in every lane and in the DFE, so it is the same whatever ``LANES`` is.
+The initial taps are a centre spike of 16384 + 0j at tap ``3 * LANES``
+(tap 12, lane 2, for four lanes) and zero elsewhere. The spike sits in the
+middle of the span, so CMA has room for pre-cursor and post-cursor taps.
+
+After RESTORE or INIT in place of ``e(m)``, the error of a later symbol
+``n`` is not admitted when ``P_n + 1 < E_m + 14``, because that symbol was
+computed with taps from before the action.
+
+Reset writes the initial taps as an INIT whose reads are issued at edges 1
+to 6. The snapshot words are not cleared. The snapshot valid bit is cleared
+by reset and set by SNAPSHOT.
+
+Transitions
+~~~~~~~~~~~
+
+The rules below are applied in order for symbol ``n``. The thresholds and
+counts are registers (see the interface specification).
+
+1. Freeze set: the mode, every counter and the snapshot valid bit are held,
+   and no error is admitted. A pending forced restore is rejected.
+2. Forced restore pending (``CMD.restore`` since the previous decision):
+   with force clear and the snapshot valid, RESTORE and enter TRIAL with the
+   trial counter at zero. Otherwise the command is rejected, and the sticky
+   ``restore_rejected`` bit is set.
+3. Force set: the mode becomes ``CTRL.force_mode``, the error of that mode is
+   admitted, and the unlock, trial, RDE and snapshot counters are cleared.
+   No action is taken.
+4. BLIND: the error is admitted. When ``disp < rde_enter`` the mode becomes
+   RDE with the RDE counter at zero.
+5. RDE: the RDE counter counts. When ``mse < lock_enter`` the error is
+   admitted and the mode becomes LOCK, with a snapshot pending. Otherwise,
+   when ``disp > rde_exit`` or the RDE counter reaches ``rde_limit``, INIT
+   and enter BLIND. Otherwise the error is admitted.
+6. LOCK: the unlock counter counts symbols with ``mse > unlock_level`` and
+   returns to zero on any other. When it reaches ``unlock_count`` the loss
+   counter counts, and with ``CTRL.restore`` set and the snapshot valid,
+   RESTORE and enter TRIAL. Otherwise INIT and enter BLIND. When lock holds,
+   a pending snapshot is taken (SNAPSHOT). Otherwise the snapshot counter
+   counts, and when it has reached ``snap_interval`` while ``mse <
+   lock_enter`` and the unlock counter is zero, SNAPSHOT and restart it.
+   Otherwise the error is admitted.
+7. TRIAL: the trial counter counts. When ``mse < lock_enter``, the error is
+   admitted and the mode becomes LOCK. Otherwise, when the trial counter
+   reaches ``trial_limit``, INIT and enter BLIND. Otherwise the error is
+   admitted. No snapshot is taken in TRIAL.
+
+Loss of lock therefore restores the last-locked taps, or falls back to blind
+acquisition. RDE falls back to blind when its dispersion grows or lock is not
+reached in time, so a fade during RDE does not leave the block stranded.
+
+Configuration and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers live in the ``clk_reg`` domain. For each symbol
+the core takes one copy of them at edge ``E_n + 1``, and every use for that
+symbol (errors, statistics, step sizes, thresholds, counts, freeze and force)
+takes that copy. A register written at the ``clk`` edge ``C`` (the edge that
+coincides with the ``clk_reg`` edge executing the write) is therefore used by
+symbol ``n`` when ``C <= E_n``. The divider of the modulus estimator takes
+``p_nom`` from the copy of the symbol that starts it.
+
+A ``CMD`` write executed at edge ``C`` gives a one-clock pulse registered at
+``C``. A clear acts at edge ``C + 1``. A forced restore is taken by the first
+symbol with ``C + 1 <= E_n``.
+
+Freeze and the tap window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Freeze stops the admission of errors and actions. The block reports quiet
+(``STATUS.quiet``) once ``CTRL.freeze`` has been set for at least six
+``clk`` cycles and the last write of every admitted error or action has been
+made (edge ``E_m + 16``). Quiet falls in the clock after freeze is cleared. The tap window is open
+only while the block is quiet. An access to it at any other time, and every
+access while the core is in reset, completes with SLVERR and has no effect.
+
+A window access to word ``j`` of a lane is made on port B in the clock in
+which port A reads local tap ``j + 3 (mod 6)``, as an update is, so the two
+ports never meet on one address. The write response is sent after the write
+has been made. A live tap written through the window is used by the FFE from
+its next read. On release of freeze, the first symbol restarts the MSE and
+dispersion averages, and the mode controller continues from the state it
+held.
+
+
+Pipeline
+--------
+
+.. list-table:: Edges of symbol n, LANES = 4
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - ``P_n``
+     - two samples leave the FIFO and enter lane 0's window
+   * - ``P_n + 1 + l + j``
+     - lane ``l`` reads local tap ``j``
+   * - ``P_n + 10 + l``
+     - lane ``l`` partial sum complete
+   * - ``P_n + 11 + l``
+     - running sum registered at lane ``l``'s east boundary
+   * - ``E_n - 5``
+     - DFE products start from the held taps and decisions
+   * - ``E_n - 1``
+     - ``F(n) - G(n)`` registered
+   * - ``E_n``
+     - ``y(n)``, ``d(n)`` in the output register, ``symbol_valid`` high for
+       one clock
+   * - ``E_n + 5``
+     - ``e(n)`` and the mode decision registered
+   * - ``E_n + 6``
+     - status outputs updated, error broadcast launched
+   * - ``E_n + 7``
+     - error registered in every lane
+   * - ``E_n + 8`` to ``E_n + 13``
+     - update reads, DFE taps updated at ``E_n + 8``
+   * - ``E_n + 11`` to ``E_n + 16``
+     - port B writes
+
+The requirements fix two latencies. Every tap carries the update of ``e(n)``
+by edge ``E_n + 16``, inside the 18 clocks allowed, and the error reaches all
+lanes on the same clock whatever ``LANES`` is. A decision made at ``E_n`` is
+used by ``y(n + 1)``, whose DFE products start at ``E_(n+1) - 5 >= E_n + 1``,
+inside the six clocks allowed.
+
+The SRAMs have a clock-to-output delay of 5.25 to 5.4 ns at the slow corner,
+so every read data bit goes straight into a flop placed at the macro pin.
+
+
+Status outputs
+--------------
+
+After the edge that loads ``y(n)``, ``symbol_mode`` and ``symbol_lock`` give
+the mode in which ``y(n)`` was produced, and ``status_mode``,
+``status_lock`` and ``status_mse`` give the mode and MSE after the decision
+for symbol ``n - 1``. ``status_lock`` and ``symbol_lock`` are high in LOCK.
+The symbol outputs hold their values between symbols.
+
+Sticky bits and event counters live in the ``clk`` domain on an ungated
+clock, and the register bank reads them as levels, so a one-clock event is
+never lost. A command from the register bank (clear, forced restore) becomes
+a single one-clock pulse in the ``clk`` domain.
+
+
+Throughput
+----------
+
+With the front end at full rate every slot is active, and one symbol leaves
+every six clocks. The sustained workload of the testbench prints ``FIGURE
+clocks_per_symbol N``, the mean number of clocks between successive
+``symbol_valid`` pulses in steady state.
+
+
+Units
+-----
+
+One module per file in ``rtl/``. Wrappers hide every kit cell and macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``rudbeckia_eq``
+     - top level, boundary registers, unit instances
+   * - ``eq_reset_sync``
+     - two-flop reset synchronizer with test bypass
+   * - ``eq_clock_gate``
+     - wrapper of ``sg13g2_slgcp_1`` (``GATE``, ``SCE``, ``CLK``, ``GCLK``)
+   * - ``eq_sram_2p``
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``: bit masks high, BIST
+       inputs inactive, ``A_DLY`` and ``B_DLY`` tied to 1, memory enables
+       low in test mode
+   * - ``eq_input_fifo``
+     - input register, 4-entry FIFO, slot grid, overflow event
+   * - ``eq_lane``
+     - one lane: window, tap bank, history bank, FFE and update
+       multipliers, sample count, running sum stage, window port
+   * - ``eq_feedback``
+     - DFE taps and snapshot, decision history, ``F - G``, slicer, output
+       register
+   * - ``eq_error_gen``
+     - errors, statistics, broadcast launch
+   * - ``eq_modulus``
+     - power average and scale divider
+   * - ``eq_mode_ctrl``
+     - mode state machine, counters, actions, error admission, quiet
+   * - ``eq_events``
+     - sticky bits and event counters (``clk``, ungated), command pulses
+   * - ``eq_reg_bank``
+     - AXI4-Lite slave and configuration registers (``clk_reg``)
+   * - ``eq_window``
+     - tap window sequencer in the ``clk`` domain
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+Every signal below leaves a register. "At edge X" means that the register
+takes the value at edge X, so the value is seen from just after X until the
+next update.
+
+``eq_input_fifo`` to lane 0: ``slot_start`` (high after ``P_n`` for one
+clock, for an active slot) with ``slot_x0`` (older, ``x[2n]``) and
+``slot_x1`` (newer, ``x[2n + 1]``), each 20 bits (I in the low 10). Also
+``overflow_event`` (one clock).
+
+Lane ``l - 1`` to lane ``l``: ``shift_out`` with the two samples that leave
+its window (taps 4 and 5 before the shift), registered at ``P_n + l - 1`` so
+that lane ``l`` shifts them in at ``P_n + l``; ``sum_i``, ``sum_q`` (32 bits),
+registered at ``P_n + 10 + l`` (the running sum up to lane ``l - 1``), with
+``sum_valid``. The last lane's sum is ``F(n)``, registered at ``E_n - 2``.
+The last lane also sends ``dfe_start``, high after ``E_n - 5`` for one clock.
+
+``eq_error_gen`` to every lane: the broadcast, registered at ``E_m + 6`` in
+the error generator and again at ``E_m + 7`` in each lane:
+``bc_valid``, ``bc_action[1:0]`` (0 update, 1 snapshot, 2 restore, 3 init),
+``bc_err_i``, ``bc_err_q`` (14 bits), ``bc_mu[4:0]``. An admitted error or an
+action is launched, nothing else. The lane starts its update or action with
+the read issued at ``E_m + 8``. The address of that read is registered at
+``E_m + 7`` from the first broadcast stage. The same broadcast goes to
+``eq_feedback`` for the DFE, with ``bc_dfe`` set when the DFE takes the
+update.
+
+``eq_window`` to each lane: ``win_req`` (one clock), ``win_lane``,
+``win_word[3:0]`` (0 to 5 live, 8 to 13 snapshot), ``win_write``,
+``win_wdata[31:0]``. The lane answers with ``win_done`` (one clock) and
+``win_rdata[31:0]``. ``eq_feedback`` has the same port for the DFE taps.
+
+``eq_mode_ctrl`` receives the per-symbol statistics and sends ``mode``,
+``lock``, ``quiet``, ``snap_valid``, the action and admission for each
+symbol, and ``loss_event`` and ``restore_rejected_event`` to
+``eq_events``.
