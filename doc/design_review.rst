@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. A second set of cases was worked through the plan
+later. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are runs of
+the testbench (``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After ``rst_n`` the update of the first errors needs history words for
+       taps whose samples have not arrived. Those words hold random data at
+       power-up or old samples after a reset in traffic, so taps take random
+       steps and differ from the model from about the second symbol.
+     - high
+     - Each lane counts its samples since reset and uses zero for a sample
+       that precedes them. The model does the same.
+     - ``resets`` (restart over old SRAM contents), gate-level runs from
+       random memory contents
+   * - R2
+     - A loss of lock before the first refresh restores zeros, and a refresh
+       inside the unlock count copies taps already pulled by wrong decisions.
+     - high
+     - Snapshot at the first error after LOCK, refresh only with the MSE
+       below the lock threshold and the unlock counter at zero, never in a
+       restore trial, valid bit cleared by reset, fall back to BLIND without
+       it.
+     - ``loss_restore``, ``loss_blind``
+   * - R3
+     - Port B writes on every clock at full rate, so a tap window write right
+       after freeze, a restore or the initial taps collide with updates read
+       earlier, and a write that returned OKAY is lost.
+     - high
+     - Every other user of port B takes the place of one error. The window
+       opens only when quiet, and a window access to word ``j`` is made while
+       port A reads word ``j + 3``.
+     - ``registers``
+   * - R4
+     - The east region held 12,700 of the 33,000 cells at about 75% density
+       (84% in the reduced outline) while the lane band ran near 25%.
+     - high
+     - The register bank and the modulus estimator move to the east end of
+       lane 3's middle band.
+     - placement runs, floorplan check script
+   * - R5
+     - A one-slot copy in the staggered lane 3 takes port B from the last
+       three writes of one error and the first three of the next, so each
+       error reaches only half of lane 3.
+     - medium
+     - Actions use the six reads after the error's arrival edge in every
+       lane and replace exactly one error everywhere, the DFE included.
+     - ``loss_restore``, ``loss_blind``
+   * - R6
+     - With asynchronous assertion, ``reg_rst_n`` alone clears the register
+       bank at any instant, and a core flop can capture a mixture of old and
+       reset values.
+     - medium
+     - Both resets pass a synchronizer of their own clock for assertion and
+       release, and every flop is reset through its D input.
+     - ``reset_crossing``, sign-off timing
+   * - R7
+     - Sticky bits and counters on the gated ``clk_reg`` miss one-clock core
+       events, and a one-``clk_reg`` command acts twice on ``clk`` logic.
+     - medium
+     - Events and counters live in the ``clk`` domain on an ungated clock,
+       commands become one-clock pulses.
+     - ``jitter`` (overflow), ``registers`` (CMD)
+   * - R8
+     - Whether a tap read carries an update depends on where idle slots fall,
+       so a model fed with samples alone fails at the first gap.
+     - medium
+     - The rule is stated in clocks (a read issued at or after edge
+       ``E_m + 14`` carries ``e(m)``), and the model runs the FIFO and slot
+       grid clock by clock.
+     - ``acquire_high``, ``jitter``, the model's own tests
+   * - R9
+     - The ``clk`` tree is about 2.5 ns at the slow corner against about
+       0.9 ns for a small ``clk_reg`` tree, so register bank paths into the
+       core miss hold by about 1.3 ns.
+     - medium
+     - ``clk_reg``'s tree is built to ``clk``'s insertion delay, within
+       0.2 ns at both corners, and the skew between them is reported.
+     - clock tree run (open: the flow has not reached the tree yet)
+   * - R10
+     - At five lanes the macros and their gaps take 3,634 um of a 3,637 um
+       core and leave no east region.
+     - medium
+     - The floorplan serves three or four lanes. ``LANES`` is 4.
+     - first synthesis record
+   * - R11
+     - Hold at the SRAM write-data pins at the slow corner is 0.95 to
+       1.07 ns, not 0.85 ns, so about 208 bits are each about 0.2 ns short.
+     - low
+     - Plan with 1.05 ns and about 210 delay cells in the area.
+     - clock tree run (open)
+   * - S1
+     - Scaling the CMA constant and RDE radii by measured output power makes
+       every gain a stable point. An input 6 dB low opens the eye at half
+       scale, the slicer grid stays fixed, and RDE then shrinks the taps
+       further, so the block never locks.
+     - high
+     - The scale is nominal over measured power, clipped to 0.5 to 2.0, so
+       unit gain is the only stable point.
+     - ``acquire_low``, ``acquire_high``
+   * - S2
+     - A spike in lane 0 leaves about two symbols of pre-cursor span. A
+       half-amplitude echo one symbol early leaves a residue of 0.125 of a
+       future symbol, 3.9 on an outer level, and the eye stays closed.
+     - high
+     - The initial spike is at tap ``3 * LANES``, the middle of the span,
+       and the acquisition runs include a pre-cursor echo.
+     - ``workload``, ``acquire_low``
+   * - S3
+     - RDE had no way out. A fade before lock leaves the block in RDE with
+       wrong radii indefinitely.
+     - high
+     - RDE returns to BLIND with the initial taps when the dispersion rises
+       above ``rde_exit`` or lock is not reached within ``rde_limit``
+       symbols.
+     - ``rde_fade``
+   * - S4
+     - With resets on asynchronous clear pins, the clear-to-output arcs of
+       the register bank into the core are not timed, so mode and step-size
+       bits can clear just as core flops sample them.
+     - high
+     - Every flop is reset through its D input, so ordinary setup and hold
+       checks cover assertion and release.
+     - ``reset_crossing``, sign-off timing
+   * - S5
+     - A loss of lock during freeze either collides with window writes or
+       overwrites the new taps after release, so writes that returned OKAY
+       are lost.
+     - high
+     - Freeze holds the mode and its counters and starts no tap action, a
+       forced restore during freeze is rejected, and the MSE and dispersion
+       averages restart on release.
+     - ``registers``
