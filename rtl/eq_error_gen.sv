@@ -1,0 +1,299 @@
+module eq_error_gen (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        symbol_valid,
+  input  logic [11:0] symbol_soft_i,
+  input  logic [11:0] symbol_soft_q,
+  input  logic [4:0]  symbol_hard_i,
+  input  logic [4:0]  symbol_hard_q,
+  input  logic [1:0]  symbol_mode,
+
+  input  logic        cfg_freeze,
+  input  logic        cfg_force,
+  input  logic [1:0]  cfg_force_mode,
+  input  logic [4:0]  cfg_mu_cma,
+  input  logic [4:0]  cfg_mu_rde,
+  input  logic [4:0]  cfg_mu_dd,
+  input  logic [15:0] cfg_modulus,
+
+  input  logic [9:0]  scale,
+
+  input  logic        dec_valid,
+  input  logic        dec_admit,
+  input  logic [1:0]  dec_action,
+
+  output logic        q_valid,
+  output logic [15:0] q,
+
+  output logic        stat_valid,
+  output logic [11:0] mse,
+  output logic [15:0] disp,
+
+  output logic        bc_valid,
+  output logic [1:0]  bc_action,
+  output logic [13:0] bc_err_i,
+  output logic [13:0] bc_err_q,
+  output logic [4:0]  bc_mu,
+  output logic        bc_dfe,
+
+  output logic [15:0] st_disp,
+  output logic [9:0]  st_scale
+);
+
+  localparam logic [1:0] MODE_BLIND = 2'd0;
+  localparam logic [1:0] MODE_RDE = 2'd1;
+
+  // the output register holds y(n), d(n) and the mode until E_n + 6 at the earliest
+  logic signed [11:0] soft_i;
+  logic signed [11:0] soft_q;
+  logic signed [5:0]  decision_i;
+  logic signed [5:0]  decision_q;
+
+  assign soft_i = symbol_soft_i;
+  assign soft_q = symbol_soft_q;
+  assign decision_i = {symbol_hard_i, 1'b1};
+  assign decision_q = {symbol_hard_q, 1'b1};
+
+  // configuration copy at E_n + 1
+  logic        freeze_copy;
+  logic        force_copy;
+  logic [1:0]  force_mode_copy;
+  logic [4:0]  mu_cma_copy;
+  logic [4:0]  mu_rde_copy;
+  logic [4:0]  mu_dd_copy;
+  logic [15:0] modulus_copy;
+  logic [9:0]  scale_copy;
+
+  always_ff @(posedge clk) begin
+    if (symbol_valid) begin
+      freeze_copy <= cfg_freeze;
+      force_copy <= cfg_force;
+      force_mode_copy <= cfg_force_mode;
+      mu_cma_copy <= cfg_mu_cma;
+      mu_rde_copy <= cfg_mu_rde;
+      mu_dd_copy <= cfg_mu_dd;
+      modulus_copy <= cfg_modulus;
+      scale_copy <= scale;
+    end
+  end
+
+  // a forced symbol is adapted with the error of the forced mode
+  logic [1:0] error_mode;
+  logic       decision_directed;
+
+  assign error_mode = force_copy ? force_mode_copy : symbol_mode;
+  assign decision_directed = error_mode[1];
+
+  // stage valids
+  logic radius_valid;
+  logic sample_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      radius_valid <= 1'b0;
+      q_valid <= 1'b0;
+      sample_valid <= 1'b0;
+      stat_valid <= 1'b0;
+    end else begin
+      radius_valid <= symbol_valid;
+      q_valid <= radius_valid;
+      sample_valid <= q_valid;
+      stat_valid <= sample_valid;
+    end
+  end
+
+  // squares, y at E_n + 1 and e_dd at E_n + 2 on the same squarers
+  logic signed [11:0] root_i;
+  logic signed [11:0] root_q;
+  logic [22:0]        square_i;
+  logic [22:0]        square_q;
+  logic [10:0]        radius_sum;
+  logic signed [11:0] dd_error_i;
+  logic signed [11:0] dd_error_q;
+
+  assign root_i = radius_valid ? dd_error_i : soft_i;
+  assign root_q = radius_valid ? dd_error_q : soft_q;
+
+  always_ff @(posedge clk) begin
+    if (symbol_valid || radius_valid) begin
+      square_i <= root_i * root_i;
+      square_q <= root_q * root_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_valid) begin
+      radius_sum <= decision_i * decision_i + decision_q * decision_q;
+      dd_error_i <= decision_i * 12'sd32 - soft_i;
+      dd_error_q <= decision_q * 12'sd32 - soft_q;
+    end
+  end
+
+  // power and radii, E_n + 2
+  logic [23:0] power_sum;
+  logic [25:0] cma_full;
+  logic [21:0] rde_full;
+  logic [17:0] radius_cma;
+  logic [15:0] radius_rde;
+
+  assign power_sum = square_i + square_q;
+  assign cma_full = modulus_copy * scale_copy;
+  assign rde_full = radius_sum * scale_copy;
+
+  // R_rde = (4 * (di^2 + dq^2) * scale) >> 8, with the factor 4 folded into the shift
+  always_ff @(posedge clk) begin
+    if (radius_valid) begin
+      q <= 16'(power_sum >> 8);
+      radius_cma <= 18'(cma_full >> 8);
+      radius_rde <= 16'(rde_full >> 6);
+    end
+  end
+
+  // radius distance and statistics samples, E_n + 3
+  logic signed [18:0] distance;
+  logic signed [18:0] distance_cma;
+  logic [18:0]        distance_size;
+  logic [15:0]        disp_sample;
+  logic [11:0]        mse_sample;
+
+  assign distance_cma = 19'(radius_cma) - 19'(q);
+  assign distance_size = distance_cma < 0 ? 19'(-distance_cma) : 19'(distance_cma);
+
+  always_ff @(posedge clk) begin
+    if (q_valid) begin
+      distance <= error_mode == MODE_RDE ? 19'(radius_rde) - 19'(q) : distance_cma;
+      disp_sample <= distance_size > 19'd65535 ? 16'hffff : distance_size[15:0];
+      mse_sample <= (power_sum >> 4) > 24'd4095 ? 12'hfff : 12'(power_sum >> 4);
+    end
+  end
+
+  // product y * (R - q) in two halves, E_n + 4
+  logic signed [21:0] part_low_i;
+  logic signed [21:0] part_low_q;
+  logic signed [20:0] part_high_i;
+  logic signed [20:0] part_high_q;
+  logic signed [10:0] distance_low;
+  logic signed [8:0]  distance_high;
+
+  assign distance_low = {1'b0, distance[9:0]};
+  assign distance_high = distance[18:10];
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      part_low_i <= soft_i * distance_low;
+      part_low_q <= soft_q * distance_low;
+      part_high_i <= soft_i * distance_high;
+      part_high_q <= soft_q * distance_high;
+    end
+  end
+
+  // averages, E_n + 4, restarted by the first symbol after freeze is released
+  logic        frozen;
+  logic        restart;
+  logic [17:0] mse_acc;
+  logic [21:0] disp_acc;
+
+  assign restart = frozen && !freeze_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frozen <= 1'b0;
+      mse_acc <= {12'd4095, 6'd0};
+      disp_acc <= {16'd65535, 6'd0};
+    end else if (sample_valid) begin
+      frozen <= freeze_copy;
+      if (restart) begin
+        mse_acc <= {mse_sample, 6'd0};
+        disp_acc <= {disp_sample, 6'd0};
+      end else begin
+        mse_acc <= mse_acc + 18'(mse_sample) - 18'(mse_acc[17:6]);
+        disp_acc <= disp_acc + 22'(disp_sample) - 22'(disp_acc[21:6]);
+      end
+    end
+  end
+
+  assign mse = mse_acc[17:6];
+  assign disp = disp_acc[21:6];
+
+  // blind and radius-directed error
+  logic signed [29:0] blind_i;
+  logic signed [29:0] blind_q;
+  logic signed [17:0] blind_rounded_i;
+  logic signed [17:0] blind_rounded_q;
+  logic signed [13:0] blind_error_i;
+  logic signed [13:0] blind_error_q;
+
+  assign blind_i = 30'(part_high_i) * 30'sd1024 + 30'(part_low_i) + 30'sd2048;
+  assign blind_q = 30'(part_high_q) * 30'sd1024 + 30'(part_low_q) + 30'sd2048;
+  assign blind_rounded_i = 18'(blind_i >>> 12);
+  assign blind_rounded_q = 18'(blind_q >>> 12);
+
+  always_comb begin
+    if (blind_rounded_i > 18'sd8191)
+      blind_error_i = 14'sh1fff;
+    else if (blind_rounded_i < -18'sd8192)
+      blind_error_i = 14'sh2000;
+    else
+      blind_error_i = blind_rounded_i[13:0];
+    if (blind_rounded_q > 18'sd8191)
+      blind_error_q = 14'sh1fff;
+    else if (blind_rounded_q < -18'sd8192)
+      blind_error_q = 14'sh2000;
+    else
+      blind_error_q = blind_rounded_q[13:0];
+  end
+
+  // e(n), E_n + 5
+  logic signed [13:0] err_i;
+  logic signed [13:0] err_q;
+
+  always_ff @(posedge clk) begin
+    if (stat_valid) begin
+      err_i <= decision_directed ? 14'(dd_error_i) : blind_error_i;
+      err_q <= decision_directed ? 14'(dd_error_q) : blind_error_q;
+    end
+  end
+
+  // broadcast, first stage, E_n + 6
+  logic [4:0] step;
+
+  always_comb begin
+    case (error_mode)
+      MODE_BLIND: step = mu_cma_copy;
+      MODE_RDE: step = mu_rde_copy;
+      default: step = mu_dd_copy;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bc_valid <= 1'b0;
+      bc_dfe <= 1'b0;
+    end else begin
+      bc_valid <= dec_valid && (dec_admit || dec_action != 2'd0);
+      bc_dfe <= dec_valid && (dec_action != 2'd0 || (dec_admit && decision_directed));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_valid) begin
+      bc_action <= dec_action;
+      bc_err_i <= err_i;
+      bc_err_q <= err_q;
+      bc_mu <= step;
+    end
+  end
+
+  // status, E_n + 6
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      st_disp <= 16'hffff;
+      st_scale <= 10'd256;
+    end else if (dec_valid) begin
+      st_disp <= disp;
+      st_scale <= scale_copy;
+    end
+  end
+
+endmodule

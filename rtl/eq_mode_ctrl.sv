@@ -1,0 +1,347 @@
+module eq_mode_ctrl #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic        symbol_valid,
+
+  input  logic        cfg_freeze,
+  input  logic        cfg_force,
+  input  logic [1:0]  cfg_force_mode,
+  input  logic        cfg_restore,
+  input  logic [15:0] cfg_rde_enter,
+  input  logic [15:0] cfg_rde_exit,
+  input  logic [11:0] cfg_lock_enter,
+  input  logic [11:0] cfg_unlock_level,
+  input  logic [15:0] cfg_unlock_count,
+  input  logic [15:0] cfg_trial_limit,
+  input  logic [15:0] cfg_rde_limit,
+  input  logic [15:0] cfg_snap_interval,
+
+  input  logic        cmd_restore,
+
+  input  logic        stat_valid,
+  input  logic [11:0] mse,
+  input  logic [15:0] disp,
+
+  output logic [1:0]  mode,
+
+  output logic        dec_valid,
+  output logic        dec_admit,
+  output logic [1:0]  dec_action,
+
+  output logic        ev_loss,
+  output logic        ev_restore_rejected,
+
+  output logic        status_lock,
+  output logic [1:0]  status_mode,
+  output logic [11:0] status_mse,
+
+  output logic [1:0]  st_mode,
+  output logic        st_lock,
+  output logic [11:0] st_mse,
+  output logic        st_snap_valid,
+  output logic        st_quiet
+);
+
+  localparam logic [1:0] MODE_BLIND = 2'd0;
+  localparam logic [1:0] MODE_RDE = 2'd1;
+  localparam logic [1:0] MODE_LOCK = 2'd2;
+  localparam logic [1:0] MODE_TRIAL = 2'd3;
+
+  localparam logic [1:0] ACTION_NONE = 2'd0;
+  localparam logic [1:0] ACTION_SNAPSHOT = 2'd1;
+  localparam logic [1:0] ACTION_RESTORE = 2'd2;
+  localparam logic [1:0] ACTION_INIT = 2'd3;
+
+  // After RESTORE or INIT in place of e(m), the error of symbol n is dropped while
+  // E_n < E_m + 25 + LANES. Both decisions are made at E + 5, so the window is counted
+  // in clocks from the decision of m.
+  localparam logic [5:0] SKIP_CLOCKS = 6'(24 + LANES);
+
+  // the last port B write of a launched error or action is made 11 clocks after its decision
+  localparam logic [3:0] DRAIN_CLOCKS = 4'd11;
+
+  // forced restore, taken by the first symbol whose copy follows the command
+  logic restore_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      restore_pending <= 1'b0;
+    else if (cmd_restore)
+      restore_pending <= 1'b1;
+    else if (symbol_valid)
+      restore_pending <= 1'b0;
+  end
+
+  // configuration copy at E_n + 1
+  logic        restore_taken;
+  logic        freeze_copy;
+  logic        force_copy;
+  logic [1:0]  force_mode_copy;
+  logic        restore_copy;
+  logic [15:0] rde_enter_copy;
+  logic [15:0] rde_exit_copy;
+  logic [11:0] lock_enter_copy;
+  logic [11:0] unlock_level_copy;
+  logic [15:0] unlock_count_copy;
+  logic [15:0] trial_limit_copy;
+  logic [15:0] rde_limit_copy;
+  logic [15:0] snap_interval_copy;
+
+  always_ff @(posedge clk) begin
+    if (symbol_valid) begin
+      restore_taken <= restore_pending;
+      freeze_copy <= cfg_freeze;
+      force_copy <= cfg_force;
+      force_mode_copy <= cfg_force_mode;
+      restore_copy <= cfg_restore;
+      rde_enter_copy <= cfg_rde_enter;
+      rde_exit_copy <= cfg_rde_exit;
+      lock_enter_copy <= cfg_lock_enter;
+      unlock_level_copy <= cfg_unlock_level;
+      unlock_count_copy <= cfg_unlock_count;
+      trial_limit_copy <= cfg_trial_limit;
+      rde_limit_copy <= cfg_rde_limit;
+      snap_interval_copy <= cfg_snap_interval;
+    end
+  end
+
+  // state
+  logic [15:0] unlock_counter;
+  logic [15:0] trial_counter;
+  logic [15:0] rde_counter;
+  logic [15:0] snap_counter;
+  logic        snap_pending;
+  logic        snap_valid;
+  logic [5:0]  skip_count;
+
+  // counters saturate
+  logic [15:0] unlock_step;
+  logic [15:0] trial_step;
+  logic [15:0] rde_step;
+  logic [15:0] snap_step;
+  logic        unlock_above;
+  logic        lock_below;
+
+  assign unlock_above = mse > unlock_level_copy;
+  assign lock_below = mse < lock_enter_copy;
+  assign unlock_step = !unlock_above ? 16'd0 : (&unlock_counter ? unlock_counter : unlock_counter + 16'd1);
+  assign trial_step = &trial_counter ? trial_counter : trial_counter + 16'd1;
+  assign rde_step = &rde_counter ? rde_counter : rde_counter + 16'd1;
+  assign snap_step = &snap_counter ? snap_counter : snap_counter + 16'd1;
+
+  // decision for symbol n, made once its statistics are in
+  logic [1:0]  next_mode;
+  logic [15:0] next_unlock;
+  logic [15:0] next_trial;
+  logic [15:0] next_rde;
+  logic [15:0] next_snap;
+  logic        next_snap_pending;
+  logic        next_snap_valid;
+  logic        admit;
+  logic [1:0]  action;
+  logic        loss;
+  logic        rejected;
+  logic        launch;
+
+  always_comb begin
+    next_mode = mode;
+    next_unlock = unlock_counter;
+    next_trial = trial_counter;
+    next_rde = rde_counter;
+    next_snap = snap_counter;
+    next_snap_pending = snap_pending;
+    next_snap_valid = snap_valid;
+    admit = 1'b0;
+    action = ACTION_NONE;
+    loss = 1'b0;
+    rejected = 1'b0;
+
+    if (freeze_copy) begin
+      rejected = restore_taken;
+    end else if (restore_taken && !force_copy && snap_valid) begin
+      action = ACTION_RESTORE;
+      next_mode = MODE_TRIAL;
+      next_trial = 16'd0;
+    end else begin
+      rejected = restore_taken;
+      if (force_copy) begin
+        next_mode = force_mode_copy;
+        admit = 1'b1;
+        next_unlock = 16'd0;
+        next_trial = 16'd0;
+        next_rde = 16'd0;
+        next_snap = 16'd0;
+      end else begin
+        case (mode)
+          MODE_BLIND: begin
+            admit = 1'b1;
+            if (disp < rde_enter_copy) begin
+              next_mode = MODE_RDE;
+              next_rde = 16'd0;
+            end
+          end
+
+          MODE_RDE: begin
+            next_rde = rde_step;
+            if (lock_below) begin
+              admit = 1'b1;
+              next_mode = MODE_LOCK;
+              next_snap_pending = 1'b1;
+            end else if (disp > rde_exit_copy || rde_step >= rde_limit_copy) begin
+              action = ACTION_INIT;
+              next_mode = MODE_BLIND;
+            end else begin
+              admit = 1'b1;
+            end
+          end
+
+          MODE_LOCK: begin
+            if (unlock_step >= unlock_count_copy) begin
+              loss = 1'b1;
+              if (restore_copy && snap_valid) begin
+                action = ACTION_RESTORE;
+                next_mode = MODE_TRIAL;
+                next_trial = 16'd0;
+              end else begin
+                action = ACTION_INIT;
+                next_mode = MODE_BLIND;
+              end
+            end else begin
+              next_unlock = unlock_step;
+              if (snap_pending) begin
+                action = ACTION_SNAPSHOT;
+                next_snap = 16'd0;
+                next_snap_pending = 1'b0;
+                next_snap_valid = 1'b1;
+              end else if (snap_step >= snap_interval_copy && lock_below && unlock_step == 16'd0) begin
+                action = ACTION_SNAPSHOT;
+                next_snap = 16'd0;
+                next_snap_valid = 1'b1;
+              end else begin
+                admit = 1'b1;
+                next_snap = snap_step;
+              end
+            end
+          end
+
+          default: begin
+            next_trial = trial_step;
+            if (lock_below) begin
+              admit = 1'b1;
+              next_mode = MODE_LOCK;
+            end else if (trial_step >= trial_limit_copy) begin
+              action = ACTION_INIT;
+              next_mode = MODE_BLIND;
+            end else begin
+              admit = 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+
+    // the unlock count and a pending snapshot belong to LOCK
+    if (next_mode != MODE_LOCK) begin
+      next_unlock = 16'd0;
+      next_snap_pending = 1'b0;
+    end
+
+    if (skip_count != 6'd0)
+      admit = 1'b0;
+  end
+
+  assign launch = admit || action != ACTION_NONE;
+
+  // decision register, E_n + 5
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mode <= MODE_BLIND;
+      unlock_counter <= 16'd0;
+      trial_counter <= 16'd0;
+      rde_counter <= 16'd0;
+      snap_counter <= 16'd0;
+      snap_pending <= 1'b0;
+      snap_valid <= 1'b0;
+      dec_valid <= 1'b0;
+      dec_admit <= 1'b0;
+      dec_action <= ACTION_NONE;
+      ev_loss <= 1'b0;
+      ev_restore_rejected <= 1'b0;
+    end else begin
+      dec_valid <= stat_valid;
+      ev_loss <= stat_valid && loss;
+      ev_restore_rejected <= stat_valid && rejected;
+      if (stat_valid) begin
+        mode <= next_mode;
+        unlock_counter <= next_unlock;
+        trial_counter <= next_trial;
+        rde_counter <= next_rde;
+        snap_counter <= next_snap;
+        snap_pending <= next_snap_pending;
+        snap_valid <= next_snap_valid;
+        dec_admit <= admit;
+        dec_action <= action;
+      end
+    end
+  end
+
+  // skip window and drain
+  logic [3:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skip_count <= 6'd0;
+      drain_count <= 4'd0;
+    end else begin
+      if (stat_valid && (action == ACTION_RESTORE || action == ACTION_INIT))
+        skip_count <= SKIP_CLOCKS;
+      else if (skip_count != 6'd0)
+        skip_count <= skip_count - 6'd1;
+      if (stat_valid && launch)
+        drain_count <= DRAIN_CLOCKS;
+      else if (drain_count != 4'd0)
+        drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  // quiet
+  // The level rises one clock before the last port B write, because a status read or a window
+  // request taken at an edge sees the level from before that edge.
+  logic [2:0] freeze_time;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freeze_time <= 3'd0;
+      st_quiet <= 1'b0;
+    end else begin
+      if (!cfg_freeze)
+        freeze_time <= 3'd0;
+      else if (freeze_time != 3'd5)
+        freeze_time <= freeze_time + 3'd1;
+      st_quiet <= cfg_freeze && freeze_time == 3'd5 && drain_count <= 4'd2;
+    end
+  end
+
+  // status, E_n + 6
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_mode <= MODE_BLIND;
+      status_lock <= 1'b0;
+      status_mse <= 12'd4095;
+      st_snap_valid <= 1'b0;
+    end else if (dec_valid) begin
+      status_mode <= mode;
+      status_lock <= mode == MODE_LOCK;
+      status_mse <= mse;
+      st_snap_valid <= snap_valid;
+    end
+  end
+
+  assign st_mode = status_mode;
+  assign st_lock = status_lock;
+  assign st_mse = status_mse;
+
+endmodule

@@ -1,0 +1,60 @@
+module eq_sram_2p (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        a_read,
+  input  logic        a_write,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_wdata,
+  output logic [31:0] a_rdata,
+  input  logic        b_read,
+  input  logic        b_write,
+  input  logic [7:0]  b_addr,
+  input  logic [31:0] b_wdata,
+  output logic [31:0] b_rdata
+);
+
+  logic a_enable;
+  logic b_enable;
+
+  assign a_enable = (a_read || a_write) && !test_mode;
+  assign b_enable = (b_read || b_write) && !test_mode;
+
+  // the datasheet requires the delay inputs tied high
+  RM_IHPSG13_2P_256x32_c2_bm_bist macro (
+    .A_CLK(clk),
+    .A_MEN(a_enable),
+    .A_WEN(a_write),
+    .A_REN(a_read),
+    .A_ADDR(a_addr),
+    .A_DIN(a_wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(a_rdata),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(b_enable),
+    .B_WEN(b_write),
+    .B_REN(b_read),
+    .B_ADDR(b_addr),
+    .B_DIN(b_wdata),
+    .B_DLY(1'b1),
+    .B_DOUT(b_rdata),
+    .B_BM({32{1'b1}}),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+endmodule
