@@ -247,19 +247,19 @@ Registers
      - RW
      - [4:0] ``mu_cma``, [12:8] ``mu_rde``, [20:16] ``mu_dd``,
        [28:24] ``mu_dfe``
-     - 0x0C0F1314
+     - 0x080B0E10
      - step-size shifts
    * - 0x00C
      - ``DISP``
      - RW
      - [15:0] ``rde_enter``, [31:16] ``rde_exit``
-     - 0x1000_0600
+     - 0x1000_07D0
      - dispersion thresholds: enter RDE below, leave RDE above
    * - 0x010
      - ``MSE_LEVELS``
      - RW
      - [11:0] ``lock_enter``, [27:16] ``unlock_level``
-     - 0x0030_0010
+     - 0x0030_0024
      - MSE thresholds: lock below ``lock_enter``, count towards loss above
        ``unlock_level``
    * - 0x014
@@ -343,8 +343,9 @@ Registers
      -
      - snapshot of ``b_k``
 
-A status register is read as the level held in the ``clk`` domain at the
-``clk_reg`` edge that executes the read.
+A status register is read as the level held in the ``clk`` domain just
+before the ``clk_reg`` edge that executes the read. The mode, MSE, scale,
+dispersion and power of symbol ``n`` are held from edge ``E_n + 6``.
 
 
 Where requests meet

@@ -17,7 +17,7 @@ register bank on the south edge configures and observes the block.
 Every output obeys one invariant: the soft symbol is the feed-forward sum
 minus the feedback sum, rounded and saturated as stated below.
 
-The block is implemented flat in IHP SG13G2. ``LANES`` is 4 (24 FFE taps).
+The block is implemented flat in IHP SG13G2. ``LANES`` is 3 (18 FFE taps).
 Ports and registers are listed in the interface specification.
 
 
@@ -152,7 +152,9 @@ Feed-forward section
 ~~~~~~~~~~~~~~~~~~~~
 
 Samples are numbered ``x[0], x[1], ...`` in order of arrival since reset, and
-``x[i] = 0`` for ``i < 0``. Slot ``n`` shifts in ``x[2n]`` and ``x[2n + 1]``.
+``x[i] = 0`` for ``i < 0``. The front end delivers the on-time sample of each
+symbol second, at an odd index, so the first sample after reset must be a
+half-symbol sample. Slot ``n`` shifts in ``x[2n]`` and ``x[2n + 1]``.
 Tap ``k`` (``0 <= k < 6 * LANES``) multiplies ``x[2n + 1 - k]``, so tap 0
 holds the newest sample:
 
@@ -200,7 +202,8 @@ Error
 ~~~~~
 
 Every symbol has an error, chosen by the mode in which the symbol was
-produced (``symbol_mode``):
+produced (``symbol_mode``). Under force the error, its step size and the DFE
+update follow the forced mode instead:
 
 .. code-block:: none
 
@@ -251,8 +254,8 @@ gain back to unity. Symbols are counted from 0 after reset.
 
 .. code-block:: none
 
-   pwr_acc <- pwr_acc + q - (pwr_acc >> 6)      22 bits, reset p_nom << 6
-   P        = pwr_acc >> 6
+   pwr_acc <- pwr_acc + q - (pwr_acc >> 10)     26 bits, reset p_nom << 10
+   P        = pwr_acc >> 10
    scale    = min(max(floor(256 * p_nom / max(P, 1)), 128), 512)
 
 The scale is reset to 256. It is recomputed from ``P`` after each symbol
@@ -328,9 +331,10 @@ actions.
 
 Each action occupies exactly the six port B writes that ``e(n)`` would have
 used, in every lane and in the DFE, so it is the same whatever ``LANES`` is.
-The initial taps are a centre spike of 16384 + 0j at tap ``3 * LANES``
-(tap 12, lane 2, for four lanes) and zero elsewhere. The spike sits in the
-middle of the span, so CMA has room for pre-cursor and post-cursor taps.
+The initial taps are a spike of 16384 + 0j at tap ``2 * floor(3 * LANES /
+2)`` (tap 8, lane 1, for three lanes) and zero elsewhere. The spike sits in
+the middle of the span, so CMA has room for pre-cursor and post-cursor taps,
+and on an even tap, which multiplies the on-time sample of each pair.
 
 After RESTORE or INIT in place of ``e(m)``, the error of a later symbol
 ``n`` is not admitted when ``P_n + 1 < E_m + 14``, because that symbol was
@@ -374,6 +378,12 @@ counts are registers (see the interface specification).
    reaches ``trial_limit``, INIT and enter BLIND. Otherwise the error is
    admitted. No snapshot is taken in TRIAL.
 
+A counter "reaches" its limit when it is equal to it or above it. Counters
+saturate at 65535. The unlock counter and a pending snapshot are cleared
+whenever the mode leaves LOCK, taking a snapshot restarts the snapshot
+counter, and the trial counter is zero on every entry to TRIAL. The skip
+rule blocks only the admission of errors, never an action.
+
 Loss of lock therefore restores the last-locked taps, or falls back to blind
 acquisition. RDE falls back to blind when its dispersion grows or lock is not
 reached in time, so a fade during RDE does not leave the block stranded.
@@ -399,7 +409,9 @@ Freeze and the tap window
 Freeze stops the admission of errors and actions. The block reports quiet
 (``STATUS.quiet``) once ``CTRL.freeze`` has been set for at least six
 ``clk`` cycles and the last write of every admitted error or action has been
-made (edge ``E_m + 16``). Quiet falls in the clock after freeze is cleared. The tap window is open
+made (edge ``E_m + 16``). After reset quiet stays low until the initial taps
+have been written (edge 9). Quiet falls in the clock after freeze is
+cleared. The tap window is open
 only while the block is quiet. An access to it at any other time, and every
 access while the core is in reset, completes with SLVERR and has no effect.
 
@@ -407,7 +419,8 @@ A window access to word ``j`` of a lane is made on port B in the clock in
 which port A reads local tap ``j + 3 (mod 6)``, as an update is, so the two
 ports never meet on one address. The write response is sent after the write
 has been made. A live tap written through the window is used by the FFE from
-its next read. On release of freeze, the first symbol restarts the MSE and
+its next read. A DFE tap written through the window takes its value at the
+next slot boundary. On release of freeze, the first symbol restarts the MSE and
 dispersion averages, and the mode controller continues from the state it
 held.
 
@@ -415,13 +428,15 @@ held.
 Pipeline
 --------
 
-.. list-table:: Edges of symbol n, LANES = 4
+.. list-table:: Edges of symbol n
    :header-rows: 1
 
    * - Edge
      - Event
    * - ``P_n``
-     - two samples leave the FIFO and enter lane 0's window
+     - two samples leave the FIFO
+   * - ``P_n + 1 + l``
+     - lane ``l`` shifts its window
    * - ``P_n + 1 + l + j``
      - lane ``l`` reads local tap ``j``
    * - ``P_n + 10 + l``
@@ -530,12 +545,12 @@ next update.
 
 ``eq_input_fifo`` to lane 0: ``slot_start`` (high after ``P_n`` for one
 clock, for an active slot) with ``slot_x0`` (older, ``x[2n]``) and
-``slot_x1`` (newer, ``x[2n + 1]``), each 20 bits (I in the low 10). Also
-``overflow_event`` (one clock).
+``slot_x1`` (newer, ``x[2n + 1]``), each 20 bits (I in the low 10), all
+registered at ``P_n``. Also ``ev_overflow`` (one clock).
 
-Lane ``l - 1`` to lane ``l``: ``shift_out`` with the two samples that leave
-its window (taps 4 and 5 before the shift), registered at ``P_n + l - 1`` so
-that lane ``l`` shifts them in at ``P_n + l``; ``sum_i``, ``sum_q`` (32 bits),
+Lane ``l`` shifts its window at ``P_n + 1 + l`` and registers the two
+samples that leave it (taps 4 and 5 before the shift) as ``shift_out`` at the
+same edge, for lane ``l + 1``; ``sum_i``, ``sum_q`` (32 bits),
 registered at ``P_n + 10 + l`` (the running sum up to lane ``l - 1``), with
 ``sum_valid``. The last lane's sum is ``F(n)``, registered at ``E_n - 2``.
 The last lane also sends ``dfe_start``, high after ``E_n - 5`` for one clock.

@@ -8,6 +8,9 @@ ACTION_NAMES = ("UPDATE", "SNAPSHOT", "RESTORE", "INIT")
 
 OKAY, SLVERR, DECERR = 0, 2, 3
 
+# per-symbol events, by edge: E - 5, E, E + 1, E + 5, E + 6
+HOLD_DFE, OUTPUT, COPY_CONFIG, DECIDE, HOLD_STATUS = 0, 1, 2, 3, 4
+
 CTRL, CMD, STEP, DISP, MSE_LEVELS, COUNTS, LIMITS, MODULUS = (
     0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C)
 STATUS, MSE, MEASURE, SYMBOLS, EVENTS, PARAM = (
@@ -16,9 +19,9 @@ TAP_BASE, SNAP_BASE, DFE_BASE, DFE_SNAP_BASE = 0x400, 0x500, 0x600, 0x640
 
 REG_RESET = {
     CTRL: 0x0000_0010,
-    STEP: 0x0C0F_1314,
-    DISP: 0x1000_0600,
-    MSE_LEVELS: 0x0030_0010,
+    STEP: 0x080B_0E10,
+    DISP: 0x1000_07D0,
+    MSE_LEVELS: 0x0030_0024,
     COUNTS: 0x0200_0100,
     LIMITS: 0x1000_4000,
     MODULUS: 0x0AA8_0EE8,
@@ -93,7 +96,7 @@ class Config:
 
 class Symbol:
     __slots__ = ("n", "P", "E", "fi", "fq", "b", "cfg", "y", "d", "h",
-                 "mode", "decision")
+                 "mode")
 
     def __init__(self, n, P, lanes):
         self.n = n
@@ -107,7 +110,6 @@ class Symbol:
         self.d = None
         self.h = None
         self.mode = None
-        self.decision = None
 
 
 class Action:
@@ -138,7 +140,7 @@ class Core:
         self.reset_state(None)
 
     def initial_tap(self, k):
-        return (16384, 0) if k == 3 * self.lanes else (0, 0)
+        return (16384, 0) if k == 2 * ((3 * self.lanes) // 2) else (0, 0)
 
     # clears everything that rst_n clears; SRAM contents stay
     def reset_state(self, regs):
@@ -168,13 +170,15 @@ class Core:
         self.restore_pending = None
         self.clear_pending = None
         p_nom = (regs[MODULUS] >> 16) if regs else REG_RESET[MODULUS] >> 16
-        self.pwr_acc = (p_nom << 6) & 0x3FFFFF
+        self.pwr_acc = (p_nom << 10) & 0x3FFFFFF
         self.scale = SCALE_RESET
         self.scale_next = None
         self.mse_acc = MSE_RESET << 6
         self.disp_acc = DISP_RESET << 6
         self.status_mode = BLIND
         self.status_mse = MSE_RESET
+        self.held = dict(mse=MSE_RESET, scale=SCALE_RESET, disp=DISP_RESET, power=p_nom)
+        self.dfe_window = []
         self.overflow = False
         self.restore_rejected = False
         self.losses = 0
@@ -182,7 +186,6 @@ class Core:
         self.symbol_count = 0
         self.last_write = 0
         self.freeze_since = None
-        self.output = None
 
     def sample(self, index):
         if index < 0:
@@ -259,13 +262,23 @@ class Core:
                 self.fifo.append(self.input_reg)
         self.input_reg = pin_sample
 
-        for kind, n in self.events.pop(c, ()):
+        # dfe taps written through the window
+        if self.dfe_window and c % 6 == 0:
+            for store, key, value in self.dfe_window:
+                store[key] = value
+            self.dfe_window = []
+
+        # status of the previous decision first, so that y(n) carries it
+        for kind, n in sorted(self.events.pop(c, ()), key=lambda event: event[0] != HOLD_STATUS):
+            if kind == HOLD_STATUS:
+                self.status_mode, self.status_mse, self.held = n
+                continue
             symbol = self.symbols[n]
-            if kind == 0:
+            if kind == HOLD_DFE:
                 symbol.b = list(self.b)
-            elif kind == 1:
+            elif kind == OUTPUT:
                 self.finish_symbol(symbol, outputs)
-            elif kind == 2:
+            elif kind == COPY_CONFIG:
                 symbol.cfg = Config(regs)
             else:
                 self.decide(symbol)
@@ -341,10 +354,10 @@ class Core:
         symbol = Symbol(n, c, self.lanes)
         self.symbols[n] = symbol
         self.slot_at[c] = symbol
-        self.schedule(symbol.E - 5, 0, n)
-        self.schedule(symbol.E, 1, n)
-        self.schedule(symbol.E + 1, 2, n)
-        self.schedule(symbol.E + 5, 3, n)
+        self.schedule(symbol.E - 5, HOLD_DFE, n)
+        self.schedule(symbol.E, OUTPUT, n)
+        self.schedule(symbol.E + 1, COPY_CONFIG, n)
+        self.schedule(symbol.E + 5, DECIDE, n)
         self.log("P_%d, slot starts" % n)
 
     def finish_symbol(self, symbol, outputs):
@@ -367,9 +380,8 @@ class Core:
         symbol.mode = self.mode
         self.decisions.append(symbol.d)
         self.symbol_count = (self.symbol_count + 1) & 0xFFFFFFFF
-        self.output = dict(n=n, y=symbol.y, h=symbol.h, mode=self.mode,
-                           status_mode=self.status_mode, status_mse=self.status_mse)
-        outputs.append(self.output)
+        outputs.append(dict(n=n, y=symbol.y, h=symbol.h, mode=self.mode,
+                            status_mode=self.status_mode, status_mse=self.status_mse))
         self.log("E_%d, y = %d %+dj, mode %s" % (n, yi, yq, MODE_NAMES[self.mode]))
 
     def errors(self, symbol, cfg):
@@ -406,9 +418,9 @@ class Core:
         disp = self.disp_acc >> 6
 
         # modulus estimator
-        self.pwr_acc = (self.pwr_acc + q - (self.pwr_acc >> 6)) & 0x3FFFFF
+        self.pwr_acc = (self.pwr_acc + q - (self.pwr_acc >> 10)) & 0x3FFFFFF
         if n % 64 == 63:
-            power = self.pwr_acc >> 6
+            power = self.pwr_acc >> 10
             scale = min(max((256 * cfg.p_nom) // max(power, 1), 128), 512)
             self.scale_next = (scale, n + 16)
 
@@ -436,9 +448,8 @@ class Core:
             self.notes.append((n, ACTION_NAMES[kind]))
         if self.mode != symbol.mode:
             self.notes.append((n, "%s>%s" % (MODE_NAMES[symbol.mode], MODE_NAMES[self.mode])))
-        self.status_mode = self.mode
-        self.status_mse = mse
-        symbol.decision = dict(mse=mse, disp=disp, action=kind, mode=self.mode)
+        held = dict(mse=mse, scale=self.scale, disp=disp, power=self.pwr_acc >> 10)
+        self.schedule(symbol.E + 6, HOLD_STATUS, (self.mode, mse, held))
         self.log("decision %d: %s, next mode %s, mse %d, disp %d%s" % (
             n, "skip" if kind is None else ACTION_NAMES[kind], MODE_NAMES[self.mode], mse, disp,
             " e = %d %+dj mu %d" % (action.err + (action.mu,)) if kind == UPDATE else ""))
@@ -551,9 +562,9 @@ class Core:
                     | (int(self.overflow) << 5) | (int(self.restore_rejected) << 6)
                     | (1 << 7))
         if addr == MSE:
-            return (self.mse_acc >> 6) | (self.scale << 16)
+            return self.held["mse"] | (self.held["scale"] << 16)
         if addr == MEASURE:
-            return (self.disp_acc >> 6) | ((self.pwr_acc >> 6) << 16)
+            return self.held["disp"] | (self.held["power"] << 16)
         if addr == SYMBOLS:
             return self.symbol_count
         if addr == EVENTS:
@@ -589,7 +600,10 @@ class Core:
         else:
             store, key = self.b_snap, index
         if write:
-            store[key] = unpack_complex(data)
+            if kind in ("dfe", "dfe_snap"):
+                self.dfe_window.append((store, key, unpack_complex(data)))
+            else:
+                store[key] = unpack_complex(data)
             return OKAY, 0
         return OKAY, pack_complex(store[key])
 
@@ -613,9 +627,19 @@ class EqModel:
         return bench_edge - self.core_edge0
 
     def step(self, rst_n, reg_rst_n, sample, operations=()):
-        """Posedge bench_edge + 1; the pins are those driven after the previous posedge."""
+        """One clk posedge; the pins are those driven after the previous posedge.
+
+        operations are AXI accesses that the register bank executes at this posedge, each
+        (kind, addr, data, wstrb) with kind "r" or "w"; a read sees the core as it was just
+        before the edge, and a write is seen by the core from the next edge.
+        """
         self.bench_edge += 1
         b = self.bench_edge
+        if b % 2 == 0:
+            self.bank_reset = not self.reg_sync[1]
+            self.reg_sync = [reg_rst_n, self.reg_sync[0]]
+        results = [self.execute(op) if op[0] == "r" else None for op in operations]
+
         core_reset = not self.rst_sync[1]
         self.rst_sync = [rst_n, self.rst_sync[0]]
         was_reset = self.core.in_reset
@@ -627,14 +651,11 @@ class EqModel:
             self.core_edge0 = b
         self.core.track_freeze(self.regs[CTRL] & 1)
 
-        if b % 2 == 0:
-            self.bank_reset = not self.reg_sync[1]
-            self.reg_sync = [reg_rst_n, self.reg_sync[0]]
-            if self.bank_reset:
-                self.regs = dict(REG_RESET)
-        results = []
-        for op in operations:
-            results.append(self.execute(op))
+        if b % 2 == 0 and self.bank_reset:
+            self.regs = dict(REG_RESET)
+        for index, op in enumerate(operations):
+            if op[0] == "w":
+                results[index] = self.execute(op)
         return results
 
     def read_register(self, addr):

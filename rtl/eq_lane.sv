@@ -51,7 +51,8 @@ module eq_lane #(
   // index of the newest sample in the window before the first slot
   localparam logic [8:0] NEWEST_RESET = 9'(-1 - 6 * LANE);
 
-  localparam int SPIKE_TAP = 3 * LANES - 6 * LANE;
+  // even tap nearest the middle of the span, on an on-time sample
+  localparam int SPIKE_TAP = 2 * ((3 * LANES) / 2) - 6 * LANE;
   localparam bit HAS_SPIKE = SPIKE_TAP >= 0 && SPIKE_TAP < 6;
 
   // read phase

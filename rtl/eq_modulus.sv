@@ -24,22 +24,22 @@ module eq_modulus (
   end
 
   // power average, updated with q(n) at E_n + 3
-  logic [21:0] pwr_acc;
+  logic [25:0] pwr_acc;
   logic [15:0] power;
   logic        power_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pwr_acc <= {cfg_p_nom, 6'd0};
+      pwr_acc <= {cfg_p_nom, 10'd0};
       power_ready <= 1'b0;
     end else begin
       if (q_valid)
-        pwr_acc <= pwr_acc + 22'(q) - 22'(pwr_acc >> 6);
+        pwr_acc <= pwr_acc + 26'(q) - 26'(pwr_acc >> 10);
       power_ready <= q_valid;
     end
   end
 
-  assign power = 16'(pwr_acc >> 6);
+  assign power = 16'(pwr_acc >> 10);
 
   // division due after symbol 63 mod 64, with that symbol's copy of p_nom
   logic        divide_due;

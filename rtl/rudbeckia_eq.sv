@@ -1,5 +1,5 @@
 module rudbeckia_eq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
