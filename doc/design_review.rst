@@ -96,9 +96,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - At five lanes the macros and their gaps take 3,634 um of a 3,637 um
        core and leave no east region.
      - medium
-     - The floorplan serves three or four lanes. The first synthesis gave
-       about 103,000 logic cells at four lanes, far above the estimate, so
-       ``LANES`` is 3, the nearer of the two.
+     - The floorplan serves three or four lanes. Synthesis gave 68,093
+       logic cells at four lanes and 58,191 at three (ABC buffers left out),
+       both far above the estimate, so ``LANES`` is 3, the nearer of the
+       two.
      - first synthesis record
    * - R11
      - Hold at the SRAM write-data pins at the slow corner is 0.95 to

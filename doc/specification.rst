@@ -234,7 +234,7 @@ new value three clocks after that read. As a result, **a read issued at or
 after edge E_m + 14 carries the update of e(m), and a read issued earlier
 does not.** Because the reads of ``y(n)`` are spread over ``LANES + 5``
 clocks, a symbol can carry an update on some taps and not on others. Back to
-back, ``y(m + 4)`` carries ``e(m)`` on taps with ``l + j >= 5`` only. With
+back, ``y(m + 4)`` carries ``e(m)`` on taps with ``l + j >= LANES + 1`` only. With
 one idle slot in between it carries it on every tap.
 
 The DFE taps take the update of ``e(m)`` at edge ``E_m + 8``.
@@ -420,7 +420,8 @@ which port A reads local tap ``j + 3 (mod 6)``, as an update is, so the two
 ports never meet on one address. The write response is sent after the write
 has been made. A live tap written through the window is used by the FFE from
 its next read. A DFE tap written through the window takes its value at the
-next slot boundary. On release of freeze, the first symbol restarts the MSE and
+next edge on which DFE updates land, the edges ``c`` with ``c mod 6 = (2 +
+LANES) mod 6``. On release of freeze, the first symbol restarts the MSE and
 dispersion averages, and the mode controller continues from the state it
 held.
 

@@ -263,7 +263,7 @@ class Core:
         self.input_reg = pin_sample
 
         # dfe taps written through the window
-        if self.dfe_window and c % 6 == 0:
+        if self.dfe_window and c % 6 == (2 + self.lanes) % 6:
             for store, key, value in self.dfe_window:
                 store[key] = value
             self.dfe_window = []

@@ -346,7 +346,9 @@ module rudbeckia_eq #(
   // feedback, slicer and output register
   logic [1:0]  mode;
 
-  eq_feedback feedback (
+  eq_feedback #(
+    .LANES(LANES)
+  ) feedback (
     .clk(clk),
     .reset(reset),
     .test_mode(test_mode),

@@ -1,0 +1,259 @@
+Rudbeckia-EQ verification
+=========================
+
+The block is verified by one self-checking testbench, ``rudbeckia_eq_tb``
+in ``tb/rudbeckia_eq_tb.sv``, written from the specification and the
+interface specification. It instantiates ``rudbeckia_eq`` once, as ``dut``,
+with its default parameters (``LANES`` = 3), and replays test cases that the
+reference model's generator (``model/gen_cases.py``) writes into
+``tests/cases/``. Every symbol is compared bit for bit with the model. A set
+of checks that need no model runs beside the comparison in every run. The
+bench reads its cases with ``$readmemh`` and writes no file.
+
+The bench is built by Verilator (``--binary --timing``) and runs from the
+project root, once for each ``+test=NAME`` entry of the design description,
+with ``+period_ns`` giving the ``clk`` period (7.0 ns by default). Its last
+line is ``BENCH PASS``, or it prints ``BENCH FAIL`` with the first mismatch
+(cycle, field, expected value, value seen) and stops.
+
+
+Clocks and timing
+-----------------
+
+``clk`` and ``clk_reg`` come from one process. ``clk_reg`` has twice the
+period, and its rising edges fall on the even rising edges of ``clk``. Both
+are set by blocking assignments in the same time step, so no flop of either
+domain sees a delta race. Rising edges of ``clk`` are numbered
+``c = 0, 1, 2, ...`` from the start of the simulation, and every cycle number
+in a case file or a message is such a number.
+
+The bench drives its inputs and samples the outputs at the falling edge of
+``clk``. An input driven after rising edge ``c`` is therefore taken at edge
+``c + 1``, and an output sampled after edge ``c`` is the value loaded at
+edge ``c``. This holds without change for gate-level netlists, whose clock
+trees add delta cycles.
+
+Both resets are low when the simulation starts. The bench follows each reset
+as the block sees it. When ``rst_n`` is sampled low at ``clk`` edge ``t``,
+the core is in reset at edge ``t + 2``, and the first edge at which it is
+sampled high again, plus two, is edge 0 of the core. The register bank is
+followed in the same way with ``reg_rst_n`` at ``clk_reg`` edges. No output
+is judged before its own domain's reset has acted, because gate-level runs
+start from random or all-ones flop and memory contents.
+
+
+Case files
+----------
+
+Each case ``NAME`` has three text files in ``tests/cases/``. Each begins
+with a comment line and ends with an end marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One word per
+     - Fields
+     - End marker
+   * - ``NAME.stim``
+     - ``clk`` cycle, 32 bits
+     - [31] ``rst_n``, [30] ``reg_rst_n``, [20] ``sample_valid``,
+       [19:10] ``sample_i``, [9:0] ``sample_q``
+     - ``FFFFFFFF``
+   * - ``NAME.axi``
+     - AXI operation, 128 bits
+     - [127:96] cycle (even), [95:92] op, [91:80] address, [79:48] data,
+       [47:16] mask, [15:12] ``wstrb``, [11] unchecked, [10] strict,
+       [9:8] expected response
+     - op 0
+   * - ``NAME.exp``
+     - expected symbol, 96 bits
+     - [95:72] cycle of ``E_n``, [71:60] ``symbol_soft_i``,
+       [59:48] ``symbol_soft_q``, [47:43] ``symbol_hard_i``,
+       [42:38] ``symbol_hard_q``, [37:36] ``symbol_mode``, [35]
+       ``symbol_lock``, [34:33] ``status_mode``, [32] ``status_lock``,
+       [31:20] ``status_mse``, [19:0] zero
+     - all ones
+
+Line ``c`` of the stimulus is driven after edge ``c``. After the end marker
+the bench holds both resets high and ``sample_valid`` low for 200 more
+cycles and then gives its verdict. A missing file or a missing end marker
+fails the run.
+
+The AXI operations are 1 (write), 2 (read and compare) and 3 (poll). A read
+compares ``rdata`` with the expected data under the mask, and a poll repeats
+its read until the masked data match, eight ``clk`` cycles after each read
+has returned, for at most 2000 reads. Every write and every read also
+compares its response code. An unchecked operation (bit 11) is executed in
+the same way, but neither its response nor its read data is compared. The
+generator marks the accesses whose outcome the specification leaves open
+this way.
+
+
+AXI master
+----------
+
+The bench presents an operation just after the ``clk_reg`` edge at its cycle,
+or as soon as the operation before it has completed, whichever is later. A
+write presents ``AW`` and ``W`` and completes with its ``B`` handshake, and a
+read presents ``AR`` and completes with its ``R`` handshake. A write and a
+read listed one after the other with the same cycle are presented together,
+on their two channels, so that both reach the slave at the same edge. A
+strict operation (bit 10) that cannot be presented exactly at its cycle
+fails the run.
+
+Operations that are not strict, and that leave enough time before the next
+operation, vary the master's timing. ``bready`` or ``rready`` is then low in
+the first cycle of the response. The time needed is 32 ``clk`` cycles, or 12
+for an operation that expects DECERR, whose latency is fixed. A write that
+expects DECERR also presents ``AW`` one ``clk_reg`` cycle before ``W``, or
+``W`` before ``AW``, in turn. No other write is split, because the split
+moves the edge at which the write is executed. Polls and strict operations
+accept every response at once.
+
+When the register bank's reset acts while the slave holds part or all of an
+operation, the slave drops it without a response. The bench then abandons
+the operation without a check, notes it in the log and goes on with the
+next. An operation that the slave has not taken stays presented through the
+reset and is taken after it.
+
+
+Checks
+------
+
+The symbol comparison checks every ``symbol_valid`` pulse against the next
+expected word, field by field, including its cycle, so a late, early,
+missing or extra symbol fails. The model applies the fixed latencies of the
+specification (the DFE loop of one symbol and the update of every tap by
+edge ``E_n + 16``), so the comparison checks them too. The status outputs
+are compared at every symbol.
+
+The checks below need no model and run in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - symbol spacing
+     - successive ``symbol_valid`` pulses are at least six ``clk`` cycles
+       apart, checked in the replay and by a concurrent assertion
+   * - core reset
+     - no ``symbol_valid`` while the core is in reset, and ``status_mode``,
+       ``status_lock`` and ``status_mse`` at 0, 0 and 4095
+   * - first symbol
+     - no ``symbol_valid`` before core edge 21, the earliest ``E_n``
+       (``P_n >= 6``, ``E_n = P_n + 12 + LANES``)
+   * - lock flags
+     - ``symbol_lock`` equals (``symbol_mode`` = 2), ``status_lock`` equals
+       (``status_mode`` = 2), in every cycle
+   * - output hold
+     - the symbol outputs do not change in a cycle without ``symbol_valid``,
+       and the status outputs change only at ``E_n + 6``
+   * - AXI responses
+     - ``bvalid`` and ``rvalid`` stay high with a stable response until
+       accepted, and never rise without a taken request
+   * - AXI readies
+     - a channel's ``ready`` is low while its transfer awaits its response,
+       and every ``ready`` and ``valid`` output is low while the register
+       bank is in reset
+   * - unknown values
+     - no output is X or Z once its domain's reset has acted (this has
+       effect only in a four-state simulator)
+   * - watchdog
+     - a run that has no verdict 2000 ``clk`` cycles after the end of its
+       stimulus fails, and so does an AXI operation without a response
+       after 4000 ``clk`` cycles
+
+
+Runs
+----
+
+Runs 1 to 7, and the parts of runs 8 to 10 whose outcome the specification
+defines, are compared symbol by symbol with the model. Register outcomes are
+checked by the read and poll operations of each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Exercises
+     - Checks
+   * - ``workload``
+     - sustained full input rate on a multipath channel with a pre-cursor
+       echo, blind acquisition through RDE to LOCK, then steady state
+     - every symbol, and the throughput figure, and gives the activity for
+       power
+   * - ``acquire_low``
+     - input 6 dB below nominal
+     - every symbol, acquisition to LOCK through the modulus estimator
+   * - ``acquire_high``
+     - input about 3 dB above nominal, with idle slots
+     - every symbol, acquisition to LOCK with jittered input
+   * - ``loss_restore``
+     - loss of lock in a fade, restore of the snapshot, return to LOCK, a
+       fade across a snapshot refresh interval
+     - every symbol, no refresh during the unlock count
+   * - ``loss_blind``
+     - loss of lock with ``CTRL.restore`` = 0, and a restore trial that
+       reaches ``trial_limit``
+     - every symbol, fall back to BLIND with the initial taps
+   * - ``rde_fade``
+     - a fade during RDE, before lock
+     - every symbol, return to BLIND and a second acquisition
+   * - ``jitter``
+     - idle slots, bursts of two samples in six clocks, a FIFO overflow
+     - every symbol, ``STATUS.overflow`` and ``EVENTS`` read back, then
+       ``CMD.clear``
+   * - ``registers``
+     - reset values, reads and writes, ``wstrb``, DECERR, ``CMD``, the tap
+       window before and after quiet, a read and a write in one cycle,
+       forced restore while frozen, freeze with written taps
+     - register contents and responses, symbols where they are defined,
+       no loss of lock while frozen, written taps used after release
+   * - ``resets``
+     - ``rst_n`` alone, ``reg_rst_n`` alone and both, each at its minimum
+       length in traffic, with a sample or an access in the first cycle
+       after
+     - every defined symbol, restart from SRAM contents left by adaptation,
+       register contents after each reset
+   * - ``reset_crossing``
+     - ``reg_rst_n`` in each ``clk`` cycle of a register write, ``rst_n``
+       in each cycle of a tap window access
+     - the outcome that the specification gives for each, by register
+       reads and symbols
+
+
+Throughput figure
+-----------------
+
+The ``workload`` run prints ``FIGURE clocks_per_symbol N``, the mean number
+of ``clk`` cycles between successive ``symbol_valid`` pulses in steady
+state. Symbols are counted from 0 at the first one, and the steady state
+runs from symbol 100 to the last symbol ``L``:
+
+.. code-block:: none
+
+   N = (E_L - E_100) / (L - 100)
+
+It is printed with three decimals. A run with fewer than 102 symbols fails.
+Sign-off records ``N`` as ``bench_clocks_per_symbol``, which must not exceed
+6.0.
+
+
+Not checked
+-----------
+
+- Internal signals, because the bench does not look inside the design. The
+  pipeline edges of the specification are checked only where they reach a
+  port or the model's symbols.
+- The values on the symbol outputs while the core is in reset, which the
+  specification does not give. Only ``symbol_valid`` is checked there.
+- ``scan_out``, and operation with ``test_mode`` or ``scan_enable`` high.
+  Both are held low. Scan shift is simulated by its own project check.
+- X and Z under Verilator, which is two-state. The check has effect only in
+  a four-state simulation of the bench.
+- Symbols in stretches of a case whose exact cycles the model cannot know
+  (after polling, for example). The generator restarts the comparison after
+  a reset there, or checks only the register outcome.
