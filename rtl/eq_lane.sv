@@ -57,7 +57,6 @@ module eq_lane #(
 
   // read phase
   logic [2:0] phase;
-  logic [2:0] sample_tap;
   logic [2:0] write_tap;
 
   always_ff @(posedge clk) begin
@@ -69,7 +68,6 @@ module eq_lane #(
       phase <= phase + 3'd1;
   end
 
-  assign sample_tap = phase == 3'd0 ? 3'd5 : phase - 3'd1;
   assign write_tap = phase >= 3'd2 ? phase - 3'd2 : phase + 3'd4;
 
   // Window of six samples, tap 0 newest. It shifts at P_n + 1 + LANE, in the edge after slot_start
@@ -156,39 +154,97 @@ module eq_lane #(
     end
   endfunction
 
-  // digit k is (negate, one, two) in bits 3k to 3k + 2
-  function automatic logic [25:0] booth_product(logic [15:0] multiplicand, logic [14:0] digits);
-    logic [16:0] pick;
-    logic [25:0] row;
-    booth_product = 26'd0;
+  // multiplicand times one Booth digit, before the negation
+  function automatic logic [16:0] booth_pick(logic [15:0] multiplicand, logic one, logic two);
+    if (two)
+      booth_pick = {multiplicand, 1'b0};
+    else if (one)
+      booth_pick = {multiplicand[15], multiplicand};
+    else
+      booth_pick = 17'd0;
+  endfunction
+
+  // 3:2 compressor, sum in the low half and carry in the high half
+  function automatic logic [53:0] compress(logic [26:0] a, logic [26:0] b, logic [26:0] c);
+    compress[26:0] = a ^ b ^ c;
+    compress[53:27] = {(a[25:0] & b[25:0]) | (a[25:0] & c[25:0]) | (b[25:0] & c[25:0]), 1'b0};
+  endfunction
+
+  // a * x + b * y, or a * x - b * y with negate set, left in carry-save form (carry high, sum low).
+  // Digit k is (negate, one, two) in bits 3k to 3k + 2. Each row keeps 17 bits with its sign bit
+  // inverted, and the constant row takes back the 2^16 that this adds to every row. The +1 of a
+  // negated row goes into a free low bit of the next row.
+  function automatic logic [53:0] complex_term(logic [15:0] a, logic [14:0] x, logic [15:0] b, logic [14:0] y,
+                                               logic negate);
+    logic [26:0] rows [12];
+    logic [16:0] row;
+    logic [4:0]  negate_x;
+    logic [4:0]  negate_y;
+    logic [53:0] level_1 [4];
+    logic [53:0] level_2 [2];
+    logic [53:0] level_3 [2];
+    logic [53:0] level_4;
+
     for (int k = 0; k < 5; k++) begin
-      if (digits[3 * k + 2])
-        pick = {multiplicand, 1'b0};
-      else if (digits[3 * k + 1])
-        pick = {multiplicand[15], multiplicand};
-      else
-        pick = 17'd0;
-      row = {{9{pick[16]}}, pick} ^ {26{digits[3 * k]}};
-      booth_product = booth_product + (row << (2 * k)) + (26'(digits[3 * k]) << (2 * k));
+      negate_x[k] = x[3 * k];
+      negate_y[k] = y[3 * k] ^ negate;
     end
+
+    for (int k = 0; k < 5; k++) begin
+      row = booth_pick(a, x[3 * k + 1], x[3 * k + 2]) ^ {17{negate_x[k]}};
+      rows[k] = 27'({!row[16], row[15:0]}) << (2 * k);
+      row = booth_pick(b, y[3 * k + 1], y[3 * k + 2]) ^ {17{negate_y[k]}};
+      rows[5 + k] = 27'({!row[16], row[15:0]}) << (2 * k);
+    end
+
+    for (int k = 1; k < 5; k++) begin
+      rows[k][2 * k - 2] = negate_x[k - 1];
+      rows[5 + k][2 * k - 2] = negate_y[k - 1];
+    end
+
+    rows[10] = -(27'h155 << 17) | (27'(negate_x[4]) << 8);
+    rows[11] = 27'(negate_y[4]) << 8;
+
+    level_1[0] = compress(rows[0], rows[1], rows[2]);
+    level_1[1] = compress(rows[3], rows[4], rows[5]);
+    level_1[2] = compress(rows[6], rows[7], rows[8]);
+    level_1[3] = compress(rows[9], rows[10], rows[11]);
+    level_2[0] = compress(level_1[0][26:0], level_1[0][53:27], level_1[1][26:0]);
+    level_2[1] = compress(level_1[1][53:27], level_1[2][26:0], level_1[2][53:27]);
+    level_3[0] = compress(level_2[0][26:0], level_2[0][53:27], level_2[1][26:0]);
+    level_3[1] = compress(level_2[1][53:27], level_1[3][26:0], level_1[3][53:27]);
+    level_4 = compress(level_3[0][26:0], level_3[0][53:27], level_3[1][26:0]);
+    complex_term = compress(level_4[26:0], level_4[53:27], level_3[1][53:27]);
   endfunction
 
   // ffe sample, aligned with the tap word
+  // The window tap is selected one-hot from a register set a clock ahead, to keep the phase
+  // decode out of the sample path. It needs no reset because the window is zero after reset.
+  logic [5:0]  sample_select;
+  logic [19:0] sample_word;
   logic [14:0] sample_i;
   logic [14:0] sample_q;
 
   always_ff @(posedge clk) begin
-    sample_i <= booth_digits(window[sample_tap][9:0]);
-    sample_q <= booth_digits(window[sample_tap][19:10]);
+    sample_select <= 6'd1 << phase;
   end
 
-  // ffe product, two stages
+  always_comb begin
+    sample_word = 20'd0;
+    for (int k = 0; k < 6; k++)
+      sample_word = sample_word | (window[k] & {20{sample_select[k]}});
+  end
+
+  always_ff @(posedge clk) begin
+    sample_i <= booth_digits(sample_word[9:0]);
+    sample_q <= booth_digits(sample_word[19:10]);
+  end
+
+  // ffe product, complex sum in carry-save form and then added
   logic signed [15:0] tap_i;
   logic signed [15:0] tap_q;
-  logic signed [25:0] ffe_ii;
-  logic signed [25:0] ffe_qq;
-  logic signed [25:0] ffe_iq;
-  logic signed [25:0] ffe_qi;
+  logic [53:0]        ffe_re_parts;
+  logic [53:0]        ffe_im_parts;
   logic signed [26:0] ffe_re;
   logic signed [26:0] ffe_im;
 
@@ -196,15 +252,13 @@ module eq_lane #(
   assign tap_q = tap_word[31:16];
 
   always_ff @(posedge clk) begin
-    ffe_ii <= booth_product(tap_i, sample_i);
-    ffe_qq <= booth_product(tap_q, sample_q);
-    ffe_iq <= booth_product(tap_i, sample_q);
-    ffe_qi <= booth_product(tap_q, sample_i);
+    ffe_re_parts <= complex_term(tap_i, sample_i, tap_q, sample_q, 1'b1);
+    ffe_im_parts <= complex_term(tap_i, sample_q, tap_q, sample_i, 1'b0);
   end
 
   always_ff @(posedge clk) begin
-    ffe_re <= 27'(ffe_ii) - 27'(ffe_qq);
-    ffe_im <= 27'(ffe_iq) + 27'(ffe_qi);
+    ffe_re <= ffe_re_parts[26:0] + ffe_re_parts[53:27];
+    ffe_im <= ffe_im_parts[26:0] + ffe_im_parts[53:27];
   end
 
   // partial sum of the lane, restarted by the product of tap 0
@@ -222,18 +276,23 @@ module eq_lane #(
   end
 
   // running sum to the next lane
+  // slot_active moves only after phase 0, so the load can be decided at phase 3
+  logic sum_load;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      sum_load <= 1'b0;
       sum_valid <= 1'b0;
       dfe_start <= 1'b0;
     end else begin
-      sum_valid <= phase == 3'd4 && slot_active[1];
+      sum_load <= phase == 3'd3 && slot_active[1];
+      sum_valid <= sum_load;
       dfe_start <= phase == 3'd1 && slot_active[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd4 && slot_active[1]) begin
+    if (sum_load) begin
       sum_out_i <= sum_in_i + 32'(partial_i);
       sum_out_q <= sum_in_q + 32'(partial_q);
     end
@@ -453,13 +512,17 @@ module eq_lane #(
     end
   end
 
-  // update product e * conj(x), two stages
+  // update product e * conj(x), complex sum in carry-save form
   logic [14:0]        update_x_i;
   logic [14:0]        update_x_q;
-  logic signed [23:0] update_ii;
-  logic signed [23:0] update_qq;
-  logic signed [23:0] update_qi;
-  logic signed [23:0] update_iq;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [53:0]        update_re_parts;
+  logic [53:0]        update_im_parts;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [24:0]        update_re_sum;
+  logic [24:0]        update_re_carry;
+  logic [24:0]        update_im_sum;
+  logic [24:0]        update_im_carry;
   logic [4:0]         update_step;
   logic signed [24:0] product_re;
   logic signed [24:0] product_im;
@@ -473,17 +536,21 @@ module eq_lane #(
     update_x_q <= word_zero ? 15'd0 : booth_digits(history_word[19:10]);
   end
 
+  // both sums fit in 25 bits, so the carry-save halves are cut there
+  assign update_re_parts = complex_term(16'(error_i), update_x_i, 16'(error_q), update_x_q, 1'b0);
+  assign update_im_parts = complex_term(16'(error_q), update_x_i, 16'(error_i), update_x_q, 1'b1);
+
   always_ff @(posedge update_clk) begin
-    update_ii <= 24'(booth_product(16'(error_i), update_x_i));
-    update_qq <= 24'(booth_product(16'(error_q), update_x_q));
-    update_qi <= 24'(booth_product(16'(error_q), update_x_i));
-    update_iq <= 24'(booth_product(16'(error_i), update_x_q));
+    update_re_sum <= update_re_parts[24:0];
+    update_re_carry <= update_re_parts[51:27];
+    update_im_sum <= update_im_parts[24:0];
+    update_im_carry <= update_im_parts[51:27];
     update_step <= step;
   end
 
   // rnd(v, mu) is formed as floor(u / 2) + u[0] with u = 2v >>> mu, which also holds for mu = 0
-  assign product_re = 25'(update_ii) + 25'(update_qq);
-  assign product_im = 25'(update_qi) - 25'(update_iq);
+  assign product_re = update_re_sum + update_re_carry;
+  assign product_im = update_im_sum + update_im_carry;
   assign doubled_re = {product_re, 1'b0};
   assign doubled_im = {product_im, 1'b0};
 
@@ -493,26 +560,40 @@ module eq_lane #(
   end
 
   // new tap word
-  logic signed [26:0] updated_i;
-  logic signed [26:0] updated_q;
+  // The add is 18 bits wide. A delta outside 17 bits saturates the tap whatever the tap holds,
+  // so that case is detected from the scaled value alongside the add.
+  logic               delta_fits_i;
+  logic               delta_fits_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0]        carried_i;
+  logic [18:0]        carried_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] updated_i;
+  logic signed [17:0] updated_q;
   logic [15:0]        new_i;
   logic [15:0]        new_q;
   logic [31:0]        init_word;
 
-  assign updated_i = 27'(tap_i) + 27'(scaled_i >>> 1) + 27'(scaled_i[0]);
-  assign updated_q = 27'(tap_q) + 27'(scaled_q >>> 1) + 27'(scaled_q[0]);
+  assign delta_fits_i = scaled_i[25:17] == {9{scaled_i[25]}};
+  assign delta_fits_q = scaled_q[25:17] == {9{scaled_q[25]}};
+
+  // scaled[0] rides in as the carry of a 19-bit add, which maps to one fast adder
+  assign carried_i = {18'(tap_i), scaled_i[0]} + 19'(signed'(scaled_i[17:0]));
+  assign carried_q = {18'(tap_q), scaled_q[0]} + 19'(signed'(scaled_q[17:0]));
+  assign updated_i = carried_i[18:1];
+  assign updated_q = carried_q[18:1];
 
   always_comb begin
-    if (updated_i > 27'sd32767)
-      new_i = 16'h7fff;
-    else if (updated_i < -27'sd32768)
-      new_i = 16'h8000;
+    if (!delta_fits_i)
+      new_i = scaled_i[25] ? 16'h8000 : 16'h7fff;
+    else if (updated_i[17:15] != {3{updated_i[17]}})
+      new_i = updated_i[17] ? 16'h8000 : 16'h7fff;
     else
       new_i = updated_i[15:0];
-    if (updated_q > 27'sd32767)
-      new_q = 16'h7fff;
-    else if (updated_q < -27'sd32768)
-      new_q = 16'h8000;
+    if (!delta_fits_q)
+      new_q = scaled_q[25] ? 16'h8000 : 16'h7fff;
+    else if (updated_q[17:15] != {3{updated_q[17]}})
+      new_q = updated_q[17] ? 16'h8000 : 16'h7fff;
     else
       new_q = updated_q[15:0];
   end
