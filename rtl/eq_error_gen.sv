@@ -104,87 +104,125 @@ module eq_error_gen (
   end
 
   // squares, y at E_n + 1 and e_dd at E_n + 2 on the same squarers
+  // Each square is registered as three partial products of the root's upper and lower six
+  // bits, r^2 = 4096 h^2 + 128 h l + l^2, and the six parts are added in the next stage.
   logic signed [11:0] root_i;
   logic signed [11:0] root_q;
-  logic [22:0]        square_i;
-  logic [22:0]        square_q;
+  logic signed [5:0]  root_high_i;
+  logic signed [5:0]  root_high_q;
+  logic signed [6:0]  root_low_i;
+  logic signed [6:0]  root_low_q;
+  logic [10:0]        square_high_i;
+  logic [10:0]        square_high_q;
+  logic signed [12:0] square_cross_i;
+  logic signed [12:0] square_cross_q;
+  logic [11:0]        square_low_i;
+  logic [11:0]        square_low_q;
   logic [10:0]        radius_sum;
+  logic signed [11:0] soft_copy_i;
+  logic signed [11:0] soft_copy_q;
   logic signed [11:0] dd_error_i;
   logic signed [11:0] dd_error_q;
 
   assign root_i = radius_valid ? dd_error_i : soft_i;
   assign root_q = radius_valid ? dd_error_q : soft_q;
+  assign root_high_i = root_i[11:6];
+  assign root_high_q = root_q[11:6];
+  assign root_low_i = {1'b0, root_i[5:0]};
+  assign root_low_q = {1'b0, root_q[5:0]};
 
   always_ff @(posedge clk) begin
     if (symbol_valid || radius_valid) begin
-      square_i <= root_i * root_i;
-      square_q <= root_q * root_q;
+      square_high_i <= 11'(root_high_i * root_high_i);
+      square_high_q <= 11'(root_high_q * root_high_q);
+      square_cross_i <= 13'(root_high_i * root_low_i);
+      square_cross_q <= 13'(root_high_q * root_low_q);
+      square_low_i <= 12'(root_low_i * root_low_i);
+      square_low_q <= 12'(root_low_q * root_low_q);
     end
   end
 
+  // the soft symbol is copied for the error product, so that it is local to this unit
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
       radius_sum <= decision_i * decision_i + decision_q * decision_q;
+      soft_copy_i <= soft_i;
+      soft_copy_q <= soft_q;
       dd_error_i <= decision_i * 12'sd32 - soft_i;
       dd_error_q <= decision_q * 12'sd32 - soft_q;
     end
   end
 
   // power and radii, E_n + 2
+  // The radius products are registered as two parts of the scale and added, less the power, in
+  // the next stage.
   logic [23:0] power_sum;
-  logic [25:0] cma_full;
-  logic [21:0] rde_full;
-  logic [17:0] radius_cma;
-  logic [15:0] radius_rde;
+  logic [20:0] cma_low;
+  logic [20:0] cma_high;
+  logic [15:0] rde_low;
+  logic [15:0] rde_high;
 
-  assign power_sum = square_i + square_q;
-  assign cma_full = modulus_copy * scale_copy;
-  assign rde_full = radius_sum * scale_copy;
+  assign power_sum = (24'(square_high_i) + 24'(square_high_q)) * 24'd4096 + (24'(square_cross_i) + 24'(square_cross_q)) * 24'd128 + 24'(square_low_i) + 24'(square_low_q);
 
-  // R_rde = (4 * (di^2 + dq^2) * scale) >> 8, with the factor 4 folded into the shift
   always_ff @(posedge clk) begin
     if (radius_valid) begin
       q <= 16'(power_sum >> 8);
-      radius_cma <= 18'(cma_full >> 8);
-      radius_rde <= 16'(rde_full >> 6);
+      cma_low <= modulus_copy * scale_copy[4:0];
+      cma_high <= modulus_copy * scale_copy[9:5];
+      rde_low <= radius_sum * scale_copy[4:0];
+      rde_high <= radius_sum * scale_copy[9:5];
     end
   end
 
   // radius distance and statistics samples, E_n + 3
+  // R - q is taken as (R_full - 256 q) >>> 8, which floors exactly as R_full >> 8 does. For RDE
+  // the factor 4 of the radius is folded into the shift.
+  logic signed [26:0] cma_offset;
+  logic signed [22:0] rde_offset;
   logic signed [18:0] distance;
   logic signed [18:0] distance_cma;
+  logic signed [18:0] distance_rde;
   logic [18:0]        distance_size;
   logic [15:0]        disp_sample;
   logic [11:0]        mse_sample;
 
-  assign distance_cma = 19'(radius_cma) - 19'(q);
+  assign cma_offset = 27'(cma_high) * 27'd32 + 27'(cma_low) - 27'(q) * 27'd256;
+  assign rde_offset = 23'(rde_high) * 23'd32 + 23'(rde_low) - 23'(q) * 23'd64;
+  assign distance_cma = 19'(cma_offset >>> 8);
+  assign distance_rde = 19'(rde_offset >>> 6);
   assign distance_size = distance_cma < 0 ? 19'(-distance_cma) : 19'(distance_cma);
 
   always_ff @(posedge clk) begin
     if (q_valid) begin
-      distance <= error_mode == MODE_RDE ? 19'(radius_rde) - 19'(q) : distance_cma;
+      distance <= error_mode == MODE_RDE ? distance_rde : distance_cma;
       disp_sample <= distance_size > 19'd65535 ? 16'hffff : distance_size[15:0];
       mse_sample <= (power_sum >> 4) > 24'd4095 ? 12'hfff : 12'(power_sum >> 4);
     end
   end
 
-  // product y * (R - q) in two halves, E_n + 4
-  logic signed [21:0] part_low_i;
-  logic signed [21:0] part_low_q;
-  logic signed [20:0] part_high_i;
-  logic signed [20:0] part_high_q;
-  logic signed [10:0] distance_low;
-  logic signed [8:0]  distance_high;
+  // product y * (R - q) in three parts of the distance, E_n + 4
+  logic signed [19:0] part_low_i;
+  logic signed [19:0] part_low_q;
+  logic signed [18:0] part_middle_i;
+  logic signed [18:0] part_middle_q;
+  logic signed [17:0] part_high_i;
+  logic signed [17:0] part_high_q;
+  logic signed [7:0]  distance_low;
+  logic signed [6:0]  distance_middle;
+  logic signed [5:0]  distance_high;
 
-  assign distance_low = {1'b0, distance[9:0]};
-  assign distance_high = distance[18:10];
+  assign distance_low = {1'b0, distance[6:0]};
+  assign distance_middle = {1'b0, distance[12:7]};
+  assign distance_high = distance[18:13];
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      part_low_i <= soft_i * distance_low;
-      part_low_q <= soft_q * distance_low;
-      part_high_i <= soft_i * distance_high;
-      part_high_q <= soft_q * distance_high;
+      part_low_i <= soft_copy_i * distance_low;
+      part_low_q <= soft_copy_q * distance_low;
+      part_middle_i <= soft_copy_i * distance_middle;
+      part_middle_q <= soft_copy_q * distance_middle;
+      part_high_i <= soft_copy_i * distance_high;
+      part_high_q <= soft_copy_q * distance_high;
     end
   end
 
@@ -224,8 +262,8 @@ module eq_error_gen (
   logic signed [13:0] blind_error_i;
   logic signed [13:0] blind_error_q;
 
-  assign blind_i = 30'(part_high_i) * 30'sd1024 + 30'(part_low_i) + 30'sd2048;
-  assign blind_q = 30'(part_high_q) * 30'sd1024 + 30'(part_low_q) + 30'sd2048;
+  assign blind_i = 30'(part_high_i) * 30'sd8192 + 30'(part_middle_i) * 30'sd128 + 30'(part_low_i) + 30'sd2048;
+  assign blind_q = 30'(part_high_q) * 30'sd8192 + 30'(part_middle_q) * 30'sd128 + 30'(part_low_q) + 30'sd2048;
   assign blind_rounded_i = 18'(blind_i >>> 12);
   assign blind_rounded_q = 18'(blind_q >>> 12);
 

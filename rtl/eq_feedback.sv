@@ -192,8 +192,13 @@ module eq_feedback #(
   end
 
   // feedback sum G(n) = 8 * sum of b * d, with the rounding constant of y taken out
+  // The sum of each pair of products is registered before it is accumulated, so G(n) is
+  // registered at E_n - 2, one clock ahead of F - G. The rounding constant enters with the
+  // first pair.
   logic signed [23:0] pair_i;
   logic signed [23:0] pair_q;
+  logic signed [23:0] pair_sum_i;
+  logic signed [23:0] pair_sum_q;
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
   logic signed [28:0] feedback_i;
@@ -203,24 +208,29 @@ module eq_feedback #(
   assign pair_q = 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
 
   always_ff @(posedge clk) begin
+    pair_sum_i <= pair_i;
+    pair_sum_q <= pair_q;
+  end
+
+  always_ff @(posedge clk) begin
     case (phase)
-      3'd3: begin
-        sum_i <= 25'(pair_i);
-        sum_q <= 25'(pair_q);
+      3'd4: begin
+        sum_i <= 25'(pair_sum_i) - 25'sd256;
+        sum_q <= 25'(pair_sum_q) - 25'sd256;
       end
-      3'd4,
-      3'd1: begin
-        sum_i <= sum_i + 25'(pair_i);
-        sum_q <= sum_q + 25'(pair_q);
+      3'd5,
+      3'd2: begin
+        sum_i <= sum_i + 25'(pair_sum_i);
+        sum_q <= sum_q + 25'(pair_sum_q);
       end
       default: ;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
-      feedback_i <= ((29'(sum_i) + 29'(pair_i)) <<< 3) - 29'sd2048;
-      feedback_q <= ((29'(sum_q) + 29'(pair_q)) <<< 3) - 29'sd2048;
+    if (phase == 3'd3) begin
+      feedback_i <= (29'(sum_i) + 29'(pair_sum_i)) <<< 3;
+      feedback_q <= (29'(sum_q) + 29'(pair_sum_q)) <<< 3;
     end
   end
 

@@ -60,8 +60,9 @@ module eq_mode_ctrl #(
   // in clocks from the decision of m.
   localparam logic [5:0] SKIP_CLOCKS = 6'(24 + LANES);
 
-  // the last port B write of a launched error or action is made 11 clocks after its decision
-  localparam logic [3:0] DRAIN_CLOCKS = 4'd11;
+  // the last port B write of a launched error or action is made 11 clocks after its decision,
+  // and the count is loaded from the decision register one clock later
+  localparam logic [3:0] DRAIN_CLOCKS = 4'd10;
 
   // forced restore, taken by the first symbol whose copy follows the command
   logic restore_pending;
@@ -132,6 +133,38 @@ module eq_mode_ctrl #(
   assign rde_step = &rde_counter ? rde_counter : rde_counter + 16'd1;
   assign snap_step = &snap_counter ? snap_counter : snap_counter + 16'd1;
 
+  // limit comparisons
+  // The counters hold from the previous decision and the limits from the copy at E_n + 1, so
+  // the comparisons of the stepped counters are registered at E_n + 2, three clocks ahead of
+  // the decision. A counter at 65535 steps to itself, which reaches every limit, as does the
+  // 17-bit sum.
+  logic copy_valid;
+  logic unlock_reach;
+  logic unlock_free;
+  logic trial_reach;
+  logic rde_reach;
+  logic snap_reach;
+  logic loss_reach;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      copy_valid <= 1'b0;
+    else
+      copy_valid <= symbol_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_valid) begin
+      unlock_reach <= 17'(unlock_counter) + 17'd1 >= 17'(unlock_count_copy);
+      unlock_free <= unlock_count_copy == 16'd0;
+      trial_reach <= 17'(trial_counter) + 17'd1 >= 17'(trial_limit_copy);
+      rde_reach <= 17'(rde_counter) + 17'd1 >= 17'(rde_limit_copy);
+      snap_reach <= 17'(snap_counter) + 17'd1 >= 17'(snap_interval_copy);
+    end
+  end
+
+  assign loss_reach = unlock_above ? unlock_reach : unlock_free;
+
   // decision for symbol n, made once its statistics are in
   logic [1:0]  next_mode;
   logic [15:0] next_unlock;
@@ -144,7 +177,6 @@ module eq_mode_ctrl #(
   logic [1:0]  action;
   logic        loss;
   logic        rejected;
-  logic        launch;
 
   always_comb begin
     next_mode = mode;
@@ -190,7 +222,7 @@ module eq_mode_ctrl #(
               admit = 1'b1;
               next_mode = MODE_LOCK;
               next_snap_pending = 1'b1;
-            end else if (disp > rde_exit_copy || rde_step >= rde_limit_copy) begin
+            end else if (disp > rde_exit_copy || rde_reach) begin
               action = ACTION_INIT;
               next_mode = MODE_BLIND;
             end else begin
@@ -199,7 +231,7 @@ module eq_mode_ctrl #(
           end
 
           MODE_LOCK: begin
-            if (unlock_step >= unlock_count_copy) begin
+            if (loss_reach) begin
               loss = 1'b1;
               if (restore_copy && snap_valid) begin
                 action = ACTION_RESTORE;
@@ -216,7 +248,7 @@ module eq_mode_ctrl #(
                 next_snap = 16'd0;
                 next_snap_pending = 1'b0;
                 next_snap_valid = 1'b1;
-              end else if (snap_step >= snap_interval_copy && lock_below && unlock_step == 16'd0) begin
+              end else if (snap_reach && lock_below && !unlock_above) begin
                 action = ACTION_SNAPSHOT;
                 next_snap = 16'd0;
                 next_snap_valid = 1'b1;
@@ -232,7 +264,7 @@ module eq_mode_ctrl #(
             if (lock_below) begin
               admit = 1'b1;
               next_mode = MODE_LOCK;
-            end else if (trial_step >= trial_limit_copy) begin
+            end else if (trial_reach) begin
               action = ACTION_INIT;
               next_mode = MODE_BLIND;
             end else begin
@@ -252,8 +284,6 @@ module eq_mode_ctrl #(
     if (skip_count != 6'd0)
       admit = 1'b0;
   end
-
-  assign launch = admit || action != ACTION_NONE;
 
   // decision register, E_n + 5
   always_ff @(posedge clk) begin
@@ -290,6 +320,9 @@ module eq_mode_ctrl #(
 
   // skip window and drain
   logic [3:0] drain_count;
+  logic       dec_launch;
+
+  assign dec_launch = dec_valid && (dec_admit || dec_action != ACTION_NONE);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -300,7 +333,7 @@ module eq_mode_ctrl #(
         skip_count <= SKIP_CLOCKS;
       else if (skip_count != 6'd0)
         skip_count <= skip_count - 6'd1;
-      if (stat_valid && launch)
+      if (dec_launch)
         drain_count <= DRAIN_CLOCKS;
       else if (drain_count != 4'd0)
         drain_count <= drain_count - 4'd1;
@@ -321,7 +354,7 @@ module eq_mode_ctrl #(
         freeze_time <= 3'd0;
       else if (freeze_time != 3'd5)
         freeze_time <= freeze_time + 3'd1;
-      st_quiet <= cfg_freeze && freeze_time == 3'd5 && drain_count <= 4'd2;
+      st_quiet <= cfg_freeze && freeze_time == 3'd5 && drain_count <= 4'd2 && !dec_launch;
     end
   end
 

@@ -69,11 +69,14 @@ module eq_modulus (
   logic [23:0] remainder;
   logic [25:0] divisor;
   logic [9:0]  quotient;
+  logic [26:0] trial;
   logic        fits;
   logic [10:0] result;
   logic [9:0]  scale_next;
 
-  assign fits = 26'(remainder) >= divisor;
+  // one subtractor gives both the comparison and the new remainder
+  assign trial = 27'(remainder) - 27'(divisor);
+  assign fits = trial[26:24] == 3'd0;
   assign result = {quotient, fits};
 
   always_ff @(posedge clk) begin
@@ -91,7 +94,7 @@ module eq_modulus (
       divisor <= {(power == 16'd0 ? 16'd1 : power), 10'd0};
     end else if (steps != 4'd0) begin
       if (fits)
-        remainder <= remainder - 24'(divisor);
+        remainder <= trial[23:0];
       divisor <= divisor >> 1;
       quotient <= result[9:0];
     end
