@@ -1,0 +1,418 @@
+Rudbeckia-EQ physical design
+============================
+
+The block is a flat IHP SG13G2 layout of 3,826.08 x 956.34 um with six
+two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in two rows. The tap
+banks form the north row and the history banks the south row, one column for
+each lane, and the logic of a lane fills the middle band between its two
+banks. The feedback section, the error generator and the mode controller take
+the east region beside the last lane. Samples enter on the west edge, symbols
+leave on the east edge and the status outputs to the decoder leave on the
+north edge over the east region. The register interface, the register clock
+and the test ports are on the south edge of the east region, and ``clk`` enters
+from the south in a gap between two history banks.
+
+.. figure:: figures/run05_global_place.png
+
+   Global placement of run 05. Cells show as their Metal1 pins (grey). The
+   SRAM rows along the north and south edges show their supply pins
+   (yellow), the keep-outs between banks are red and the unit regions blue.
+
+
+Outline
+-------
+
+The outline is a 4:1 rectangle sized for 50% utilization, counted as
+standard cells and macros over the core area. The cell area comes from the
+first synthesis at ``LANES`` = 3 (run 02), with an allowance for what scan,
+the clock tree and repair add later. The allowance was measured at global
+placement of run 01, the four-lane netlist, where tie cells added 6.6% of
+the synthesized logic and electrical repair (fanout, slew and capacitance)
+32%. Another 6% is left for the clock tree and timing repair.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized logic, 58,191 cells without buffers and ties
+     - 785,167
+   * - scan swap, 5,383 flops at +14.52 um2 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``)
+     - 78,135
+   * - ties, repair and clock tree, 45% of the synthesized logic
+     - 353,325
+   * - six SRAMs of 702.83 x 136.97 um
+     - 577,600
+   * - total
+     - 1,794,227
+   * - core area for 50%
+     - 3,588,454
+
+The core is 3,795.36 x 948.78 um (7,907 sites of 0.48 um, 251 rows of 3.78
+um), 3,600,962 um2, which puts the total at 49.8%. The die adds 15.36 um on
+the west and east sides and 3.78 um on the north and south sides. The core
+therefore starts at (15.36, 3.78) um, and every x below is measured from the
+die's west edge and every y from its south edge.
+
+For the reduced outline the same total must come to 56%. At the same width
+this needs 3,204,000 um2 of core, so the north edge moves down by about 105
+um (28 rows) and the tap row with it.
+
+
+Macros
+------
+
+Lane ``l``'s banks stand at x = 15.36 + 733.44 ``l`` um. The pitch is the
+bank width plus a 30 um gap, rounded up to the site grid, which leaves gaps of
+30.61 um. The tap banks are flush with the north core edge in orientation R0,
+so their pins, which all lie on one long side of the macro, face south. The
+history banks are flush with the south core edge in orientation MX, so their
+pins face north. Every lane therefore reads and writes both banks across its
+own middle band, and the flops at the SRAM outputs sit just inside the band.
+
+.. list-table:: SRAM placement
+   :header-rows: 1
+
+   * - Lane
+     - x (um)
+     - Tap bank (R0), y (um)
+     - History bank (MX), y (um)
+   * - 0
+     - 15.36 to 718.19
+     - 815.59 to 952.56
+     - 3.78 to 140.75
+   * - 1
+     - 748.80 to 1,451.63
+     - 815.59 to 952.56
+     - 3.78 to 140.75
+   * - 2
+     - 1,482.24 to 2,185.07
+     - 815.59 to 952.56
+     - 3.78 to 140.75
+
+The gaps between the banks of neighbouring lanes are hard placement
+blockages, so the only cells near the macros are those in the middle band
+(140.75 to 815.59 um, 674.84 um high). Metal1 to Metal3 are obstructed over
+the whole macro and Metal4 between its supply pins, so signals cross an SRAM
+row only on Metal5, between the supply straps.
+
+The floorplan script finds the banks by master name and takes the lane from
+the instance name (``lane[l].unit.tap_bank.macro``,
+``lane[l].unit.history_bank.macro``), so it serves any lane count that fits.
+
+
+Regions
+-------
+
+The flops of three groups of units are pulled into regions, found by
+instance name. After synthesis only the flops carry their unit's name, so the
+groups hold flops alone and the combinational cells follow them in global
+placement. The regions guide global placement only and are removed before
+legalization, because the detailed placer keeps every cell outside a group
+out of a region and would push the units' logic and the repair buffers out of
+the east region.
+
+.. list-table:: Unit regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - x (um)
+     - y (um)
+   * - ``input_fifo``
+     - ``input_fifo``
+     - 15.36 to 135.36
+     - 140.75 to 815.59
+   * - ``registers``
+     - ``reg_bank``, ``modulus``
+     - 1,985.07 to 2,185.07
+     - 140.75 to 815.59
+   * - ``decision``
+     - ``feedback``, ``error_gen``, ``mode_ctrl``
+     - 2,185.07 to 3,810.72
+     - 3.78 to 952.56
+
+The register bank and the modulus estimator are outside the six-clock
+decision loop, so they take the east end of the last lane's band and leave the
+east region to the loop. The east region is 1,625.65 um wide, much wider than
+the loop needs, because three lanes fill less of a 4:1 outline than four.
+
+
+Pins
+----
+
+Every pin lies on a routing track of its layer. West and east pins are placed
+from the south edge, within the middle band and below the reduced outline's
+tap row, so that the reduced outline keeps them where they are. North pins
+keep their x positions there too.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``sample_valid``, ``sample_i``, ``sample_q``
+     - west
+     - Metal3
+     - y = 319.20 to 487.20, 8.4 apart
+   * - ``symbol_*`` (38 pins)
+     - east
+     - Metal3
+     - y = 247.80 to 558.60, 8.4 apart
+   * - ``status_lock``, ``status_mode``, ``status_mse``
+     - north
+     - Metal4
+     - x = 2,224.32 to 2,291.52, 4.8 apart
+   * - ``clk``, ``rst_n``
+     - south
+     - Metal4
+     - x = 1,464.00 and 1,468.80, in the gap west of lane 2
+   * - ``s_axi_*``, ``clk_reg``, ``reg_rst_n``, ``test_mode``,
+       ``scan_enable``, ``scan_in``, ``scan_out`` (126 pins)
+     - south
+     - Metal4
+     - x = 2,204.16 to 2,564.16, 2.88 apart
+
+With an odd lane count no gap lies at the middle of the lane span. ``clk``
+enters in the gap west of lane 2, which lies nearer the flops of the east
+region.
+
+
+Power grid
+----------
+
+The block has one supply. The SRAM array supply ``VDDARRAY!`` joins ``VDD``,
+as do ``VDD!`` and the cells' ``VDD``.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails along the cell rows
+     - 0.44
+     - 3.78
+   * - Metal5
+     - east-west straps over each SRAM, ``VDD`` first, offset 5.3 um from
+       the macro edge, ``VSS`` 8 um above it
+     - 3.0
+     - 20.0
+   * - TopMetal1
+     - north-south stripes over the whole die, ``VDD`` and ``VSS`` 4.0 um
+       apart, the block's supply pins
+     - 2.2
+     - 50.4
+   * - TopMetal2
+     - none, it belongs to the top level
+     -
+     -
+
+The rails reach TopMetal1 through via stacks where they cross a stripe. The
+SRAM supply pins run north-south on Metal4. ``VDD!`` takes the third of the
+bank nearest its pin edge, up to 47.05 um from that edge, and ``VDDARRAY!``
+the rest, from 53.41 um. The 20 um strap pitch crosses both parts, and the
+5.3 um offset keeps every ``VDD`` strap clear of both pin ends in both
+orientations (the ends lie at 7.05 and 13.41 um modulo 20 in R0 and at 3.56
+and 9.93 um in MX), so that no strap touches a pin without room for a via.
+The top level feeds the block where its TopMetal2 straps cross the TopMetal1
+stripes. The static drop limit is 3% on each rail.
+
+
+Clocks
+------
+
+``clk`` (7.0 ns) enters at x = 1,464 um, near the middle of the 3,795 um core,
+and its tree is to be balanced from there. The SRAM clock pins are to be
+tapped ahead of the register leaves so that they see the clock about 0.5 ns
+before the flops, which covers the macros' input hold and leaves the 5.3 ns
+read path its room. ``clk_reg`` (14.0 ns, rising edges aligned with ``clk``)
+has a small tree of its own in the south-east, to be built to ``clk``'s
+insertion delay so that the two clocks' mean arrivals at their registers lie
+within 0.2 ns at both corners.
+
+Six clock gates (``sg13g2_slgcp_1`` behind ``eq_clock_gate``) cut the clock to
+each lane's update path, to the DFE taps and their snapshot, and to the
+register bank. Their test enable is ``test_mode``.
+
+The clock tree is not built yet. Every figure below is taken with ideal
+clocks.
+
+
+Scan
+----
+
+Every flop is swapped for its scan twin right after the floorplan, before the
+power grid, and its scan enable joins ``scan_enable``. After global placement
+the flops are stitched by location into eight chains. The ``clk`` flops are
+cut into seven strips from west to east, one chain each, so that each chain
+serves one stretch of the lanes and the east region. Chain 7 takes the
+``clk_reg`` flops. Within a chain the flops are visited in columns 40 um wide,
+up one column and down the next. The second stage of each reset synchronizer
+follows its first stage, so no chain ends on a first stage and a first stage
+drives only its own second stage. A ``sg13g2_buf_4`` at the last flop of each
+chain drives its ``scan_out`` port, which the RTL ties low.
+
+.. list-table:: Scan chains (run 05)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - 750 to 752
+   * - 7
+     - ``clk_reg``
+     - 282
+
+
+Constraints
+-----------
+
+Each mode has its own SDC: ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The flow closes timing on ``func``, which also
+times the shift paths between flops, since the scan flops' setup and hold
+checks hold in either value of ``scan_enable``. Port budgets count from the
+mean clock arrival at the registers (``at_mean_arrival``), so they follow the
+clock tree once it is built.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 7.0 ns
+     - 40.0 ns
+   * - ``clk_reg``
+     - 14.0 ns, rising edges aligned with ``clk``
+     - 40.0 ns
+   * - uncertainty
+     - 0.21 ns setup, 0.05 ns hold
+     - 0.21 ns setup, 0.05 ns hold
+   * - derates
+     - 5% early and late on cells and nets
+     - 5% early and late on cells and nets
+   * - case analysis
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+     - ``test_mode`` = 1, ``scan_enable`` = 1
+   * - drivers and loads
+     - ``sg13g2_buf_4``, 20 fF on every port
+     - ``sg13g2_buf_4``, 20 fF on every port
+
+.. list-table:: Port delays in ``func`` (minimum 0 ns throughout)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Maximum delay (ns)
+   * - ``sample_*`` inputs
+     - ``clk``
+     - 2.8
+   * - ``symbol_*`` outputs
+     - ``clk``
+     - 3.15
+   * - ``status_*`` outputs
+     - ``clk``
+     - 3.5
+   * - ``s_axi_*`` inputs and outputs
+     - ``clk_reg``
+     - 7.0
+   * - ``rst_n``, ``test_mode``, ``scan_enable``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.5
+   * - ``reg_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_reg``
+     - 7.0
+
+In ``shift`` every input and output has 10 ns on its clock: the scan ports
+of chains 0 to 6, ``rst_n``, ``test_mode``, ``scan_enable``, ``sample_*``,
+``symbol_*`` and ``status_*`` on ``clk``, and the ports of chain 7,
+``reg_rst_n`` and ``s_axi_*`` on ``clk_reg``.
+
+The resets come from the modem's reset controller on their own clocks, so
+each is timed as an ordinary input of its clock with half a period from
+outside, and the two-flop synchronizer inside is kept for assertion and
+release on a known edge. The scan ports carry nothing in ``func`` and get half
+a period of their chain's clock, like the resets. The SDCs hold no false path,
+multicycle path or clock group, and the only exceptions are the case analyses
+above.
+
+
+Flow
+----
+
+The flow is ORFS, driven by the project's ``Makefile`` with eight threads
+(``NUM_CORES``). The settings are in ``flow/config.mk`` and
+``flow/synth.mk``, and the project's own Tcl is sourced from ORFS hooks.
+
+.. list-table:: Flow steps
+   :header-rows: 1
+
+   * - Target
+     - Step
+     - Project scripts
+   * - ``make synth``
+     - Yosys with ``read_slang``, the ABC area script (which maps for delay),
+       flat, slow corner, 7.0 ns target
+     - ``flow/synth.mk``
+   * - ``make floorplan``
+     - outline, tracks, SRAMs, keep-outs, regions, pins, ABC buffers
+       removed, scan swap, power grid
+     - ``flow/floorplan.tcl``, ``flow/geometry.tcl``, ``flow/pins.tcl``,
+       ``flow/make_tracks.tcl``, ``flow/scan_replace.tcl``, ``flow/pdn.tcl``
+   * - ``make global_place``
+     - timing-driven global placement at a density of 0.55 without the
+       routability mode, scan stitching, regions released
+     - ``flow/after_global_place.tcl``, ``flow/scan_stitch.tcl``
+   * - ``make place``
+     - electrical repair and detailed placement
+     -
+   * - ``make place_repair``
+     - setup repair and detailed placement
+     -
+   * - ``make timing``
+     - slack at both corners with placement parasitics
+     - ``flow/report_timing.tcl``
+   * - ``klayout -b -r flow/layout_image.py``
+     - placement picture of a placed DEF
+     - ``flow/layout_image.py``
+   * - ``make cts``, ``route``, ``finish``
+     - not scripted yet, they stop with a message
+     -
+
+Both corners are loaded throughout: the slow one (1.08 V, 125 C, with the
+SRAM's slow view) and the fast one (1.32 V, -40 C, with the SRAM's fast view
+at -55 C, the nearest it has). Signals are routed on Metal2 to Metal5, and
+Metal1 carries the cells' own pins.
+
+CI runs ``scripts/ci_flow.sh``. It runs the flow through global placement
+and stops on the first failure of the checks below, on the placed database.
+
+.. list-table:: CI checks of the placed design
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - ``flow/ci_checks.tcl``, once for each mode's SDC
+     - an SDC query that matches nothing, an unconstrained endpoint or input,
+       an unclocked register or a loop, a macro that is not fixed, lies
+       outside the die or off the manufacturing grid or overlaps another, a
+       supply pin not on its supply net, and a supply net that
+       ``check_power_grid`` finds open
+   * - ``signoff run signoff/rudbeckia_eq.toml --early``
+     - what sign-off's early run finds (written to ``build/signoff/ci_early``)
+   * - ``scripts/check_floorplan.py``
+     - an outline that is not 4:1 or more than one point from 50% by the
+       definition above, more than 60% placed utilization, a macro in the wrong
+       orientation, row or column, a gap between lanes outside 25 to 40 um or
+       not blocked, a pin on the wrong edge, layer or stretch, routing layers
+       other than Metal2 to Metal5, a supply shape on TopMetal2, and scan
+       chains that are not eight, not on their clocks, not covering every
+       flop or ending on a synchronizer's first stage
