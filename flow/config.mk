@@ -6,7 +6,7 @@ export FLOW_VARIANT ?= base
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR = $(PROJECT_DIR)/flow
 
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 include $(FLOW_DIR)/synth.mk
