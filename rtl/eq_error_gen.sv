@@ -124,15 +124,23 @@ module eq_error_gen (
   logic signed [11:0] dd_error_i;
   logic signed [11:0] dd_error_q;
 
-  assign root_i = radius_valid ? dd_error_i : soft_i;
-  assign root_q = radius_valid ? dd_error_q : soft_q;
+  // The select is a copy of radius_valid without reset, because radius_valid also enables
+  // most of the next stage and its fanout would slow the squarers.
+  logic square_error;
+
+  always_ff @(posedge clk) begin
+    square_error <= symbol_valid;
+  end
+
+  assign root_i = square_error ? dd_error_i : soft_i;
+  assign root_q = square_error ? dd_error_q : soft_q;
   assign root_high_i = root_i[11:6];
   assign root_high_q = root_q[11:6];
   assign root_low_i = {1'b0, root_i[5:0]};
   assign root_low_q = {1'b0, root_q[5:0]};
 
   always_ff @(posedge clk) begin
-    if (symbol_valid || radius_valid) begin
+    if (symbol_valid || square_error) begin
       square_high_i <= 11'(root_high_i * root_high_i);
       square_high_q <= 11'(root_high_q * root_high_q);
       square_cross_i <= 13'(root_high_i * root_low_i);
@@ -215,15 +223,14 @@ module eq_error_gen (
   assign distance_middle = {1'b0, distance[12:7]};
   assign distance_high = distance[18:13];
 
+  // no enable, because both factors hold from E_n + 3 until the error is taken at E_n + 5
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      part_low_i <= soft_copy_i * distance_low;
-      part_low_q <= soft_copy_q * distance_low;
-      part_middle_i <= soft_copy_i * distance_middle;
-      part_middle_q <= soft_copy_q * distance_middle;
-      part_high_i <= soft_copy_i * distance_high;
-      part_high_q <= soft_copy_q * distance_high;
-    end
+    part_low_i <= soft_copy_i * distance_low;
+    part_low_q <= soft_copy_q * distance_low;
+    part_middle_i <= soft_copy_i * distance_middle;
+    part_middle_q <= soft_copy_q * distance_middle;
+    part_high_i <= soft_copy_i * distance_high;
+    part_high_q <= soft_copy_q * distance_high;
   end
 
   // averages, E_n + 4, restarted by the first symbol after freeze is released

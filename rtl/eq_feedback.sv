@@ -86,108 +86,145 @@ module eq_feedback #(
   logic signed [11:0] dd_error_q;
 
   // product units
-  // Units 0 and 1 take the feedback sum in phases 2, 3, 0 and 1 and the update taps 5 to 8 in
-  // phases 4 and 5. Unit 2 takes the update taps 1 to 4 in phases 0 to 3.
-  logic signed [15:0] factor_i [3];
-  logic signed [15:0] factor_q [3];
+  // Units 0 and 1 take the feedback sum in phases 2, 3, 0 and 1, and unit 1 the update taps 6
+  // and 8 in phases 4 and 5. Unit 2 takes the update taps 1 to 5 and 7 in phases 0 to 5, so
+  // stream A needs no select after the product registers.
+  // Every operand is registered one clock ahead of its product, so the multipliers start from
+  // flops. The taps change only at the edge into phase 2 and the decisions only at the edge into
+  // phase 0, so the operands of those phases are taken from the values that these edges load.
+  logic signed [15:0] factor_i [2];
+  logic signed [15:0] factor_q [2];
   logic signed [5:0]  decision_i [3];
   logic signed [5:0]  decision_q [3];
+  logic signed [3:0]  decision_low_i [3];
+  logic signed [3:0]  decision_low_q [3];
+  logic signed [2:0]  decision_high_i [3];
+  logic signed [2:0]  decision_high_q [3];
+  logic signed [15:0] multiplicand_i [3];
+  logic signed [15:0] multiplicand_q [3];
+  logic signed [18:0] low_ii [3];
+  logic signed [18:0] low_qq [3];
+  logic signed [18:0] low_iq [3];
+  logic signed [18:0] low_qi [3];
+  logic signed [17:0] high_ii [3];
+  logic signed [17:0] high_qq [3];
+  logic signed [17:0] high_iq [3];
+  logic signed [17:0] high_qi [3];
   logic signed [20:0] product_ii [3];
   logic signed [20:0] product_qq [3];
   logic signed [20:0] product_iq [3];
   logic signed [20:0] product_qi [3];
+  logic signed [15:0] tap_load_i [8];
+  logic signed [15:0] tap_load_q [8];
+  logic               pending_next;
 
-  always_comb begin
-    factor_i[2] = 16'(dd_error_i);
-    factor_q[2] = 16'(dd_error_q);
+  assign pending_next = dfe_start || (pending && !difference_valid);
+
+  always_ff @(posedge clk) begin
     case (phase)
-      3'd0: begin
-        factor_i[0] = tap_i[0];
-        factor_q[0] = tap_q[0];
-        factor_i[1] = tap_i[1];
-        factor_q[1] = tap_q[1];
-        decision_i[0] = history_i[0];
-        decision_q[0] = history_q[0];
-        decision_i[1] = history_i[1];
-        decision_q[1] = history_q[1];
-      end
       3'd1: begin
-        factor_i[0] = tap_i[2];
-        factor_q[0] = tap_q[2];
-        factor_i[1] = tap_i[3];
-        factor_q[1] = tap_q[3];
-        decision_i[0] = history_i[2];
-        decision_q[0] = history_q[2];
-        decision_i[1] = history_i[3];
-        decision_q[1] = history_q[3];
+        factor_i[0] <= tap_load_i[4];
+        factor_q[0] <= tap_load_q[4];
+        factor_i[1] <= tap_load_i[5];
+        factor_q[1] <= tap_load_q[5];
+        decision_i[0] <= pending_next ? history_i[3] : history_i[4];
+        decision_q[0] <= pending_next ? history_q[3] : history_q[4];
+        decision_i[1] <= pending_next ? history_i[4] : history_i[5];
+        decision_q[1] <= pending_next ? history_q[4] : history_q[5];
+        decision_i[2] <= history_i[3];
+        decision_q[2] <= history_q[3];
       end
       3'd2: begin
-        factor_i[0] = tap_i[4];
-        factor_q[0] = tap_q[4];
-        factor_i[1] = tap_i[5];
-        factor_q[1] = tap_q[5];
-        decision_i[0] = pending ? history_i[3] : history_i[4];
-        decision_q[0] = pending ? history_q[3] : history_q[4];
-        decision_i[1] = pending ? history_i[4] : history_i[5];
-        decision_q[1] = pending ? history_q[4] : history_q[5];
+        factor_i[0] <= tap_i[6];
+        factor_q[0] <= tap_q[6];
+        factor_i[1] <= tap_i[7];
+        factor_q[1] <= tap_q[7];
+        decision_i[0] <= pending ? history_i[5] : history_i[6];
+        decision_q[0] <= pending ? history_q[5] : history_q[6];
+        decision_i[1] <= pending ? history_i[6] : history_i[7];
+        decision_q[1] <= pending ? history_q[6] : history_q[7];
+        decision_i[2] <= history_i[4];
+        decision_q[2] <= history_q[4];
       end
       3'd3: begin
-        factor_i[0] = tap_i[6];
-        factor_q[0] = tap_q[6];
-        factor_i[1] = tap_i[7];
-        factor_q[1] = tap_q[7];
-        decision_i[0] = pending ? history_i[5] : history_i[6];
-        decision_q[0] = pending ? history_q[5] : history_q[6];
-        decision_i[1] = pending ? history_i[6] : history_i[7];
-        decision_q[1] = pending ? history_q[6] : history_q[7];
+        factor_i[1] <= 16'(dd_error_i);
+        factor_q[1] <= 16'(dd_error_q);
+        decision_i[1] <= history_i[6];
+        decision_q[1] <= history_q[6];
+        decision_i[2] <= history_i[5];
+        decision_q[2] <= history_q[5];
       end
       3'd4: begin
-        factor_i[0] = 16'(dd_error_i);
-        factor_q[0] = 16'(dd_error_q);
-        factor_i[1] = 16'(dd_error_i);
-        factor_q[1] = 16'(dd_error_q);
-        decision_i[0] = history_i[5];
-        decision_q[0] = history_q[5];
-        decision_i[1] = history_i[6];
-        decision_q[1] = history_q[6];
+        factor_i[1] <= 16'(dd_error_i);
+        factor_q[1] <= 16'(dd_error_q);
+        decision_i[1] <= history_i[8];
+        decision_q[1] <= history_q[8];
+        decision_i[2] <= history_i[7];
+        decision_q[2] <= history_q[7];
+      end
+      3'd5: begin
+        factor_i[0] <= tap_i[2];
+        factor_q[0] <= tap_q[2];
+        factor_i[1] <= tap_i[3];
+        factor_q[1] <= tap_q[3];
+        decision_i[0] <= difference_valid ? history_i[1] : history_i[2];
+        decision_q[0] <= difference_valid ? history_q[1] : history_q[2];
+        decision_i[1] <= difference_valid ? history_i[2] : history_i[3];
+        decision_q[1] <= difference_valid ? history_q[2] : history_q[3];
+        decision_i[2] <= difference_valid ? history_i[0] : history_i[1];
+        decision_q[2] <= difference_valid ? history_q[0] : history_q[1];
       end
       default: begin
-        factor_i[0] = 16'(dd_error_i);
-        factor_q[0] = 16'(dd_error_q);
-        factor_i[1] = 16'(dd_error_i);
-        factor_q[1] = 16'(dd_error_q);
-        decision_i[0] = history_i[7];
-        decision_q[0] = history_q[7];
-        decision_i[1] = history_i[8];
-        decision_q[1] = history_q[8];
-      end
-    endcase
-    case (phase)
-      3'd0: begin
-        decision_i[2] = history_i[1];
-        decision_q[2] = history_q[1];
-      end
-      3'd1: begin
-        decision_i[2] = history_i[2];
-        decision_q[2] = history_q[2];
-      end
-      3'd2: begin
-        decision_i[2] = history_i[3];
-        decision_q[2] = history_q[3];
-      end
-      default: begin
-        decision_i[2] = history_i[4];
-        decision_q[2] = history_q[4];
+        factor_i[0] <= tap_i[0];
+        factor_q[0] <= tap_q[0];
+        factor_i[1] <= tap_i[1];
+        factor_q[1] <= tap_q[1];
+        decision_i[0] <= history_i[0];
+        decision_q[0] <= history_q[0];
+        decision_i[1] <= history_i[1];
+        decision_q[1] <= history_q[1];
+        decision_i[2] <= history_i[2];
+        decision_q[2] <= history_q[2];
       end
     endcase
   end
 
+  // products in two parts of the decision, d = 8 high + low, added where they are used
+  assign multiplicand_i[0] = factor_i[0];
+  assign multiplicand_q[0] = factor_q[0];
+  assign multiplicand_i[1] = factor_i[1];
+  assign multiplicand_q[1] = factor_q[1];
+  assign multiplicand_i[2] = 16'(dd_error_i);
+  assign multiplicand_q[2] = 16'(dd_error_q);
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      decision_low_i[u] = {1'b0, decision_i[u][2:0]};
+      decision_low_q[u] = {1'b0, decision_q[u][2:0]};
+      decision_high_i[u] = decision_i[u][5:3];
+      decision_high_q[u] = decision_q[u][5:3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int u = 0; u < 3; u++) begin
-      product_ii[u] <= factor_i[u] * decision_i[u];
-      product_qq[u] <= factor_q[u] * decision_q[u];
-      product_iq[u] <= factor_i[u] * decision_q[u];
-      product_qi[u] <= factor_q[u] * decision_i[u];
+      low_ii[u] <= multiplicand_i[u] * decision_low_i[u];
+      low_qq[u] <= multiplicand_q[u] * decision_low_q[u];
+      low_iq[u] <= multiplicand_i[u] * decision_low_q[u];
+      low_qi[u] <= multiplicand_q[u] * decision_low_i[u];
+      high_ii[u] <= multiplicand_i[u] * decision_high_i[u];
+      high_qq[u] <= multiplicand_q[u] * decision_high_q[u];
+      high_iq[u] <= multiplicand_i[u] * decision_high_q[u];
+      high_qi[u] <= multiplicand_q[u] * decision_high_i[u];
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      product_ii[u] = 21'(high_ii[u]) * 21'sd8 + 21'(low_ii[u]);
+      product_qq[u] = 21'(high_qq[u]) * 21'sd8 + 21'(low_qq[u]);
+      product_iq[u] = 21'(high_iq[u]) * 21'sd8 + 21'(low_iq[u]);
+      product_qi[u] = 21'(high_qi[u]) * 21'sd8 + 21'(low_qi[u]);
     end
   end
 
@@ -361,12 +398,7 @@ module eq_feedback #(
   end
 
   // update, scaled: s = 2 e conj(d) >>> mu, so that rnd(v, mu) = floor(s / 2) + s[0]
-  // Stream A carries taps 1 to 4 from unit 2 and taps 5 and 7 from unit 0, stream B taps 6 and 8.
-  logic               from_unit2;
-  logic signed [20:0] stream_ii;
-  logic signed [20:0] stream_qq;
-  logic signed [20:0] stream_iq;
-  logic signed [20:0] stream_qi;
+  // Stream A carries taps 1 to 5 and 7 from unit 2, stream B taps 6 and 8 from unit 1.
   logic signed [20:0] update_a_re;
   logic signed [20:0] update_a_im;
   logic signed [20:0] update_b_re;
@@ -380,13 +412,8 @@ module eq_feedback #(
   logic signed [21:0] scaled_b_re;
   logic signed [21:0] scaled_b_im;
 
-  assign from_unit2 = phase >= 3'd1 && phase <= 3'd4;
-  assign stream_ii = from_unit2 ? product_ii[2] : product_ii[0];
-  assign stream_qq = from_unit2 ? product_qq[2] : product_qq[0];
-  assign stream_iq = from_unit2 ? product_iq[2] : product_iq[0];
-  assign stream_qi = from_unit2 ? product_qi[2] : product_qi[0];
-  assign update_a_re = stream_ii + stream_qq;
-  assign update_a_im = stream_qi - stream_iq;
+  assign update_a_re = product_ii[2] + product_qq[2];
+  assign update_a_im = product_qi[2] - product_iq[2];
   assign update_b_re = product_ii[1] + product_qq[1];
   assign update_b_im = product_qi[1] - product_iq[1];
   assign doubled_a_re = {update_a_re, 1'b0};
@@ -405,6 +432,8 @@ module eq_feedback #(
   logic [2:0]         stream_tap;
   logic signed [15:0] stream_tap_i;
   logic signed [15:0] stream_tap_q;
+  logic signed [15:0] stream_b_tap_i;
+  logic signed [15:0] stream_b_tap_q;
   logic signed [22:0] stepped_a_i;
   logic signed [22:0] stepped_a_q;
   logic signed [22:0] stepped_b_i;
@@ -416,23 +445,62 @@ module eq_feedback #(
   logic signed [15:0] next_i [6];
   logic signed [15:0] next_q [6];
 
-  always_comb begin
+  // tap of stream A in the next phase
+  always_ff @(posedge clk) begin
     case (phase)
-      3'd2: stream_tap = 3'd0;
-      3'd3: stream_tap = 3'd1;
-      3'd4: stream_tap = 3'd2;
-      3'd5: stream_tap = 3'd3;
-      3'd0: stream_tap = 3'd4;
-      default: stream_tap = 3'd6;
+      3'd1: stream_tap <= 3'd0;
+      3'd2: stream_tap <= 3'd1;
+      3'd3: stream_tap <= 3'd2;
+      3'd4: stream_tap <= 3'd3;
+      3'd5: stream_tap <= 3'd4;
+      default: stream_tap <= 3'd6;
     endcase
   end
 
-  assign stream_tap_i = tap_i[stream_tap];
-  assign stream_tap_q = tap_q[stream_tap];
+  // tap values of both streams for the next phase, tap 1 taken as the landing loads it
+  always_ff @(posedge clk) begin
+    case (phase)
+      3'd1: begin
+        stream_tap_i <= tap_load_i[0];
+        stream_tap_q <= tap_load_q[0];
+      end
+      3'd2: begin
+        stream_tap_i <= tap_i[1];
+        stream_tap_q <= tap_q[1];
+      end
+      3'd3: begin
+        stream_tap_i <= tap_i[2];
+        stream_tap_q <= tap_q[2];
+      end
+      3'd4: begin
+        stream_tap_i <= tap_i[3];
+        stream_tap_q <= tap_q[3];
+      end
+      3'd5: begin
+        stream_tap_i <= tap_i[4];
+        stream_tap_q <= tap_q[4];
+      end
+      default: begin
+        stream_tap_i <= tap_i[6];
+        stream_tap_q <= tap_q[6];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd5) begin
+      stream_b_tap_i <= tap_i[5];
+      stream_b_tap_q <= tap_q[5];
+    end else begin
+      stream_b_tap_i <= tap_i[7];
+      stream_b_tap_q <= tap_q[7];
+    end
+  end
+
   assign stepped_a_i = (23'(stream_tap_i) * 23'sd2 - 23'(scaled_a_re)) >>> 1;
   assign stepped_a_q = (23'(stream_tap_q) * 23'sd2 - 23'(scaled_a_im)) >>> 1;
-  assign stepped_b_i = (23'(phase == 3'd0 ? tap_i[5] : tap_i[7]) * 23'sd2 - 23'(scaled_b_re)) >>> 1;
-  assign stepped_b_q = (23'(phase == 3'd0 ? tap_q[5] : tap_q[7]) * 23'sd2 - 23'(scaled_b_im)) >>> 1;
+  assign stepped_b_i = (23'(stream_b_tap_i) * 23'sd2 - 23'(scaled_b_re)) >>> 1;
+  assign stepped_b_q = (23'(stream_b_tap_q) * 23'sd2 - 23'(scaled_b_im)) >>> 1;
 
   always_comb begin
     if (stepped_a_i > 23'sd32767)
@@ -531,29 +599,38 @@ module eq_feedback #(
   );
 
   // taps, written at E_m + 8
-  always_ff @(posedge tap_clk) begin
+  always_comb begin
     for (int k = 0; k < 8; k++) begin
+      tap_load_i[k] = tap_i[k];
+      tap_load_q[k] = tap_q[k];
       if (reset || (action_valid && action == ACTION_INIT)) begin
-        tap_i[k] <= 16'sd0;
-        tap_q[k] <= 16'sd0;
+        tap_load_i[k] = 16'sd0;
+        tap_load_q[k] = 16'sd0;
       end else if (action_valid && action == ACTION_UPDATE) begin
         if (k < 6) begin
-          tap_i[k] <= next_i[k];
-          tap_q[k] <= next_q[k];
+          tap_load_i[k] = next_i[k];
+          tap_load_q[k] = next_q[k];
         end else if (k == 6) begin
-          tap_i[k] <= updated_a_i;
-          tap_q[k] <= updated_a_q;
+          tap_load_i[k] = updated_a_i;
+          tap_load_q[k] = updated_a_q;
         end else begin
-          tap_i[k] <= updated_b_i;
-          tap_q[k] <= updated_b_q;
+          tap_load_i[k] = updated_b_i;
+          tap_load_q[k] = updated_b_q;
         end
       end else if (action_valid && action == ACTION_RESTORE) begin
-        tap_i[k] <= snap_i[k];
-        tap_q[k] <= snap_q[k];
+        tap_load_i[k] = snap_i[k];
+        tap_load_q[k] = snap_q[k];
       end else if (window_tap_write && dfe_win_tap == 3'(k)) begin
-        tap_i[k] <= dfe_win_wdata[15:0];
-        tap_q[k] <= dfe_win_wdata[31:16];
+        tap_load_i[k] = dfe_win_wdata[15:0];
+        tap_load_q[k] = dfe_win_wdata[31:16];
       end
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      tap_i[k] <= tap_load_i[k];
+      tap_q[k] <= tap_load_q[k];
     end
   end
 
