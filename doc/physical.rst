@@ -129,13 +129,19 @@ the east region.
      - 140.75 to 815.59
    * - ``decision``
      - ``feedback``, ``error_gen``, ``mode_ctrl``
-     - 2,185.07 to 3,810.72
+     - 3,210.72 to 3,810.72
      - 3.78 to 952.56
 
 The register bank and the modulus estimator are outside the six-clock
 decision loop, so they take the east end of the last lane's band and leave the
 east region to the loop. The east region is 1,625.65 um wide, much wider than
-the loop needs, because three lanes fill less of a 4:1 outline than four.
+the loop needs, because three lanes fill less of a 4:1 outline than four. The
+loop's logic is held to the 600 um at the east edge, beside the symbol pins
+that its output registers drive. Spread over the whole east region, it put
+0.15 pF on single gates inside the DFE and left the symbol registers about
+1.5 mm from their pins (run 06). The long transfers are then the running sum
+from the last lane and the error broadcast, each a whole clock between two
+registers.
 
 
 Pins

@@ -57,6 +57,9 @@ proc unit_region {name xl yl xh yh patterns} {
 set east_band_xl [expr {$east_xl - 200.0}]
 unit_region registers $east_band_xl $band_yl $east_xl $band_yh {reg_bank.* modulus.*}
 unit_region input_fifo [lane_x 0] $band_yl [expr {[lane_x 0] + 120.0}] $band_yh {input_fifo.*}
-unit_region decision $east_xl $core_yl $core_xh $core_yh {feedback.* error_gen.* mode_ctrl.*}
+# The loop's logic sits at the east edge, beside the symbol pins that its output registers drive,
+# so the long transfers are the running sum and the error broadcast, each a full clock between registers.
+set decision_xl [expr {$core_xh - 600.0}]
+unit_region decision $decision_xl $core_yl $core_xh $core_yh {feedback.* error_gen.* mode_ctrl.*}
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -65,3 +65,21 @@ macros, and utilization is over the core.
      - 0.098
      - not routed
      - 1,649,239 (45.8%)
+   * - :doc:`run-06` (``r5``)
+     - 3
+     - global placement
+     - -4.50
+     - -1,680
+     - -0.63
+     - 0.100
+     - not routed
+     - 1,649,079 (46%)
+   * - :doc:`run-06` (``r6``)
+     - 3
+     - global placement
+     - -2.24
+     - -503
+     - -0.59
+     - 0.100
+     - not routed
+     - 1,600,355 (44%)
