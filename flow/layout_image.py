@@ -1,5 +1,5 @@
 # picture of a placed DEF: cells, srams, keep-outs, unit regions and signal pins
-# klayout -b -r flow/layout_image.py -rd def=PLACED.def -rd image=PICTURE.png
+# klayout -b -r flow/layout_image.py -rd def=PLACED.def -rd image=PICTURE.png [-rd width=PIXELS]
 import os
 import pya
 
@@ -54,4 +54,5 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 2400, 640)
+width = int(globals().get("width", 2400))
+view.save_image(image, width, width * 4 // 15)
