@@ -91,7 +91,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - ``clk_reg``'s tree is built to ``clk``'s insertion delay, within
        0.2 ns at both corners, and the skew between them is reported.
-     - clock tree run (open: the flow has not reached the tree yet)
+     - open: the flow has not reached the clock tree yet
    * - R10
      - At five lanes the macros and their gaps take 3,634 um of a 3,637 um
        core and leave no east region.
@@ -106,7 +106,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        1.07 ns, not 0.85 ns, so about 208 bits are each about 0.2 ns short.
      - low
      - Plan with 1.05 ns and about 210 delay cells in the area.
-     - clock tree run (open)
+     - open: the flow has not reached the clock tree yet
    * - S1
      - Scaling the CMA constant and RDE radii by measured output power makes
        every gain a stable point. An input 6 dB low opens the eye at half
@@ -115,7 +115,9 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - high
      - The scale is nominal over measured power, clipped to 0.5 to 2.0, so
        unit gain is the only stable point.
-     - ``acquire_low``, ``acquire_high``
+     - ``acquire_low``, ``acquire_high``. Still open: at 6 dB below nominal
+       the block does not lock, and at 3 dB above it locks late with a high
+       MSE, in the model and the RTL alike.
    * - S2
      - A spike in lane 0 leaves about two symbols of pre-cursor span. A
        half-amplitude echo one symbol early leaves a residue of 0.125 of a
@@ -149,3 +151,40 @@ the testbench (``+test=NAME``) unless stated otherwise.
        forced restore during freeze is rejected, and the MSE and dispersion
        averages restart on release.
      - ``registers``
+   * - P1
+     - The reset value of ``rde_enter`` (1,536) lay below the dispersion
+       floor of 1024-QAM at perfect equalization (about 1,704), so the block
+       never left BLIND without a register write.
+     - high
+     - ``rde_enter`` resets to 2,000.
+     - ``workload`` (reset values with the acquisition settings),
+       ``registers`` (reset values)
+   * - P2
+     - With the step-size reset values the rounded update of the DD and DFE
+       taps was zero unless the product exceeded 16,384, so there was no
+       tracking after lock.
+     - high
+     - ``STEP`` resets to shifts of 16, 14, 11 and 8.
+     - ``loss_restore``, ``workload``
+   * - P3
+     - A 64-symbol power average let the scale jitter by about 6% on
+       1024-QAM, which held RDE near -25 dB of residual ISI against -46 dB
+       with a fixed scale.
+     - medium
+     - The power average spans 1,024 symbols.
+     - ``acquire_high``, the model's own runs
+   * - P4
+     - With three lanes the spike at tap ``3 * LANES`` multiplies the
+       half-symbol sample, so acquisition starts from a closed eye.
+     - high
+     - The spike is at the even tap nearest the middle, on the on-time
+       sample, and the sample order is stated in the specification.
+     - ``workload``
+   * - P5
+     - With ``lock_enter`` at 36 and ``unlock_level`` at 48, an unequalized
+       signal has an MSE of about 43, so it never counts towards loss of
+       lock, and lock can be entered on a dip of the noise.
+     - medium
+     - None yet. The thresholds need a wider gap, or a count of symbols
+       below ``lock_enter`` before LOCK is entered.
+     - open

@@ -83,3 +83,12 @@ macros, and utilization is over the core.
      - 0.100
      - not routed
      - 1,600,355 (44%)
+   * - :doc:`run-07` (``r9``)
+     - 3
+     - placement with timing repair
+     - -1.71
+     - -318
+     - 0.00
+     - 0.100
+     - not routed
+     - 1,610,588 (44.7%)
