@@ -92,3 +92,12 @@ macros, and utilization is over the core.
      - 0.100
      - not routed
      - 1,610,588 (44.7%)
+   * - :doc:`run-07` (``r10``)
+     - 3
+     - placement with timing repair
+     - -0.50
+     - -3.86
+     - -0.01
+     - 0.100
+     - not routed
+     - 1,602,375 (44.5%)

@@ -48,5 +48,52 @@ The placed design has 80,006 standard cells (1,032,990 um2) and six SRAMs,
 hold slack with ideal clocks is 0.00 ns.
 
 In ``r10`` the feedback unit's phase-decoded operand mux is gone. Detailed
-placement then started repair at -1.42 ns instead of -2.13 ns, with the
-remaining worst path in the feedback unit's pair sum.
+placement then started repair at -1.42 ns instead of -2.13 ns, and repair,
+in 16 minutes, ended near the target:
+
+.. code-block:: none
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.420 |     -115.7 |      -85.2 |    236 | feedback.pair_sum_q\[23\]$_DFF_P_/D
+    final |      25 |     215 |      150 |      0 |   100 |    +0.1% |   -0.473 |      -44.9 |       -2.3 |     11 | feedback.pair_sum_q\[18\]$_DFF_P_/D
+
+.. list-table:: After timing repair
+   :header-rows: 1
+
+   * - Figure
+     - ``r9``
+     - ``r10``
+   * - WNS (ns)
+     - -1.71
+     - -0.50
+   * - TNS (ns)
+     - -318
+     - -3.86
+   * - hold, fast corner (ns)
+     - 0.00
+     - -0.01
+   * - standard cells
+     - 80,006
+     - 77,951
+   * - cell area (um2)
+     - 1,032,990
+     - 1,024,770
+   * - setup and hold buffers
+     - 515 and 240
+     - 150 and 242
+   * - ``feedback``, worst (ns)
+     - -1.71
+     - -0.50, from ``high_qi[0][0]`` into the pair sum
+   * - ``events``, worst (ns)
+     - -0.61
+     - -0.30, from ``feedback.ev_symbol`` into the symbol counter
+   * - ``error_gen``, worst (ns)
+     - -0.77
+     - -0.02
+   * - ``lane[2]``, worst (ns)
+     - +0.10
+     - -0.01
+
+The target of -0.35 ns at placement is missed by 0.15 ns. The next changes
+are the eight-term pair sum of the DFE, to be registered in carry-save form,
+and the symbol counter's increment, whose input comes from the feedback unit
+at the east edge while the counters are placed with the register bank.

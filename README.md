@@ -11,12 +11,12 @@ after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
 It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 
-![global placement, run 06](runs/layout.png)
+![placement after timing repair, run 07](runs/layout.png)
 
 **Status: not signed off.** The specification, the reference model, the RTL,
 the testbench and the flow through placement with timing repair are in
-place, and every bench run matches the model symbol for symbol. Timing at
-placement is still far from the 7.0 ns target, and the clock trees, routing,
+place, and every bench run matches the model symbol for symbol. Placed
+timing is 0.50 ns short of the 7.0 ns clock, and the clock trees, routing,
 GDS and the whole sign-off run are not done. Every open item stands in
 `signoff/pending`. The RTL is not frozen, and the outline is derived again at
 RTL freeze.
@@ -25,11 +25,11 @@ RTL freeze.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -2.24 ns, TNS -503 ns at global placement, ideal clocks | run 06 (`r6`), 2df9fd5 |
-| hold | fast corner, 0.05 ns uncertainty | -0.59 ns at global placement, ideal clocks, before hold repair | run 06 (`r6`), 2df9fd5 |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.50 ns, TNS -3.86 ns after placement and timing repair, ideal clocks (placement target -0.35 ns) | run 07 (`r10`), fee80e1 |
+| hold | fast corner, 0.05 ns uncertainty | -0.01 ns after placement repair, ideal clocks | run 07 (`r10`), fee80e1 |
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, fee80e1 |
-| cells | about 33,000 placed | 58,191 logic cells synthesized (ABC buffers and ties left out), so `LANES` is 3 | run 02 |
-| utilization | 50%, cells and macros over the core | 49.4% by that definition, 44% placed | CI flow, 1bf6b1d; run 06 |
+| cells | about 33,000 placed | 77,951 placed standard cells (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 07 (`r10`), run 02 |
+| utilization | 50%, cells and macros over the core | 49.4% by that definition, 44.5% placed | CI flow, 1bf6b1d; run 07 (`r10`) |
 | outline | 4:1 east-west | die 3,826.08 x 956.34 um, core 3,795.36 x 948.78 um | run 02 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench, fee80e1 |
 | IR drop | 3% per rail | not measured | |
@@ -43,7 +43,7 @@ lanes' multipliers and the shared DFE products take most of the area.
 
 | Class | State |
 |---|---|
-| setup | -2.24 ns at global placement. The worst paths are the DFE operand and product stages, the error generator's products and the event counters. The latest pipelining of the feedback unit is not yet placed. |
+| setup | -0.50 ns after placement and repair. The worst paths are the DFE pair sum and the symbol counter's increment. |
 | hold | no clock tree yet, so hold is only estimated with ideal clocks |
 | electrical, DRC, LVS, antenna, IR | not reached: the flow ends at placement with timing repair |
 | function | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late with a high MSE (model and RTL agree) |
