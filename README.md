@@ -29,7 +29,7 @@ RTL freeze.
 | hold | fast corner, 0.05 ns uncertainty | -0.01 ns after placement repair, ideal clocks | run 07 (`r10`), fee80e1 |
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, fee80e1 |
 | cells | about 33,000 placed | 77,951 placed standard cells (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 07 (`r10`), run 02 |
-| utilization | 50%, cells and macros over the core | 49.4% by that definition, 44.5% placed | CI flow, 1bf6b1d; run 07 (`r10`) |
+| utilization | 50%, cells and macros over the core | 49.9% by that definition, 44.5% placed | CI flow, 459c5c2; run 07 (`r10`) |
 | outline | 4:1 east-west | die 3,826.08 x 956.34 um, core 3,795.36 x 948.78 um | run 02 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench, fee80e1 |
 | IR drop | 3% per rail | not measured | |
