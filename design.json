@@ -39,7 +39,8 @@
       "+test=jitter",
       "+test=registers",
       "+test=resets",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=forced"
     ]
   },
   "spec": "doc/specification.rst",

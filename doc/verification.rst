@@ -169,9 +169,9 @@ The checks below need no model and run in every run.
 Runs
 ----
 
-Runs 1 to 7, and the parts of runs 8 to 10 whose outcome the specification
-defines, are compared symbol by symbol with the model. Register outcomes are
-checked by the read and poll operations of each case.
+Runs 1 to 7 and 11, and the parts of runs 8 to 10 whose outcome the
+specification defines, are compared symbol by symbol with the model.
+Register outcomes are checked by the read and poll operations of each case.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,11 @@ checked by the read and poll operations of each case.
        in each cycle of a tap window access
      - the outcome that the specification gives for each, by register
        reads and symbols
+   * - ``forced``
+     - ``CTRL.force`` with each mode, a forced restore under force, release
+       of force, then the largest modulus, ``p_nom`` and step sizes
+     - every symbol, the scale, dispersion, errors, outputs and FFE and DFE
+       taps at their limits, saturated taps read through the window
 
 
 Throughput figure
@@ -242,6 +247,143 @@ Sign-off records ``N`` as ``bench_clocks_per_symbol``, which must not exceed
 6.0.
 
 
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.py`` checks the scan chains of a gate-level netlist
+of any stage after stitching. It first traces each chain in the netlist,
+from ``scan_in[i]`` through the ``SCD`` pin and the ``Q`` output of each
+scan flop to ``scan_out[i]``. Buffers, delay cells and inverters on the way
+are followed, so repair and hold buffers do not break a chain. The trace
+fails when a chain breaks, forks into a second ``SCD`` pin, reaches another
+chain's ``scan_out`` or a flop of another chain, or when a flop is left
+without scan or on no chain. Chains 0 to 6 must be clocked from ``clk``
+alone and chain 7 from ``clk_reg`` alone, through buffers and clock gates.
+
+The netlist is then simulated in Icarus with the kit's cell models and the
+SRAM behavioural model. ``test_mode`` and ``scan_enable`` are high, both
+resets are inactive, and both clock pins are driven in phase with a 40 ns
+period, as a tester drives them in shift mode. A pseudo-random bit stream
+(``--seed``, 1 by default) is shifted into all eight chains at once for the
+longest chain's length plus 100 cycles. Each ``scan_out`` must give its
+stream back exactly, delayed by the traced length of its chain, and no other
+delay may match. A chain that is broken, misordered, stopped or shorter in
+simulation than in the trace therefore fails.
+
+The kit's flop models give ``Q`` no delay. A flop behind a deeper clock tree
+or a clock gate then sees its clock edge a few delta cycles after its
+predecessor's ``Q`` has changed, and a chain loses a bit. The script
+therefore simulates a copy of the cell models, written to its work folder,
+in which ``Q`` and ``Q_N`` have a delay of 0.1 ns.
+
+``make scan_sim`` writes the netlist of ``6_final.odb`` to ``build/scan_sim``
+and runs the check on it. ``SCAN_STAGE`` selects another stage, for example
+``make scan_sim SCAN_STAGE=3_6_place_repair_timing``, and
+``python3 scripts/scan_shift_sim.py NETLIST`` checks any netlist file. The
+last line is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``, and the exit code
+follows it.
+
+.. list-table:: Runs on the placed design
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Chain lengths 0 to 7
+     - Time
+   * - ``3_3_place_gp``
+     - 77,422
+     - 799, 799, 800, 800, 799, 799, 800, 282
+     - 65 s
+   * - ``3_6_place_repair_timing``
+     - 77,957
+     - 799, 799, 800, 800, 799, 799, 800, 282
+     - 56 s
+
+Stages after clock tree synthesis have not been run, because the flow ends
+at placement.
+
+
+Reset X check
+-------------
+
+``scripts/reset_xcheck.sh`` runs a short four-state simulation of the RTL in
+Icarus (``tb/reset_xcheck_tb.sv``). The files are those of the design
+description, with the kit's model of the clock gate cell and the SRAM
+behavioural model. Nothing has an initial value, so every flop, latch and
+SRAM word starts unknown. Both resets are low from the start for their
+minimum lengths (three ``clk`` cycles and three ``clk_reg`` cycles) while
+both clocks run. Every input is idle: valids low, ``s_axi_bready`` and
+``s_axi_rready`` high, ``test_mode`` and ``scan_enable`` low.
+
+At every falling edge of ``clk`` the control outputs must be 0 or 1. The
+core's outputs are checked from ``clk`` edge 2, where its reset has acted,
+and the register bank's from ``clk`` edge 4 (``clk_reg`` edge 2). Both are
+checked up to edge 209, about 200 cycles after the later release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+   * - ``symbol_valid``, ``symbol_mode``, ``symbol_lock``
+     - always
+   * - ``status_lock``, ``status_mode``, ``status_mse``
+     - always
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp``
+     - always
+   * - ``symbol_soft_i``, ``symbol_soft_q``, ``symbol_hard_i``,
+       ``symbol_hard_q``
+     - while ``symbol_valid`` is high, because the specification gives no
+       value between symbols after reset
+   * - ``s_axi_rdata``
+     - while ``s_axi_rvalid`` is high, as AXI defines it
+   * - ``scan_out``
+     - never, because it is constant in the RTL and carries the last flop
+       of each chain in a netlist, which has a meaning only in scan shift
+
+``make xcheck`` runs it. Its last line is ``RESET XCHECK PASS`` or
+``RESET XCHECK FAIL`` with the first unknown outputs listed, and the exit
+code follows it. Arguments of the script go to the simulation:
+``+core_reset_cycles=N`` and ``+reg_reset_cycles=N`` change the reset
+lengths, and 0 holds that reset inactive. Icarus reports ``sorry: constant
+selects in always_* processes are not fully supported`` for some
+processes. It makes each of them sensitive to the whole vector, which adds
+evaluations and changes no value.
+
+
+Coverage
+--------
+
+Sign-off measures the line and branch coverage of the RTL over all runs
+together, and counts each module once, however many instances it has. It
+requires 90% of the lines and 90% of the branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Figure
+   * - lines
+     - 1121 of 1121
+     - 100%
+   * - branches
+     - 477 of 481
+     - 99.2%
+
+Two places are excluded in the sign-off configuration, because only
+``test_mode`` high reaches them, and the interface specification requires it
+low in functional operation. They are the synchronizer bypass of
+``eq_reset_sync`` and, in ``eq_reg_bank``, a clock of the configuration
+registers with neither a write nor a reset, which their clock gate gives only
+through its test enable.
+
+The branches left uncovered are the saturation of the unlock, trial, RDE and
+snapshot counters at 65535. Each needs 65,535 symbols in one mode, about
+393,000 ``clk`` cycles, which is more than all runs together.
+
+
 Not checked
 -----------
 
@@ -250,10 +392,12 @@ Not checked
   port or the model's symbols.
 - The values on the symbol outputs while the core is in reset, which the
   specification does not give. Only ``symbol_valid`` is checked there.
+- The saturation of the mode controller's counters at 65535 (see Coverage).
 - ``scan_out``, and operation with ``test_mode`` or ``scan_enable`` high.
   Both are held low. Scan shift is simulated by its own project check.
 - X and Z under Verilator, which is two-state. The check has effect only in
-  a four-state simulation of the bench.
+  a four-state simulation of the bench. The reset X check covers the
+  ports after reset in Icarus.
 - Symbols in stretches of a case whose exact cycles the model cannot know
   (after polling, for example). The generator restarts the comparison after
   a reset there, or checks only the register outcome.

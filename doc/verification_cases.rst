@@ -4,7 +4,7 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 226,255 ``clk`` cycles. Every random source has a fixed seed, so the
+run for 240,129 ``clk`` cycles. Every random source has a fixed seed, so the
 files are the same on every run of the generator, which takes about 5 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
@@ -63,10 +63,11 @@ executing edge.
        symbols before the end of a refresh interval, so that the unlock
        count covers it, RESTORE at symbol 1081, TRIAL, LOCK at 1278, refreshes
        at 1279 and 1791, and a second fade of 70 symbols restored from the
-       second refresh (RESTORE at 2054, LOCK at 2205)
+       second refresh (RESTORE at 2054, LOCK at 2205). The next refresh, at
+       2455, counts on from the snapshot count held at the loss
      - every symbol, no refresh between the start of the fade and the
        restore, ``STATUS`` and ``EVENTS``
-     - 14,259
+     - 15,759
    * - ``loss_blind``
      - ``CTRL.restore`` = 0, ``trial_limit`` = 256, ``rde_limit`` = 1536:
        loss of lock to BLIND (INIT) at symbol 735, new lock at 2009,
@@ -118,3 +119,18 @@ executing edge.
      - every symbol, ``MODULUS`` and ``CTRL`` at their reset values, quiet
        after each core reset
      - 14,672
+   * - ``forced``
+     - ``STEP`` = 0x070B_0E10. ``CTRL.force`` from LOCK with ``force_mode``
+       BLIND, RDE, LOCK and TRIAL for about 60 symbols each from symbol 638,
+       ``CMD.restore`` under force, release in TRIAL and LOCK at symbol 901.
+       Then forced BLIND with ``MODULUS`` = 0xFFFF_FFFF from symbol 1010, so
+       that the scale reaches 512 and the dispersion sample, the CMA error,
+       the outputs and the FFE taps saturate, and ``mu_cma`` = 0 for 50
+       symbols. Then ``p_nom`` = 1, which takes the scale to 128, and forced
+       LOCK with ``mu_dd`` = 31 and ``mu_dfe`` = 0, which saturates the DFE
+       taps
+     - every symbol, ``STATUS`` in each forced mode and with
+       ``restore_rejected``, ``MSE`` and ``MEASURE`` at both limits of the
+       scale, and every FFE tap and then every DFE tap read through the
+       window while frozen
+     - 12,374

@@ -13,7 +13,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 from channels import DEEP_FADE, FADE, NOMINAL, Stream
-from eq_model import (CMD, COUNTS, CTRL, DFE_BASE, DFE_SNAP_BASE, DISP, EVENTS, LIMITS, LOCK, MEASURE,
+from eq_model import (BLIND, CMD, COUNTS, CTRL, DFE_BASE, DFE_SNAP_BASE, DISP, EVENTS, LIMITS, LOCK, MEASURE,
                       MODE_NAMES, MODULUS, MSE, MSE_LEVELS, OKAY, PARAM, RDE, REG_RESET, SNAP_BASE,
                       SNAPSHOT, STATUS, STEP, SYMBOLS, TAP_BASE, TRIAL, EqModel, pack_complex)
 
@@ -389,9 +389,14 @@ def loss_restore():
     assert "SNAPSHOT" in returned[notes.index("TRIAL>LOCK"):]
 
     # second fade, restored from the refreshed snapshot
+    second = len(case.core.notes)
     fade(case, FADE, 70)
     case.wait_mode(TRIAL, 200, "second restore")
     case.wait_mode(LOCK, 1000, "lock after the second restore")
+
+    # the snapshot count goes on from where the loss held it
+    case.run_until(lambda: any(text == "SNAPSHOT" for n, text in case.core.notes[second:]), 6 * 600,
+                   "refresh after the second restore")
     case.run_symbols(100)
     case.read(STATUS)
     case.read(EVENTS)
@@ -737,6 +742,66 @@ def reset_crossing():
     return case
 
 
+def forced():
+    config = dict(ACQUIRE)
+    config[STEP] = 0x070B_0E10
+    case = Case("forced", seed=13)
+    case.release_resets(config)
+    case.wait_mode(LOCK, 3000)
+    case.run_symbols(100)
+
+    # each forced mode in turn, a forced restore rejected under force, release in TRIAL
+    for mode in (BLIND, RDE, LOCK, TRIAL):
+        case.write(CTRL, 0x12 | mode << 2)
+        case.run_symbols(60)
+        assert case.core.mode == mode
+        case.read(STATUS)
+    case.write(CMD, 0x2)
+    case.run_symbols(20)
+    case.read(STATUS)
+    case.write(CTRL, 0x10)
+    case.wait_mode(LOCK, 100, "lock after the release")
+    case.run_symbols(100)
+    case.read(STATUS)
+    case.read(EVENTS)
+
+    # limits: forced BLIND with the largest modulus and p_nom, so that the scale, the dispersion
+    # sample, the CMA error, the outputs and the taps saturate, then the largest tap step
+    case.write(MODULUS, 0xFFFF_FFFF)
+    case.write(CTRL, 0x12)
+    case.run_symbols(400)
+    case.write(STEP, 0x080B_0E00)
+    case.run_symbols(50)
+    frozen_taps(case, 0x13, [TAP_BASE + 4 * k for k in range(TAPS)])
+
+    # p_nom at 1 takes the scale to its floor, then forced LOCK with the largest DFE step
+    case.write(STEP, 0x001F_1F10)
+    case.write(MODULUS, 0x0001_FFFF)
+    case.write(CTRL, 0x12)
+    case.tick_to(case.axi_free + 8)
+    case.full_rate()
+    case.run_symbols(200)
+    case.write(STEP, 0x001F_1F1F)
+    case.write(CTRL, 0x1A)
+    case.run_symbols(100)
+    frozen_taps(case, 0x1B, [DFE_BASE + 4 * k for k in range(8)])
+    return case
+
+
+def frozen_taps(case, ctrl, addresses):
+    """Freeze, wait for quiet, and read the statistics and the given window words."""
+    case.write(CTRL, ctrl)
+    case.run_symbols(20)
+    case.stop_samples()
+    case.tick(30)
+    case.poll(STATUS, QUIET, QUIET, settle=20)
+    case.read(MSE)
+    case.read(MEASURE)
+    for addr in addresses:
+        case.window(addr)
+    case.tick_to(case.axi_free + 8)
+
+
 CASES = {
     "workload": workload,
     "acquire_low": acquire_low,
@@ -748,6 +813,7 @@ CASES = {
     "registers": registers,
     "resets": resets,
     "reset_crossing": reset_crossing,
+    "forced": forced,
 }
 
 
