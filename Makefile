@@ -1,6 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-NUM_CORES = 8
+NUM_CORES = 12
 FLOW_VARIANT = base
 
 RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)
@@ -9,37 +9,64 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOOR_FILES = flow/config.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
-  flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
 
-.PHONY: synth floorplan global_place place place_repair cts route finish timing
+# content stamps
+# A stage reruns when the names or content of its inputs change, not their dates, so that a
+# kept build folder serves a fresh checkout.
+define stamp
+$(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; cat "$$f"; done | sha1sum > build/stamps/$(FLOW_VARIANT)/$(1).new && \
+  (cmp -s build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1) || mv build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1)))build/stamps/$(FLOW_VARIANT)/$(1)
+endef
+
+SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/synth.mk constraints/flow.sdc constraints/func.sdc
+FLOOR_INPUTS = flow/floorplan.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
+  flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl
+CTS_INPUTS = flow/cts.mk flow/after_cts.tcl
+ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl
+
+.PHONY: synth floorplan global_place place place_repair cts global_route route finish timing
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 global_place: $(RESULTS)/3_3_place_gp.odb
-place: $(RESULTS)/3_place.odb
+place: $(RESULTS)/3_5_place_dp.odb
 place_repair: $(RESULTS)/3_6_place_repair_timing.odb
+cts: $(RESULTS)/4_cts.odb
+global_route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.v: design.json $(RTL) flow/synth.mk
+$(RESULTS)/1_synth.v: $(call stamp,synth,$(SYNTH_INPUTS))
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $@
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(FLOOR_FILES)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(call stamp,floorplan,$(FLOOR_INPUTS))
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/after_global_place.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place,$(PLACE_INPUTS))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
-$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
+# The clock tree step starts from 3_place.odb, so the repaired placement takes that name.
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_6_place_repair_timing
+	cp $@ $(RESULTS)/3_place.odb
 
-cts route finish:
-	@echo "make $@: the flow ends at placement with timing repair (make place_repair); $@ is not scripted yet" >&2
-	@exit 1
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(call stamp,cts,$(CTS_INPUTS))
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,route,$(ROUTE_INPUTS))
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -53,7 +80,7 @@ test: bench model_tests
 	bash scripts/ci_flow.sh
 
 bench:
-	signoff run signoff/rudbeckia_eq.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 model_tests:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -61,6 +88,47 @@ model_tests:
 cases:
 	python3 model/gen_cases.py
 
-# the whole sign-off; every stage after placement is still open
-signoff:
-	signoff run signoff/rudbeckia_eq.toml --out build/signoff/rudbeckia_eq
+# project checks outside the sign-off command
+.PHONY: scan_sim scan_netlist xcheck
+SCAN_STAGE = 6_final
+SCAN_NETLIST = build/scan_sim/$(SCAN_STAGE).v
+
+# any stage after stitching, for example SCAN_STAGE=3_6_place_repair_timing
+scan_sim: scan_netlist
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) --work build/scan_sim
+
+# written from the stage's database as it stands, so that the check never starts the flow
+scan_netlist:
+	mkdir -p build/scan_sim
+	printf 'read_db %s\nwrite_verilog -remove_cells {} %s\n' $(RESULTS)/$(SCAN_STAGE).odb $(SCAN_NETLIST) \
+	  > build/scan_sim/write_netlist.tcl
+	openroad -exit -no_init build/scan_sim/write_netlist.tcl > build/scan_sim/write_netlist.log 2>&1 \
+	  || { tail -2 build/scan_sim/write_netlist.log; exit 1; }
+
+xcheck:
+	bash scripts/reset_xcheck.sh
+
+# clock tree figures of the final database at both corners, with the sign-off run's parasitics
+CLOCK_DB = $(RESULTS)/6_final.odb
+SIGNOFF_OUT = build/signoff/rudbeckia_eq
+clock_report:
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  DB=$(CLOCK_DB) SDC=constraints/func.sdc CORNER=$$corner SPEF=$$spef \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl \
+	    > build/clock_report_$$corner.log 2>&1; status=$$?; \
+	  grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" build/clock_report_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# the whole sign-off from a clean checkout, then the project's own checks
+signoff: finish
+	signoff run signoff/rudbeckia_eq.toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim || status=1; \
+	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory clock_report || status=1; \
+	  exit $$status
+
+# feed points of the static drop analysis, from the floorplan's grid
+power_sources: $(RESULTS)/2_floorplan.odb
+	FLOORPLAN_DB=$< SOURCES_TOML=signoff/rudbeckia_eq.power.toml openroad -exit -no_init scripts/power_sources.tcl

@@ -188,3 +188,28 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - None yet. The thresholds need a wider gap, or a count of symbols
        below ``lock_enter`` before LOCK is entered.
      - open
+   * - P6
+     - With only the decision units' flops in an inclusive region, the
+       placer kept every other cell out of it, so their logic was packed
+       at up to 76% just west of the region and global routing could not
+       clear its horizontal overflow there.
+     - high
+     - The region's group takes the whole fan-in cone of the loop's flops,
+       except cells that also feed other units, and the region is sized
+       for that cone at 50%.
+     - run 08 (found), run 09
+   * - P7
+     - The flow read the functional SDC, whose case analysis holds
+       ``scan_enable`` and ``test_mode`` constant, so repair left the scan
+       enable (5,879 pins) unbuffered and shift paths got no hold repair.
+     - high
+     - The flow reads ``constraints/flow.sdc``, which leaves both inputs
+       free. Sign-off holds them in each mode.
+     - run 08 (found), run 09
+   * - P8
+     - In the feedback unit's split products, a tap of -32768 times a high
+       digit of -4 does not fit the 18-bit high part. The old single sum
+       came out right only because its 21-bit product wrapped.
+     - low
+     - The high parts are 19 bits wide in the carry-save pair sum.
+     - bench (all runs), and a side-by-side simulation of the two units

@@ -401,3 +401,7 @@ Not checked
 - Symbols in stretches of a case whose exact cycles the model cannot know
   (after polling, for example). The generator restarts the comparison after
   a reset there, or checks only the register outcome.
+- The mutant that inverts the mode controller's copy of the force bit
+  (``force_copy`` in ``eq_mode_ctrl``) survives every run of the mutant
+  check of commit bc8ad76. Why no run catches it has not been worked out,
+  so it stands as an open weakness of the bench.

@@ -1,3 +1,12 @@
+# scan enable input buffer, held back during global placement
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_enable] getNet]
+$scan_enable setDoNotTouch 0
+set pin_box [[$block findBTerm scan_enable] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [$scan_enable getName] -buffer_name scan_enable_buffer \
+  -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 5.0}]]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # unit regions guide global placement only

@@ -59,7 +59,79 @@ unit_region registers $east_band_xl $band_yl $east_xl $band_yh {reg_bank.* modul
 unit_region input_fifo [lane_x 0] $band_yl [expr {[lane_x 0] + 120.0}] $band_yh {input_fifo.*}
 # The loop's logic sits at the east edge, beside the symbol pins that its output registers drive,
 # so the long transfers are the running sum and the error broadcast, each a full clock between registers.
-set decision_xl [expr {$core_xh - 600.0}]
-unit_region decision $decision_xl $core_yl $core_xh $core_yh {feedback.* error_gen.* mode_ctrl.*}
+# After synthesis only the flops carry their unit's name, and the placer keeps every cell outside
+# a group out of its region. The group therefore takes the whole logic cone in front of the
+# loop's flops, except cells that also feed other units, and the region is sized for it at 50%.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dll|dlh|s?lgcp)} [$master getName]]}]
+}
+
+proc fan_in_cones {starts} {
+  set marked [dict create]
+  set seen_nets [dict create]
+  set queue $starts
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $seen_nets $net]} continue
+        dict set seen_nets $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {[is_register $source] || [dict exists $marked $source]} continue
+        dict set marked $source 1
+        lappend next $source
+      }
+    }
+    set queue $next
+  }
+  return $marked
+}
+
+set loop_flops {}
+set other_ends {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  if {[regexp {^(feedback|error_gen|mode_ctrl)\.} [$inst getName]]} {
+    lappend loop_flops $inst
+  } else {
+    lappend other_ends $inst
+  }
+}
+set loop_cone [fan_in_cones $loop_flops]
+set other_cone [fan_in_cones $other_ends]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![is_register [$iterm getInst]]} {
+      dict set other_cone [$iterm getInst] 1
+    }
+  }
+}
+
+set loop_cells $loop_flops
+set loop_area 0.0
+foreach inst [dict keys $loop_cone] {
+  if {![dict exists $other_cone $inst]} { lappend loop_cells $inst }
+}
+foreach inst $loop_cells {
+  set master [$inst getMaster]
+  set loop_area [expr {$loop_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set decision_width [expr {ceil($loop_area / 0.5 / ($core_yh - $core_yl) / 10.0) * 10.0}]
+set decision_xl [expr {$core_xh - $decision_width}]
+set region [odb::dbRegion_create $block decision]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($decision_xl * $dbu)}] [expr {round($core_yl * $dbu)}] \
+  [expr {round($core_xh * $dbu)}] [expr {round($core_yh * $dbu)}]
+set group [odb::dbGroup_create $region decision]
+foreach inst $loop_cells {
+  $group addInst $inst
+}
+puts [format "region decision: %d instances, %.0f um2, %.0f um wide" [llength $loop_cells] $loop_area $decision_width]
 
 source [file join [file dirname [info script]] pins.tcl]

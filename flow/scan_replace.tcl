@@ -15,3 +15,7 @@ if {$scan_flops == 0} {
   error "scan_replace left no scan flop"
 }
 puts "scan flops: $scan_flops"
+
+# The timing-driven placer's rebuffering stops on a net of this size (RSZ-2008), so the scan enable
+# is held until global placement has ended. It then gets its input buffer, and repair builds its tree.
+$scan_enable setDoNotTouch 1

@@ -106,10 +106,14 @@ module eq_feedback #(
   logic signed [18:0] low_qq [3];
   logic signed [18:0] low_iq [3];
   logic signed [18:0] low_qi [3];
-  logic signed [18:0] high_ii [3];
-  logic signed [18:0] high_qq [3];
-  logic signed [18:0] high_iq [3];
-  logic signed [18:0] high_qi [3];
+  logic signed [17:0] high_ii [3];
+  logic signed [17:0] high_qq [3];
+  logic signed [17:0] high_iq [3];
+  logic signed [17:0] high_qi [3];
+  logic signed [20:0] product_ii [3];
+  logic signed [20:0] product_qq [3];
+  logic signed [20:0] product_iq [3];
+  logic signed [20:0] product_qi [3];
   logic signed [15:0] tap_load_i [8];
   logic signed [15:0] tap_load_q [8];
   logic               pending_next;
@@ -186,8 +190,6 @@ module eq_feedback #(
   end
 
   // products in two parts of the decision, d = 8 high + low, added where they are used
-  // The high parts carry one bit more than the product needs, because -32768 times -4 does not
-  // fit in 18 bits and the parts are sign-extended separately in the carry-save sums below.
   assign multiplicand_i[0] = factor_i[0];
   assign multiplicand_q[0] = factor_q[0];
   assign multiplicand_i[1] = factor_i[1];
@@ -217,86 +219,46 @@ module eq_feedback #(
     end
   end
 
-  // carry of a 3:2 compressor
-  function automatic logic [25:0] majority(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      product_ii[u] = 21'(high_ii[u]) * 21'sd8 + 21'(low_ii[u]);
+      product_qq[u] = 21'(high_qq[u]) * 21'sd8 + 21'(low_qq[u]);
+      product_iq[u] = 21'(high_iq[u]) * 21'sd8 + 21'(low_iq[u]);
+      product_qi[u] = 21'(high_qi[u]) * 21'sd8 + 21'(low_qi[u]);
+    end
+  end
 
   // feedback sum G(n) = 8 * sum of b * d, with the rounding constant of y taken out
-  // The eight parts of each pair of products are reduced to a sum and a carry vector, which are
-  // registered and added where the pair is accumulated, so G(n) is registered at E_n - 2, one
-  // clock ahead of F - G. The rounding constant enters with the first pair. Both vectors are as
-  // wide as the running sum plus a pair, because a pair in carry-save form cannot be
-  // sign-extended.
-  logic [25:0] pair_row_i [20];
-  logic [25:0] pair_row_q [20];
-  logic [25:0] pair_sum_i;
-  logic [25:0] pair_sum_q;
-  logic [25:0] pair_carry_i;
-  logic [25:0] pair_carry_q;
-  logic [25:0] total_i;
-  logic [25:0] total_q;
+  // The sum of each pair of products is registered before it is accumulated, so G(n) is
+  // registered at E_n - 2, one clock ahead of F - G. The rounding constant enters with the
+  // first pair.
+  logic signed [23:0] pair_i;
+  logic signed [23:0] pair_q;
+  logic signed [23:0] pair_sum_i;
+  logic signed [23:0] pair_sum_q;
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
   logic signed [28:0] feedback_i;
   logic signed [28:0] feedback_q;
 
-  // Subtracted parts enter inverted, and the four ones that they lack fill the free low bits
-  // of the first high part.
-  always_comb begin
-    pair_row_i[0] = (26'(high_ii[0]) << 3) | 26'd4;
-    pair_row_i[1] = ~(26'(high_qq[0]) << 3);
-    pair_row_i[2] = 26'(high_ii[1]) << 3;
-    pair_row_i[3] = ~(26'(high_qq[1]) << 3);
-    pair_row_i[4] = 26'(low_ii[0]);
-    pair_row_i[5] = ~26'(low_qq[0]);
-    pair_row_i[6] = 26'(low_ii[1]);
-    pair_row_i[7] = ~26'(low_qq[1]);
-    pair_row_q[0] = 26'(high_iq[0]) << 3;
-    pair_row_q[1] = 26'(high_qi[0]) << 3;
-    pair_row_q[2] = 26'(high_iq[1]) << 3;
-    pair_row_q[3] = 26'(high_qi[1]) << 3;
-    pair_row_q[4] = 26'(low_iq[0]);
-    pair_row_q[5] = 26'(low_qi[0]);
-    pair_row_q[6] = 26'(low_iq[1]);
-    pair_row_q[7] = 26'(low_qi[1]);
-
-    // each compressor takes the three oldest rows, four levels deep
-    for (int k = 0; k < 6; k++) begin
-      pair_row_i[2 * k + 8] = pair_row_i[3 * k] ^ pair_row_i[3 * k + 1] ^ pair_row_i[3 * k + 2];
-      pair_row_i[2 * k + 9] = majority(pair_row_i[3 * k], pair_row_i[3 * k + 1], pair_row_i[3 * k + 2]) << 1;
-      pair_row_q[2 * k + 8] = pair_row_q[3 * k] ^ pair_row_q[3 * k + 1] ^ pair_row_q[3 * k + 2];
-      pair_row_q[2 * k + 9] = majority(pair_row_q[3 * k], pair_row_q[3 * k + 1], pair_row_q[3 * k + 2]) << 1;
-    end
-  end
+  assign pair_i = 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
+  assign pair_q = 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
 
   always_ff @(posedge clk) begin
-    pair_sum_i <= pair_row_i[18];
-    pair_sum_q <= pair_row_q[18];
-    pair_carry_i <= pair_row_i[19];
-    pair_carry_q <= pair_row_q[19];
+    pair_sum_i <= pair_i;
+    pair_sum_q <= pair_q;
   end
-
-  // accumulation
-  // The running sum is set to the rounding constant at the edge into phase 4, so that the first
-  // pair is added like the others and the adder needs no select. A reset at that edge skips
-  // phase 4, so the sum is left unchanged there.
-  assign total_i = 26'(sum_i) + pair_sum_i + pair_carry_i;
-  assign total_q = 26'(sum_q) + pair_sum_q + pair_carry_q;
 
   always_ff @(posedge clk) begin
     case (phase)
-      3'd3: begin
-        if (!reset) begin
-          sum_i <= -25'sd256;
-          sum_q <= -25'sd256;
-        end
+      3'd4: begin
+        sum_i <= 25'(pair_sum_i) - 25'sd256;
+        sum_q <= 25'(pair_sum_q) - 25'sd256;
       end
-      3'd4,
       3'd5,
       3'd2: begin
-        sum_i <= total_i[24:0];
-        sum_q <= total_q[24:0];
+        sum_i <= sum_i + 25'(pair_sum_i);
+        sum_q <= sum_q + 25'(pair_sum_q);
       end
       default: ;
     endcase
@@ -304,8 +266,8 @@ module eq_feedback #(
 
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      feedback_i <= {total_i, 3'b000};
-      feedback_q <= {total_q, 3'b000};
+      feedback_i <= (29'(sum_i) + 29'(pair_sum_i)) <<< 3;
+      feedback_q <= (29'(sum_q) + 29'(pair_sum_q)) <<< 3;
     end
   end
 
@@ -436,12 +398,7 @@ module eq_feedback #(
   end
 
   // update, scaled: s = 2 e conj(d) >>> mu, so that rnd(v, mu) = floor(s / 2) + s[0]
-  // Stream A carries taps 1 to 5 and 7 from unit 2, stream B taps 6 and 8 from unit 1. Each
-  // update reduces its four parts with two compressors ahead of one adder.
-  logic [25:0] update_row_a_re [8];
-  logic [25:0] update_row_a_im [8];
-  logic [25:0] update_row_b_re [8];
-  logic [25:0] update_row_b_im [8];
+  // Stream A carries taps 1 to 5 and 7 from unit 2, stream B taps 6 and 8 from unit 1.
   logic signed [20:0] update_a_re;
   logic signed [20:0] update_a_im;
   logic signed [20:0] update_b_re;
@@ -455,41 +412,10 @@ module eq_feedback #(
   logic signed [21:0] scaled_b_re;
   logic signed [21:0] scaled_b_im;
 
-  // the two ones of the subtracted parts fill the free low bits of the first high part
-  always_comb begin
-    update_row_a_re[0] = 26'(high_ii[2]) << 3;
-    update_row_a_re[1] = 26'(high_qq[2]) << 3;
-    update_row_a_re[2] = 26'(low_ii[2]);
-    update_row_a_re[3] = 26'(low_qq[2]);
-    update_row_a_im[0] = (26'(high_qi[2]) << 3) | 26'd2;
-    update_row_a_im[1] = ~(26'(high_iq[2]) << 3);
-    update_row_a_im[2] = 26'(low_qi[2]);
-    update_row_a_im[3] = ~26'(low_iq[2]);
-    update_row_b_re[0] = 26'(high_ii[1]) << 3;
-    update_row_b_re[1] = 26'(high_qq[1]) << 3;
-    update_row_b_re[2] = 26'(low_ii[1]);
-    update_row_b_re[3] = 26'(low_qq[1]);
-    update_row_b_im[0] = (26'(high_qi[1]) << 3) | 26'd2;
-    update_row_b_im[1] = ~(26'(high_iq[1]) << 3);
-    update_row_b_im[2] = 26'(low_qi[1]);
-    update_row_b_im[3] = ~26'(low_iq[1]);
-
-    for (int k = 0; k < 2; k++) begin
-      update_row_a_re[2 * k + 4] = update_row_a_re[3 * k] ^ update_row_a_re[3 * k + 1] ^ update_row_a_re[3 * k + 2];
-      update_row_a_re[2 * k + 5] = majority(update_row_a_re[3 * k], update_row_a_re[3 * k + 1], update_row_a_re[3 * k + 2]) << 1;
-      update_row_a_im[2 * k + 4] = update_row_a_im[3 * k] ^ update_row_a_im[3 * k + 1] ^ update_row_a_im[3 * k + 2];
-      update_row_a_im[2 * k + 5] = majority(update_row_a_im[3 * k], update_row_a_im[3 * k + 1], update_row_a_im[3 * k + 2]) << 1;
-      update_row_b_re[2 * k + 4] = update_row_b_re[3 * k] ^ update_row_b_re[3 * k + 1] ^ update_row_b_re[3 * k + 2];
-      update_row_b_re[2 * k + 5] = majority(update_row_b_re[3 * k], update_row_b_re[3 * k + 1], update_row_b_re[3 * k + 2]) << 1;
-      update_row_b_im[2 * k + 4] = update_row_b_im[3 * k] ^ update_row_b_im[3 * k + 1] ^ update_row_b_im[3 * k + 2];
-      update_row_b_im[2 * k + 5] = majority(update_row_b_im[3 * k], update_row_b_im[3 * k + 1], update_row_b_im[3 * k + 2]) << 1;
-    end
-  end
-
-  assign update_a_re = 21'(update_row_a_re[6] + update_row_a_re[7]);
-  assign update_a_im = 21'(update_row_a_im[6] + update_row_a_im[7]);
-  assign update_b_re = 21'(update_row_b_re[6] + update_row_b_re[7]);
-  assign update_b_im = 21'(update_row_b_im[6] + update_row_b_im[7]);
+  assign update_a_re = product_ii[2] + product_qq[2];
+  assign update_a_im = product_qi[2] - product_iq[2];
+  assign update_b_re = product_ii[1] + product_qq[1];
+  assign update_b_im = product_qi[1] - product_iq[1];
   assign doubled_a_re = {update_a_re, 1'b0};
   assign doubled_a_im = {update_a_im, 1'b0};
   assign doubled_b_re = {update_b_re, 1'b0};

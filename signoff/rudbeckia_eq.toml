@@ -1,11 +1,14 @@
-include = "signoff/rudbeckia_eq.limits.toml"
+include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/rudbeckia_eq/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/rudbeckia_eq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/rudbeckia_eq/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/rudbeckia_eq/$variant/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/rudbeckia_eq/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rudbeckia_eq/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -90,3 +93,15 @@ name = "clk*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# test_mode is low in functional operation, as the interface specification requires, so the
+# bench holds it low and these paths are taken only in scan
+[[coverage.exclude]]
+module = "eq_reset_sync"
+text = ["assign reset = test_mode ? !reset_n : held;"]
+reason = "the synchronizer bypass is selected only with test_mode high, which is scan operation"
+
+[[coverage.exclude]]
+module = "eq_reg_bank"
+text = ["end else if (cfg_write) begin"]
+reason = "cfg_clk is gated by cfg_write or reg_reset, so with test_mode low the registers are never clocked with both low; only the gate's test enable clocks them otherwise"

@@ -1,0 +1,106 @@
+# clock arrivals and port budgets after the tree, then timing repair
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_reg to clk's insertion delay
+# The register clock's small tree arrives far earlier than clk's. Buffers at its root add the
+# difference, so that transfers between the two clocks see the same edge. Buffers track both
+# corners alike, where a delay cell would not.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_pin [$block findBTerm clk_reg]
+set root_box [$root_pin getBBox]
+set root_x [expr {[$root_box xMin] / double($dbu)}]
+set root_y [expr {[$root_box yMax] / double($dbu) + 10.0}]
+set clk_mean [mean_clock_arrival clk slow]
+set reg_mean [mean_clock_arrival clk_reg slow]
+puts [format "mean arrival before balancing: clk %.3f ns, clk_reg %.3f ns" $clk_mean $reg_mean]
+
+set added 0
+set step 0.0
+while {$clk_mean - $reg_mean > $step / 2.0 && $added < 40} {
+  set root_net [$root_pin getNet]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$root_net getName] \
+    -location [list [expr {$root_x + 6.0 * $added}] $root_y] \
+    -buffer_name clk_reg_delay_$added -net_name clk_reg_delayed
+  incr added
+  estimate_parasitics -placement
+  set previous $reg_mean
+  set reg_mean [mean_clock_arrival clk_reg slow]
+  set step [expr {$reg_mean - $previous}]
+}
+puts [format "mean arrival after %d root buffers: clk %.3f ns, clk_reg %.3f ns" $added $clk_mean $reg_mean]
+puts [format "fast corner: clk %.3f ns, clk_reg %.3f ns" \
+  [mean_clock_arrival clk fast] [mean_clock_arrival clk_reg fast]]
+
+# sram clock pins ahead of the register leaves
+# Each sram clock pin moves up its branch of the tree, through buffers only, to the net whose
+# arrival is nearest 0.5 ns before the registers' mean. This gives the read path its room and
+# covers most of the macros' input hold. A net already at the fanout limit is passed over.
+proc clock_arrival_at {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get [dict get $arrivals clk] slow] * 1e9}]
+}
+
+proc branch_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend nets [list $net "[$inst getName]/X"]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
+set sram_target [expr {$clk_mean - 0.5}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    set best ""
+    set best_error 1e9
+    foreach entry [branch_nets $iterm] {
+      lassign $entry net driver
+      set error [expr {abs([clock_arrival_at $driver] + 0.05 - $sram_target)}]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$error < $best_error && ($net eq [$iterm getNet] || $loads < 8)} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $best
+    }
+  }
+}
+estimate_parasitics -placement
+puts [format "sram clock arrivals at the slow corner, registers' mean %.3f ns:" $clk_mean]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    puts [format "  %s/%s %.3f ns" [$inst getName] $pin [clock_arrival_at "[$inst getName]/$pin"]]
+  }
+}
+
+# port budgets follow the tree
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+set ::env(HOLD_SLACK_MARGIN) 0.06
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
