@@ -1,3 +1,4 @@
+SHELL = /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 NUM_CORES = 12
@@ -66,7 +67,27 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
+
+# timing repair on the routed database, as a variant of its own that the finishing steps complete
+ECO_VARIANT = eco
+ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
+ECO_REPORTS = build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
+	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	ECO_START=$(RESULTS)/5_route.odb ECO_SDC=constraints/func.sdc ECO_RESULT=$(ECO_RESULTS)/5_route \
+	  ECO_REPORTS=$(ECO_REPORTS) FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
+	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)/5_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
 
 TIMING_STAGE = 3_3_place_gp
 

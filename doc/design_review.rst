@@ -194,9 +194,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        at up to 76% just west of the region and global routing could not
        clear its horizontal overflow there.
      - high
-     - The region's group takes the whole fan-in cone of the loop's flops,
-       except cells that also feed other units, and the region is sized
-       for that cone at 50%.
+     - The regions are removed after global placement, and the placer runs
+       again from where the cells stand to spread them to the target
+       density. A group holding the loops' whole logic cone spread it too
+       far (-9.0 ns at placement) and was dropped.
      - run 08 (found), run 09
    * - P7
      - The flow read the functional SDC, whose case analysis holds

@@ -106,11 +106,14 @@ Regions
 
 The flops of three groups of units are pulled into regions, found by
 instance name. After synthesis only the flops carry their unit's name, so the
-groups hold flops alone and the combinational cells follow them in global
-placement. The regions guide global placement only and are removed before
-legalization, because the detailed placer keeps every cell outside a group
-out of a region and would push the units' logic and the repair buffers out of
-the east region.
+groups hold flops alone. The global placer keeps every cell outside a group
+out of its region, so the units' logic gathers against the region's edge. In
+run 08 it reached 76% of the area in a 200 um column west of the decision
+region, and global routing could not clear the horizontal overflow there.
+Once global placement has ended, the regions are therefore removed and the
+placer runs again from where the cells stand, which spreads them to the
+target density of 0.55 with the units' order kept (run 09). The regions are
+never seen by legalization.
 
 .. list-table:: Unit regions
    :header-rows: 1
@@ -245,9 +248,41 @@ Six clock gates (``sg13g2_slgcp_1`` behind ``eq_clock_gate``) cut the clock to
 each lane's update path, to the DFE taps and their snapshot, and to the
 register bank. Their test enable is ``test_mode``.
 
-The clock tree is not built yet. Every figure below is taken with ideal
-clocks.
+The tree is built by the flow's clock tree step with clusters of eight
+sinks, the cells' fanout limit, and buffers every 100 um. The stage script
+``flow/after_cts.tcl`` then adds buffers at the ``clk_reg`` root until its
+mean arrival meets that of ``clk`` at the slow corner, and moves each SRAM
+clock pin up its branch of the tree, through buffers only, to the net whose
+arrival is nearest 0.5 ns ahead of the registers' mean. Only then is the SDC
+read again, so that the port budgets count from the built tree, and timing
+is repaired.
 
+.. list-table:: Clock tree after the clock tree step, run 09, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` insertion, min, mean and max (ns)
+     - 2.49, 2.83, 2.96
+     - 1.19, 1.43, 1.54
+   * - ``clk`` skew, 1st to 99th percentile (ns)
+     - 0.31
+     - 0.28
+   * - ``clk_reg`` mean insertion (ns), after 18 root buffers
+     - 2.87
+     - 1.27
+   * - ``clk_reg`` mean minus ``clk`` mean (ns), limit 0.2
+     - +0.04
+     - -0.17
+   * - SRAM clock pins ahead of the ``clk`` mean (ns)
+     - 0.45 to 0.58
+     - 0.28 to 0.34
+
+``scripts/clock_report.tcl`` gives these figures for a database at one
+corner. It fails when the two means are more than 0.2 ns apart, and, at the
+slow corner, when an SRAM clock pin is less than 0.3 or more than 0.8 ns
+ahead of the registers' mean.
 
 Scan
 ----
@@ -281,9 +316,12 @@ Constraints
 -----------
 
 Each mode has its own SDC: ``constraints/func.sdc`` and
-``constraints/shift.sdc``. The flow closes timing on ``func``, which also
-times the shift paths between flops, since the scan flops' setup and hold
-checks hold in either value of ``scan_enable``. Port budgets count from the
+``constraints/shift.sdc``. The flow reads ``constraints/flow.sdc``, which is
+``func`` with ``scan_enable`` left free, so that the scan enable is buffered
+like any other net and the shift paths between flops get hold repair.
+``test_mode`` stays at 0 there. Left free, it put the reset pins on every
+flop's path through the reset bypass, and repair after the clock tree chased
+those paths (run 09). Port budgets count from the
 mean clock arrival at the registers (``at_mean_arrival``), so they follow the
 clock tree once it is built.
 
@@ -354,9 +392,12 @@ above.
 Flow
 ----
 
-The flow is ORFS, driven by the project's ``Makefile`` with eight threads
-(``NUM_CORES``). The settings are in ``flow/config.mk`` and
-``flow/synth.mk``, and the project's own Tcl is sourced from ORFS hooks.
+The flow is ORFS, driven by the project's ``Makefile`` with twelve threads
+(``NUM_CORES``). The settings are in ``flow/config.mk`` and one file for
+each stage (``synth.mk``, ``floorplan.mk``, ``place.mk``, ``cts.mk``,
+``route.mk``), and the project's own Tcl is sourced from ORFS hooks. Each
+stage reruns when the names or the content of its inputs change, not their
+dates, through stamp files in ``build/stamps``.
 
 .. list-table:: Flow steps
    :header-rows: 1
@@ -375,7 +416,8 @@ The flow is ORFS, driven by the project's ``Makefile`` with eight threads
        ``flow/make_tracks.tcl``, ``flow/scan_replace.tcl``, ``flow/pdn.tcl``
    * - ``make global_place``
      - timing-driven global placement at a density of 0.55 without the
-       routability mode, scan stitching, regions released
+       routability mode, regions released and a second placement from
+       where the cells stand, scan enable buffered, scan stitching
      - ``flow/after_global_place.tcl``, ``flow/scan_stitch.tcl``
    * - ``make place``
      - electrical repair and detailed placement
@@ -383,15 +425,30 @@ The flow is ORFS, driven by the project's ``Makefile`` with eight threads
    * - ``make place_repair``
      - setup repair and detailed placement
      -
+   * - ``make cts``
+     - clock trees, ``clk_reg`` balanced to ``clk``, SRAM clock pins moved
+       ahead, SDC read again, setup and hold repair
+     - ``flow/cts.mk``, ``flow/after_cts.tcl``
+   * - ``make global_route``
+     - layer capacities, SRAM antenna diodes, global routing, antenna repair
+     - ``flow/route.mk``, ``flow/before_global_route.tcl``
+   * - ``make route``
+     - detailed routing and filler cells
+     - ``flow/route.mk``
+   * - ``make finish``
+     - metal fill, final database, netlist and GDS
+     -
+   * - ``make eco``
+     - setup and hold repair on the routed database with extracted
+       parasitics and the ``func`` SDC, changed nets routed again, then the
+       finishing steps, as the variant ``eco``
+     - ``flow/eco.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics
      - ``flow/report_timing.tcl``
    * - ``klayout -b -r flow/layout_image.py``
      - placement picture of a placed DEF
      - ``flow/layout_image.py``
-   * - ``make cts``, ``route``, ``finish``
-     - not scripted yet, they stop with a message
-     -
 
 Both corners are loaded throughout: the slow one (1.08 V, 125 C, with the
 SRAM's slow view) and the fast one (1.32 V, -40 C, with the SRAM's fast view

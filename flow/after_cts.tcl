@@ -15,12 +15,17 @@ set root_box [$root_pin getBBox]
 set root_x [expr {[$root_box xMin] / double($dbu)}]
 set root_y [expr {[$root_box yMax] / double($dbu) + 10.0}]
 set clk_mean [mean_clock_arrival clk slow]
+
+# Placement parasitics overstate the long wires of clk's tree. After extraction its mean was
+# 0.26 ns earlier at the slow corner while the short clk_reg root moved by 0.01 ns (run 09), so
+# both targets below allow for that.
+set extraction_offset 0.25
 set reg_mean [mean_clock_arrival clk_reg slow]
 puts [format "mean arrival before balancing: clk %.3f ns, clk_reg %.3f ns" $clk_mean $reg_mean]
 
 set added 0
 set step 0.0
-while {$clk_mean - $reg_mean > $step / 2.0 && $added < 40} {
+while {$clk_mean - $extraction_offset - $reg_mean > $step / 2.0 && $added < 40} {
   set root_net [$root_pin getNet]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$root_net getName] \
     -location [list [expr {$root_x + 6.0 * $added}] $root_y] \
@@ -42,6 +47,9 @@ puts [format "fast corner: clk %.3f ns, clk_reg %.3f ns" \
 proc clock_arrival_at {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrivals clk]} {
+    return ""
+  }
   return [expr {[dict get [dict get $arrivals clk] slow] * 1e9}]
 }
 
@@ -62,7 +70,10 @@ proc branch_nets {iterm} {
   return $nets
 }
 
-set sram_target [expr {$clk_mean - 0.5}]
+# all choices are made on the tree as built, and the pins move afterwards
+sta::worst_slack_cmd max
+set sram_target [expr {$clk_mean - 0.5 - $extraction_offset}]
+set moves {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {A_CLK B_CLK} {
@@ -71,7 +82,9 @@ foreach inst [$block getInsts] {
     set best_error 1e9
     foreach entry [branch_nets $iterm] {
       lassign $entry net driver
-      set error [expr {abs([clock_arrival_at $driver] + 0.05 - $sram_target)}]
+      set arrival [clock_arrival_at $driver]
+      if {$arrival eq ""} continue
+      set error [expr {abs($arrival + 0.05 - $sram_target)}]
       set loads [expr {[llength [$net getITerms]] - 1}]
       if {$error < $best_error && ($net eq [$iterm getNet] || $loads < 8)} {
         set best $net
@@ -79,17 +92,21 @@ foreach inst [$block getInsts] {
       }
     }
     if {$best ne "" && $best ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $best
+      lappend moves $iterm $best
     }
   }
 }
+foreach {iterm net} $moves {
+  $iterm disconnect
+  $iterm connect $net
+}
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 puts [format "sram clock arrivals at the slow corner, registers' mean %.3f ns:" $clk_mean]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {A_CLK B_CLK} {
-    puts [format "  %s/%s %.3f ns" [$inst getName] $pin [clock_arrival_at "[$inst getName]/$pin"]]
+    puts "  [$inst getName]/$pin [clock_arrival_at "[$inst getName]/$pin"] ns"
   }
 }
 

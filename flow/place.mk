@@ -4,6 +4,15 @@ export PLACE_DENSITY = 0.55
 # cells up to 200 um to clear. Without it the placer converges to 10%.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+# After the regions are released, areas above this density are spread. At 0.65 the loop's logic
+# kept its timing better (-1.16 ns after repair, against -1.77 ns at 0.55) but global routing did
+# not converge west of the decision region (run 10).
+export SPREAD_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
+
+# Repair keeps a margin on slew and load, as routed wires came out longer than placement's
+# estimates (an SRAM output at 85 fF against its limit of 64 in run 09).
+export CAP_MARGIN = 35
+export SLEW_MARGIN = 20

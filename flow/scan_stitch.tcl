@@ -80,7 +80,18 @@ proc serpentine {units column_width} {
 
 proc stitch {chain insts} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+  # scan_in is read by nothing in the RTL, so it gets its input buffer here
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [odb::dbNet_create $block "scan_in${chain}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in${chain}_buffer"]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm X] connect $net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+
   foreach inst $insts {
     [$inst findITerm SCD] connect $net
     set net [[$inst findITerm Q] getNet]
@@ -104,7 +115,7 @@ proc stitch {chain insts} {
     }
     if {!$driven} { odb::dbInst_destroy $driver }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out${chain}_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   set box [[lindex $insts end] getBBox]

@@ -67,9 +67,12 @@ The log also showed the scan enable as one net of 5,879 pins. The flow had
 read the functional SDC, whose case analysis holds ``scan_enable`` constant,
 so repair never buffered it.
 
-Fixes: the decision group now takes the whole fan-in cone of the loop's
-flops, except cells that also feed other units, and the region is sized for
-that cone at 50% (55,832 instances, 594,265 um2, 1,260 um wide). The flow
+Fixes: once global placement has ended, the regions are removed and the
+placer runs again from where the cells stand, which spreads them to the
+target density (run 09). A group that took the whole fan-in cone of the
+loop's flops (55,832 instances, a region 1,260 um wide at 50%) was tried
+first: it spread the loop's logic so far that timing repair after detailed
+placement started at -9.0 ns (TNS -2,868 ns), and it was dropped. The flow
 reads ``constraints/flow.sdc``, which leaves ``scan_enable`` and
 ``test_mode`` free. Metal3 keeps 75% of its tracks in global routing.
 

@@ -128,7 +128,7 @@ class Report:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", default="flow/floorplan.mk")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--synth-stat", default="build/flow/reports/ihp-sg13g2/rudbeckia_eq/base/synth_stat.txt")
     parser.add_argument("--target", type=float, default=0.50, help="utilization the outline is sized for")

@@ -70,11 +70,13 @@ if {abs($offset) > 0.2} {
   lappend failures [format "clk_reg and clk means differ by %.3f ns" $offset]
 }
 
-# sram clock pins, planned about 0.5 ns ahead of the registers' mean
+# sram clock pins
+# The lead of about 0.5 ns is planned at the slow corner, where it covers the macros' input hold.
+# At the fast corner every delay is about half as long, and the lead is only reported.
 foreach pin $sram_pins {
   set lead [expr {[dict get $means clk] - [latency $pin]}]
   puts [format "  %-45s ahead of the clk mean by %.3f ns" [get_full_name $pin] $lead]
-  if {$lead < 0.3 || $lead > 0.8} {
+  if {$corner eq "slow" && ($lead < 0.3 || $lead > 0.8)} {
     lappend failures [format "%s is %.3f ns ahead of the clk mean, outside 0.3 to 0.8 ns" [get_full_name $pin] $lead]
   }
 }

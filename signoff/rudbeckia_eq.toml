@@ -2,6 +2,10 @@ include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.power.toml"
 design = "design.json"
 patience = 4
 
+# clk_reg is clk divided by two outside the block, rising edges aligned, and the SDC times the
+# two as one synchronous pair
+related_clocks = [["clk", "clk_reg"]]
+
 [vars]
 variant = "base"
 
@@ -20,6 +24,13 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The register map is word-aligned, so the byte-address bits of both AXI address channels are
+# ignored, as AXI4-Lite allows for 32-bit data.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "word-aligned register map; the byte-address bits are ignored"
 
 # scan chains are stitched in the flow, after synthesis
 [[inserted]]
