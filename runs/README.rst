@@ -2,11 +2,14 @@ Runs
 ====
 
 Each run below went through ``make`` from the flow as committed at the time.
-Slack is taken with ideal clocks and placement parasitics, setup at the slow
-corner and hold at the fast one, with scan flops, clock gates, 5% derates and
-the clock uncertainty in. Overflow is the global placer's final overflow. No
-run has reached routing, so there is no DRC count yet. Area is cells and
-macros, and utilization is over the core.
+Up to run 07, slack is taken with ideal clocks and placement parasitics,
+setup at the slow corner and hold at the fast one, with scan flops, clock
+gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
+after the clock tree with placement parasitics, and run 09 gives sign-off's
+slack with extracted parasitics. Overflow is the global placer's final
+overflow up to run 07 and the global router's after it. DRC is the router's
+count of violations. Area is cells and macros, and utilization is over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +104,40 @@ macros, and utilization is over the core.
      - 0.100
      - not routed
      - 1,602,375 (44.5%)
+   * - :doc:`run-08`
+     - 3
+     - clock tree, global routing stopped without converging
+     - -0.53
+     - -7.34
+     - +0.06
+     - about 90,000 tracks, not converged
+     - not routed
+     - not taken
+   * - :doc:`run-08` (carry-save pair sum)
+     - 3
+     - placement with timing repair, stopped
+     - -3.83
+     - -1,326
+     - not taken
+     - 0.100
+     - not routed
+     - not taken
+   * - :doc:`run-09`
+     - 3
+     - GDS and a whole sign-off run
+     - -1.75
+     - -163
+     - -0.012
+     - 0
+     - 0
+     - 1,706,313 (47.4%)
+   * - :doc:`run-10`
+     - 3
+     - clock tree, global routing stopped without converging
+     - -1.38
+     - -11.4
+     - +0.06
+     - about 62,000 tracks, not converged
+     - not routed
+     - not taken
+

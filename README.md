@@ -11,28 +11,29 @@ after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
 It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 
-![placement after timing repair, run 07](runs/layout.png)
+![routed layout, run 09](runs/layout.png)
 
-**Status: not signed off.** The specification, the reference model, the RTL,
-the testbench and the flow through placement with timing repair are in
-place, and every bench run matches the model symbol for symbol. Placed
-timing is 0.50 ns short of the 7.0 ns clock, and the clock trees, routing,
-GDS and the whole sign-off run are not done. Every open item stands in
-`signoff/pending`. The RTL is not frozen, and the outline is derived again at
-RTL freeze.
+**Status: not signed off.** The full-size design is routed and has been
+through one whole `signoff run` (run 09). Function, gate-level simulation,
+equivalence, layout, IR drop and LVS pass there. Setup misses by 1.75 ns at
+the slow corner in the DFE pair sum, and the misses listed below stand in
+`signoff/pending` with their figures. The RTL is frozen at commit 060f435
+(its RTL equals that of fbf4157), and the outline below is the one derived
+from the frozen netlist.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.50 ns, TNS -3.86 ns after placement and timing repair, ideal clocks (placement target -0.35 ns) | run 07 (`r10`), fee80e1 |
-| hold | fast corner, 0.05 ns uncertainty | -0.01 ns after placement repair, ideal clocks | run 07 (`r10`), fee80e1 |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, fee80e1 |
-| cells | about 33,000 placed | 77,951 placed standard cells (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 07 (`r10`), run 02 |
-| utilization | 50%, cells and macros over the core | 49.9% by that definition, 44.5% placed | CI flow, 459c5c2; run 07 (`r10`) |
-| outline | 4:1 east-west | die 3,826.08 x 956.34 um, core 3,795.36 x 948.78 um | run 02 |
-| latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench, fee80e1 |
-| IR drop | 3% per rail | not measured | |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -1.75 ns, TNS -163 ns, 347 of 12,011 endpoints, extracted parasitics | run 09, cb9a62e |
+| hold | fast corner, 0.05 ns uncertainty | -0.012 ns on one scan input, 3 endpoints | run 09, cb9a62e |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 09 |
+| cells | about 33,000 placed | 82,382 placed standard cells (1,128,713 um2) with tree, repair and antenna diodes, fill left out (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 09 |
+| utilization | 50%, cells and macros over the core | 49.94% by that definition from the frozen netlist, 47.4% placed | run 09, `scripts/check_floorplan.py` |
+| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | run 09 |
+| latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench |
+| IR drop | 3% per rail | passes, fed at the assumed TopMetal2 crossings | run 09 |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.290 ns at slow, +0.119 ns at fast (extracted) | run 09 |
 | reduced outline | 56% utilization, kept pins | not started | |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three, both far
@@ -43,11 +44,16 @@ lanes' multipliers and the shared DFE products take most of the area.
 
 | Class | State |
 |---|---|
-| setup | -0.50 ns after placement and repair. The worst paths are the DFE pair sum and the symbol counter's increment. |
-| hold | no clock tree yet, so hold is only estimated with ideal clocks |
-| electrical, DRC, LVS, antenna, IR | not reached: the flow ends at placement with timing repair |
-| function | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late with a high MSE (model and RTL agree) |
-| project scripts | the scan shift simulation and the four-state reset simulation are not written yet |
+| setup | -1.75 ns at the slow corner, 347 endpoints, in the DFE pair sum of the feedback unit. The loop's logic is spread over about 1 mm once the placement regions are released, and at a denser spread global routing does not converge (run 10). |
+| hold | -0.012 ns on `scan_in[5]` into its first flop, at the fast corner |
+| electrical | 4 pins over the slew limit and 7 over the load limit, and five scan inputs without a port buffer (run 09). The next run adds the buffers and repair margins. |
+| DRC, LVS, antenna, IR | LVS, antenna and IR pass. The DRC deck had not finished when this was written. |
+| other | the `rtl` check's random runs differ from the RTL on 12 outputs while the bench passes on the netlist and `equiv` proves it; the clock pair's offset after extraction (project clock report); the ECO stage stops in detailed routing (DRT-1010); acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
+
+The top level's TopMetal2 straps are assumed to run east-west with one VDD
+and one VSS strap in every 100 um of height. The IR analysis is fed where
+they cross the block's TopMetal1 stripes (`signoff/rudbeckia_eq.power.toml`,
+generated by `scripts/power_sources.tcl`).
 
 ## Repository
 
@@ -67,7 +73,7 @@ lanes' multipliers and the shared DFE products take most of the area.
 ## Tools
 
 The project needs `signoff`, the sign-off command, together with OpenROAD,
-OpenROAD-flow-scripts, Yosys, Verilator, KLayout, Python 3 with numpy and
+OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and
 pytest, and the IHP SG13G2 PDK. `build/` is written by the flow and is not
 committed.
 
@@ -75,11 +81,14 @@ committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
-| `make place_repair` | synthesis, scan, floorplan, power grid, placement and timing repair |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make finish` | the whole flow from synthesis to GDS (`make place_repair`, `cts`, `global_route`, `route` stop earlier) |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the reset X check and the clock report |
+| `make scan_sim`, `make xcheck`, `make clock_report` | the project's own checks on their own |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make signoff` | the whole sign-off run |
+| `make power_sources` | regenerates the IR feed points from the floorplan |
 
-`make test` is the test command that CI runs. It takes about ten minutes on
-eight threads.
+`make test` is the test command that CI runs. The flow runs on twelve
+threads (`NUM_CORES`). From a clean checkout, `make finish` took about one
+hour here.
