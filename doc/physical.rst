@@ -439,9 +439,10 @@ dates, through stamp files in ``build/stamps``.
      - metal fill, final database, netlist and GDS
      -
    * - ``make eco``
-     - setup and hold repair on the routed database with extracted
-       parasitics and the ``func`` SDC, changed nets routed again, then the
-       finishing steps, as the variant ``eco``
+     - setup and hold repair on the routed database with the ``func`` SDC,
+       changed nets routed again, then the finishing steps, as the variant
+       ``eco``. It stops in detailed routing (DRT-1010 on wires read back
+       from the database) and is not in use (run 09).
      - ``flow/eco.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics

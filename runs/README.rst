@@ -5,7 +5,7 @@ Each run below went through ``make`` from the flow as committed at the time.
 Up to run 07, slack is taken with ideal clocks and placement parasitics,
 setup at the slow corner and hold at the fast one, with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
-after the clock tree with placement parasitics, and run 09 gives sign-off's
+after the clock tree with placement parasitics, and runs 09 and 11 give sign-off's
 slack with extracted parasitics. Overflow is the global placer's final
 overflow up to run 07 and the global router's after it. DRC is the router's
 count of violations. Area is cells and macros, and utilization is over the
@@ -140,4 +140,13 @@ core.
      - about 62,000 tracks, not converged
      - not routed
      - not taken
+   * - :doc:`run-11`
+     - 3
+     - GDS and a whole sign-off run
+     - -0.64
+     - -15.1
+     - -0.003
+     - 0
+     - 0
+     - 1,690,373 (46.9%)
 

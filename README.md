@@ -11,29 +11,33 @@ after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
 It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 
-![routed layout, run 09](runs/layout.png)
+![routed layout, run 11, fill cells left out](runs/layout.png)
 
-**Status: not signed off.** The full-size design is routed and has been
-through one whole `signoff run` (run 09). Function, gate-level simulation,
-equivalence, layout, IR drop and LVS pass there. Setup misses by 1.75 ns at
-the slow corner in the DFE pair sum, and the misses listed below stand in
-`signoff/pending` with their figures. The RTL is frozen at commit 060f435
-(its RTL equals that of fbf4157), and the outline below is the one derived
-from the frozen netlist.
+**Status: not signed off.** The full-size design is routed with no router
+violation and has been through the whole `signoff run` twice (runs 09 and
+11). In run 11, function, gate-level simulation, equivalence, structure,
+crossings, placement, routing, antenna, power, IR drop, clocks and the
+constraint checks pass. Setup misses by 0.64 ns at the slow corner, hold by
+0.003 ns at the fast corner, eight SRAM enable pins exceed their slew limit,
+the `rtl` check's random runs disagree with the RTL, and the DRC deck and
+run 11's LVS had not finished at this landing. Each miss stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 060f435 (its RTL equals that of
+fbf4157), and the outline below is the one derived from the frozen netlist.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -1.75 ns, TNS -163 ns, 347 of 12,011 endpoints, extracted parasitics | run 09, cb9a62e |
-| hold | fast corner, 0.05 ns uncertainty | -0.012 ns on one scan input, 3 endpoints | run 09, cb9a62e |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 09 |
-| cells | about 33,000 placed | 82,382 placed standard cells (1,128,713 um2) with tree, repair and antenna diodes, fill left out (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 09 |
-| utilization | 50%, cells and macros over the core | 49.94% by that definition from the frozen netlist, 47.4% placed | run 09, `scripts/check_floorplan.py` |
-| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | run 09 |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.64 ns, TNS -15.1 ns, 54 of 12,011 endpoints, extracted parasitics | run 11, 060f435 |
+| hold | fast corner, 0.05 ns uncertainty | -0.003 ns on one SRAM address pin | run 11, 060f435 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 11 |
+| cells | about 33,000 placed | 81,870 placed standard cells (1,112,773 um2) with tree, repair and antenna diodes, fill left out (58,191 logic cells synthesized, ABC buffers and ties left out), `LANES` = 3 | run 11 |
+| utilization | 50%, cells and macros over the core | 49.94% by that definition from the frozen netlist, 46.9% placed | run 09 and 11, `scripts/check_floorplan.py` |
+| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | run 11 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench |
-| IR drop | 3% per rail | passes, fed at the assumed TopMetal2 crossings | run 09 |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.290 ns at slow, +0.119 ns at fast (extracted) | run 09 |
+| IR drop | 3% per rail | passes, fed at the assumed TopMetal2 crossings | run 11 |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.004 ns at slow, -0.012 ns at fast (extracted) | run 11, `scripts/clock_report.tcl` |
+| scan | eight chains that shift | 799, 799, 800, 800, 799, 799, 800 and 282 flops, all shift | run 11, `scripts/scan_shift_sim.py` |
 | reduced outline | 56% utilization, kept pins | not started | |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three, both far
@@ -44,16 +48,21 @@ lanes' multipliers and the shared DFE products take most of the area.
 
 | Class | State |
 |---|---|
-| setup | -1.75 ns at the slow corner, 347 endpoints, in the DFE pair sum of the feedback unit. The loop's logic is spread over about 1 mm once the placement regions are released, and at a denser spread global routing does not converge (run 10). |
-| hold | -0.012 ns on `scan_in[5]` into its first flop, at the fast corner |
-| electrical | 4 pins over the slew limit and 7 over the load limit, and five scan inputs without a port buffer (run 09). The next run adds the buffers and repair margins. |
-| DRC, LVS, antenna, IR | LVS, antenna and IR pass. The DRC deck had not finished when this was written. |
-| other | the `rtl` check's random runs differ from the RTL on 12 outputs while the bench passes on the netlist and `equiv` proves it; the clock pair's offset after extraction (project clock report); the ECO stage stops in detailed routing (DRT-1010); acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
+| setup | -0.64 ns at the slow corner, 54 endpoints: the 32-bit symbol counter, fed from the feedback unit across the east region, and the DFE pair sum (run 11) |
+| hold | -0.003 ns at the fast corner, one SRAM address pin (run 11) |
+| electrical | 8 pins over the slew limit, all on the tap banks' shared `A_MEN` net, which is constant in the flow's SDC and so never repaired (run 11) |
+| DRC | the kit's deck had not finished on either routed GDS at this landing. On run 09's GDS every part that finished found nothing. |
+| LVS, antenna, IR | antenna and IR pass (run 11). LVS passed on run 09 and had not finished on run 11 at this landing. |
+| other | the `rtl` check's random runs differ from the RTL on 12 outputs, while the bench passes on the netlist and `equiv` proves it equal to the synthesized one; the ECO stage stops in detailed routing (DRT-1010); acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
 they cross the block's TopMetal1 stripes (`signoff/rudbeckia_eq.power.toml`,
 generated by `scripts/power_sources.tcl`).
+
+The figures of run 11 come from the variant `r11` of this session's build;
+`signoff run signoff/rudbeckia_eq.toml -D variant=r11` judged it. A clean
+checkout builds the same scripts as the variant `base`.
 
 ## Repository
 
