@@ -214,3 +214,28 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - low
      - The high parts are 19 bits wide in the carry-save pair sum.
      - bench (all runs), and a side-by-side simulation of the two units
+   * - P9
+     - With ``test_mode`` free in the flow's SDC, the reset bypass put
+       ``rst_n`` on the path of every flop. Repair after the clock tree
+       stalled on those paths (-2.03 ns, TNS -2,363 ns against -125 ns in
+       the functional mode).
+     - high
+     - ``constraints/flow.sdc`` holds ``test_mode`` at 0.
+     - run 09 (found), run 11
+   * - P10
+     - With ``test_mode`` held, nets whose value follows it are constant
+       to repair. Synthesis merged the three tap banks' ``A_MEN`` into one
+       1.5 mm net on an ``sg13g2_inv_1``, which misses the SRAM's slew limit
+       (3.88 ns against 0.595 ns).
+     - medium
+     - None yet. Electrical repair with ``test_mode`` released before global
+       routing is planned.
+     - run 11 (found)
+   * - P11
+     - The clock tree step balanced ``clk_reg`` and placed the SRAM clock
+       pins with placement parasitics, which overstate ``clk``'s long wires.
+       After extraction ``clk_reg`` was 0.29 ns late and five SRAM pins were
+       less than 0.3 ns ahead.
+     - medium
+     - Both targets are 0.25 ns lower in the clock tree step.
+     - run 09 (found), run 11 (clock report passes)
