@@ -229,8 +229,9 @@ the testbench (``+test=NAME``) unless stated otherwise.
        (3.88 ns against 0.595 ns).
      - medium
      - None yet. Electrical repair with ``test_mode`` released before global
-       routing is planned.
-     - run 11 (found)
+       routing passed over the net (run 12). A buffer beside each SRAM pin,
+       placed by script, is the next attempt.
+     - runs 11 (found) and 12
    * - P11
      - The clock tree step balanced ``clk_reg`` and placed the SRAM clock
        pins with placement parasitics, which overstate ``clk``'s long wires.

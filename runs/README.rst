@@ -149,4 +149,13 @@ core.
      - 0
      - 0
      - 1,690,373 (46.9%)
+   * - :doc:`run-12`
+     - 3
+     - GDS from run 11's clock tree, sign-off without DRC
+     - -0.64
+     - -15.4
+     - -0.002
+     - 0
+     - 0
+     - not taken
 

@@ -16,11 +16,11 @@ It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 **Status: not signed off.** The full-size design is routed with no router
 violation and has been through the whole `signoff run` twice (runs 09 and
 11). In run 11, function, gate-level simulation, equivalence, structure,
-crossings, placement, routing, antenna, power, IR drop, clocks and the
+crossings, placement, routing, antenna, power, IR drop, LVS, clocks and the
 constraint checks pass. Setup misses by 0.64 ns at the slow corner, hold by
 0.003 ns at the fast corner, eight SRAM enable pins exceed their slew limit,
-the `rtl` check's random runs disagree with the RTL, and the DRC deck and
-run 11's LVS had not finished at this landing. Each miss stands in `signoff/pending` with its
+the `rtl` check's random runs disagree with the RTL, and the DRC deck had not
+finished at this landing. Each miss stands in `signoff/pending` with its
 figure. The RTL is frozen at commit 060f435 (its RTL equals that of
 fbf4157), and the outline below is the one derived from the frozen netlist.
 
@@ -50,9 +50,9 @@ lanes' multipliers and the shared DFE products take most of the area.
 |---|---|
 | setup | -0.64 ns at the slow corner, 54 endpoints: the 32-bit symbol counter, fed from the feedback unit across the east region, and the DFE pair sum (run 11) |
 | hold | -0.003 ns at the fast corner, one SRAM address pin (run 11) |
-| electrical | 8 pins over the slew limit, all on the tap banks' shared `A_MEN` net, which is constant in the flow's SDC and so never repaired (run 11) |
+| electrical | 8 pins over the slew limit, all on the tap banks' shared `A_MEN` net, the inverse of `test_mode` and so constant to repair (run 11). Repair with `test_mode` released passed over it (run 12). |
 | DRC | the kit's deck had not finished on either routed GDS at this landing. On run 09's GDS every part that finished found nothing. |
-| LVS, antenna, IR | antenna and IR pass (run 11). LVS passed on run 09 and had not finished on run 11 at this landing. |
+| LVS, antenna, IR | pass (run 11; LVS with the SRAM as a black box) |
 | other | the `rtl` check's random runs differ from the RTL on 12 outputs, while the bench passes on the netlist and `equiv` proves it equal to the synthesized one; the ECO stage stops in detailed routing (DRT-1010); acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
