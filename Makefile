@@ -19,11 +19,12 @@ $(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; c
   (cmp -s build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1) || mv build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1)))build/stamps/$(FLOW_VARIANT)/$(1)
 endef
 
-SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/synth.mk constraints/flow.sdc constraints/func.sdc
+SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/flow.sdc constraints/func.sdc
 FLOOR_INPUTS = flow/floorplan.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl
-CTS_INPUTS = flow/cts.mk flow/after_cts.tcl
+PLACE_REPAIR_INPUTS = flow/after_place_repair.tcl flow/sram_enables.tcl flow/rebuffer_chains.tcl
+CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl
 
 .PHONY: synth floorplan global_place place place_repair cts global_route route finish timing
@@ -53,7 +54,7 @@ $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
 # The clock tree step starts from 3_place.odb, so the repaired placement takes that name.
-$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb $(call stamp,place_repair,$(PLACE_REPAIR_INPUTS))
 	$(ORFS) do-3_6_place_repair_timing
 	cp $@ $(RESULTS)/3_place.odb
 
@@ -70,16 +71,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # timing repair on the routed database, as a variant of its own that the finishing steps complete
-ECO_VARIANT = eco
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_PARASITICS = build/signoff/rudbeckia_eq/parasitics
 ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 ECO_REPORTS = build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc)
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
+  $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	ECO_START=$(RESULTS)/5_route.odb ECO_SDC=constraints/func.sdc ECO_RESULT=$(ECO_RESULTS)/5_route \
+	  ECO_PARASITICS=$(ECO_PARASITICS) \
 	  ECO_REPORTS=$(ECO_REPORTS) FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)/5_eco.log; \

@@ -5,3 +5,8 @@
 # func.sdc is found by the path in FUNC_SDC.
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_enable]
+
+# long nets
+# Repair sees only the cells' own slew limit of 2.5 ns, so long nets were left on small drivers
+# (1.5 ns in one xnor2_1 on the pair sum at placement, run 11). The flow holds them to 0.6 ns.
+set_max_transition 0.6 [current_design]

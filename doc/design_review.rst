@@ -228,10 +228,11 @@ the testbench (``+test=NAME``) unless stated otherwise.
        1.5 mm net on an ``sg13g2_inv_1``, which misses the SRAM's slew limit
        (3.88 ns against 0.595 ns).
      - medium
-     - None yet. Electrical repair with ``test_mode`` released before global
-       routing passed over the net (run 12). A buffer beside each SRAM pin,
-       placed by script, is the next attempt.
-     - runs 11 (found) and 12
+     - Electrical repair with ``test_mode`` released before global routing
+       passed over the net (run 12). After placement repair a script now puts
+       an ``sg13g2_buf_4`` beside each SRAM pin of a net shared by several
+       banks, and an ``sg13g2_buf_16`` at its driver.
+     - runs 11 (found) and 12, run 15
    * - P11
      - The clock tree step balanced ``clk_reg`` and placed the SRAM clock
        pins with placement parasitics, which overstate ``clk``'s long wires.
@@ -240,3 +241,28 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - Both targets are 0.25 ns lower in the clock tree step.
      - run 09 (found), run 11 (clock report passes)
+   * - P12
+     - The symbol counter of ``eq_events`` rippled its carry through 32
+       bits, and at sign-off it was the worst path (-0.64 ns).
+     - medium
+     - The upper half takes its carry from a register set when the lower
+       half becomes all ones (``symbols_low_full``). The count is unchanged
+       in every cycle.
+     - run 11 (found), runs 14 and 15; ``bench`` and ``mutants``
+   * - P13
+     - Setup repair strings ``rebuffer`` buffers in series and leaves their
+       delay out of its own figures. It reported -0.15 ns on a placement
+       whose worst path held 50 of them (-1.20 ns).
+     - high
+     - After each setup repair the flow removes every chain of three or more
+       and finishes with sizing and pin swaps.
+     - runs 11 and 13 (found), run 14
+   * - P14
+     - Synthesis optimized registers as if they started from reset. It
+       merged the words of unpacked arrays, dropped registers with a
+       constant next state and recoded ``window.win_lane`` one-hot, so the
+       ``rtl`` check found registers without a partner and outputs that
+       differed from the RTL.
+     - medium
+     - Unpacked arrays and flip-flops are mapped before synthesis.
+     - run 11 (found), run 15

@@ -321,7 +321,9 @@ Each mode has its own SDC: ``constraints/func.sdc`` and
 like any other net and the shift paths between flops get hold repair.
 ``test_mode`` stays at 0 there. Left free, it put the reset pins on every
 flop's path through the reset bypass, and repair after the clock tree chased
-those paths (run 09). Port budgets count from the
+those paths (run 09). The flow's SDC also bounds slew at 0.6 ns, since repair
+otherwise sees only the cells' own limit of 2.5 ns and leaves long nets on
+small drivers (run 11). Port budgets count from the
 mean clock arrival at the registers (``at_mean_arrival``), so they follow the
 clock tree once it is built.
 
@@ -407,8 +409,10 @@ dates, through stamp files in ``build/stamps``.
      - Project scripts
    * - ``make synth``
      - Yosys with ``read_slang``, the ABC area script (which maps for delay),
-       flat, slow corner, 7.0 ns target
-     - ``flow/synth.mk``
+       flat, slow corner, 7.0 ns target. Unpacked arrays and flip-flops are
+       mapped first, so that every register keeps its RTL name and none is
+       merged, dropped or recoded.
+     - ``flow/synth.mk``, ``flow/synth_canonicalize.tcl``
    * - ``make floorplan``
      - outline, tracks, SRAMs, keep-outs, regions, pins, ABC buffers
        removed, scan swap, power grid
@@ -423,12 +427,15 @@ dates, through stamp files in ``build/stamps``.
      - electrical repair and detailed placement
      -
    * - ``make place_repair``
-     - setup repair and detailed placement
-     -
+     - setup and hold repair, chains of repair buffers removed and sizing
+       after them, shared SRAM enables buffered, detailed placement
+     - ``flow/after_place_repair.tcl``, ``flow/rebuffer_chains.tcl``,
+       ``flow/sram_enables.tcl``
    * - ``make cts``
      - clock trees, ``clk_reg`` balanced to ``clk``, SRAM clock pins moved
-       ahead, SDC read again, setup and hold repair
-     - ``flow/cts.mk``, ``flow/after_cts.tcl``
+       ahead, SDC read again, setup repair, chains of repair buffers removed
+       and sizing after them, hold repair with a margin of 0.1 ns
+     - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``
    * - ``make global_route``
      - layer capacities, SRAM antenna diodes, global routing, antenna repair
      - ``flow/route.mk``, ``flow/before_global_route.tcl``
@@ -439,10 +446,11 @@ dates, through stamp files in ``build/stamps``.
      - metal fill, final database, netlist and GDS
      -
    * - ``make eco``
-     - setup and hold repair on the routed database with the ``func`` SDC,
-       changed nets routed again, then the finishing steps, as the variant
-       ``eco``. It stops in detailed routing (DRT-1010 on wires read back
-       from the database) and is not in use (run 09).
+     - electrical, setup and hold repair on the routed database with the
+       ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
+       only new and resized cells moved, changed nets and the SRAMs' nets
+       routed again, then the finishing steps, as the variant
+       ``FLOW_VARIANT_eco``
      - ``flow/eco.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics

@@ -381,7 +381,37 @@ through its test enable.
 
 The branches left uncovered are the saturation of the unlock, trial, RDE and
 snapshot counters at 65535. Each needs 65,535 symbols in one mode, about
-393,000 ``clk`` cycles, which is more than all runs together.
+393,000 ``clk`` cycles, which is more than all runs together. For the same
+reason no run carries the symbol count (register ``SYMBOLS``) into its
+upper half, which takes its carry from the register ``symbols_low_full`` in
+``eq_events``. Line coverage reaches that register, but a fault in it would
+show only after 65,536 symbols.
+
+
+Mutants
+-------
+
+The one survivor of the mutant check inverts ``force_copy`` in
+``eq_mode_ctrl``, and no input sequence can show it. Yosys reads the
+register as a flop whose hold path is a multiplexer fed from its own output.
+The mutant inverts that output for every reader, the hold path included, so
+the flop toggles at every edge where ``symbol_valid`` is low. The copy of
+symbol ``n`` is taken at ``E_n + 1`` and is read only by the decision of
+symbol ``n``, which is registered at ``E_n + 5`` under ``stat_valid``. The
+flop toggles at the three edges in between, so it then holds the inverse of
+the copied bit, and its inverted output gives the decision the copied bit
+itself. Symbols are at least six clocks apart, because ``symbol_valid``
+follows the free-running phase counters of the lanes, so no later copy falls
+inside that window. A core reset clears ``stat_valid`` and the stages before
+it, so a decision always follows its copy by exactly four clocks.
+
+The mutated netlist was simulated with and without the mutant in all eleven
+runs, and every output of the top was the same in every clock. In every
+cycle with ``stat_valid`` high the inverted register equalled the copied
+bit, while in the other cycles it differed in about 60% of them. The
+check's own proof stops after 8 time frames, far fewer than the clocks
+from reset to the first decision, so it reports the mutant as a survivor
+and not as proved.
 
 
 Not checked
@@ -401,7 +431,3 @@ Not checked
 - Symbols in stretches of a case whose exact cycles the model cannot know
   (after polling, for example). The generator restarts the comparison after
   a reset there, or checks only the register outcome.
-- The mutant that inverts the mode controller's copy of the force bit
-  (``force_copy`` in ``eq_mode_ctrl``) survives every run of the mutant
-  check of commit bc8ad76. Why no run catches it has not been worked out,
-  so it stands as an open weakness of the bench.

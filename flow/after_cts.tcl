@@ -110,11 +110,84 @@ foreach inst [$block getInsts] {
   }
 }
 
+# gated branches to the registers' mean
+# The tree builder balances the branches behind the clock gates coarsely. They reached their
+# registers 0.1 to 0.3 ns before the other registers (run 14), which the DFE's tap updates lost
+# in setup. Buffers ahead of each gate's clock pin add the difference.
+proc gated_leaves {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival_at $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [expr {$sum / $count}]
+}
+
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set leaves [gated_leaves [[$inst findITerm GCLK] getNet]]
+  set mean [mean_arrival $leaves]
+  if {$mean eq ""} continue
+  set start $mean
+  set added 0
+  set step 0.0
+  lassign [$inst getLocation] gate_x gate_y
+  while {$clk_mean - $mean > $step / 2.0 && $added < 6} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$inst getName]/CLK"] \
+      -location [list [expr {$gate_x / double($dbu) - 5.0 * ($added + 1)}] [expr {$gate_y / double($dbu)}]] \
+      -buffer_name gate_delay_${gate_index}_$added -net_name gate_delayed_${gate_index}_$added
+    incr added
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $leaves]
+    set step [expr {$mean - $previous}]
+  }
+  puts [format "%s: %d registers, mean %.3f ns, %.3f ns after %d buffers" [$inst getName] \
+    [llength $leaves] $start $mean $added]
+  incr gate_index
+}
+
 # port budgets follow the tree
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
-set ::env(HOLD_SLACK_MARGIN) 0.06
-repair_timing_helper
+# Extraction read setup 0.14 ns worse than placement parasitics after the tree (run 14), so
+# setup repair keeps that margin.
+set ::env(SETUP_SLACK_MARGIN) 0.15
+set ::env(HOLD_SLACK_MARGIN) 0.1
+repair_timing_helper -setup
+
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap"
+}
+
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

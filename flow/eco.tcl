@@ -1,7 +1,7 @@
 # timing repair on the routed database
-# The functional SDC is read here, with test_mode held, and parasitics are extracted from the
-# routed wires. Only nets whose cells were resized, moved or added lose their wires and are routed
-# again.
+# Timing is read with the sign-off run's parasitics, so that repair sees the slack that sign-off
+# reports (the flow's own extraction read +0.34 ns where sign-off read -1.75 ns, run 09). Only
+# new and resized cells move, and only nets whose pins changed or moved are routed again.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -15,13 +15,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # each net's pins as routed
 proc net_signature {net} {
@@ -40,7 +40,12 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
+# repair
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -49,17 +54,38 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 0.0 -verbose
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
+
+# only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# nets whose pins changed or moved lose their wires
+# nets to route again
+# Besides the nets whose pins changed or moved, every net on an SRAM loses its wires. Their pin
+# access jogs read back as non-orthogonal wires, which stopped detailed routing (DRT-1010, run 09).
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set reroute [expr {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set reroute 1 }
+  }
+  if {!$reroute} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -78,12 +104,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "after the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 write_db $::env(ECO_RESULT).odb
 write_sdc -no_timestamp $::env(ECO_RESULT).sdc

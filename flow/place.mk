@@ -4,6 +4,7 @@ export PLACE_DENSITY = 0.55
 # cells up to 200 um to clear. Without it the placer converges to 10%.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/after_place_repair.tcl
 # After the regions are released, areas above this density are spread. At 0.65 the loop's logic
 # kept its timing better (-1.16 ns after repair, against -1.77 ns at 0.55) but global routing did
 # not converge west of the decision region (run 10).

@@ -45,11 +45,18 @@ module eq_events (
   end
 
   // counters
+  // The upper half of the symbol count takes its carry from a register that is set when the
+  // lower half becomes all ones, so no path ripples through all 32 bits.
+  logic symbols_low_full;
+
   always_ff @(posedge clk) begin
     if (reset || cmd_clear) begin
       st_symbols <= {31'd0, ev_symbol && !reset};
+      symbols_low_full <= 1'b0;
     end else if (ev_symbol) begin
-      st_symbols <= st_symbols + 32'd1;
+      st_symbols[15:0] <= st_symbols[15:0] + 16'd1;
+      st_symbols[31:16] <= st_symbols[31:16] + 16'(symbols_low_full);
+      symbols_low_full <= st_symbols[15:0] == 16'hfffe;
     end
   end
 
