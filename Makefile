@@ -146,12 +146,17 @@ clock_report:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# the whole sign-off from a clean checkout, then the project's own checks
+# the whole sign-off from a clean checkout
+# The routed design is extracted by the sign-off command, one ECO round repairs it on those
+# parasitics, and the whole run and the project's own checks then judge the ECO's variant.
+PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 signoff: finish
-	signoff run signoff/rudbeckia_eq.toml --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory scan_sim || status=1; \
+	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
+	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
+	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory clock_report || status=1; \
+	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid

@@ -17,6 +17,12 @@ gds = "build/flow/results/ihp-sg13g2/rudbeckia_eq/$variant/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's extra rule decks run flat on one thread each. On the routed GDS of run 11 two of them
+# (extra0 and extra4) had not finished after 2.5 hours, while the main rules took 25 minutes. Over
+# 10,000 cells a release run leaves the extra rules out, so every run here does the same.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
