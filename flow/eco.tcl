@@ -55,7 +55,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+# Nets that repair changes lose their parasitics and fall back to wire-load models (EST-0027),
+# which read 0.26 to 0.29 ns optimistic on the worst paths (runs 14 and 15), so setup repair keeps
+# 0.3 ns of margin. Placement estimates cannot stand in, since they clash with the parasitics read
+# from a file (EST-0104).
+repair_timing -setup -repair_tns 100 -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # only new and resized cells move
