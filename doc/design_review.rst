@@ -232,7 +232,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        passed over the net (run 12). After placement repair a script now puts
        an ``sg13g2_buf_4`` beside each SRAM pin of a net shared by several
        banks, and an ``sg13g2_buf_16`` at its driver.
-     - runs 11 (found) and 12, run 15
+     - runs 11 (found) and 12, run 14 (passes)
    * - P11
      - The clock tree step balanced ``clk_reg`` and placed the SRAM clock
        pins with placement parasitics, which overstate ``clk``'s long wires.
@@ -266,3 +266,19 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - Unpacked arrays and flip-flops are mapped before synthesis.
      - run 11 (found), run 15
+   * - P15
+     - The clock tree builder left the registers behind the five clock
+       gates 0.1 to 0.3 ns before the other ``clk`` registers, which the
+       DFE's tap updates lost in setup.
+     - medium
+     - The clock tree step puts buffers ahead of each gate's clock pin until
+       its registers reach the mean of all ``clk`` registers.
+     - run 14 (found), run 16
+   * - P16
+     - Repair on sign-off's parasitics gives the nets it changes wire-load
+       models, so the ECO stage read its result 0.26 to 0.29 ns better than
+       sign-off did.
+     - medium
+     - The ECO stage keeps 0.3 ns of setup margin, and sign-off judges its
+       result.
+     - runs 14 and 15 (found), run 16

@@ -253,31 +253,33 @@ sinks, the cells' fanout limit, and buffers every 100 um. The stage script
 ``flow/after_cts.tcl`` then adds buffers at the ``clk_reg`` root until its
 mean arrival meets that of ``clk`` at the slow corner, and moves each SRAM
 clock pin up its branch of the tree, through buffers only, to the net whose
-arrival is nearest 0.5 ns ahead of the registers' mean. Only then is the SDC
-read again, so that the port budgets count from the built tree, and timing
-is repaired.
+arrival is nearest 0.5 ns ahead of the registers' mean. Each clock gate then
+gets buffers ahead of its clock pin until its registers reach the mean of all
+``clk`` registers, since the tree builder left the gated branches 0.1 to 0.3
+ns early (run 14). Only then is the SDC read again, so that the port budgets
+count from the built tree, and timing is repaired.
 
-.. list-table:: Clock tree after the clock tree step, run 09, placement parasitics
+.. list-table:: Clock trees of run 16 after its ECO round, sign-off's parasitics
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max (ns)
-     - 2.49, 2.83, 2.96
-     - 1.19, 1.43, 1.54
+     - 2.40, 2.59, 2.80
+     - 1.05, 1.14, 1.21
    * - ``clk`` skew, 1st to 99th percentile (ns)
-     - 0.31
-     - 0.28
-   * - ``clk_reg`` mean insertion (ns), after 18 root buffers
-     - 2.87
-     - 1.27
+     - 0.25
+     - 0.09
+   * - ``clk_reg`` mean insertion (ns), after 14 root buffers
+     - 2.52
+     - 1.10
    * - ``clk_reg`` mean minus ``clk`` mean (ns), limit 0.2
-     - +0.04
-     - -0.17
+     - -0.07
+     - -0.04
    * - SRAM clock pins ahead of the ``clk`` mean (ns)
-     - 0.45 to 0.58
-     - 0.28 to 0.34
+     - 0.64 to 0.76
+     - 0.30 to 0.35
 
 ``scripts/clock_report.tcl`` gives these figures for a database at one
 corner. It fails when the two means are more than 0.2 ns apart, and, at the
@@ -449,8 +451,8 @@ dates, through stamp files in ``build/stamps``.
      - electrical, setup and hold repair on the routed database with the
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
-       routed again, then the finishing steps, as the variant
-       ``FLOW_VARIANT_eco``
+       routed again, then the finishing steps, as a variant of its own
+       (``r16_eco`` for ``r16``)
      - ``flow/eco.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics

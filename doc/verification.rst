@@ -422,7 +422,8 @@ Not checked
   port or the model's symbols.
 - The values on the symbol outputs while the core is in reset, which the
   specification does not give. Only ``symbol_valid`` is checked there.
-- The saturation of the mode controller's counters at 65535 (see Coverage).
+- The saturation of the mode controller's counters at 65535, and the carry
+  into the upper half of the symbol count (see Coverage).
 - ``scan_out``, and operation with ``test_mode`` or ``scan_enable`` high.
   Both are held low. Scan shift is simulated by its own project check.
 - X and Z under Verilator, which is two-state. The check has effect only in

@@ -5,8 +5,9 @@ Each run below went through ``make`` from the flow as committed at the time.
 Up to run 07, slack is taken with ideal clocks and placement parasitics,
 setup at the slow corner and hold at the fast one, with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
-after the clock tree with placement parasitics, and runs 09 and 11 give sign-off's
-slack with extracted parasitics. Overflow is the global placer's final
+after the clock tree with placement parasitics, and runs 09 and 11 and later give
+sign-off's slack with extracted parasitics, except run 13, which gives placement
+slack. Overflow is the global placer's final
 overflow up to run 07 and the global router's after it. DRC is the router's
 count of violations. Area is cells and macros, and utilization is over the
 core.
@@ -158,4 +159,39 @@ core.
      - 0
      - 0
      - not taken
-
+   * - :doc:`run-13`
+     - 3
+     - detailed placement, stopped in the clock tree step
+     - -1.20
+     - -11.6
+     - -0.00
+     - 0
+     - not routed
+     - not taken
+   * - :doc:`run-14`
+     - 3
+     - GDS from run 13's placement, sign-off timing, one ECO round
+     - -0.52
+     - -6.6
+     - +0.013
+     - 0
+     - 0
+     - not taken
+   * - :doc:`run-15`
+     - 3
+     - GDS, sign-off without DRC, one ECO round
+     - -0.36
+     - -5.7
+     - +0.032
+     - 0
+     - 0
+     - 1,811,873 (50.3%)
+   * - :doc:`run-16`
+     - 3
+     - GDS from run 15's placement, one ECO round, a whole sign-off run
+     - -0.19
+     - -3.3
+     - +0.028
+     - 0
+     - 0
+     - 1,813,805 (50.4%)
