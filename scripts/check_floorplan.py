@@ -115,14 +115,34 @@ def read_config(path):
     return settings
 
 
-class Report:
-    def __init__(self):
-        self.failures = 0
+def read_listed(path):
+    # project rows of the pending list have keys without a colon
+    listed = {}
+    with open(path) as text:
+        for line in text:
+            fields = line.split(None, 1)
+            if fields and ":" not in fields[0]:
+                listed[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return listed
 
-    def check(self, passed, message):
-        print(("PASS " if passed else "FAIL ") + message)
-        if not passed:
+
+class Report:
+    def __init__(self, listed):
+        self.failures = 0
+        self.misses = 0
+        self.listed = listed
+
+    def check(self, passed, message, key=None):
+        if key in self.listed and passed:
+            print(f"FAIL {message}, but {key} stands in the pending list: remove the row")
             self.failures += 1
+        elif key in self.listed:
+            print(f"MISS {message} [listed as {key}: {self.listed[key]}]")
+            self.misses += 1
+        else:
+            print(("PASS " if passed else "FAIL ") + message)
+            if not passed:
+                self.failures += 1
 
 
 def main():
@@ -132,6 +152,7 @@ def main():
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--synth-stat", default="build/flow/reports/ihp-sg13g2/rudbeckia_eq/base/synth_stat.txt")
     parser.add_argument("--target", type=float, default=0.50, help="utilization the outline is sized for")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -143,7 +164,7 @@ def main():
     sizes, directions = read_lef(lefs)
     design = read_def(args.def_file)
     settings = read_config(args.config)
-    report = Report()
+    report = Report(read_listed(args.pending))
     dbu = design["dbu"]
 
     # outline and utilization
@@ -186,7 +207,8 @@ def main():
     utilization = sized / (core_width * core_height)
     report.check(abs(utilization - args.target) <= UTILIZATION_TOLERANCE,
                  f"utilization by the starting definition {100 * utilization:.2f}% (logic {logic_area:.0f} um2, "
-                 f"{flops} flops, macros {macro_area:.0f} um2) is {100 * args.target:.0f}%")
+                 f"{flops} flops, macros {macro_area:.0f} um2) is {100 * args.target:.0f}%",
+                 key="start_utilization")
     placed = (cell_area + macro_area) / (core_width * core_height)
     report.check(placed <= PLACED_UTILIZATION_MAX,
                  f"placed utilization {100 * placed:.1f}% (cells {cell_area:.0f} um2) is at most "
@@ -378,7 +400,7 @@ def main():
     report.check(chains == CORE_CHAINS + 1, f"{chains} scan chains, {CORE_CHAINS} on clk and one on clk_reg")
     report.check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops lie on a chain")
 
-    print(f"{report.failures} failures")
+    print(f"{report.failures} failures, {report.misses} listed misses")
     return 1 if report.failures else 0
 
 

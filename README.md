@@ -34,7 +34,7 @@ from the frozen netlist.
 | placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.09 ns, TNS -0.22 ns, ideal clocks, placement parasitics | run 15, 3db2ceb |
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 16 |
 | cells | about 33,000 placed | 89,368 placed standard cells (1,236,205 um2) with tree, repair and antenna diodes, fill left out (61,282 logic cells synthesized, 6,101 of them flip-flops), `LANES` = 3 | run 16 |
-| utilization | 50%, cells and macros over the core | 50.4% placed | run 16 |
+| utilization | 50%, cells and macros over the core | 50.4% placed; 51.6% by the starting definition, over its one-point tolerance since synthesis keeps every register (listed miss `start_utilization`) | run 16 |
 | outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | runs 11 to 16 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench |
 | power | reported | 152.6 mW, an estimate: typical corner, activity of the `workload` run without cell delays | run 16 |
@@ -58,7 +58,7 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 | electrical | passes since the shared tap-bank enable is buffered at each SRAM (runs 14 to 16) |
 | DRC | passes with the main rules (run 16); the extra rule decks are not run |
 | LVS, antenna, IR | pass (run 16; LVS with the SRAM as a black box) |
-| other | the ECO stage runs one round only, since a second round stopped with RSZ-0074; acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
+| other | the outline, sized on the frozen netlist, is 1.6 points over 50% by the starting definition for today's netlist (listed, not re-sized); the ECO stage runs one round only, since a second round stopped with RSZ-0074; acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
