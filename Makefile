@@ -5,6 +5,7 @@ NUM_CORES = 12
 FLOW_VARIANT = base
 
 RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)
+comma := ,
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -71,27 +72,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # timing repair on the routed database, as a variant of its own that the finishing steps complete
+# The second round starts from the first one's result with sign-off's parasitics of that result.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_PARASITICS = build/signoff/rudbeckia_eq/parasitics
 ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
-ECO_REPORTS = build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
-.PHONY: eco
+ECO2_VARIANT = $(FLOW_VARIANT)_eco2
+ECO2_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
+.PHONY: eco eco2
 eco: $(ECO_RESULTS)/6_final.gds
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+# start database, variant, parasitics, move sequence
+define eco_round
+	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
+	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
+	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
+	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
-	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	ECO_START=$(RESULTS)/5_route.odb ECO_SDC=constraints/func.sdc ECO_RESULT=$(ECO_RESULTS)/5_route \
-	  ECO_PARASITICS=$(ECO_PARASITICS) \
-	  ECO_REPORTS=$(ECO_REPORTS) FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
-	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)/5_eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	$(call eco_round,$(RESULTS)/5_route.odb,$(ECO_VARIANT),$(ECO_PARASITICS),unbuffer$(comma)sizeup$(comma)swap$(comma)buffer)
+
+# A second round crashed in buffer insertion (RSZ-0074) and in buffer removal (a segmentation
+# fault in UnbufferMove) on the first round's result, so it sizes and swaps pins only.
+$(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,eco2,flow/eco.tcl constraints/func.sdc \
+  $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef)
+	$(call eco_round,$(ECO_RESULTS)/5_route.odb,$(ECO2_VARIANT),$(ECO2_PARASITICS),sizeup$(comma)swap)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+	  FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -147,16 +168,20 @@ clock_report:
 	done
 
 # the whole sign-off from a clean checkout
-# The routed design is extracted by the sign-off command, one ECO round repairs it on those
-# parasitics, and the whole run and the project's own checks then judge the ECO's variant.
+# The routed design is extracted by the sign-off command, and two ECO rounds repair it, each on
+# sign-off's parasitics of its start. The whole run and the project's own checks then judge the
+# second round's variant.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
+ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
 signoff: finish
 	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
+	$(MAKE) --no-print-directory eco2 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics
+	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO2_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO2_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO2_VARIANT) || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid

@@ -279,6 +279,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        models, so the ECO stage read its result 0.26 to 0.29 ns better than
        sign-off did.
      - medium
-     - The ECO stage keeps 0.3 ns of setup margin, and sign-off judges its
-       result.
-     - runs 14 and 15 (found), run 16
+     - The ECO stage keeps 0.3 ns of setup margin, a second round works on
+       sign-off's parasitics of the first one's result, and sign-off judges
+       each result.
+     - runs 14 and 15 (found), runs 16 and 17

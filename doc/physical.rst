@@ -59,7 +59,7 @@ Since run 15, synthesis maps the registers before it optimizes, and keeps
 netlist then comes to 51.6%, more than the one point that
 ``scripts/check_floorplan.py`` allows, and the miss is listed as
 ``start_utilization``. The outline has not been sized again. Placed, the
-cells and macros of run 16 fill 50.4% of the core.
+cells and macros of run 17 fill 50.4% of the core.
 
 For the reduced outline the same total must come to 56%. At the same width
 this needs 3,204,000 um2 of core, so the north edge moves down by about 105
@@ -266,14 +266,14 @@ gets buffers ahead of its clock pin until its registers reach the mean of all
 ns early (run 14). Only then is the SDC read again, so that the port budgets
 count from the built tree, and timing is repaired.
 
-.. list-table:: Clock trees of run 16 after its ECO round, sign-off's parasitics
+.. list-table:: Clock trees of run 17, sign-off's parasitics
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max (ns)
-     - 2.40, 2.59, 2.80
+     - 2.40, 2.60, 2.80
      - 1.05, 1.14, 1.21
    * - ``clk`` skew, 1st to 99th percentile (ns)
      - 0.25
@@ -282,11 +282,11 @@ count from the built tree, and timing is repaired.
      - 2.52
      - 1.10
    * - ``clk_reg`` mean minus ``clk`` mean (ns), limit 0.2
-     - -0.07
+     - -0.08
      - -0.04
    * - SRAM clock pins ahead of the ``clk`` mean (ns)
-     - 0.64 to 0.76
-     - 0.30 to 0.35
+     - 0.65 to 0.76
+     - 0.31 to 0.35
 
 ``scripts/clock_report.tcl`` gives these figures for a database at one
 corner. It fails when the two means are more than 0.2 ns apart, and, at the
@@ -460,6 +460,11 @@ dates, through stamp files in ``build/stamps``.
        only new and resized cells moved, changed nets and the SRAMs' nets
        routed again, then the finishing steps, as a variant of its own
        (``r16_eco`` for ``r16``)
+     - ``flow/eco.tcl``
+   * - ``make eco2``
+     - a second round on the first one's result and sign-off's parasitics
+       of it (``ECO2_PARASITICS``), sizing and pin swaps only, as the variant
+       ``r16_eco2`` for ``r16``
      - ``flow/eco.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics

@@ -59,7 +59,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # which read 0.26 to 0.29 ns optimistic on the worst paths (runs 14 and 15), so setup repair keeps
 # 0.3 ns of margin. Placement estimates cannot stand in, since they clash with the parasitics read
 # from a file (EST-0104).
-repair_timing -setup -repair_tns 100 -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0.3 -sequence $::env(ECO_SEQUENCE) -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # only new and resized cells move

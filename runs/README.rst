@@ -195,3 +195,12 @@ core.
      - 0
      - 0
      - 1,813,805 (50.4%)
+   * - :doc:`run-17`
+     - 3
+     - second ECO round on run 16, a whole sign-off run
+     - -0.15
+     - -1.5
+     - +0.033
+     - 0
+     - 0
+     - 1,814,384 (50.4%)

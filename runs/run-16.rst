@@ -86,9 +86,8 @@ At the fast corner the offset is -0.041 ns. The SRAM clock pins are 0.64 to
 
 A second ECO round, tried by hand on run 15's ECO result, stopped in repair
 with RSZ-0074 (a buffering move could not build its tree from the global
-routes of an ECO net), so ``make`` runs one round.
-
-.. image:: layout.png
+routes of an ECO net). Run 17 is a second round on this run's result with
+sizing and pin swaps only.
 
 .. list-table:: Before and after
    :header-rows: 1

@@ -11,15 +11,15 @@ after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
 It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 
-![routed layout, run 16 after its ECO round, fill cells left out](runs/layout.png)
+![routed layout, run 17, fill cells left out](runs/layout.png)
 
-**Status: not signed off.** The full-size design is routed, repaired in one
-ECO round and judged by a whole `signoff run` (run 16, variant `r16_eco`).
-Every check passes except setup, which misses by 0.19 ns at the slow corner
-on 47 endpoints, all in the DFE arithmetic of the feedback unit. DRC passes
+**Status: not signed off.** The full-size design is routed, repaired in two
+ECO rounds and judged by a whole `signoff run` (run 17, variant `r16_eco2`).
+Every check passes except setup, which misses by 0.15 ns at the slow corner
+on 28 endpoints, all in the DFE arithmetic of the feedback unit. DRC passes
 with the kit's main rules; the extra rule decks are left out, as a release
 run leaves them out over 10,000 cells. Each miss stands in `signoff/pending`
-with its figure, and `runs/signoff.csv` holds run 16's figures for the
+with its figure, and `runs/signoff.csv` holds run 17's figures for the
 `record` check. The RTL was frozen at commit 060f435; one change has
 followed, the registered carry of the symbol counter in `eq_events` (commit
 3db2ceb), made for run 11's worst path. The outline below is the one derived
@@ -29,18 +29,18 @@ from the frozen netlist.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.189 ns, TNS -3.28 ns, 47 of 12,427 endpoints, extracted parasitics | run 16, 83bbfdc |
-| hold | fast corner, 0.05 ns uncertainty | +0.028 ns | run 16, 83bbfdc |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.149 ns, TNS -1.51 ns, 28 of 12,427 endpoints, extracted parasitics | run 17 |
+| hold | fast corner, 0.05 ns uncertainty | +0.033 ns | run 17 |
 | placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.09 ns, TNS -0.22 ns, ideal clocks, placement parasitics | run 15, 3db2ceb |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 16 |
-| cells | about 33,000 placed | 89,368 placed standard cells (1,236,205 um2) with tree, repair and antenna diodes, fill left out (61,282 logic cells synthesized, 6,101 of them flip-flops), `LANES` = 3 | run 16 |
-| utilization | 50%, cells and macros over the core | 50.4% placed; 51.6% by the starting definition, over its one-point tolerance since synthesis keeps every register (listed miss `start_utilization`) | run 16 |
-| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | runs 11 to 16 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 17 |
+| cells | about 33,000 placed | 89,371 placed standard cells (1,236,784 um2) with tree, repair and antenna diodes, fill left out (61,282 logic cells synthesized, 6,101 of them flip-flops), `LANES` = 3 | run 17 |
+| utilization | 50%, cells and macros over the core | 50.4% placed; 51.6% by the starting definition, over its one-point tolerance since synthesis keeps every register (listed miss `start_utilization`) | run 17 |
+| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | runs 11 to 17 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench |
-| power | reported | 152.6 mW, an estimate: typical corner, activity of the `workload` run without cell delays | run 16 |
-| IR drop | 3% per rail | 0.09%, fed at the assumed TopMetal2 crossings | run 16 |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.073 ns at slow, -0.041 ns at fast (extracted) | run 16, `scripts/clock_report.tcl` |
-| scan | eight chains that shift | all eight shift | run 16, `scripts/scan_shift_sim.py` |
+| power | reported | 152.7 mW, an estimate: typical corner, activity of the `workload` run without cell delays | run 17 |
+| IR drop | 3% per rail | 0.09%, fed at the assumed TopMetal2 crossings | run 17 |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.076 ns at slow, -0.042 ns at fast (extracted) | run 17, `scripts/clock_report.tcl` |
+| scan | eight chains that shift | all eight shift | run 17, `scripts/scan_shift_sim.py` |
 | reduced outline | 56% utilization, kept pins | not started | |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
@@ -53,23 +53,24 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 
 | Class | State |
 |---|---|
-| setup | -0.189 ns at the slow corner, 47 endpoints, all in the feedback unit's DFE: the pair sum, the scaled products and the tap updates (run 16) |
-| hold | passes (run 16) |
-| electrical | passes since the shared tap-bank enable is buffered at each SRAM (runs 14 to 16) |
-| DRC | passes with the main rules (run 16); the extra rule decks are not run |
-| LVS, antenna, IR | pass (run 16; LVS with the SRAM as a black box) |
-| other | the outline, sized on the frozen netlist, is 1.6 points over 50% by the starting definition for today's netlist (listed, not re-sized); the ECO stage runs one round only, since a second round stopped with RSZ-0074; acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
+| setup | -0.149 ns at the slow corner, 28 endpoints, all in the feedback unit's DFE: the tap updates and the scaled products (run 17) |
+| hold | passes (run 17) |
+| electrical | passes since the shared tap-bank enable is buffered at each SRAM (runs 14 to 17) |
+| DRC | passes with the main rules (runs 16 and 17); the extra rule decks are not run |
+| LVS, antenna, IR | pass (run 17; LVS with the SRAM as a black box) |
+| other | the outline, sized on the frozen netlist, is 1.6 points over 50% by the starting definition for today's netlist (listed, not re-sized); the second ECO round sizes and swaps pins only, since buffer moves crashed on an ECO's own result; acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
 they cross the block's TopMetal1 stripes (`signoff/rudbeckia_eq.power.toml`,
 generated by `scripts/power_sources.tcl`).
 
-The figures of run 16 come from the variant `r16_eco` of this session's
-build: `make eco FLOW_VARIANT=r16 ECO_PARASITICS=build/signoff/timing_r16/parasitics`
-made it, and `signoff run signoff/rudbeckia_eq.toml -D variant=r16_eco` judged
-it. From a clean checkout, `make signoff` takes the same steps as the variants
-`base` and `base_eco`.
+The figures of run 17 come from the variant `r16_eco2` of this session's
+build. `make eco FLOW_VARIANT=r16` made its first round from run 16's routed
+design, and its second round was run with `flow/eco.tcl` and the move
+sequence that `make eco2` now passes. `signoff run signoff/rudbeckia_eq.toml
+-D variant=r16_eco2` judged it. From a clean checkout, `make signoff` takes
+the same steps as the variants `base`, `base_eco` and `base_eco2`.
 
 ## Repository
 
@@ -99,7 +100,7 @@ committed.
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make finish` | the whole flow from synthesis to GDS (`make place_repair`, `cts`, `global_route`, `route` stop earlier) |
-| `make signoff` | the flow to GDS, sign-off's extraction of it, one ECO round on those parasitics (`make eco`), the whole sign-off run on the ECO's variant, then the scan shift simulation, the reset X check and the clock report |
+| `make signoff` | the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the whole sign-off run on the second round's variant, then the scan shift simulation, the reset X check and the clock report |
 | `make scan_sim`, `make xcheck`, `make clock_report` | the project's own checks on their own |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
