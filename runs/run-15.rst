@@ -52,7 +52,11 @@ Sign-off
    FAIL  goals        1 of 2 items passed, 0 s
            fail pending/*: nothing fails under the pending row rudbeckia_eq:goals: remove the row
 
-The ``rtl``, ``electrical`` and ``goals`` rows left the pending list. Every
+The DRC run with the kit's extra rules (``build/signoff/drc_r15``) found
+nothing in the main rules and in the extra decks 1, 2, 3 and 5. The decks
+extra0 and extra4 had not finished after 2 h 35 min on one thread each and
+were stopped, as on run 11's GDS. The ``rtl``, ``electrical`` and ``goals``
+rows left the pending list. Every
 other check that ran passed, hold too (+0.032 ns at the fast corner). The
 worst setup path runs from ``feedback.action_valid`` through a fanout tree of
 ``sg13g2_buf_1`` cells that each drive 50 to 80 fF, then along four
