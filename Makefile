@@ -25,7 +25,7 @@ FLOOR_INPUTS = flow/floorplan.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl
 PLACE_REPAIR_INPUTS = flow/after_place_repair.tcl flow/sram_enables.tcl flow/rebuffer_chains.tcl
-CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl
+CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl flow/endpoint_skew.tcl
 ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl
 
 .PHONY: synth floorplan global_place place place_repair cts global_route route finish timing

@@ -283,3 +283,32 @@ the testbench (``+test=NAME``) unless stated otherwise.
        sign-off's parasitics of the first one's result, and sign-off judges
        each result.
      - runs 14 and 15 (found), runs 16 and 17
+   * - P17
+     - The clock tree builder hangs the clock gates on the SRAMs' tree,
+       which shares only the clock port with the register tree. Paths from
+       free registers into gated branches got no reconvergence credit, and
+       the derates cost the DFE's tap updates 0.24 ns at sign-off.
+     - medium
+     - The clock tree step moves each gate onto the register tree, on the
+       branch of the free register nearest to it.
+     - run 17 (found), runs 18 and 19
+   * - P18
+     - The DFE's tap update runs two stages in a row close to the period
+       (pair products into the scaled update, scaled update into the taps),
+       and sizing on sign-off's parasitics left both short (run 17,
+       -0.149 ns).
+     - medium
+     - The registers at the end of each stage are clocked 0.2 to 0.3 ns
+       later than the other registers of the unit; their own outgoing paths
+       have 0.9 ns and more to spare.
+     - run 17 (found), runs 18 and 19
+   * - P19
+     - The tree can clock a capture register well before its launch
+       register: after the tree of run 18, ``error_gen.err_q`` was 0.27 ns
+       early against ``error_gen.part_low_q`` (-0.43 ns), and repair could
+       not recover it.
+     - medium
+     - After repair, a register that still misses setup and whose own
+       outgoing paths have room gets a buffer at its clock pin, in up to
+       five rounds, with sizing and hold repair after.
+     - run 18 (found), run 19

@@ -1,7 +1,7 @@
 Rudbeckia-EQ physical design
 ============================
 
-The block is a flat IHP SG13G2 layout of 3,826.08 x 956.34 um with six
+The block is a flat IHP SG13G2 layout of 3,886.08 x 971.46 um with six
 two-port SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in two rows. The tap
 banks form the north row and the history banks the south row, one column for
 each lane, and the logic of a lane fills the middle band between its two
@@ -23,55 +23,57 @@ Outline
 -------
 
 The outline is a 4:1 rectangle sized for 50% utilization, counted as
-standard cells and macros over the core area. The cell area comes from the
-first synthesis at ``LANES`` = 3 (run 02), with an allowance for what scan,
-the clock tree and repair add later. The allowance was measured at global
-placement of run 01, the four-lane netlist, where tie cells added 6.6% of
-the synthesized logic and electrical repair (fanout, slew and capacitance)
-32%. Another 6% is left for the clock tree and timing repair.
+standard cells and macros over the core area. The cell area is the
+synthesized logic at ``LANES`` = 3 with an allowance for what scan, the clock
+tree and repair add later. The allowance was measured at global placement of
+run 01, the four-lane netlist, where tie cells added 6.6% of the synthesized
+logic and electrical repair (fanout, slew and capacitance) 32%. Another 6% is
+left for the clock tree and timing repair.
 
-.. list-table:: Outline derivation
+The first outline (3,826.08 x 956.34 um, runs 02 to 17) was sized on the
+first synthesis of run 02. Since run 15, synthesis maps the registers before
+it optimizes and keeps 222 flip-flops that it used to merge or drop, and the
+symbol counter has a carry register of its own. By the same definition that
+netlist came to 51.6% on the first outline, more than the one point that
+``scripts/check_floorplan.py`` allows, so from run 18 the outline is sized
+again on it.
+
+.. list-table:: Outline derivation, netlist of runs 15 to 18
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - synthesized logic, 58,191 cells without buffers and ties
-     - 785,167
-   * - scan swap, 5,383 flops at +14.52 um2 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``)
-     - 78,135
+   * - synthesized logic, without buffers and ties
+     - 821,773
+   * - scan swap, 6,101 flops at +14.52 um2 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``)
+     - 88,557
    * - ties, repair and clock tree, 45% of the synthesized logic
-     - 353,325
+     - 369,798
    * - six SRAMs of 702.83 x 136.97 um
      - 577,600
    * - total
-     - 1,794,227
+     - 1,857,727
    * - core area for 50%
-     - 3,588,454
+     - 3,715,454
 
-The core is 3,795.36 x 948.78 um (7,907 sites of 0.48 um, 251 rows of 3.78
-um), 3,600,962 um2, which puts the total at 49.8%. The die adds 15.36 um on
-the west and east sides and 3.78 um on the north and south sides. The core
-therefore starts at (15.36, 3.78) um, and every x below is measured from the
-die's west edge and every y from its south edge.
-
-Since run 15, synthesis maps the registers before it optimizes, and keeps
-222 flip-flops that it used to merge or drop. By the same definition the
-netlist then comes to 51.6%, more than the one point that
-``scripts/check_floorplan.py`` allows, and the miss is listed as
-``start_utilization``. The outline has not been sized again. Placed, the
-cells and macros of run 17 fill 50.4% of the core.
+The core is 3,855.36 x 963.90 um (8,032 sites of 0.48 um, 255 rows of 3.78
+um), 3,716,181 um2, which puts the total at 49.99%. The die adds 15.36 um on
+the west and east sides and 3.78 um on the north and south sides, so it is
+3,886.08 x 971.46 um (3,775,151 um2). The core therefore starts at
+(15.36, 3.78) um, and every x below is measured from the die's west edge and
+every y from its south edge.
 
 For the reduced outline the same total must come to 56%. At the same width
-this needs 3,204,000 um2 of core, so the north edge moves down by about 105
+this needs 3,317,370 um2 of core, so the north edge moves down by about 103
 um (28 rows) and the tap row with it.
 
 
 Macros
 ------
 
-Lane ``l``'s banks stand at x = 15.36 + 733.44 ``l`` um. The pitch is the
+Lane ``l``'s banks stand at x = 15.36 + 732.96 ``l`` um. The pitch is the
 bank width plus a 30 um gap, rounded up to the site grid, which leaves gaps of
-30.61 um. The tap banks are flush with the north core edge in orientation R0,
+30.13 um. The tap banks are flush with the north core edge in orientation R0,
 so their pins, which all lie on one long side of the macro, face south. The
 history banks are flush with the south core edge in orientation MX, so their
 pins face north. Every lane therefore reads and writes both banks across its
@@ -86,20 +88,20 @@ own middle band, and the flops at the SRAM outputs sit just inside the band.
      - History bank (MX), y (um)
    * - 0
      - 15.36 to 718.19
-     - 815.59 to 952.56
+     - 830.71 to 967.68
      - 3.78 to 140.75
    * - 1
-     - 748.80 to 1,451.63
-     - 815.59 to 952.56
+     - 748.32 to 1,451.15
+     - 830.71 to 967.68
      - 3.78 to 140.75
    * - 2
-     - 1,482.24 to 2,185.07
-     - 815.59 to 952.56
+     - 1,481.28 to 2,184.11
+     - 830.71 to 967.68
      - 3.78 to 140.75
 
 The gaps between the banks of neighbouring lanes are hard placement
 blockages, so the only cells near the macros are those in the middle band
-(140.75 to 815.59 um, 674.84 um high). Metal1 to Metal3 are obstructed over
+(140.75 to 830.71 um, 689.96 um high). Metal1 to Metal3 are obstructed over
 the whole macro and Metal4 between its supply pins, so signals cross an SRAM
 row only on Metal5, between the supply straps.
 
@@ -132,19 +134,19 @@ never seen by legalization.
    * - ``input_fifo``
      - ``input_fifo``
      - 15.36 to 135.36
-     - 140.75 to 815.59
+     - 140.75 to 830.71
    * - ``registers``
      - ``reg_bank``, ``modulus``
-     - 1,985.07 to 2,185.07
-     - 140.75 to 815.59
+     - 1,984.11 to 2,184.11
+     - 140.75 to 830.71
    * - ``decision``
      - ``feedback``, ``error_gen``, ``mode_ctrl``
-     - 3,210.72 to 3,810.72
-     - 3.78 to 952.56
+     - 3,270.72 to 3,870.72
+     - 3.78 to 967.68
 
 The register bank and the modulus estimator are outside the six-clock
 decision loop, so they take the east end of the last lane's band and leave the
-east region to the loop. The east region is 1,625.65 um wide, much wider than
+east region to the loop. The east region is 1,686.61 um wide, much wider than
 the loop needs, because three lanes fill less of a 4:1 outline than four. The
 loop's logic is held to the 600 um at the east edge, beside the symbol pins
 that its output registers drive. Spread over the whole east region, it put
@@ -172,11 +174,11 @@ keep their x positions there too.
    * - ``sample_valid``, ``sample_i``, ``sample_q``
      - west
      - Metal3
-     - y = 319.20 to 487.20, 8.4 apart
+     - y = 326.76 to 494.76, 8.4 apart
    * - ``symbol_*`` (38 pins)
      - east
      - Metal3
-     - y = 247.80 to 558.60, 8.4 apart
+     - y = 255.36 to 566.16, 8.4 apart
    * - ``status_lock``, ``status_mode``, ``status_mse``
      - north
      - Metal4
@@ -242,7 +244,7 @@ stripes. The static drop limit is 3% on each rail.
 Clocks
 ------
 
-``clk`` (7.0 ns) enters at x = 1,464 um, near the middle of the 3,795 um core,
+``clk`` (7.0 ns) enters at x = 1,464 um, near the middle of the 3,855 um core,
 and its tree is to be balanced from there. The SRAM clock pins are to be
 tapped ahead of the register leaves so that they see the clock about 0.5 ns
 before the flops, which covers the macros' input hold and leaves the 5.3 ns
@@ -257,14 +259,47 @@ register bank. Their test enable is ``test_mode``.
 
 The tree is built by the flow's clock tree step with clusters of eight
 sinks, the cells' fanout limit, and buffers every 100 um. The stage script
-``flow/after_cts.tcl`` then adds buffers at the ``clk_reg`` root until its
-mean arrival meets that of ``clk`` at the slow corner, and moves each SRAM
-clock pin up its branch of the tree, through buffers only, to the net whose
-arrival is nearest 0.5 ns ahead of the registers' mean. Each clock gate then
-gets buffers ahead of its clock pin until its registers reach the mean of all
-``clk`` registers, since the tree builder left the gated branches 0.1 to 0.3
-ns early (run 14). Only then is the SDC read again, so that the port budgets
-count from the built tree, and timing is repaired.
+``flow/after_cts.tcl`` then works on the tree as built, in this order.
+
+1. The tree builder hangs the clock gates on the SRAMs' tree, which shares
+   only the clock port with the register tree. A path from a free register
+   into a gated branch then has no common clock path, and the 5% derates
+   count against the whole insertion delay at both ends: the DFE's tap
+   updates lost 0.24 ns so at sign-off in run 17. Each ``clk`` gate
+   therefore moves onto the register tree, on the branch of the free
+   register nearest to it, at the deepest buffer output that leaves its own
+   branch room to reach its target, and buffers ahead of its clock pin bring
+   its registers to that target.
+2. Some registers of the DFE's tap update are clocked later than the other
+   registers of the feedback unit (useful skew, table below). Run 17's
+   sign-off misses all lay in two stages in a row there, and the registers
+   at the end of each stage had 0.9 to 3.5 ns to spare on their own
+   outgoing paths.
+3. Buffers at the ``clk_reg`` root add delay until its mean arrival meets
+   that of ``clk`` at the slow corner, and each SRAM clock pin moves up its
+   branch of the tree, through buffers only, to the net whose arrival is
+   nearest 0.5 ns ahead of the registers' mean.
+4. The SDC is read again, so that the port budgets count from the built
+   tree, and timing is repaired. Where a register still misses setup after
+   repair and its own outgoing paths have room, a buffer at its clock pin
+   lends it time (``flow/endpoint_skew.tcl``), in up to five rounds; sizing
+   and hold repair follow.
+
+.. list-table:: Useful skew in the feedback unit, against the mean of its other registers
+   :header-rows: 1
+
+   * - Registers
+     - Later by (ns)
+     - Stage that gains
+   * - taps and snapshot (behind ``tap_gate`` and ``snap_gate``)
+     - 0.3
+     - scaled update into taps 7 and 8
+   * - ``next_i``, ``next_q``
+     - 0.3
+     - scaled update into taps 1 to 6
+   * - ``scaled_*``, ``pair_sum_*``
+     - 0.2
+     - pair products into the scaled update and the pair sums
 
 .. list-table:: Clock trees of run 17, sign-off's parasitics
    :header-rows: 1

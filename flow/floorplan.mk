@@ -1,7 +1,7 @@
 # floorplan
 # The outline is derived in the physical design document from the first synthesis.
-export CORE_AREA = 15.36 3.78 3810.72 952.56
-export DIE_AREA = 0 0 3826.08 956.34
+export CORE_AREA = 15.36 3.78 3870.72 967.68
+export DIE_AREA = 0 0 3886.08 971.46
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
