@@ -79,17 +79,21 @@ ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 ECO2_PARASITICS = build/signoff/rudbeckia_eq/parasitics
 ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
-.PHONY: eco eco2
+ECO3_VARIANT = $(FLOW_VARIANT)_eco3
+ECO3_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO3_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO3_VARIANT)
+.PHONY: eco eco2 eco3
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: $(ECO2_RESULTS)/6_final.gds
+eco3: $(ECO3_RESULTS)/6_final.gds
 
-# start database, variant, parasitics, move sequence
+# start database, variant, parasitics, move sequence, rounds of useful skew
 define eco_round
 	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
 	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
-	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
@@ -106,6 +110,13 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,eco2,flow/e
   $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO_RESULTS)/5_route.odb,$(ECO2_VARIANT),$(ECO2_PARASITICS),sizeup$(comma)swap)
 
+# The third round gives registers that still miss setup a later clock where their own outgoing
+# paths have room (flow/eco_skew.tcl), then sizes and swaps pins.
+$(ECO3_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.gds $(call stamp,eco3,flow/eco.tcl flow/eco_skew.tcl \
+  flow/endpoint_skew.tcl constraints/func.sdc $(ECO3_PARASITICS)/slow_1p08V_125C.spef \
+  $(ECO3_PARASITICS)/fast_1p32V_m40C.spef)
+	$(call eco_round,$(ECO2_RESULTS)/5_route.odb,$(ECO3_VARIANT),$(ECO3_PARASITICS),sizeup$(comma)swap,3)
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
@@ -113,6 +124,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+	  FLOW_VARIANT=$(ECO3_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -168,20 +183,24 @@ clock_report:
 	done
 
 # the whole sign-off from a clean checkout
-# The routed design is extracted by the sign-off command, and two ECO rounds repair it, each on
+# The routed design is extracted by the sign-off command, and three ECO rounds repair it, each on
 # sign-off's parasitics of its start. The whole run and the project's own checks then judge the
-# second round's variant.
+# third round's variant.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
+ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
 signoff: finish
 	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
 	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
 	$(MAKE) --no-print-directory eco2 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO2_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO2_VARIANT) || status=1; \
+	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO2_VARIANT) --out $(ECO2_OUT)
+	$(MAKE) --no-print-directory eco3 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
+	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics
+	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO3_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO3_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO2_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO3_VARIANT) || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid

@@ -55,6 +55,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+# useful skew, where a round asks for it (ECO_SKEW_ROUNDS)
+if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne "" && $::env(ECO_SKEW_ROUNDS) > 0} {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+  eco_skew 0.15 $::env(ECO_SKEW_ROUNDS)
+}
 # Nets that repair changes lose their parasitics and fall back to wire-load models (EST-0027),
 # which read 0.26 to 0.29 ns optimistic on the worst paths (runs 14 and 15), so setup repair keeps
 # 0.3 ns of margin. Placement estimates cannot stand in, since they clash with the parasitics read

@@ -8,7 +8,8 @@
 # repair afterwards covers the incoming paths that the later clock makes short. A register whose
 # outgoing paths have no room stays as it is, and the miss is left to sizing. On a routed database
 # with parasitics read from a file, estimate is 0, and the new nets are timed by wire-load models.
-proc skew_late_endpoints {margin rounds {estimate 1}} {
+# A later call names its buffers by a prefix of its own.
+proc skew_late_endpoints {margin rounds {estimate 1} {prefix endpoint_skew}} {
   set block [ord::get_db_block]
   set step 0.12
   set total 0
@@ -43,7 +44,7 @@ proc skew_late_endpoints {margin rounds {estimate 1}} {
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]] \
-        -buffer_name endpoint_skew_${round}_$index -net_name endpoint_skewed_${round}_$index
+        -buffer_name ${prefix}_${round}_$index -net_name ${prefix}ed_${round}_$index
       incr index
     }
     incr total $index
