@@ -16,7 +16,7 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 # A stage reruns when the names or content of its inputs change, not their dates, so that a
 # kept build folder serves a fresh checkout.
 define stamp
-$(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; cat "$$f"; done | sha1sum > build/stamps/$(FLOW_VARIANT)/$(1).new && \
+$(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; if [ -e "$$f" ]; then cat "$$f"; else echo "(missing)"; fi; done | sha1sum > build/stamps/$(FLOW_VARIANT)/$(1).new && \
   (cmp -s build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1) || mv build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1)))build/stamps/$(FLOW_VARIANT)/$(1)
 endef
 
@@ -82,18 +82,23 @@ ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
 ECO3_VARIANT = $(FLOW_VARIANT)_eco3
 ECO3_PARASITICS = build/signoff/rudbeckia_eq/parasitics
 ECO3_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO3_VARIANT)
-.PHONY: eco eco2 eco3
+ECO4_VARIANT = $(FLOW_VARIANT)_eco4
+ECO4_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO4_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO4_VARIANT)
+.PHONY: eco eco2 eco3 eco4
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: $(ECO2_RESULTS)/6_final.gds
 eco3: $(ECO3_RESULTS)/6_final.gds
+eco4: $(ECO4_RESULTS)/6_final.gds
 
-# start database, variant, parasitics, move sequence, rounds of useful skew
+# start database, variant, parasitics, move sequence, rounds of useful skew, input slew of the
+# repeaters to move (ns)
 define eco_round
 	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
 	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
-	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
@@ -117,17 +122,20 @@ $(ECO3_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.gds $(call stamp,eco3,flow/
   $(ECO3_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO2_RESULTS)/5_route.odb,$(ECO3_VARIANT),$(ECO3_PARASITICS),sizeup$(comma)swap,3)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
-	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
+# The fourth round moves each buffer on a failing path whose input slew is over 0.3 ns, and whose
+# input net has no other load, to the middle of that net (flow/eco_repeaters.tcl), then sizes and
+# swaps pins.
+$(ECO4_RESULTS)/5_route.odb: $(ECO3_RESULTS)/6_final.gds $(call stamp,eco4,flow/eco.tcl flow/eco_repeaters.tcl \
+  constraints/func.sdc $(ECO4_PARASITICS)/slow_1p08V_125C.spef $(ECO4_PARASITICS)/fast_1p32V_m40C.spef)
+	$(call eco_round,$(ECO3_RESULTS)/5_route.odb,$(ECO4_VARIANT),$(ECO4_PARASITICS),sizeup$(comma)swap,,0.3)
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
-	  FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
-
-$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
-	  FLOW_VARIANT=$(ECO3_VARIANT) NUM_CORES=$(NUM_CORES) do-finish do-gds
+# the finishing steps of each round's variant
+define eco_finish
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/config.mk WORK_HOME=$$(CURDIR)/build/flow \
+	  FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(NUM_CORES) do-finish do-gds
+endef
+$(foreach round,ECO ECO2 ECO3 ECO4,$(eval $(call eco_finish,$(round))))
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -183,12 +191,13 @@ clock_report:
 	done
 
 # the whole sign-off from a clean checkout
-# The routed design is extracted by the sign-off command, and three ECO rounds repair it, each on
+# The routed design is extracted by the sign-off command, and four ECO rounds repair it, each on
 # sign-off's parasitics of its start. The whole run and the project's own checks then judge the
-# third round's variant.
+# fourth round's variant.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
 ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
+ECO3_OUT = build/signoff/eco3_$(FLOW_VARIANT)
 signoff: finish
 	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
@@ -197,10 +206,13 @@ signoff: finish
 	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO2_VARIANT) --out $(ECO2_OUT)
 	$(MAKE) --no-print-directory eco3 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
 	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO3_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO3_VARIANT) || status=1; \
+	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
+	$(MAKE) --no-print-directory eco4 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
+	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics ECO4_PARASITICS=$(ECO3_OUT)/parasitics
+	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO4_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO3_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid

@@ -291,7 +291,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - The clock tree step moves each gate onto the register tree, on the
        branch of the free register nearest to it.
-     - run 17 (found), runs 18 and 19
+     - run 17 (found), runs 18 to 20
    * - P18
      - The DFE's tap update runs two stages in a row close to the period
        (pair products into the scaled update, scaled update into the taps),
@@ -301,7 +301,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - The registers at the end of each stage are clocked 0.2 to 0.3 ns
        later than the other registers of the unit; their own outgoing paths
        have 0.9 ns and more to spare.
-     - run 17 (found), runs 18 and 19
+     - run 17 (found), runs 18 to 20
    * - P19
      - The tree can clock a capture register well before its launch
        register: after the tree of run 18, ``error_gen.err_q`` was 0.27 ns
@@ -310,5 +310,19 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - After repair, a register that still misses setup and whose own
        outgoing paths have room gets a buffer at its clock pin, in up to
-       five rounds, with sizing and hold repair after.
-     - run 18 (found), run 19
+       five rounds, with sizing and hold repair after. The third ECO round
+       does the same on the routed database, first clocking later the
+       register that limits such a register's room.
+     - run 18 (found), runs 19 and 20
+   * - P20
+     - ECO sizing left a cell of the smallest drive (``sg13g2_a22oi_1``,
+       the kit's only size) driving 120 um of wire to a buffer beside the
+       register it fed, 0.47 ns with a slew of 0.53 ns. The round timed the
+       changed nets by wire-load models, read +0.18 ns and left it; sign-off
+       read -0.082 ns (run 20, ``r20_eco3``).
+     - medium
+     - A fourth ECO round, on sign-off's parasitics and before any other
+       change, moves each buffer on a failing path whose input slew is over
+       0.3 ns, and whose input net has no other load, to the middle of that
+       net.
+     - run 20 (found and fixed)

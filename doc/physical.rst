@@ -285,6 +285,15 @@ sinks, the cells' fanout limit, and buffers every 100 um. The stage script
    lends it time (``flow/endpoint_skew.tcl``), in up to five rounds; sizing
    and hold repair follow.
 
+The third ECO round (``make eco3``) lends time the same way on the routed
+database, timed with sign-off's parasitics. After two rounds of sizing, the
+registers that still missed setup had no room of their own, since the
+register after them was just as short. Each of its three skew rounds
+(``flow/eco_skew.tcl``) therefore first clocks later that next register,
+where its own outgoing paths have room, and then the failing registers that
+now have room. The fourth round (``make eco4``) moves a buffer that a weak
+cell drives over a long net to the middle of that net (run 20).
+
 .. list-table:: Useful skew in the feedback unit, against the mean of its other registers
    :header-rows: 1
 
@@ -301,27 +310,27 @@ sinks, the cells' fanout limit, and buffers every 100 um. The stage script
      - 0.2
      - pair products into the scaled update and the pair sums
 
-.. list-table:: Clock trees of run 17, sign-off's parasitics
+.. list-table:: Clock trees of run 20 (variant ``r20_eco4``), sign-off's parasitics
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max (ns)
-     - 2.40, 2.60, 2.80
-     - 1.05, 1.14, 1.21
-   * - ``clk`` skew, 1st to 99th percentile (ns)
-     - 0.25
-     - 0.09
-   * - ``clk_reg`` mean insertion (ns), after 14 root buffers
-     - 2.52
-     - 1.10
+     - 2.52, 2.79, 3.63
+     - 1.11, 1.23, 1.59
+   * - ``clk`` skew, 1st to 99th percentile (ns), useful skew included
+     - 0.51
+     - 0.23
+   * - ``clk_reg`` mean insertion (ns)
+     - 2.83
+     - 1.23
    * - ``clk_reg`` mean minus ``clk`` mean (ns), limit 0.2
-     - -0.08
-     - -0.04
+     - +0.047
+     - -0.002
    * - SRAM clock pins ahead of the ``clk`` mean (ns)
-     - 0.65 to 0.76
-     - 0.31 to 0.35
+     - 0.50 to 0.71
+     - 0.25 to 0.34
 
 ``scripts/clock_report.tcl`` gives these figures for a database at one
 corner. It fails when the two means are more than 0.2 ns apart, and, at the
@@ -478,8 +487,10 @@ dates, through stamp files in ``build/stamps``.
    * - ``make cts``
      - clock trees, ``clk_reg`` balanced to ``clk``, SRAM clock pins moved
        ahead, SDC read again, setup repair, chains of repair buffers removed
-       and sizing after them, hold repair with a margin of 0.1 ns
-     - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``
+       and sizing after them, a later clock for registers that still miss
+       setup and have room after them, hold repair with a margin of 0.1 ns
+     - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``,
+       ``flow/endpoint_skew.tcl``
    * - ``make global_route``
      - layer capacities, SRAM antenna diodes, global routing, antenna repair
      - ``flow/route.mk``, ``flow/before_global_route.tcl``
@@ -501,6 +512,20 @@ dates, through stamp files in ``build/stamps``.
        of it (``ECO2_PARASITICS``), sizing and pin swaps only, as the variant
        ``r16_eco2`` for ``r16``
      - ``flow/eco.tcl``
+   * - ``make eco3``
+     - a third round on the second one's result and sign-off's parasitics
+       of it (``ECO3_PARASITICS``): three rounds of useful skew, each first
+       clocking later the register that limits the room of a failing
+       register and then the failing registers that have room, followed by
+       sizing and pin swaps, as the variant ``r20_eco3`` for ``r20``
+     - ``flow/eco.tcl``, ``flow/eco_skew.tcl``, ``flow/endpoint_skew.tcl``
+   * - ``make eco4``
+     - a fourth round on the third one's result and sign-off's parasitics
+       of it (``ECO4_PARASITICS``): each buffer on a failing path whose
+       input slew is over 0.3 ns, and whose input net has no other load,
+       moved to the middle of that net, then sizing and pin swaps, as the
+       variant ``r20_eco4`` for ``r20``
+     - ``flow/eco.tcl``, ``flow/eco_repeaters.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics
      - ``flow/report_timing.tcl``

@@ -54,6 +54,13 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+# repeaters moved towards weak drivers, where a round asks for it (ECO_REPEATER_SLEW, in ns), while
+# every net still has sign-off's parasitics
+set moved {}
+if {[info exists ::env(ECO_REPEATER_SLEW)] && $::env(ECO_REPEATER_SLEW) ne ""} {
+  source [file join [file dirname [info script]] eco_repeaters.tcl]
+  set moved [center_repeaters $::env(ECO_REPEATER_SLEW)]
+}
 repair_design -slew_margin 10 -cap_margin 10
 # useful skew, where a round asks for it (ECO_SKEW_ROUNDS)
 if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne "" && $::env(ECO_SKEW_ROUNDS) > 0} {
@@ -74,6 +81,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $masters $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[lsearch -exact $moved $inst] >= 0} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
@@ -82,6 +90,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[llength $moved] > 0} {
+  puts "after detailed placement:"
+  report_worst_slack -max
+  report_tns
+}
 
 # nets to route again
 # Besides the nets whose pins changed or moved, every net on an SRAM loses its wires. Their pin

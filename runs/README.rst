@@ -204,3 +204,30 @@ core.
      - 0
      - 0
      - 1,814,384 (50.4%)
+   * - :doc:`run-18`
+     - 3
+     - GDS on the re-sized outline, sign-off timing only
+     - -0.47
+     - -4.4
+     - +0.009
+     - 0
+     - 0
+     - 1,820,880 (49.0%)
+   * - :doc:`run-19`
+     - 3
+     - GDS from run 18's placement, three ECO rounds, a whole sign-off run
+     - -0.082
+     - -0.08
+     - +0.041
+     - 0
+     - 0
+     - 1,824,890 (49.1%)
+   * - :doc:`run-20`
+     - 3
+     - run 19 rebuilt from the committed files, a fourth ECO round, a whole sign-off run
+     - +0.079
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1,824,942 (49.1%)

@@ -11,36 +11,39 @@ after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
 It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
 
-![routed layout, run 17, fill cells left out](runs/layout.png)
+![routed layout, run 20, variant r20_eco4](runs/layout.png)
 
-**Status: not signed off.** The full-size design is routed, repaired in two
-ECO rounds and judged by a whole `signoff run` (run 17, variant `r16_eco2`).
-Every check passes except setup, which misses by 0.15 ns at the slow corner
-on 28 endpoints, all in the DFE arithmetic of the feedback unit. DRC passes
-with the kit's main rules; the extra rule decks are left out, as a release
-run leaves them out over 10,000 cells. Each miss stands in `signoff/pending`
-with its figure, and `runs/signoff.csv` holds run 17's figures for the
-`record` check. The RTL was frozen at commit 060f435; one change has
-followed, the registered carry of the symbol counter in `eq_events` (commit
-3db2ceb), made for run 11's worst path. The outline below is the one derived
-from the frozen netlist.
+**Status: signed off by `signoff run` (SIGNOFF PASS, run 20).** The full-size design is routed, repaired in four ECO
+rounds and judged by a whole `signoff run` (run 20, variant `r20_eco4`,
+rebuilt by `make` from the committed files on an empty build folder). Every check
+of the command passes: setup with 0.079 ns to spare at the slow corner, hold
+with 0.041 ns at the fast one.
+DRC passes with the kit's main rules; the extra rule decks are left out, as a
+release run leaves them out over 10,000 cells. `runs/signoff.csv` holds run
+20's figures for the `record` check. Two misses of the project's own
+acquisition runs stand in `signoff/pending` with their figures, and the
+reduced outline has not been started. The RTL was frozen at commit 060f435;
+one change has followed, the registered carry of the symbol counter in
+`eq_events` (commit 3db2ceb), made for run 11's worst path. The outline below
+was sized again at run 18 on the netlist that synthesis has given since run
+15.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS -0.149 ns, TNS -1.51 ns, 28 of 12,427 endpoints, extracted parasitics | run 17 |
-| hold | fast corner, 0.05 ns uncertainty | +0.033 ns | run 17 |
-| placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.09 ns, TNS -0.22 ns, ideal clocks, placement parasitics | run 15, 3db2ceb |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 17 |
-| cells | about 33,000 placed | 89,371 placed standard cells (1,236,784 um2) with tree, repair and antenna diodes, fill left out (61,282 logic cells synthesized, 6,101 of them flip-flops), `LANES` = 3 | run 17 |
-| utilization | 50%, cells and macros over the core | 50.4% placed; 51.6% by the starting definition, over its one-point tolerance since synthesis keeps every register (listed miss `start_utilization`) | run 17 |
-| outline | 4:1 east-west, sized at RTL freeze | die 3,826.08 x 956.34 um (3,659,033 um2), core 3,795.36 x 948.78 um | runs 11 to 17 |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | WNS +0.079 ns, no failing endpoint of 12,427, extracted parasitics | run 20 |
+| hold | fast corner, 0.05 ns uncertainty | +0.041 ns | run 20 |
+| placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.22 ns, TNS -1.00 ns after placement repair, placement parasitics | runs 18 and 20 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | bench `workload`, run 20 |
+| cells | about 33,000 placed | 90,041 placed standard cells (1,247,342 um2) with tree, repair and antenna diodes, fill left out (61,282 logic cells synthesized, 6,101 of them flip-flops), `LANES` = 3 | run 20 |
+| utilization | 50%, cells and macros over the core | 49.1% placed; 49.99% by the starting definition | run 20 |
+| outline | 4:1 east-west, sized for 50% | die 3,886.08 x 971.46 um (3,775,151 um2), core 3,855.36 x 963.90 um | runs 18 to 20 |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked in every bench run against the model | bench |
-| power | reported | 152.7 mW, an estimate: typical corner, activity of the `workload` run without cell delays | run 17 |
-| IR drop | 3% per rail | 0.09%, fed at the assumed TopMetal2 crossings | run 17 |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.076 ns at slow, -0.042 ns at fast (extracted) | run 17, `scripts/clock_report.tcl` |
-| scan | eight chains that shift | all eight shift | run 17, `scripts/scan_shift_sim.py` |
+| power | reported | 157.6 mW, an estimate: typical corner, activity of the `workload` run without cell delays | run 20 |
+| IR drop | 3% per rail | 0.09% on VDD and on VSS, static, fed at the assumed TopMetal2 crossings | run 20 |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.047 ns at slow, -0.002 ns at fast (extracted) | run 20, `scripts/clock_report.tcl` |
+| scan | eight chains that shift | all eight shift | run 20, `scripts/scan_shift_sim.py` |
 | reduced outline | 56% utilization, kept pins | not started | |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
@@ -53,24 +56,27 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 
 | Class | State |
 |---|---|
-| setup | -0.149 ns at the slow corner, 28 endpoints, all in the feedback unit's DFE: the tap updates and the scaled products (run 17) |
-| hold | passes (run 17) |
-| electrical | passes since the shared tap-bank enable is buffered at each SRAM (runs 14 to 17) |
-| DRC | passes with the main rules (runs 16 and 17); the extra rule decks are not run |
-| LVS, antenna, IR | pass (run 17; LVS with the SRAM as a black box) |
-| other | the outline, sized on the frozen netlist, is 1.6 points over 50% by the starting definition for today's netlist (listed, not re-sized); the second ECO round sizes and swaps pins only, since buffer moves crashed on an ECO's own result; acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree) |
+| setup | passes, +0.079 ns at the slow corner (run 20) |
+| hold | passes, +0.041 ns at the fast corner (run 20) |
+| electrical | passes (run 20) |
+| DRC | passes with the main rules (run 20); the extra rule decks are not run |
+| LVS, antenna, IR | pass (run 20; LVS with the SRAM as a black box) |
+| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); the reduced outline is not started; ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
 they cross the block's TopMetal1 stripes (`signoff/rudbeckia_eq.power.toml`,
 generated by `scripts/power_sources.tcl`).
 
-The figures of run 17 come from the variant `r16_eco2` of this session's
-build. `make eco FLOW_VARIANT=r16` made its first round from run 16's routed
-design, and its second round was run with `flow/eco.tcl` and the move
-sequence that `make eco2` now passes. `signoff run signoff/rudbeckia_eq.toml
--D variant=r16_eco2` judged it. From a clean checkout, `make signoff` takes
-the same steps as the variants `base`, `base_eco` and `base_eco2`.
+Run 20 rebuilt run 19 on a new machine from the committed files: `make
+place_repair FLOW_VARIANT=r20 NUM_CORES=8`, `make finish FLOW_VARIANT=r20
+NUM_CORES=7` and `make signoff FLOW_VARIANT=r20` on twelve threads, which then
+ran three ECO rounds; every figure of run 19 came out the same. The fourth
+round was run as `make eco4 FLOW_VARIANT=r20 NUM_CORES=8`, on the sign-off
+parasitics of `r20_eco3`, and `signoff run signoff/rudbeckia_eq.toml -D
+variant=r20_eco4 --record` judged it. `make signoff` now takes all four
+rounds; from a clean checkout it runs them on twelve threads, a thread count
+with which the fourth round has not been run here.
 
 ## Repository
 
@@ -100,12 +106,13 @@ committed.
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make finish` | the whole flow from synthesis to GDS (`make place_repair`, `cts`, `global_route`, `route` stop earlier) |
-| `make signoff` | the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the whole sign-off run on the second round's variant, then the scan shift simulation, the reset X check and the clock report |
+| `make signoff` | the flow to GDS, four ECO rounds (`make eco` to `make eco4`), each on sign-off's parasitics of its start, the whole sign-off run on the fourth round's variant, then the scan shift simulation, the reset X check and the clock report |
 | `make scan_sim`, `make xcheck`, `make clock_report` | the project's own checks on their own |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make power_sources` | regenerates the IR feed points from the floorplan |
 
 `make test` is the test command that CI runs. The flow runs on twelve
-threads (`NUM_CORES`). From a clean checkout, `make finish` took about one
-hour here.
+threads (`NUM_CORES`) unless told otherwise. In run 20, from an empty build
+folder, `make finish` took about 85 minutes on eight and seven threads, and
+each ECO round with its finishing steps about 15 minutes.
