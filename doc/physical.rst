@@ -505,12 +505,12 @@ dates, through stamp files in ``build/stamps``.
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
        routed again, then the finishing steps, as a variant of its own
-       (``r16_eco`` for ``r16``)
+       (``r20_eco`` for ``r20``)
      - ``flow/eco.tcl``
    * - ``make eco2``
      - a second round on the first one's result and sign-off's parasitics
        of it (``ECO2_PARASITICS``), sizing and pin swaps only, as the variant
-       ``r16_eco2`` for ``r16``
+       ``r20_eco2`` for ``r20``
      - ``flow/eco.tcl``
    * - ``make eco3``
      - a third round on the second one's result and sign-off's parasitics
