@@ -2,12 +2,24 @@ SHELL = /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 NUM_CORES = 12
-FLOW_VARIANT = base
+
+# outline: base, or reduced, the revision that gives up a strip along the north edge
+OUTLINE = base
+FLOW_VARIANT = $(OUTLINE)
+FLOW_CONFIG_base = flow/config.mk
+FLOW_CONFIG_reduced = flow/reduced.mk
+FLOW_CONFIG = $(FLOW_CONFIG_$(OUTLINE))
+SIGNOFF_NAME_base = rudbeckia_eq
+SIGNOFF_NAME_reduced = rudbeckia_eq-reduced
+SIGNOFF_CONFIG_base = signoff/rudbeckia_eq.toml
+SIGNOFF_CONFIG_reduced = signoff/rudbeckia_eq_reduced.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(OUTLINE))
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME_$(OUTLINE))
 
 RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)
 comma := ,
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/build/flow \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,6 +35,7 @@ endef
 SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl constraints/flow.sdc constraints/func.sdc
 FLOOR_INPUTS = flow/floorplan.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
+FLOOR_INPUTS += $(filter-out flow/config.mk,$(FLOW_CONFIG))
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl
 PLACE_REPAIR_INPUTS = flow/after_place_repair.tcl flow/sram_enables.tcl flow/rebuffer_chains.tcl
 CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl flow/endpoint_skew.tcl
@@ -40,10 +53,23 @@ global_route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 
+# The reduced outline takes the base outline's netlist and starts at the floorplan.
+BASE_VARIANT = base
+ifeq ($(OUTLINE),reduced)
+BASE_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)
+BASE_REPORTS = build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)
+$(RESULTS)/1_synth.v: $(call stamp,synth,$(SYNTH_INPUTS))
+	$(MAKE) --no-print-directory synth OUTLINE=base FLOW_VARIANT=$(BASE_VARIANT)
+	mkdir -p $(RESULTS) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)
+	cp $(BASE_RESULTS)/1_synth.odb $(BASE_RESULTS)/1_synth.sdc $(BASE_RESULTS)/1_2_yosys.v $(RESULTS)/
+	cp $(BASE_REPORTS)/synth_stat.txt build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/
+	cp $(BASE_RESULTS)/1_synth.v $@
+else
 $(RESULTS)/1_synth.v: $(call stamp,synth,$(SYNTH_INPUTS))
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $@
+endif
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(call stamp,floorplan,$(FLOOR_INPUTS))
 	$(ORFS) do-floorplan
@@ -74,16 +100,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # timing repair on the routed database, as a variant of its own that the finishing steps complete
 # The second round starts from the first one's result with sign-off's parasitics of that result.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
-ECO2_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO2_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
 ECO3_VARIANT = $(FLOW_VARIANT)_eco3
-ECO3_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO3_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO3_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO3_VARIANT)
 ECO4_VARIANT = $(FLOW_VARIANT)_eco4
-ECO4_PARASITICS = build/signoff/rudbeckia_eq/parasitics
+ECO4_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO4_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO4_VARIANT)
 .PHONY: eco eco2 eco3 eco4
 eco: $(ECO_RESULTS)/6_final.gds
@@ -132,7 +158,7 @@ $(ECO4_RESULTS)/5_route.odb: $(ECO3_RESULTS)/6_final.gds $(call stamp,eco4,flow/
 # the finishing steps of each round's variant
 define eco_finish
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
-	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/flow/config.mk WORK_HOME=$$(CURDIR)/build/flow \
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/$$(FLOW_CONFIG) WORK_HOME=$$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(NUM_CORES) do-finish do-gds
 endef
 $(foreach round,ECO ECO2 ECO3 ECO4,$(eval $(call eco_finish,$(round))))
@@ -144,8 +170,8 @@ timing:
 	  flow/report_timing.tcl 2>&1 | tee build/flow/timing_$(TIMING_STAGE).log
 
 # checks that CI runs on every landing
-.PHONY: test bench cases model_tests signoff
-test: bench model_tests
+.PHONY: test bench cases model_tests script_tests signoff
+test: bench model_tests script_tests
 	bash scripts/ci_flow.sh
 
 bench:
@@ -153,6 +179,9 @@ bench:
 
 model_tests:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+script_tests:
+	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py
 
 cases:
 	python3 model/gen_cases.py
@@ -179,7 +208,6 @@ xcheck:
 
 # clock tree figures of the final database at both corners, with the sign-off run's parasitics
 CLOCK_DB = $(RESULTS)/6_final.odb
-SIGNOFF_OUT = build/signoff/rudbeckia_eq
 clock_report:
 	for corner in slow fast; do \
 	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
@@ -199,22 +227,63 @@ ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
 ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
 ECO3_OUT = build/signoff/eco3_$(FLOW_VARIANT)
 signoff: finish
-	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
 	$(MAKE) --no-print-directory eco2 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO2_VARIANT) --out $(ECO2_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO2_VARIANT) --out $(ECO2_OUT)
 	$(MAKE) --no-print-directory eco3 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
 	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
 	$(MAKE) --no-print-directory eco4 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
 	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics ECO4_PARASITICS=$(ECO3_OUT)/parasitics
-	signoff run signoff/rudbeckia_eq.toml -D variant=$(ECO4_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO4_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
+	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
+	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid
 power_sources: $(RESULTS)/2_floorplan.odb
-	FLOORPLAN_DB=$< SOURCES_TOML=signoff/rudbeckia_eq.power.toml openroad -exit -no_init scripts/power_sources.tcl
+	FLOORPLAN_DB=$< SOURCES_TOML=signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).power.toml openroad -exit -no_init scripts/power_sources.tcl
+
+# the reduced outline's floorplan and pins, against the base outline's
+FLOORPLAN_CHECK_base =
+FLOORPLAN_CHECK_reduced = --config flow/floorplan.mk --config flow/reduced.mk --target 0.56 --aspect 0
+.PHONY: floorplan_check compare_pins handoff
+floorplan_check:
+	python3 scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.def $(FLOORPLAN_CHECK_$(OUTLINE)) \
+	  --synth-stat build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/synth_stat.txt
+
+PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco4/6_final.def
+compare_pins:
+	mkdir -p $(HANDOFF)
+	python3 scripts/compare_pins.py $(PINS_BASE) $(ECO4_RESULTS)/6_final.def | tee $(HANDOFF)/pin_comparison.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# hand-off views of the signed-off variant: GDS, abstract, netlists, the sign-off run's SPEF, a
+# timing model for each corner and the constraints by mode
+HANDOFF = build/handoff/$(SIGNOFF_NAME_$(OUTLINE))
+STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+CORNER_LIBS_slow_1p08V_125C = $(STDCELL_LIBS)_slow_1p08V_125C.lib $(SRAM_LIBS)_slow_1p08V_125C.lib
+CORNER_LIBS_typ_1p20V_25C = $(STDCELL_LIBS)_typ_1p20V_25C.lib $(SRAM_LIBS)_typ_1p20V_25C.lib
+CORNER_LIBS_fast_1p32V_m40C = $(STDCELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_LIBS)_fast_1p32V_m55C.lib
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+define timing_model
+cp $(SIGNOFF_OUT)/parasitics/$(1).spef $(HANDOFF)/rudbeckia_eq_$(1).spef
+	FINAL_DB=$(ECO4_RESULTS)/6_final.odb VIEWS=$(HANDOFF) CORNER=$(1) MODEL_SDC=constraints/model.sdc \
+	  CORNER_SPEF=$(HANDOFF)/rudbeckia_eq_$(1).spef CORNER_LIBS="$(CORNER_LIBS_$(1))" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/write_timing_model.tcl \
+	  > $(HANDOFF)/timing_model_$(1).log 2>&1 || { tail -3 $(HANDOFF)/timing_model_$(1).log; exit 1; }
+	
+endef
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(ECO4_RESULTS)/6_final.gds $(HANDOFF)/rudbeckia_eq.gds
+	FINAL_DB=$(ECO4_RESULTS)/6_final.odb VIEWS=$(HANDOFF) openroad -exit -no_init flow/write_abstract.tcl \
+	  > $(HANDOFF)/write_abstract.log 2>&1 || { tail -3 $(HANDOFF)/write_abstract.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),$(call timing_model,$(corner)))
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/

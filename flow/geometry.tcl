@@ -2,7 +2,7 @@
 # ORFS sources hooks inside a procedure, so the shared values are made global.
 global block dbu die_xl die_yl die_xh die_yh core_xl core_yl core_xh core_yh
 global sram_master sram_width sram_height site_width lane_gap lane_pitch
-global tap_banks history_banks lanes band_yl band_yh east_xl reduced_band_yh
+global tap_banks history_banks lanes band_yl band_yh east_xl base_core_yh reduced_band_yh
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -59,5 +59,6 @@ set east_xl [expr {[lane_x [expr {$lanes - 1}]] + $sram_width}]
 
 # The reduced outline holds this netlist at 56% in place of 50%, so its north edge comes down by
 # about 11% of the core height (105 um). West and east pins stay below its tap row with 45 um to
-# spare.
-set reduced_band_yh [expr {$band_yh - 150.0}]
+# spare, and both outlines place them from the base outline's core.
+set base_core_yh [lindex $::env(BASE_CORE_AREA) 3]
+set reduced_band_yh [expr {$base_core_yh - $sram_height - 150.0}]

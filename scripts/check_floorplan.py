@@ -148,10 +148,13 @@ class Report:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--config", default="flow/floorplan.mk")
+    parser.add_argument("--config", action="append", help="flow settings, later files overriding earlier ones "
+                        "(default flow/floorplan.mk)")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--synth-stat", default="build/flow/reports/ihp-sg13g2/rudbeckia_eq/base/synth_stat.txt")
     parser.add_argument("--target", type=float, default=0.50, help="utilization the outline is sized for")
+    parser.add_argument("--aspect", type=float, default=ASPECT_RATIO,
+                        help="aspect ratio of the core, or 0 for an outline that keeps the base width")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -163,7 +166,9 @@ def main():
     ]
     sizes, directions = read_lef(lefs)
     design = read_def(args.def_file)
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config or ["flow/floorplan.mk"]:
+        settings.update(read_config(path))
     report = Report(read_listed(args.pending))
     dbu = design["dbu"]
 
@@ -174,8 +179,11 @@ def main():
     die = [value / dbu for value in design["die"]]
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
-    report.check(abs(core_width / core_height - ASPECT_RATIO) < 0.02 * ASPECT_RATIO,
-                 f"core {core_width:.2f} x {core_height:.2f} um is 4:1 along east-west")
+    if args.aspect:
+        report.check(abs(core_width / core_height - args.aspect) < 0.02 * args.aspect,
+                     f"core {core_width:.2f} x {core_height:.2f} um is {args.aspect:g}:1 along east-west")
+    else:
+        print(f"SKIP aspect ratio: the core of {core_width:.2f} x {core_height:.2f} um keeps the base width")
 
     macros = {}
     cell_area = 0.0
