@@ -254,7 +254,12 @@ FLOORPLAN_CHECK_base =
 FLOORPLAN_CHECK_reduced = --config flow/floorplan.mk --config flow/reduced.mk --target 0.56 --aspect 0
 .PHONY: floorplan_check compare_pins handoff
 floorplan_check:
-	python3 scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.def $(FLOORPLAN_CHECK_$(OUTLINE)) \
+	mkdir -p build/floorplan_check
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_3_place_gp.odb build/floorplan_check/$(FLOW_VARIANT).def \
+	  > build/floorplan_check/write_def.tcl
+	openroad -exit -no_init build/floorplan_check/write_def.tcl > build/floorplan_check/write_def.log 2>&1 \
+	  || { tail -2 build/floorplan_check/write_def.log; exit 1; }
+	python3 scripts/check_floorplan.py build/floorplan_check/$(FLOW_VARIANT).def $(FLOORPLAN_CHECK_$(OUTLINE)) \
 	  --synth-stat build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/synth_stat.txt
 
 PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco4/6_final.def

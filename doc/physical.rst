@@ -64,8 +64,13 @@ the west and east sides and 3.78 um on the north and south sides, so it is
 every y from its south edge.
 
 For the reduced outline the same total must come to 56%. At the same width
-this needs 3,317,370 um2 of core, so the north edge moves down by about 103
-um (28 rows) and the tap row with it.
+this needs 3,317,370 um2 of core, or 860.46 um of height. The reduced core
+has 228 rows (861.84 um), which puts the total at 55.91%, the nearest of any
+whole number of rows (227 rows give 56.16%). The north edge is therefore
+102.06 um (27 rows) lower, and the reduced die is 3,886.08 x 869.40 um
+(3,378,558 um2). The tap row moves down with the north edge, and the history
+row, the lanes' x positions, the keep-outs and the regions' x ranges stay as
+they are (``flow/reduced.mk``).
 
 
 Macros
@@ -161,8 +166,13 @@ Pins
 
 Every pin lies on a routing track of its layer. West and east pins are placed
 from the south edge, within the middle band and below the reduced outline's
-tap row, so that the reduced outline keeps them where they are. North pins
-keep their x positions there too.
+tap row, so that the reduced outline keeps them where they are. Both outlines
+centre them on the same band, taken from the base core (``BASE_CORE_AREA``).
+North pins keep their x positions and order in the reduced outline and lie
+on its north edge. ``scripts/compare_pins.py`` compares the final DEFs of the
+two revisions and fails on any west, east or south pin that moved or changed
+layer, a north pin with another x, a changed order or set of pins, or a base
+west or east pin that reaches into the strip.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -526,12 +536,26 @@ dates, through stamp files in ``build/stamps``.
        moved to the middle of that net, then sizing and pin swaps, as the
        variant ``r20_eco4`` for ``r20``
      - ``flow/eco.tcl``, ``flow/eco_repeaters.tcl``
+   * - ``make handoff``
+     - hand-off views of the fourth round's variant (see the
+       Rudbeckia-EQ integration notes)
+     - ``flow/write_abstract.tcl``, ``flow/write_timing_model.tcl``
    * - ``make timing``
      - slack at both corners with placement parasitics
      - ``flow/report_timing.tcl``
    * - ``klayout -b -r flow/layout_image.py``
      - placement picture of a placed DEF
      - ``flow/layout_image.py``
+
+With ``OUTLINE=reduced`` every target builds the reduced outline from
+``flow/reduced.mk``, which takes ``flow/config.mk`` and sets the smaller core
+and die. Its variant is ``reduced`` unless another is given. Its synthesis
+step runs the base outline's synthesis (of ``BASE_VARIANT``) and copies the
+netlist, so that both revisions are built from one netlist, and
+``make signoff OUTLINE=reduced`` judges it with
+``signoff/rudbeckia_eq_reduced.toml``, then holds its floorplan to 56%
+(``make floorplan_check``) and compares its pins with the base outline's
+(``make compare_pins``).
 
 Both corners are loaded throughout: the slow one (1.08 V, 125 C, with the
 SRAM's slow view) and the fast one (1.32 V, -40 C, with the SRAM's fast view
