@@ -111,29 +111,44 @@ ECO3_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO3_VARIANT)
 ECO4_VARIANT = $(FLOW_VARIANT)_eco4
 ECO4_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO4_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO4_VARIANT)
-.PHONY: eco eco2 eco3 eco4
+ECO5_VARIANT = $(FLOW_VARIANT)_eco5
+ECO5_PARASITICS = $(SIGNOFF_OUT)/parasitics
+ECO5_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO5_VARIANT)
+.PHONY: eco eco2 eco3 eco4 eco5
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: $(ECO2_RESULTS)/6_final.gds
 eco3: $(ECO3_RESULTS)/6_final.gds
 eco4: $(ECO4_RESULTS)/6_final.gds
+eco5: $(ECO5_RESULTS)/6_final.gds
+
+# the variant that sign-off judges and the hand-off takes
+FINAL_VARIANT_base = $(ECO4_VARIANT)
+FINAL_VARIANT_reduced = $(ECO5_VARIANT)
+FINAL_VARIANT = $(FINAL_VARIANT_$(OUTLINE))
+FINAL_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FINAL_VARIANT)
 
 # start database, variant, parasitics, move sequence, rounds of useful skew, input slew of the
-# repeaters to move (ns)
+# repeaters to move (ns), largest lead of an sram clock pin (ns)
 define eco_round
 	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
 	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
-	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_SRAM_LEAD_MAX=$(7) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
+# On the reduced outline the first round stopped in setup repair (RSZ-0074, run 21), with and
+# without buffer insertion: the global route of a placement buffer's output net reached one of its
+# two loads. There the round sizes and swaps pins only, as the later rounds do.
+ECO_SEQUENCE_base = unbuffer$(comma)sizeup$(comma)swap$(comma)buffer
+ECO_SEQUENCE_reduced = sizeup$(comma)swap
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(RESULTS)/5_route.odb,$(ECO_VARIANT),$(ECO_PARASITICS),unbuffer$(comma)sizeup$(comma)swap$(comma)buffer)
+	$(call eco_round,$(RESULTS)/5_route.odb,$(ECO_VARIANT),$(ECO_PARASITICS),$(ECO_SEQUENCE_$(OUTLINE)))
 
 # A second round crashed in buffer insertion (RSZ-0074) and in buffer removal (a segmentation
 # fault in UnbufferMove) on the first round's result, so it sizes and swaps pins only.
@@ -155,13 +170,21 @@ $(ECO4_RESULTS)/5_route.odb: $(ECO3_RESULTS)/6_final.gds $(call stamp,eco4,flow/
   constraints/func.sdc $(ECO4_PARASITICS)/slow_1p08V_125C.spef $(ECO4_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO3_RESULTS)/5_route.odb,$(ECO4_VARIANT),$(ECO4_PARASITICS),sizeup$(comma)swap,,0.3)
 
+# The fifth round, on the reduced outline only, gives each sram clock pin that leads the core
+# clock's registers by more than 0.75 ns a buffer of its own (flow/eco_sram_clock.tcl), then sizes
+# and swaps pins. After the fourth round one pin led by 0.813 ns, more than the 0.8 ns that the
+# clock report allows (run 21).
+$(ECO5_RESULTS)/5_route.odb: $(ECO4_RESULTS)/6_final.gds $(call stamp,eco5,flow/eco.tcl flow/eco_sram_clock.tcl \
+  constraints/func.sdc $(ECO5_PARASITICS)/slow_1p08V_125C.spef $(ECO5_PARASITICS)/fast_1p32V_m40C.spef)
+	$(call eco_round,$(ECO4_RESULTS)/5_route.odb,$(ECO5_VARIANT),$(ECO5_PARASITICS),sizeup$(comma)swap,,,0.75)
+
 # the finishing steps of each round's variant
 define eco_finish
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
 	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/$$(FLOW_CONFIG) WORK_HOME=$$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(NUM_CORES) do-finish do-gds
 endef
-$(foreach round,ECO ECO2 ECO3 ECO4,$(eval $(call eco_finish,$(round))))
+$(foreach round,ECO ECO2 ECO3 ECO4 ECO5,$(eval $(call eco_finish,$(round))))
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -220,12 +243,16 @@ clock_report:
 
 # the whole sign-off from a clean checkout
 # The routed design is extracted by the sign-off command, and four ECO rounds repair it, each on
-# sign-off's parasitics of its start. The whole run and the project's own checks then judge the
-# fourth round's variant.
+# sign-off's parasitics of its start, five on the reduced outline. The whole run and the project's
+# own checks then judge the last round's variant, and the hand-off views are written from it.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
 ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
 ECO3_OUT = build/signoff/eco3_$(FLOW_VARIANT)
+ECO4_OUT = build/signoff/eco4_$(FLOW_VARIANT)
+REDUCED = $(filter reduced,$(OUTLINE))
+# for example --record, to renew runs/signoff.csv
+SIGNOFF_FLAGS =
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
@@ -237,10 +264,14 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
 	$(MAKE) --no-print-directory eco4 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
 	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics ECO4_PARASITICS=$(ECO3_OUT)/parasitics
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO4_VARIANT) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
+	$(if $(REDUCED),signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO4_VARIANT) --out $(ECO4_OUT))
+	$(if $(REDUCED),$(MAKE) --no-print-directory eco5 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics \
+	  ECO2_PARASITICS=$(ECO_OUT)/parasitics ECO3_PARASITICS=$(ECO2_OUT)/parasitics \
+	  ECO4_PARASITICS=$(ECO3_OUT)/parasitics ECO5_PARASITICS=$(ECO4_OUT)/parasitics)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
-	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(ECO4_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
 	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
@@ -265,7 +296,7 @@ floorplan_check:
 PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco4/6_final.def
 compare_pins:
 	mkdir -p $(HANDOFF)
-	python3 scripts/compare_pins.py $(PINS_BASE) $(ECO4_RESULTS)/6_final.def | tee $(HANDOFF)/pin_comparison.txt; \
+	python3 scripts/compare_pins.py $(PINS_BASE) $(FINAL_RESULTS)/6_final.def | tee $(HANDOFF)/pin_comparison.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # hand-off views of the signed-off variant: GDS, abstract, netlists, the sign-off run's SPEF, a
@@ -279,7 +310,7 @@ CORNER_LIBS_fast_1p32V_m40C = $(STDCELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_LIBS)_f
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 define timing_model
 cp $(SIGNOFF_OUT)/parasitics/$(1).spef $(HANDOFF)/rudbeckia_eq_$(1).spef
-	FINAL_DB=$(ECO4_RESULTS)/6_final.odb VIEWS=$(HANDOFF) CORNER=$(1) MODEL_SDC=constraints/model.sdc \
+	FINAL_DB=$(FINAL_RESULTS)/6_final.odb VIEWS=$(HANDOFF) CORNER=$(1) MODEL_SDC=constraints/model.sdc \
 	  CORNER_SPEF=$(HANDOFF)/rudbeckia_eq_$(1).spef CORNER_LIBS="$(CORNER_LIBS_$(1))" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/write_timing_model.tcl \
 	  > $(HANDOFF)/timing_model_$(1).log 2>&1 || { tail -3 $(HANDOFF)/timing_model_$(1).log; exit 1; }
@@ -287,8 +318,8 @@ cp $(SIGNOFF_OUT)/parasitics/$(1).spef $(HANDOFF)/rudbeckia_eq_$(1).spef
 endef
 handoff:
 	mkdir -p $(HANDOFF)
-	cp $(ECO4_RESULTS)/6_final.gds $(HANDOFF)/rudbeckia_eq.gds
-	FINAL_DB=$(ECO4_RESULTS)/6_final.odb VIEWS=$(HANDOFF) openroad -exit -no_init flow/write_abstract.tcl \
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/rudbeckia_eq.gds
+	FINAL_DB=$(FINAL_RESULTS)/6_final.odb VIEWS=$(HANDOFF) openroad -exit -no_init flow/write_abstract.tcl \
 	  > $(HANDOFF)/write_abstract.log 2>&1 || { tail -3 $(HANDOFF)/write_abstract.log; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS),$(call timing_model,$(corner)))
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/

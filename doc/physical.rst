@@ -515,7 +515,9 @@ dates, through stamp files in ``build/stamps``.
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
        routed again, then the finishing steps, as a variant of its own
-       (``r20_eco`` for ``r20``)
+       (``r20_eco`` for ``r20``). On the reduced outline it sizes and swaps
+       pins only, since with buffer removal among its moves it stopped there
+       (RSZ-0074, run 21).
      - ``flow/eco.tcl``
    * - ``make eco2``
      - a second round on the first one's result and sign-off's parasitics

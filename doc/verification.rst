@@ -352,6 +352,27 @@ processes. It makes each of them sensitive to the whole vector, which adds
 evaluations and changes no value.
 
 
+Pin comparison
+--------------
+
+``scripts/compare_pins.py`` reads the signal pins of the two revisions'
+final DEFs and assigns each to the edge that it touches. It fails where a
+west, east or south pin differs in position, size or layer, where a north
+pin has another x position or layer or is off the reduced north edge, where
+the north pins are in another order, where a pin is in one revision only,
+where a base west or east pin reaches above the reduced die, and where a
+file has no die area, no signal pin or a line in its PINS section that it
+cannot read. Supply pins are not compared, because the TopMetal1 stripes
+follow the height of the core. ``make compare_pins OUTLINE=reduced`` runs it
+on the fourth ECO round's variants, and ``make signoff OUTLINE=reduced``
+ends with it.
+
+``scripts/test_compare_pins.py`` (``make script_tests``, part of ``make
+test``) gives it small DEFs: a pair with kept pins passes, and a moved west
+pin, a south pin on another layer, a north pin with another x, a north pin
+below the edge, two north pins swapped, a missing pin, a base west pin in
+the strip and a file without units or die area each fail.
+
 Coverage
 --------
 

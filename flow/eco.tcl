@@ -61,6 +61,12 @@ if {[info exists ::env(ECO_REPEATER_SLEW)] && $::env(ECO_REPEATER_SLEW) ne ""} {
   source [file join [file dirname [info script]] eco_repeaters.tcl]
   set moved [center_repeaters $::env(ECO_REPEATER_SLEW)]
 }
+# sram clock pins that lead the core clock by more than ECO_SRAM_LEAD_MAX (ns), where a round
+# asks for it
+if {[info exists ::env(ECO_SRAM_LEAD_MAX)] && $::env(ECO_SRAM_LEAD_MAX) ne ""} {
+  source [file join [file dirname [info script]] eco_sram_clock.tcl]
+  delay_leading_sram_clocks $::env(ECO_SRAM_LEAD_MAX)
+}
 repair_design -slew_margin 10 -cap_margin 10
 # useful skew, where a round asks for it (ECO_SKEW_ROUNDS)
 if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne "" && $::env(ECO_SKEW_ROUNDS) > 0} {
