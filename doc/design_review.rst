@@ -52,7 +52,8 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - high
      - The register bank and the modulus estimator move to the east end of
        lane 3's middle band.
-     - placement runs, floorplan check script
+     - placement runs, floorplan check script; run 21 placed, routed and
+       signed off the reduced outline
    * - R5
      - A one-slot copy in the staggered lane 3 takes port B from the last
        three writes of one error and the first three of the next, so each

@@ -98,18 +98,26 @@ Inside the block the ``clk_reg`` tree is built to the insertion delay of the
 arrival, and any skew between them counts against the transfers between the
 two clocks.
 
-.. list-table:: Clock insertion delay at the registers, base outline, run 20, extracted
+.. list-table:: Mean clock insertion delay at the registers, extracted
    :header-rows: 1
 
    * - Clock
-     - Slow corner, mean (ns)
-     - Fast corner, mean (ns)
+     - Base, slow (ns)
+     - Base, fast (ns)
+     - Reduced, slow (ns)
+     - Reduced, fast (ns)
    * - ``clk``
      - 2.785
      - 1.233
+     - 2.683
+     - 1.183
    * - ``clk_reg``
      - 2.832
      - 1.231
+     - 2.609
+     - 1.135
+
+The base figures are those of run 20 and the reduced ones those of run 21.
 
 ``rst_n`` and ``reg_rst_n`` are synchronized inside the block. Their minimum
 lengths and the behaviour of each port while the logic behind it is in reset

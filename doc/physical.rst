@@ -538,8 +538,15 @@ dates, through stamp files in ``build/stamps``.
        moved to the middle of that net, then sizing and pin swaps, as the
        variant ``r20_eco4`` for ``r20``
      - ``flow/eco.tcl``, ``flow/eco_repeaters.tcl``
+   * - ``make eco5``
+     - reduced outline only: a fifth round on the fourth one's result and
+       sign-off's parasitics of it (``ECO5_PARASITICS``), in which each SRAM
+       clock pin that leads the ``clk`` registers' mean arrival by more than
+       0.75 ns gets a buffer (``sg13g2_buf_1``) of its own, followed by
+       sizing and pin swaps, as the variant ``r21_eco5`` for ``r21``
+     - ``flow/eco.tcl``, ``flow/eco_sram_clock.tcl``
    * - ``make handoff``
-     - hand-off views of the fourth round's variant (see the
+     - hand-off views of the last round's variant (see the
        Rudbeckia-EQ integration notes)
      - ``flow/write_abstract.tcl``, ``flow/write_timing_model.tcl``
    * - ``make timing``

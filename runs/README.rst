@@ -231,3 +231,12 @@ core.
      - 0
      - 0
      - 1,824,942 (49.1%)
+   * - :doc:`run-21`
+     - 3
+     - reduced outline from run 20's netlist, five ECO rounds, a whole sign-off run
+     - +0.135
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,832,400 (55.1%)

@@ -9,24 +9,32 @@ constant-modulus error, moves to radius-directed error as the eye opens, and
 switches to decision-directed adaptation with the feedback section engaged
 after lock. Loss of lock restores the last-locked taps or falls back to blind
 acquisition. An AXI4-Lite register bank configures and observes the block.
-It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs.
+It is implemented flat in IHP SG13G2 with six two-port 256x32 SRAMs, in two
+revisions of one netlist: the base outline, and a reduced outline that gives
+up a strip along the north edge to the decoder and keeps every west, east
+and south pin and the x positions of the north pins.
 
 ![routed layout, run 20, variant r20_eco4](runs/layout.png)
 
-**Status: signed off by `signoff run` (SIGNOFF PASS, run 20).** The full-size design is routed, repaired in four ECO
-rounds and judged by a whole `signoff run` (run 20, variant `r20_eco4`,
-rebuilt by `make` from the committed files on an empty build folder). Every check
-of the command passes: setup with 0.079 ns to spare at the slow corner, hold
-with 0.041 ns at the fast one.
+**Status: both revisions signed off by `signoff run` (SIGNOFF PASS, runs 20
+and 21), with the project's own checks passing.** The base outline is routed,
+repaired in four ECO rounds and judged by a whole `signoff run` (run 20,
+variant `r20_eco4`, rebuilt by `make` from the committed files on an empty
+build folder): setup with 0.079 ns to spare at the slow corner, hold with
+0.041 ns at the fast one. The reduced outline re-implements the same netlist
+from the floorplan on in a core 102.06 um lower, at 55.91% by the starting
+definition, and is repaired in five ECO rounds (run 21, variant `r21_eco5`,
+`signoff/rudbeckia_eq_reduced.toml`): setup +0.135 ns, hold +0.035 ns. Its
+west, east and south pins are exactly those of the base outline, and its
+north pins keep their order and x positions (`scripts/compare_pins.py`).
 DRC passes with the kit's main rules; the extra rule decks are left out, as a
-release run leaves them out over 10,000 cells. `runs/signoff.csv` holds run
-20's figures for the `record` check. Two misses of the project's own
-acquisition runs stand in `signoff/pending` with their figures, and the
-reduced outline has not been started. The RTL was frozen at commit 060f435;
-one change has followed, the registered carry of the symbol counter in
-`eq_events` (commit 3db2ceb), made for run 11's worst path. The outline below
-was sized again at run 18 on the netlist that synthesis has given since run
-15.
+release run leaves them out over 10,000 cells. `runs/signoff.csv` holds the
+figures of runs 20 and 21 for the `record` check. Two misses of the
+project's own acquisition runs stand in `signoff/pending` with their
+figures. The RTL was frozen at commit 060f435; one change has followed, the
+registered carry of the symbol counter in `eq_events` (commit 3db2ceb), made
+for run 11's worst path. The base outline was sized again at run 18 on the
+netlist that synthesis has given since run 15.
 
 ## Targets and results
 
@@ -44,7 +52,20 @@ was sized again at run 18 on the netlist that synthesis has given since run
 | IR drop | 3% per rail | 0.09% on VDD and on VSS, static, fed at the assumed TopMetal2 crossings | run 20 |
 | clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.047 ns at slow, -0.002 ns at fast (extracted) | run 20, `scripts/clock_report.tcl` |
 | scan | eight chains that shift | all eight shift | run 20, `scripts/scan_shift_sim.py` |
-| reduced outline | 56% utilization, kept pins | not started | |
+| reduced outline | 56% by the starting definition, kept pins | see below | run 21 |
+
+The reduced outline, from the same netlist:
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| core clock, setup | as the base outline | WNS +0.135 ns, extracted parasitics | run 21 |
+| hold | as the base outline | +0.035 ns | run 21 |
+| utilization | 56% by the starting definition | 55.91% (228 rows, the nearest whole number); 55.1% placed | run 21 |
+| outline | north edge moved down | die 3,886.08 x 869.40 um (3,378,558 um2), core 3,855.36 x 861.84 um | run 21 |
+| pins | west, east and south kept exactly, north in order at their x | all 202 signal pins as required | run 21, `make compare_pins` |
+| clock pair | means within 0.2 ns | -0.074 ns at slow, -0.048 ns at fast | run 21 |
+| IR drop | 3% per rail | 0.09% on VDD and on VSS | run 21 |
+| power | reported | 158.0 mW, an estimate as for the base outline | run 21 |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
 both far above the estimate of 33,000, so three lanes were chosen as the
@@ -56,12 +77,12 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 
 | Class | State |
 |---|---|
-| setup | passes, +0.079 ns at the slow corner (run 20) |
-| hold | passes, +0.041 ns at the fast corner (run 20) |
-| electrical | passes (run 20) |
-| DRC | passes with the main rules (run 20); the extra rule decks are not run |
-| LVS, antenna, IR | pass (run 20; LVS with the SRAM as a black box) |
-| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); the reduced outline is not started; ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17) |
+| setup | passes, +0.079 ns at the slow corner (run 20), +0.135 ns on the reduced outline (run 21) |
+| hold | passes, +0.041 ns at the fast corner (run 20), +0.035 ns on the reduced outline (run 21) |
+| electrical | passes (runs 20 and 21) |
+| DRC | passes with the main rules (runs 20 and 21); the extra rule decks are not run |
+| LVS, antenna, IR | pass (runs 20 and 21; LVS with the SRAM as a black box) |
+| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21); `make signoff OUTLINE=reduced` has been run in parts, not in one piece (run 21) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
@@ -78,11 +99,24 @@ variant=r20_eco4 --record` judged it. `make signoff` now takes all four
 rounds; from a clean checkout it runs them on twelve threads, a thread count
 with which the fourth round has not been run here.
 
+Run 21 built the reduced outline from run 20's netlist: `make place_repair
+OUTLINE=reduced FLOW_VARIANT=r21 BASE_VARIANT=r20 NUM_CORES=8`, `make finish`
+and `make signoff` with the same variables on twelve threads, the fifth
+round by `make eco5`, and the whole run and the project's checks by their
+own targets (see the run record). The reduced outline's feed points are in
+`signoff/rudbeckia_eq_reduced.power.toml`.
+
+`make handoff` (with `OUTLINE=reduced` for the reduced outline) writes the
+views for chip integration: GDS, LEF abstract, netlists, the sign-off run's
+SPEF, a timing model of each corner, the SDC by mode and, for the reduced
+outline, the pin comparison. The Rudbeckia-EQ integration notes describe
+them. Both revisions' views were written from runs 20 and 21.
+
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification, physical design |
+| `doc/` | specification, interface, design review, verification, physical design, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tb/` | self-checking testbench |
@@ -106,13 +140,17 @@ committed.
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make finish` | the whole flow from synthesis to GDS (`make place_repair`, `cts`, `global_route`, `route` stop earlier) |
-| `make signoff` | the flow to GDS, four ECO rounds (`make eco` to `make eco4`), each on sign-off's parasitics of its start, the whole sign-off run on the fourth round's variant, then the scan shift simulation, the reset X check and the clock report |
+| `make signoff` | the flow to GDS, four ECO rounds (`make eco` to `make eco4`), each on sign-off's parasitics of its start, the whole sign-off run on the fourth round's variant, then the scan shift simulation, the reset X check, the clock report and the hand-off views |
+| `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist (`BASE_VARIANT`), with its floorplan check and the pin comparison at the end |
+| `make handoff` | GDS, abstract, netlists, SPEF and a timing model of each corner, and the SDC, of the signed-off variant, in `build/handoff/` |
+| `make floorplan_check`, `make compare_pins` | the floorplan targets of either outline on its global placement, and the pins of the reduced outline against the base outline's |
 | `make scan_sim`, `make xcheck`, `make clock_report` | the project's own checks on their own |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make power_sources` | regenerates the IR feed points from the floorplan |
 
-`make test` is the test command that CI runs. The flow runs on twelve
+`make test` is the test command that CI runs. It includes the tests of the
+pin comparison script (`make script_tests`). The flow runs on twelve
 threads (`NUM_CORES`) unless told otherwise. In run 20, from an empty build
 folder, `make finish` took about 85 minutes on eight and seven threads, and
 each ECO round with its finishing steps about 15 minutes.
