@@ -1,7 +1,9 @@
 SHELL = /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-NUM_CORES = 12
+# threads of every OpenROAD step, pinned so that a run repeats exactly; seven lets both outlines run
+# side by side on fifteen cores
+NUM_CORES = 7
 
 # outline: base, or reduced, the revision that gives up a strip along the north edge
 OUTLINE = base
@@ -212,32 +214,34 @@ cases:
 # project checks outside the sign-off command
 .PHONY: scan_sim scan_netlist xcheck
 SCAN_STAGE = 6_final
-SCAN_NETLIST = build/scan_sim/$(SCAN_STAGE).v
+SCAN_WORK = build/scan_sim/$(FLOW_VARIANT)
+SCAN_NETLIST = $(SCAN_WORK)/$(SCAN_STAGE).v
 
 # any stage after stitching, for example SCAN_STAGE=3_6_place_repair_timing
 scan_sim: scan_netlist
-	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) --work build/scan_sim
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) --work $(SCAN_WORK)
 
 # written from the stage's database as it stands, so that the check never starts the flow
 scan_netlist:
-	mkdir -p build/scan_sim
+	mkdir -p $(SCAN_WORK)
 	printf 'read_db %s\nwrite_verilog -remove_cells {} %s\n' $(RESULTS)/$(SCAN_STAGE).odb $(SCAN_NETLIST) \
-	  > build/scan_sim/write_netlist.tcl
-	openroad -exit -no_init build/scan_sim/write_netlist.tcl > build/scan_sim/write_netlist.log 2>&1 \
-	  || { tail -2 build/scan_sim/write_netlist.log; exit 1; }
+	  > $(SCAN_WORK)/write_netlist.tcl
+	openroad -exit -no_init $(SCAN_WORK)/write_netlist.tcl > $(SCAN_WORK)/write_netlist.log 2>&1 \
+	  || { tail -2 $(SCAN_WORK)/write_netlist.log; exit 1; }
 
 xcheck:
-	bash scripts/reset_xcheck.sh
+	XCHECK_WORK=build/xcheck/$(OUTLINE) bash scripts/reset_xcheck.sh
 
 # clock tree figures of the final database at both corners, with the sign-off run's parasitics
 CLOCK_DB = $(RESULTS)/6_final.odb
 clock_report:
+	mkdir -p build/clock_report
 	for corner in slow fast; do \
 	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
 	  DB=$(CLOCK_DB) SDC=constraints/func.sdc CORNER=$$corner SPEF=$$spef \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl \
-	    > build/clock_report_$$corner.log 2>&1; status=$$?; \
-	  grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" build/clock_report_$$corner.log; \
+	    > build/clock_report/$(FLOW_VARIANT)_$$corner.log 2>&1; status=$$?; \
+	  grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" build/clock_report/$(FLOW_VARIANT)_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
@@ -287,9 +291,9 @@ FLOORPLAN_CHECK_reduced = --config flow/floorplan.mk --config flow/reduced.mk --
 floorplan_check:
 	mkdir -p build/floorplan_check
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_3_place_gp.odb build/floorplan_check/$(FLOW_VARIANT).def \
-	  > build/floorplan_check/write_def.tcl
-	openroad -exit -no_init build/floorplan_check/write_def.tcl > build/floorplan_check/write_def.log 2>&1 \
-	  || { tail -2 build/floorplan_check/write_def.log; exit 1; }
+	  > build/floorplan_check/$(FLOW_VARIANT).tcl
+	openroad -exit -no_init build/floorplan_check/$(FLOW_VARIANT).tcl > build/floorplan_check/$(FLOW_VARIANT).log 2>&1 \
+	  || { tail -2 build/floorplan_check/$(FLOW_VARIANT).log; exit 1; }
 	python3 scripts/check_floorplan.py build/floorplan_check/$(FLOW_VARIANT).def $(FLOORPLAN_CHECK_$(OUTLINE)) \
 	  --synth-stat build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/synth_stat.txt
 

@@ -457,8 +457,9 @@ above.
 Flow
 ----
 
-The flow is ORFS, driven by the project's ``Makefile`` with twelve threads
-(``NUM_CORES``). The settings are in ``flow/config.mk`` and one file for
+The flow is ORFS, driven by the project's ``Makefile`` with seven threads
+(``NUM_CORES``), so that both outlines can run side by side on fifteen
+cores; the project's own checks write into a folder for each variant. The settings are in ``flow/config.mk`` and one file for
 each stage (``synth.mk``, ``floorplan.mk``, ``place.mk``, ``cts.mk``,
 ``route.mk``), and the project's own Tcl is sourced from ORFS hooks. Each
 stage reruns when the names or the content of its inputs change, not their

@@ -276,8 +276,8 @@ predecessor's ``Q`` has changed, and a chain loses a bit. The script
 therefore simulates a copy of the cell models, written to its work folder,
 in which ``Q`` and ``Q_N`` have a delay of 0.1 ns.
 
-``make scan_sim`` writes the netlist of ``6_final.odb`` to ``build/scan_sim``
-and runs the check on it. ``SCAN_STAGE`` selects another stage, for example
+``make scan_sim`` writes the netlist of ``6_final.odb`` to
+``build/scan_sim/VARIANT`` and runs the check on it. ``SCAN_STAGE`` selects another stage, for example
 ``make scan_sim SCAN_STAGE=3_6_place_repair_timing``, and
 ``python3 scripts/scan_shift_sim.py NETLIST`` checks any netlist file. The
 last line is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``, and the exit code

@@ -150,7 +150,9 @@ committed.
 | `make power_sources` | regenerates the IR feed points from the floorplan |
 
 `make test` is the test command that CI runs. It includes the tests of the
-pin comparison script (`make script_tests`). The flow runs on twelve
-threads (`NUM_CORES`) unless told otherwise. In run 20, from an empty build
+pin comparison script (`make script_tests`). The flow runs on seven
+threads (`NUM_CORES`) unless told otherwise, so that `make signoff` and
+`make signoff OUTLINE=reduced` can run side by side on fifteen cores once
+`make synth` has run. In run 20, from an empty build
 folder, `make finish` took about 85 minutes on eight and seven threads, and
 each ECO round with its finishing steps about 15 minutes.
