@@ -206,13 +206,13 @@ model_tests:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 script_tests:
-	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py
+	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py scripts/test_antenna_report.py
 
 cases:
 	python3 model/gen_cases.py
 
 # project checks outside the sign-off command
-.PHONY: scan_sim scan_netlist xcheck
+.PHONY: scan_sim scan_netlist xcheck antenna_strict
 SCAN_STAGE = 6_final
 SCAN_WORK = build/scan_sim/$(FLOW_VARIANT)
 SCAN_NETLIST = $(SCAN_WORK)/$(SCAN_STAGE).v
@@ -228,6 +228,11 @@ scan_netlist:
 	  > $(SCAN_WORK)/write_netlist.tcl
 	openroad -exit -no_init $(SCAN_WORK)/write_netlist.tcl > $(SCAN_WORK)/write_netlist.log 2>&1 \
 	  || { tail -2 $(SCAN_WORK)/write_netlist.log; exit 1; }
+
+# antenna ratios of the stage's GDS by a stricter copy of the kit's deck, which also sees the nets
+# into the srams and from the input pins (about 25 minutes on one thread)
+antenna_strict:
+	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds build/antenna/$(FLOW_VARIANT)
 
 xcheck:
 	XCHECK_WORK=build/xcheck/$(OUTLINE) bash scripts/reset_xcheck.sh
@@ -275,6 +280,7 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
+	  $(MAKE) --no-print-directory antenna_strict FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
 	  $(MAKE) --no-print-directory handoff || status=1; \

@@ -364,14 +364,44 @@ where a base west or east pin reaches above the reduced die, and where a
 file has no die area, no signal pin or a line in its PINS section that it
 cannot read. Supply pins are not compared, because the TopMetal1 stripes
 follow the height of the core. ``make compare_pins OUTLINE=reduced`` runs it
-on the fourth ECO round's variants, and ``make signoff OUTLINE=reduced``
-ends with it.
+on the base outline's fourth ECO round and the reduced outline's fifth, and
+``make signoff OUTLINE=reduced`` ends with it.
 
 ``scripts/test_compare_pins.py`` (``make script_tests``, part of ``make
 test``) gives it small DEFs: a pair with kept pins passes, and a moved west
 pin, a south pin on another layer, a north pin with another x, a north pin
 below the edge, two north pins swapped, a missing pin, a base west pin in
 the strip and a file without units or die area each fail.
+
+Strict antenna check
+--------------------
+
+The kit's antenna deck, which the sign-off command runs, counts a gate as
+protected wherever a contacted diffusion of over 0.16 um2 lies on its net,
+a driver's too, even where only a metal above the one being judged joins
+it. It therefore passes nets whose lower metals are etched while the gate
+is still alone: the nets into the SRAMs, whose abstract carries no antenna
+areas, and the nets from the block's input pins, whose drivers lie outside
+the block. ``scripts/antenna_strict.sh`` writes a stricter copy of the
+kit's deck into its work folder at run time (three edits, each checked to
+have taken), in which a diffusion protects a gate only once the layers
+judged so far join it, and runs it on a GDS with KLayout on one thread.
+``scripts/antenna_report.py`` judges the report: a gate over the rule's
+cumulative ratio of 200 without a diode (Ant.b) is listed, and passes up
+to 220, the allowance that the sign-off command's closing notes for this
+kit give under the stricter deck; a ratio above it, any other rule, a
+report without the Ant.b rules, and any value or file that it cannot read
+fail. The last line is ``ANTENNA STRICT PASS`` or ``ANTENNA STRICT FAIL``.
+
+``make antenna_strict FLOW_VARIANT=...`` runs it on the variant's
+``6_final.gds`` (about 25 minutes), and ``make signoff`` runs it on the
+signed-off variant. ``scripts/test_antenna_report.py`` (``make
+script_tests``) gives the judge small reports: a clean one and one within
+the allowance pass, and a ratio over it, another rule, a missing or
+unreadable value, a report without the rules, a missing file and a broken
+one fail. It also runs the whole check on a layout written by
+``scripts/antenna_bad_gds.py``, one of the kit's inverters with 400 um of
+Metal1 on its input, which fails at a ratio of 331.5.
 
 Coverage
 --------

@@ -144,7 +144,7 @@ committed.
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist (`BASE_VARIANT`), with its floorplan check and the pin comparison at the end |
 | `make handoff` | GDS, abstract, netlists, SPEF and a timing model of each corner, and the SDC, of the signed-off variant, in `build/handoff/` |
 | `make floorplan_check`, `make compare_pins` | the floorplan targets of either outline on its global placement, and the pins of the reduced outline against the base outline's |
-| `make scan_sim`, `make xcheck`, `make clock_report` | the project's own checks on their own |
+| `make scan_sim`, `make xcheck`, `make clock_report`, `make antenna_strict` | the project's own checks on their own |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make power_sources` | regenerates the IR feed points from the floorplan |
