@@ -6,21 +6,19 @@
 # srams, whose abstract carries no antenna areas, and the nets from the block's input pins.
 # usage: scripts/antenna_strict.sh GDS WORK
 set -euo pipefail
+# KLayout opens the report relative to the layout's folder, so both paths are made absolute, from
+# the caller's folder
+gds="$(realpath -m "${1:?usage: antenna_strict.sh GDS WORK}")"
+work="$(realpath -m "${2:?usage: antenna_strict.sh GDS WORK}")"
 cd "$(dirname "$0")/.."
-
-gds="${1:?usage: antenna_strict.sh GDS WORK}"
-work="${2:?usage: antenna_strict.sh GDS WORK}"
 decks="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 mkdir -p "$work"
-# KLayout opens the report relative to the layout's folder, so both paths are made absolute
-work="$(cd "$work" && pwd)"
 
 fail() { echo "antenna strict: $1"; echo "ANTENNA STRICT FAIL"; exit 1; }
 for tool in klayout python3 timeout; do
     command -v "$tool" >/dev/null || fail "missing tool $tool"
 done
 [ -f "$gds" ] || fail "missing $gds"
-gds="$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")"
 [ -f "$decks/antenna.drc" ] || fail "missing the kit's antenna deck in $decks"
 
 # the stricter copy: every gate is checked by the rule without a diode, and a net's ratio is zero

@@ -81,8 +81,11 @@ def test_whole_check_fails_on_a_bad_layout(tmp_path):
     python = os.environ.get("PYTHON_EXE", sys.executable)
     gds = tmp_path / "bad.gds"
     subprocess.run([python, os.path.join(root, "scripts/antenna_bad_gds.py"), str(gds)], check=True)
-    result = subprocess.run(["bash", os.path.join(root, "scripts/antenna_strict.sh"), str(gds), str(tmp_path / "work")],
-                            capture_output=True, text=True)
+    # relative paths, as make gives them, from a folder other than the layout's
+    (tmp_path / "run").mkdir()
+    result = subprocess.run(["bash", os.path.join(root, "scripts/antenna_strict.sh"), "../bad.gds", "work"],
+                            capture_output=True, text=True, cwd=tmp_path / "run")
     assert result.returncode == 1
     assert "FAIL Ant.b_Metal1" in result.stdout
     assert result.stdout.strip().endswith("ANTENNA STRICT FAIL")
+    assert (tmp_path / "run/work/antenna_strict.lyrdb").exists()
