@@ -327,3 +327,28 @@ the testbench (``+test=NAME``) unless stated otherwise.
        0.3 ns, and whose input net has no other load, to the middle of that
        net.
      - run 20 (found and fixed)
+   * - P21
+     - On the reduced outline, after four ECO rounds, the clock of
+       ``lane[2].unit.history_bank.macro/A_CLK`` led the ``clk`` registers'
+       mean arrival by 0.813 ns at the slow corner, more than the 0.8 ns
+       that the clock report allows; the third round's useful skew had
+       widened the spread of the register arrivals (run 21, ``r21_eco4``).
+     - medium
+     - A fifth ECO round, on the reduced outline only, gives each SRAM
+       clock pin that leads by more than 0.75 ns a buffer of its own, then
+       sizes and swaps pins.
+     - run 21 (found and fixed), run 22
+   * - P22
+     - The kit's antenna deck counts a gate as protected wherever a
+       diffusion lies on its net, even where only a higher metal joins it,
+       so it passes nets whose drivers are outside the block or inside an
+       SRAM. A stricter copy of the deck finds one such net on the reduced
+       outline: ``sample_valid`` runs 106 um on Metal3 from its west pin to
+       a hold buffer, a cumulative ratio of 201.4 against the rule's 200.
+       The base outline has none.
+     - low
+     - None in the layout: the ratio lies within the allowance of 220 that
+       the sign-off command's closing notes give under the stricter deck.
+       The project's strict antenna check lists it and fails above the
+       allowance.
+     - run 22, ``make antenna_strict``

@@ -27,6 +27,10 @@ definition, and is repaired in five ECO rounds (run 21, variant `r21_eco5`,
 `signoff/rudbeckia_eq_reduced.toml`): setup +0.135 ns, hold +0.035 ns. Its
 west, east and south pins are exactly those of the base outline, and its
 north pins keep their order and x positions (`scripts/compare_pins.py`).
+Run 22 rebuilt both revisions from a fresh clone with an empty build folder,
+`make signoff` and `make signoff OUTLINE=reduced` each in one piece and side
+by side on seven threads: every routed database and ECO round came out byte
+for byte as in runs 20 and 21, and both whole runs passed again.
 DRC passes with the kit's main rules; the extra rule decks are left out, as a
 release run leaves them out over 10,000 cells. `runs/signoff.csv` holds the
 figures of runs 20 and 21 for the `record` check. Two misses of the
@@ -53,6 +57,8 @@ netlist that synthesis has given since run 15.
 | clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.047 ns at slow, -0.002 ns at fast (extracted) | run 20, `scripts/clock_report.tcl` |
 | scan | eight chains that shift | all eight shift | run 20, `scripts/scan_shift_sim.py` |
 | reduced outline | 56% by the starting definition, kept pins | see below | run 21 |
+
+Run 22 gave every figure of these tables again, from a clean checkout.
 
 The reduced outline, from the same netlist:
 
@@ -81,8 +87,9 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 | hold | passes, +0.041 ns at the fast corner (run 20), +0.035 ns on the reduced outline (run 21) |
 | electrical | passes (runs 20 and 21) |
 | DRC | passes with the main rules (runs 20 and 21); the extra rule decks are not run |
-| LVS, antenna, IR | pass (runs 20 and 21; LVS with the SRAM as a black box) |
-| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21); `make signoff OUTLINE=reduced` has been run in parts, not in one piece (run 21) |
+| LVS, antenna, IR | pass (runs 20 to 22; LVS with the SRAM as a black box) |
+| antenna, strict deck | the project's stricter copy of the kit's deck (`make antenna_strict`) finds nothing on the base outline, and on the reduced outline one net, `sample_valid` from its west pin to a hold buffer 106 um in, at a cumulative ratio of 201.4 against the rule's 200, within the allowance of 220 (run 22) |
+| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
@@ -99,6 +106,11 @@ variant=r20_eco4 --record` judged it. `make signoff` now takes all four
 rounds; from a clean checkout it runs them on twelve threads, a thread count
 with which the fourth round has not been run here.
 
+Run 22 ran, in a fresh clone of commit 8cfeb37, `make synth`, then `make
+signoff` and `make signoff OUTLINE=reduced` side by side on seven threads
+each; the base outline took 2 h 58 min and the reduced one 3 h 09 min. Its
+databases are those of runs 20 and 21 (see the run record).
+
 Run 21 built the reduced outline from run 20's netlist: `make place_repair
 OUTLINE=reduced FLOW_VARIANT=r21 BASE_VARIANT=r20 NUM_CORES=8`, `make finish`
 and `make signoff` with the same variables on twelve threads, the fifth
@@ -110,7 +122,8 @@ own targets (see the run record). The reduced outline's feed points are in
 views for chip integration: GDS, LEF abstract, netlists, the sign-off run's
 SPEF, a timing model of each corner, the SDC by mode and, for the reduced
 outline, the pin comparison. The Rudbeckia-EQ integration notes describe
-them. Both revisions' views were written from runs 20 and 21.
+them. Both revisions' views were written again by run 22, from the same
+databases as runs 20 and 21.
 
 ## Repository
 
@@ -140,7 +153,7 @@ committed.
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make finish` | the whole flow from synthesis to GDS (`make place_repair`, `cts`, `global_route`, `route` stop earlier) |
-| `make signoff` | the flow to GDS, four ECO rounds (`make eco` to `make eco4`), each on sign-off's parasitics of its start, the whole sign-off run on the fourth round's variant, then the scan shift simulation, the reset X check, the clock report and the hand-off views |
+| `make signoff` | the flow to GDS, four ECO rounds (`make eco` to `make eco4`), each on sign-off's parasitics of its start, the whole sign-off run on the fourth round's variant, then the scan shift simulation, the reset X check, the strict antenna check, the clock report and the hand-off views |
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist (`BASE_VARIANT`), with its floorplan check and the pin comparison at the end |
 | `make handoff` | GDS, abstract, netlists, SPEF and a timing model of each corner, and the SDC, of the signed-off variant, in `build/handoff/` |
 | `make floorplan_check`, `make compare_pins` | the floorplan targets of either outline on its global placement, and the pins of the reduced outline against the base outline's |
@@ -150,9 +163,13 @@ committed.
 | `make power_sources` | regenerates the IR feed points from the floorplan |
 
 `make test` is the test command that CI runs. It includes the tests of the
-pin comparison script (`make script_tests`). The flow runs on seven
+pin comparison script and of the strict antenna check's judge, with the
+whole antenna check on a bad layout (`make script_tests`). The flow runs on seven
 threads (`NUM_CORES`) unless told otherwise, so that `make signoff` and
 `make signoff OUTLINE=reduced` can run side by side on fifteen cores once
-`make synth` has run. In run 20, from an empty build
-folder, `make finish` took about 85 minutes on eight and seven threads, and
-each ECO round with its finishing steps about 15 minutes.
+`make synth` has run. In run 22, with both outlines side by side from an
+empty build folder, synthesis took 5 minutes, each outline's flow from the
+floorplan to GDS about 85 minutes, each ECO round with its parasitics and
+finishing steps about 16, the whole sign-off run about 20, and the whole
+`make signoff` about three hours; `make antenna_strict` adds about 25
+minutes on one thread.
