@@ -92,7 +92,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - ``clk_reg``'s tree is built to ``clk``'s insertion delay, within
        0.2 ns at both corners, and the skew between them is reported.
-     - open: the flow has not reached the clock tree yet
+     - ``scripts/clock_report.tcl``: mean ``clk_reg`` arrival minus mean
+       ``clk`` arrival +0.047 ns at the slow corner and -0.002 ns at the fast
+       one (run 20), -0.074 and -0.048 ns on the reduced outline (run 21);
+       sign-off hold in both modes at both corners
    * - R10
      - At five lanes the macros and their gaps take 3,634 um of a 3,637 um
        core and leave no east region.
@@ -107,7 +110,9 @@ the testbench (``+test=NAME``) unless stated otherwise.
        1.07 ns, not 0.85 ns, so about 208 bits are each about 0.2 ns short.
      - low
      - Plan with 1.05 ns and about 210 delay cells in the area.
-     - open: the flow has not reached the clock tree yet
+     - sign-off hold at both corners: the SRAM pins meet hold with at least
+       0.115 ns at the slow corner and 0.041 ns at the fast one (run 20,
+       read again in run 22); the tree step inserted 428 hold buffers
    * - S1
      - Scaling the CMA constant and RDE radii by measured output power makes
        every gain a stable point. An input 6 dB low opens the eye at half
@@ -118,7 +123,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        unit gain is the only stable point.
      - ``acquire_low``, ``acquire_high``. Still open: at 6 dB below nominal
        the block does not lock, and at 3 dB above it locks late with a high
-       MSE, in the model and the RTL alike.
+       MSE, in the model and the RTL alike. The cause is given under P23.
    * - S2
      - A spike in lane 0 leaves about two symbols of pre-cursor span. A
        half-amplitude echo one symbol early leaves a residue of 0.125 of a
@@ -352,3 +357,25 @@ the testbench (``+test=NAME``) unless stated otherwise.
        The project's strict antenna check lists it and fails above the
        allowance.
      - run 22, ``make antenna_strict``
+   * - P23
+     - The feed-forward taps are spaced T/2, so their response above the
+       signal band (0.6/T to 1/T at a roll-off of 0.2) sees no signal, is
+       never adapted and keeps the gain of the initial spike. CMA, RDE and
+       DD correct the gain in band only. At 3 dB above nominal the band edge
+       is then distorted and the noise above the band is amplified by 1.41
+       relative to the band, so RDE rests at an MSE of 40 to 50 against
+       ``lock_enter`` 36. At 6 dB below nominal the same happens with a
+       relative gain of 0.5, and acquisition is also four times slower.
+     - high
+     - None in this revision. A fix needs a change to the lanes and the mode
+       controller, such as one gain correction of every tap from the first
+       power estimate, then a new closure of both outlines. Tap leakage
+       does not serve: at 2^-10 and 2^-12 a symbol it pulled the gain down
+       at nominal level and acquisition failed, and weaker leakage rounds to
+       zero in 16-bit taps.
+     - ``acquire_low`` and ``acquire_high`` (listed misses). Model runs of
+       5,000 symbols on the channel and seed of these runs, without idle
+       slots: with the spike at 16,384 the response at 3 dB above nominal is
+       0.68 to 0.74 up to 0.4/T and 0.98 to 1.01 from 0.6/T to 1/T, MSE 44 in
+       RDE. With the spike at the gain for the input level (11,585 at +3 dB,
+       32,767 at -6 dB) both lock with an MSE of 6.

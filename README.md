@@ -89,7 +89,7 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 | DRC | passes with the main rules (runs 20 and 21); the extra rule decks are not run |
 | LVS, antenna, IR | pass (runs 20 to 22; LVS with the SRAM as a black box) |
 | antenna, strict deck | the project's stricter copy of the kit's deck (`make antenna_strict`) finds nothing on the base outline, and on the reduced outline one net, `sample_valid` from its west pin to a hold buffer 106 um in, at a cumulative ratio of 201.4 against the rule's 200, within the allowance of 220 (run 22) |
-| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21) |
+| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`). The cause is the T/2 taps' response above the signal band, which keeps the start gain (design review P23); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
