@@ -373,7 +373,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        does not serve: at 2^-10 and 2^-12 a symbol it pulled the gain down
        at nominal level and acquisition failed, and weaker leakage rounds to
        zero in 16-bit taps.
-     - ``acquire_low`` and ``acquire_high`` (listed misses). Model runs of
+     - ``acquire_low`` and ``acquire_high`` (listed misses), and the model's
+       tests of acquisition by input level, two of which fail as expected
+       (see the verification document, Acquisition against the input
+       level). Model runs of
        5,000 symbols on the channel and seed of these runs, without idle
        slots: with the spike at 16,384 the response at 3 dB above nominal is
        0.68 to 0.74 up to 0.4/T and 0.98 to 1.01 from 0.6/T to 1/T, MSE 44 in

@@ -247,6 +247,23 @@ Sign-off records ``N`` as ``bench_clocks_per_symbol``, which must not exceed
 6.0.
 
 
+Acquisition against the input level
+-----------------------------------
+
+The bench compares the RTL with the model at nominal level and at 6 dB
+below and 3 dB above it. The model's own tests (``model/test_model.py``, in
+``make test``) judge where acquisition ends. They run on the channel and seed of
+``acquire_high``. At nominal level, with idle slots, the block must reach
+LOCK within 3,000 symbols and hold an MSE average below 16, about twice its
+steady state, 1,000 symbols later. The same test at 3 dB above nominal, and
+LOCK within 9,000 symbols at 6 dB below nominal with the settings of
+``acquire_low``, fail on the current design. They are marked as expected
+failures in strict mode and stand as the listed misses ``acquire_high_mse``
+and ``acquire_low_lock``, so that a fix makes them fail until the marks are
+taken off. Design review P23 gives the cause. With the model's initial
+spike set to the gain for each level (11,585 at +3 dB, 32,767 at -6 dB),
+both tests pass, in a run that is not kept.
+
 Scan shift simulation
 ---------------------
 

@@ -1,12 +1,15 @@
 import os
 import sys
 
+import pytest
+
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import eq_model
 from eq_model import (CMD, COUNTS, CTRL, DFE_SNAP_BASE, INIT, LOCK, MSE_LEVELS, RESTORE, SNAP_BASE, SNAPSHOT, TAP_BASE,
                       TRIAL, UPDATE)
+from eq_model import DISP, LIMITS, STEP
 from gen_cases import ACQUIRE, LANES, SPIKE_TAP, TAPS, Case
 
 
@@ -190,3 +193,43 @@ def test_snapshot_restore_init_and_skip(monkeypatch):
     assert case.core.b == [(0, 0)] * 8
     init = [r for r in recorder.reads if r[4] is not None and r[4].kind == INIT and r[4].m is not None]
     assert init and all(written == spike[6 * lane + j] for c, lane, j, value, action, written in init)
+
+
+# acquisition against the input level
+
+def acquire(level_db, config, jitter):
+    case = Case("level", seed=3, level_db=level_db)
+    case.release_resets(config, full=not jitter)
+    if jitter:
+        case.jittered(seed=21, late=0.04)
+    return case
+
+
+def test_acquisition_at_nominal_level_converges():
+    case = acquire(0.0, ACQUIRE, jitter=True)
+    case.wait_mode(LOCK, 3000)
+    case.run_symbols(1000)
+    assert case.core.mse_acc >> 6 < 16
+
+
+# The two tests below fail on the current design and stand as the listed misses
+# acquire_low_lock and acquire_high_mse. Strict marking makes a fix fail here until the
+# marks are taken off.
+
+@pytest.mark.xfail(strict=True, reason="listed miss acquire_low_lock")
+def test_acquisition_6db_below_nominal_locks():
+    config = dict(ACQUIRE)
+    config[STEP] = 0x080B_0E0F
+    config[DISP] = 0x1000_0A00
+    case = acquire(-6.0, config, jitter=False)
+    case.wait_mode(LOCK, 9000)
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss acquire_high_mse")
+def test_acquisition_3db_above_nominal_converges():
+    config = dict(ACQUIRE)
+    config[LIMITS] = 0x0400_2000
+    case = acquire(3.0, config, jitter=True)
+    case.wait_mode(LOCK, 3000)
+    case.run_symbols(1000)
+    assert case.core.mse_acc >> 6 < 16
