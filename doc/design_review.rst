@@ -193,7 +193,8 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - None yet. The thresholds need a wider gap, or a count of symbols
        below ``lock_enter`` before LOCK is entered.
-     - open
+     - open. ``acquire_high`` shows an instance: LOCK is entered on a dip
+       while the MSE stays at 36 to 50 (listed miss ``acquire_high_mse``).
    * - P6
      - With only the decision units' flops in an inclusive region, the
        placer kept every other cell out of it, so their logic was packed
