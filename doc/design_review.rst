@@ -357,7 +357,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        the sign-off command's closing notes give under the stricter deck.
        The project's strict antenna check lists it and fails above the
        allowance.
-     - run 22, ``make antenna_strict``
+     - runs 22 and 23, ``make antenna_strict``
    * - P23
      - The feed-forward taps are spaced T/2, so their response above the
        signal band (0.6/T to 1/T at a roll-off of 0.2) sees no signal, is

@@ -75,7 +75,7 @@ TopMetal2 is left to the top level.
 The abstract carries no antenna areas. The block's input pins have no diode
 of their own: the gate behind each sees the metal inside the block, up to a
 cumulative ratio of 201.4 on the reduced outline's ``sample_valid`` under
-the project's strict antenna check (run 22). The top level's wiring into an
+the project's strict antenna check (runs 22 and 23). The top level's wiring into an
 input pin therefore needs its own diode or a driver joined at or below the
 pin's layer, and its antenna check should see the block's GDS.
 

@@ -258,3 +258,21 @@ core.
      - 0
      - 0
      - 1,832,400 (55.1%)
+   * - :doc:`run-23`
+     - 3
+     - make signoff with the strict antenna check, from a clean checkout; base outline
+     - +0.079
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1,824,942 (49.1%)
+   * - :doc:`run-23`
+     - 3
+     - the same run; reduced outline
+     - +0.135
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,832,400 (55.1%)

@@ -27,9 +27,10 @@ definition, and is repaired in five ECO rounds (run 21, variant `r21_eco5`,
 `signoff/rudbeckia_eq_reduced.toml`): setup +0.135 ns, hold +0.035 ns. Its
 west, east and south pins are exactly those of the base outline, and its
 north pins keep their order and x positions (`scripts/compare_pins.py`).
-Run 22 rebuilt both revisions from a fresh clone with an empty build folder,
-`make signoff` and `make signoff OUTLINE=reduced` each in one piece and side
-by side on seven threads: every routed database and ECO round came out byte
+Runs 22 and 23 rebuilt both revisions from fresh clones with an empty build
+folder, `make signoff` and `make signoff OUTLINE=reduced` each in one piece
+and side by side on seven threads, run 23 with the strict antenna check
+inside `make signoff`: every routed database and ECO round came out byte
 for byte as in runs 20 and 21, and both whole runs passed again.
 DRC passes with the kit's main rules; the extra rule decks are left out, as a
 release run leaves them out over 10,000 cells. `runs/signoff.csv` holds the
@@ -58,7 +59,7 @@ netlist that synthesis has given since run 15.
 | scan | eight chains that shift | all eight shift | run 20, `scripts/scan_shift_sim.py` |
 | reduced outline | 56% by the starting definition, kept pins | see below | run 21 |
 
-Run 22 gave every figure of these tables again, from a clean checkout.
+Runs 22 and 23 gave every figure of these tables again, from a clean checkout.
 
 The reduced outline, from the same netlist:
 
@@ -88,7 +89,7 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 | electrical | passes (runs 20 and 21) |
 | DRC | passes with the main rules (runs 20 and 21); the extra rule decks are not run |
 | LVS, antenna, IR | pass (runs 20 to 22; LVS with the SRAM as a black box) |
-| antenna, strict deck | the project's stricter copy of the kit's deck (`make antenna_strict`) finds nothing on the base outline, and on the reduced outline one net, `sample_valid` from its west pin to a hold buffer 106 um in, at a cumulative ratio of 201.4 against the rule's 200, within the allowance of 220 (run 22) |
+| antenna, strict deck | the project's stricter copy of the kit's deck (`make antenna_strict`) finds nothing on the base outline, and on the reduced outline one net, `sample_valid` from its west pin to a hold buffer 106 um in, at a cumulative ratio of 201.4 against the rule's 200, within the allowance of 220 (runs 22 and 23) |
 | other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`). The cause is the T/2 taps' response above the signal band, which keeps the start gain (design review P23); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
@@ -103,13 +104,14 @@ ran three ECO rounds; every figure of run 19 came out the same. The fourth
 round was run as `make eco4 FLOW_VARIANT=r20 NUM_CORES=8`, on the sign-off
 parasitics of `r20_eco3`, and `signoff run signoff/rudbeckia_eq.toml -D
 variant=r20_eco4 --record` judged it. `make signoff` now takes all four
-rounds; from a clean checkout it runs them on twelve threads, a thread count
-with which the fourth round has not been run here.
+rounds, and runs 22 and 23 ran it whole on seven threads.
 
 Run 22 ran, in a fresh clone of commit 8cfeb37, `make synth`, then `make
 signoff` and `make signoff OUTLINE=reduced` side by side on seven threads
 each; the base outline took 2 h 58 min and the reduced one 3 h 09 min. Its
-databases are those of runs 20 and 21 (see the run record).
+databases are those of runs 20 and 21 (see the run record). Run 23 did the
+same in a fresh clone of commit 85034e3, whose `make signoff` also runs the
+strict antenna check: 3 h 23 min and 3 h 32 min, with the same databases.
 
 Run 21 built the reduced outline from run 20's netlist: `make place_repair
 OUTLINE=reduced FLOW_VARIANT=r21 BASE_VARIANT=r20 NUM_CORES=8`, `make finish`
@@ -122,8 +124,8 @@ own targets (see the run record). The reduced outline's feed points are in
 views for chip integration: GDS, LEF abstract, netlists, the sign-off run's
 SPEF, a timing model of each corner, the SDC by mode and, for the reduced
 outline, the pin comparison. The Rudbeckia-EQ integration notes describe
-them. Both revisions' views were written again by run 22, from the same
-databases as runs 20 and 21.
+them. Both revisions' views were written again by runs 22 and 23, from the
+same databases as runs 20 and 21.
 
 ## Repository
 
@@ -171,5 +173,5 @@ threads (`NUM_CORES`) unless told otherwise, so that `make signoff` and
 empty build folder, synthesis took 5 minutes, each outline's flow from the
 floorplan to GDS about 85 minutes, each ECO round with its parasitics and
 finishing steps about 16, the whole sign-off run about 20, and the whole
-`make signoff` about three hours; `make antenna_strict` adds about 25
-minutes on one thread.
+`make signoff` about three hours; `make antenna_strict`, which `make
+signoff` runs too, adds 20 to 25 minutes on one thread (run 23).
