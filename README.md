@@ -36,7 +36,9 @@ DRC passes with the kit's main rules; the extra rule decks are left out, as a
 release run leaves them out over 10,000 cells. `runs/signoff.csv` holds the
 figures of runs 20 and 21 for the `record` check. Two misses of the
 project's own acquisition runs stand in `signoff/pending` with their
-figures. The RTL was frozen at commit 060f435; one change has followed, the
+figures, and as expected failures among the model's tests. Their cause is
+known (design review P23), and a fix needs an RTL change and a new closure
+of both outlines. The RTL was frozen at commit 060f435; one change has followed, the
 registered carry of the symbol counter in `eq_events` (commit 3db2ceb), made
 for run 11's worst path. The base outline was sized again at run 18 on the
 netlist that synthesis has given since run 15.
