@@ -53,8 +53,9 @@ Results
    figures: bench_clocks_per_symbol=6 synth_cells=1.2833e+05 die_area_um2=3.3786e+06 core_area_um2=3.3227e+06 cell_area_um2=1.2548e+06 wire_length_um=3.4187e+06 power_mw=158.01 period_ns=7 setup_slack_ns=0.1351 hold_slack_ns=0.034847 timed_endpoints=24797 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS rudbeckia_eq-reduced: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-As in run 22, ``lock`` was not applicable in the clone, and ``record`` left
-``runs/signoff.csv`` unchanged. The project's checks in ``make signoff``
+As in run 22, ``lock`` was not applicable in the clone, and ``signoff run
+--only lock`` passed for both configurations in the working checkout.
+``record`` left ``runs/signoff.csv`` unchanged. The project's checks in ``make signoff``
 passed in both outlines, the base outline first:
 
 .. code-block:: none
