@@ -33,6 +33,7 @@
       "+test=workload",
       "+test=acquire_low",
       "+test=acquire_high",
+      "+test=lock_dip",
       "+test=loss_restore",
       "+test=loss_blind",
       "+test=rde_fade",

@@ -5,7 +5,12 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. A second set of cases was worked through the plan
-later. Each row gives the failing case, its severity, the fix now in the
+later. The level phase and the qualified lock entry (rows L1 to L11) were
+reviewed from the requirements and the changed specification alone, before
+the RTL was changed, by working through an input 6 dB below and 3 dB above
+nominal, a fade during RDE, a loss of lock during freeze, restores, fall
+backs, force and freeze inside a level phase, register writes and a reset in
+a phase. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are runs of
 the testbench (``+test=NAME``) unless stated otherwise.
 
@@ -121,9 +126,9 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - high
      - The scale is nominal over measured power, clipped to 0.5 to 2.0, so
        unit gain is the only stable point.
-     - ``acquire_low``, ``acquire_high``. Still open: at 6 dB below nominal
-       the block does not lock, and at 3 dB above it locks late with a high
-       MSE, in the model and the RTL alike. The cause is given under P23.
+     - ``acquire_low``, ``acquire_high``, which lock within the
+       specification's 4,000 symbols at 6 dB below and 3 dB above nominal
+       with the level phase of P23
    * - S2
      - A spike in lane 0 leaves about two symbols of pre-cursor span. A
        half-amplitude echo one symbol early leaves a residue of 0.125 of a
@@ -191,10 +196,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        signal has an MSE of about 43, so it never counts towards loss of
        lock, and lock can be entered on a dip of the noise.
      - medium
-     - None yet. The thresholds need a wider gap, or a count of symbols
-       below ``lock_enter`` before LOCK is entered.
-     - open. ``acquire_high`` shows an instance: LOCK is entered on a dip
-       while the MSE stays at 36 to 50 (listed miss ``acquire_high_mse``).
+     - LOCK is entered only after ``16 * lock_hold`` symbols in a row below
+       ``lock_enter``, 64 at the reset value, one time constant of the MSE
+       average.
+     - ``lock_dip``, model test ``test_lock_entry_needs_a_run_of_symbols``
    * - P6
      - With only the decision units' flops in an inclusive region, the
        placer kept every other cell out of it, so their logic was packed
@@ -368,18 +373,105 @@ the testbench (``+test=NAME``) unless stated otherwise.
        ``lock_enter`` 36. At 6 dB below nominal the same happens with a
        relative gain of 0.5, and acquisition is also four times slower.
      - high
-     - None in this revision. A fix needs a change to the lanes and the mode
-       controller, such as one gain correction of every tap from the first
-       power estimate, then a new closure of both outlines. Tap leakage
-       does not serve: at 2^-10 and 2^-12 a symbol it pulled the gain down
-       at nominal level and acquisition failed, and weaker leakage rounds to
-       zero in 16-bit taps.
-     - ``acquire_low`` and ``acquire_high`` (listed misses), and the model's
-       tests of acquisition by input level, two of which fail as expected
-       (see the verification document, Acquisition against the input
-       level). Model runs of
-       5,000 symbols on the channel and seed of these runs, without idle
-       slots: with the spike at 16,384 the response at 3 dB above nominal is
-       0.68 to 0.74 up to 0.4/T and 0.98 to 1.01 from 0.6/T to 1/T, MSE 44 in
-       RDE. With the spike at the gain for the input level (11,585 at +3 dB,
-       32,767 at -6 dB) both lock with an MSE of 6.
+     - A level phase measures the output power through a spike of 16384
+       before any adaptation, and the INIT that ends it writes the spike at
+       the gain for that level. The FFE's step shift moves with the same
+       gain, because the tap update scales with the input power: with the
+       spike alone corrected, RDE at 3 dB above nominal still rested at an
+       MSE of about 42 (model runs). Tap leakage does not serve: at 2^-10
+       and 2^-12 a symbol it pulled the gain down at nominal level, and
+       weaker leakage rounds to zero in 16-bit taps.
+     - ``acquire_low``, ``acquire_high``, model tests
+       ``test_acquisition_by_input_level`` (nominal, 6 dB below and 3 dB
+       above, with and without idle slots), ``test_level_phase_sets_the_spike``
+   * - L1
+     - On release of freeze the MSE and dispersion averages restarted from
+       one symbol while the entry counter kept its count. In RDE with a
+       closed eye (mean sample about 40), a first sample of 4 or less keeps
+       the average below ``lock_enter`` for about 139 symbols, so LOCK
+       follows and its snapshot overwrites the last-locked taps. A simulation
+       of the average gave LOCK after 34 to 44% of releases.
+     - high
+     - The averages run on through freeze, and a frozen decision clears the
+       entry counter.
+     - ``registers`` (freeze and release in LOCK), model test
+       ``test_level_phase_restarts``
+   * - L2
+     - Freeze inside a level phase left the sum undefined, and taps written
+       through the window during the phase were measured in place of the
+       spike and then overwritten by the phase's INIT.
+     - medium
+     - A level phase that sees a frozen symbol starts again with an INIT on
+       release, and "Where requests meet" gives the outcome.
+     - model test ``test_level_phase_restarts``
+   * - L3
+     - Force ended a level phase without a measurement, and its release in
+       BLIND left the spike at a value never measured (at 6 dB below, 16384
+       in place of about 32,700).
+     - medium
+     - The first unforced decision in BLIND after force takes INIT and
+       starts a level phase.
+     - ``forced``, model test ``test_level_phase_restarts``
+   * - L4
+     - A phase that measured through the previous spike could correct by
+       2 at most, so a change from 6 dB below to 3 dB above was left at a
+       spike of 16383 against 11599.
+     - medium
+     - Every INIT that starts a phase writes the measurement spike of 16384,
+       so every phase measures at unit gain and reaches 8192 to 32767 at
+       once.
+     - model tests ``test_level_phase_sets_the_spike``,
+       ``test_level_gain_clips``
+   * - L5
+     - A level phase that fell inside a fade set the gain for the fade, and
+       BLIND had no route to a new measurement after the fade ended.
+     - medium
+     - ``rde_limit`` also bounds BLIND after a level phase, which then takes
+       INIT and measures again.
+     - model test ``test_level_phase_restarts``
+   * - L6
+     - The acquisition target named no channel or configuration.
+     - medium
+     - The specification refers to the nominal channel and the acquisition
+       configuration of the test cases, which the verification document
+       gives.
+     - ``acquire_low``, ``acquire_high``
+   * - L7
+     - The step offset table disagreed with its formula at three spike
+       values, and the spike had no lower bound (with ``p_nom`` at 0 every
+       phase halved it, down to a spike of 0 that the block never left).
+     - low
+     - The table is given by ``g`` alone, and the spike is ``64 * g`` with
+       ``g`` from 128 to 512.
+     - model test ``test_level_gain_clips``
+   * - L8
+     - Which end of a phase loads the gain was left open, and one reading
+       loaded a value still being computed.
+     - low
+     - Only the INIT that ends a phase at symbol 79 loads ``g``.
+     - model test ``test_level_phase_sets_the_spike``
+   * - L9
+     - "Applied in order" did not say that the first rule that holds
+       decides, and the count-then-compare order of the entry counter was
+       not given.
+     - low
+     - Both are stated, with the outcome for ``lock_hold`` at 0 and for
+       limits below ``16 * lock_hold``.
+     - model test ``test_lock_entry_needs_a_run_of_symbols``
+   * - L10
+     - The reset table, the signals between units and the widths of the
+       level state were missing, and no signal carried the spike to the
+       lanes.
+     - low
+     - Added to the specification: ``init_spike`` and ``step_offset`` from
+       ``eq_modulus``, the decision flags from ``eq_mode_ctrl``, widths and
+       reset values.
+     - ``resets``, ``reset_crossing``
+   * - L11
+     - The lower end of the range has 0.24% of headroom on the tap word
+       (spike 32,690 of 32,767 at 6 dB below).
+     - low
+     - None in the design. The specification states that this end has no
+       margin for a main cursor below 1, and the range is 6 dB below to
+       3 dB above as required.
+     - ``acquire_low``

@@ -258,10 +258,10 @@ Registers
    * - 0x010
      - ``MSE_LEVELS``
      - RW
-     - [11:0] ``lock_enter``, [27:16] ``unlock_level``
-     - 0x0030_0024
-     - MSE thresholds: lock below ``lock_enter``, count towards loss above
-       ``unlock_level``
+     - [11:0] ``lock_enter``, [15:12] ``lock_hold``, [27:16] ``unlock_level``
+     - 0x0030_4024
+     - MSE thresholds: lock below ``lock_enter`` for ``16 * lock_hold``
+       symbols in a row, count towards loss above ``unlock_level``
    * - 0x014
      - ``COUNTS``
      - RW
@@ -274,7 +274,8 @@ Registers
      - RW
      - [15:0] ``rde_limit``, [31:16] ``snap_interval``
      - 0x1000_4000
-     - symbols allowed in RDE, symbols between snapshot refreshes
+     - symbols allowed in BLIND after a level phase and in RDE, symbols
+       between snapshot refreshes
    * - 0x01C
      - ``MODULUS``
      - RW
@@ -364,9 +365,19 @@ Where requests meet
    * - forced restore while frozen, forced or without a valid snapshot
      - rejected, ``restore_rejected`` set
    * - loss of lock during freeze
-     - cannot occur: freeze holds the mode, the unlock and trial counters,
-       and starts no tap action, so taps loaded through the window are used
-       after release
+     - cannot occur: freeze holds the mode and the counters and starts no tap
+       action, so taps loaded through the window are used after release,
+       except in a level phase
+   * - freeze during a level phase
+     - the phase starts again with an INIT on release, so taps loaded
+       through the window during the phase are replaced by the measurement
+       spike
+   * - ``CMD.restore`` or ``CTRL.force`` taken by the symbol whose decision
+       would end a level phase
+     - the restore or the force decides, the phase ends, and ``g`` keeps its
+       value
+   * - ``CTRL.force`` released in BLIND
+     - INIT and a new level phase, so the level is measured again
    * - clear of a sticky bit in the clock in which the event occurs
      - the event wins, the bit stays set and the counter shows 1
    * - read and write ready at the same edge

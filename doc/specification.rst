@@ -56,7 +56,8 @@ numbers count from it. The same holds for the register bank with
      - 3 ``clk`` cycles
      - input FIFO, delay line, sample counts, pipelines, DFE taps and their
        snapshot, decision history, statistics, mode controller, snapshot
-       valid bit, sticky bits and event counters
+       valid bit, sticky bits and event counters, the level state (``g``
+       back to 256, a new level phase after the initial taps)
      - configuration registers, SRAM contents (the live taps are written
        again after release)
      - samples are dropped, ``symbol_valid`` is low, status outputs hold
@@ -262,6 +263,71 @@ The scale is reset to 256. It is recomputed from ``P`` after each symbol
 ``n`` with ``n mod 64 = 63`` and applies to the errors of symbols
 ``n + 16`` onwards. It is updated in every mode and during freeze.
 
+Input level
+~~~~~~~~~~~
+
+The FFE taps are spaced T/2, so their response above the signal band
+(0.6/T to 1/T) sees no signal and keeps whatever gain the initial taps gave
+it. The scale corrects the gain in band only. The block therefore measures
+the input level before it adapts, and sets the initial spike to the gain
+for that level.
+
+A level phase starts after reset and with every INIT that falls back to
+BLIND (see Transitions). That INIT writes the measurement spike of 16384, so
+that every phase measures at unit gain. The level counter numbers the
+decisions of the phase from 0, and no error is admitted during the phase.
+Symbols 0 to 7 are left out, because they can still have been computed with
+the taps from before the INIT, or with an empty delay line after reset. The
+``q`` of symbols 8 to 71 is summed, and after symbol 71:
+
+.. code-block:: none
+
+   level_acc  = sum of q over symbols 8 to 71        22 bits
+   L          = level_acc >> 6                       16 bits
+   r          = min(max(floor(256 * p_nom / max(L, 1)), 64), 1024)
+   g          = floor(sqrt(256 * r))                 128 to 512
+
+``p_nom`` is taken from the copy of symbol 71. The decision for symbol 79
+of the phase is an INIT that loads ``g`` and writes the spike
+``min(64 * g, 32767)``, which lies between 8192 and 32767. The phase then
+ends. A phase that ends in any other way (force, a restore) leaves ``g`` as
+it was. ``g`` is reset to 256.
+
+The tap update is proportional to the input power, so ``g`` also sets the
+FFE's step size. The step offset ``o`` below is added to ``mu_cma``,
+``mu_rde`` and ``mu_dd`` of every admitted error, and the sum is clipped to
+0 to 31. The table is ``2 * log2(256 / g)`` rounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g``
+     - ``o``
+   * - 431 to 512
+     - -2
+   * - 305 to 430
+     - -1
+   * - 216 to 304
+     - 0
+   * - 153 to 215
+     - 1
+   * - 128 to 152
+     - 2
+
+The block acquires over an input level from 6 dB below to 3 dB above
+nominal. At 6 dB below, the spike reaches 32767, a gain of 2.0, which is the
+end of the 16-bit tap word, so this end has no margin for a main cursor
+below 1. At 3 dB above, the outer points and the echoes begin to clip the
+10-bit input word (about 0.2% of sample axes on the nominal channel, against
+1.1% at 4.5 dB). On the nominal channel, with the acquisition
+configuration of the test cases (see the verification document, Test cases)
+and ``rde_limit`` at its reset value, the block must reach LOCK within
+10,000 symbols of reset at nominal and at both ends, and the MSE must be
+below 16 after a further 1,000 symbols. RDE takes longest at 3 dB above
+nominal, where the clipped samples add to the noise, so that end sets the
+limit. A shorter ``rde_limit`` makes RDE fall back before it has converged
+on some noise sequences.
+
 Statistics
 ~~~~~~~~~~
 
@@ -275,8 +341,9 @@ Statistics
    disp     = disp_acc >> 6                     16 bits
 
 ``e_dd`` is computed for every symbol, whatever the mode. The statistics of
-symbol ``n`` include symbol ``n``. On the first symbol after freeze is
-released, ``mse_acc`` and ``disp_acc`` restart at ``m << 6`` and ``v << 6``.
+symbol ``n`` include symbol ``n``. The averages run on through freeze, so
+that after a long enough freeze they already describe the taps that the
+block continues with.
 
 
 Modes and adaptation
@@ -331,8 +398,10 @@ actions.
 
 Each action occupies exactly the six port B writes that ``e(n)`` would have
 used, in every lane and in the DFE, so it is the same whatever ``LANES`` is.
-The initial taps are a spike of 16384 + 0j at tap ``2 * floor(3 * LANES /
-2)`` (tap 8, lane 1, for three lanes) and zero elsewhere. The spike sits in
+The initial taps are a spike at tap ``2 * floor(3 * LANES / 2)`` (tap 8,
+lane 1, for three lanes) and zero elsewhere. The spike is 16384 + 0j, the
+measurement spike, except for the INIT that ends a level phase, which writes
+``min(64 * g, 32767) + 0j`` (see Input level). The spike sits in
 the middle of the span, so CMA has room for pre-cursor and post-cursor taps,
 and on an even tap, which multiplies the on-time sample of each pair.
 
@@ -347,46 +416,82 @@ by reset and set by SNAPSHOT.
 Transitions
 ~~~~~~~~~~~
 
-The rules below are applied in order for symbol ``n``. The thresholds and
-counts are registers (see the interface specification).
+The rules below are tried in order for symbol ``n``, and the first whose
+condition holds decides. The thresholds and counts are registers (see the
+interface specification).
 
-1. Freeze set: the mode, every counter and the snapshot valid bit are held,
-   and no error is admitted. A pending forced restore is rejected.
+1. Freeze set: the mode, the snapshot valid bit and every counter but the
+   entry counter are held, and no error is admitted. The entry counter is
+   cleared. A pending forced restore is rejected. A level phase is marked
+   for restart.
 2. Forced restore pending (``CMD.restore`` since the previous decision):
    with force clear and the snapshot valid, RESTORE and enter TRIAL with the
    trial counter at zero. Otherwise the command is rejected, and the sticky
    ``restore_rejected`` bit is set.
 3. Force set: the mode becomes ``CTRL.force_mode``, the error of that mode is
-   admitted, and the unlock, trial, RDE and snapshot counters are cleared.
-   No action is taken.
-4. BLIND: the error is admitted. When ``disp < rde_enter`` the mode becomes
-   RDE with the RDE counter at zero.
-5. RDE: the RDE counter counts. When ``mse < lock_enter`` the error is
-   admitted and the mode becomes LOCK, with a snapshot pending. Otherwise,
-   when ``disp > rde_exit`` or the RDE counter reaches ``rde_limit``, INIT
-   and enter BLIND. Otherwise the error is admitted.
-6. LOCK: the unlock counter counts symbols with ``mse > unlock_level`` and
+   admitted, and the unlock, trial, RDE, entry and snapshot counters are
+   cleared. A level phase ends. No action is taken.
+4. Restart: when the last decision that was not frozen was made under force
+   (rule 3), or a level phase is marked for restart, the mark is cleared.
+   In BLIND, INIT and start a level phase. In another mode the rules below
+   decide.
+5. BLIND in a level phase: the level counter counts, and nothing is
+   admitted. At symbol 79 of the phase, INIT with the spike of ``g``, and the
+   phase ends.
+6. BLIND: the RDE counter counts. When ``disp < rde_enter`` the error is
+   admitted and the mode becomes RDE with the RDE counter at zero.
+   Otherwise, when the RDE counter reaches ``rde_limit``, INIT and start a
+   level phase. Otherwise the error is admitted.
+7. RDE: the RDE counter counts. The entry counter counts symbols with
+   ``mse < lock_enter`` and returns to zero on any other. When ``mse <
+   lock_enter`` and the entry counter has reached ``16 * lock_hold``, the
+   error is admitted and the mode becomes LOCK, with a snapshot pending.
+   Otherwise, when ``disp > rde_exit`` or the RDE counter reaches
+   ``rde_limit``, INIT and enter BLIND with a level phase. Otherwise the
+   error is admitted.
+8. LOCK: the unlock counter counts symbols with ``mse > unlock_level`` and
    returns to zero on any other. When it reaches ``unlock_count`` the loss
    counter counts, and with ``CTRL.restore`` set and the snapshot valid,
-   RESTORE and enter TRIAL. Otherwise INIT and enter BLIND. When lock holds,
+   RESTORE and enter TRIAL. Otherwise INIT and enter BLIND with a level
+   phase. When lock holds,
    a pending snapshot is taken (SNAPSHOT). Otherwise the snapshot counter
    counts, and when it has reached ``snap_interval`` while ``mse <
    lock_enter`` and the unlock counter is zero, SNAPSHOT and restart it.
    Otherwise the error is admitted.
-7. TRIAL: the trial counter counts. When ``mse < lock_enter``, the error is
-   admitted and the mode becomes LOCK. Otherwise, when the trial counter
-   reaches ``trial_limit``, INIT and enter BLIND. Otherwise the error is
-   admitted. No snapshot is taken in TRIAL.
+9. TRIAL: the trial counter counts, and the entry counter as in RDE. When
+   ``mse < lock_enter`` and the entry counter has reached ``16 *
+   lock_hold``, the error is admitted and the mode becomes LOCK. Otherwise,
+   when the trial counter reaches ``trial_limit``, INIT and enter BLIND with
+   a level phase. Otherwise the error is admitted. No snapshot is taken in
+   TRIAL.
 
 A counter "reaches" its limit when it is equal to it or above it. Counters
 saturate at 65535. The unlock counter and a pending snapshot are cleared
 whenever the mode leaves LOCK, taking a snapshot restarts the snapshot
-counter, and the trial counter is zero on every entry to TRIAL. The skip
-rule blocks only the admission of errors, never an action.
+counter, the trial counter is zero on every entry to TRIAL, and the entry
+counter is zero on every entry to RDE or TRIAL. A counter counts before it is
+compared, so with ``lock_hold`` at 0 LOCK is entered on the first symbol
+below ``lock_enter``, and with ``lock_hold`` at 4 on the 64th in a row. The
+entry counter saturates at 255, and ``rde_limit`` and ``trial_limit`` below
+``16 * lock_hold`` leave no time to reach LOCK. The level counter (7 bits)
+and ``level_acc`` are zero at the start of every level phase, the RDE
+counter is zero at the start of every level phase and holds during it, and a
+level phase ends whenever the mode leaves BLIND. A sample dropped by the
+input FIFO does not restart a phase. The skip rule blocks only the admission
+of errors, never an action.
+
+The MSE average has a time constant of 64 symbols, and in RDE it wanders
+around ``lock_enter`` for hundreds of symbols before DD can take over. The
+entry counter keeps a dip of the noise from entering LOCK: at the reset
+value of ``lock_hold`` (4) the MSE must stay below ``lock_enter`` for 64
+symbols in a row, one time constant of the average.
 
 Loss of lock therefore restores the last-locked taps, or falls back to blind
-acquisition. RDE falls back to blind when its dispersion grows or lock is not
-reached in time, so a fade during RDE does not leave the block stranded.
+acquisition with a new measurement of the input level. RDE falls back to
+blind when its dispersion grows or lock is not reached in time, and BLIND
+measures the level again when RDE is not reached in time, so a fade during
+acquisition does not leave the block stranded with the level measured in
+the fade.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,9 +526,10 @@ ports never meet on one address. The write response is sent after the write
 has been made. A live tap written through the window is used by the FFE from
 its next read. A DFE tap written through the window takes its value at the
 next edge on which DFE updates land, the edges ``c`` with ``c mod 6 = (2 +
-LANES) mod 6``. On release of freeze, the first symbol restarts the MSE and
-dispersion averages, and the mode controller continues from the state it
-held.
+LANES) mod 6``. On release of freeze the mode controller continues from the
+state it held, with the averages as they ran through freeze. A level phase
+that saw a frozen symbol starts again with an INIT, so taps written through
+the window during a phase are replaced by the measurement spike.
 
 
 Pipeline
@@ -527,7 +633,7 @@ One module per file in ``rtl/``. Wrappers hide every kit cell and macro.
    * - ``eq_error_gen``
      - errors, statistics, broadcast launch
    * - ``eq_modulus``
-     - power average and scale divider
+     - power average, scale divider, level sum, level gain and step offset
    * - ``eq_mode_ctrl``
      - mode state machine, counters, actions, error admission, quiet
    * - ``eq_events``
@@ -574,4 +680,16 @@ update.
 ``eq_mode_ctrl`` receives the per-symbol statistics and sends ``mode``,
 ``lock``, ``quiet``, ``snap_valid``, the action and admission for each
 symbol, and ``loss_event`` and ``restore_rejected_event`` to
-``eq_events``.
+``eq_events``. With each decision, registered at ``E_n + 5``, it tells
+``eq_modulus`` whether ``q(n)`` enters the level sum, whether it is the first
+or the last of the phase (symbols 8 and 71), and whether the decision is the
+INIT that ends a phase.
+
+``eq_modulus`` holds ``q(n)`` from ``E_n + 3`` for the decision. It takes the
+level division with a divider of its own, so it never waits for the scale
+divider, and the square root one bit a clock, in 21 clocks from the decision
+of symbol 71. It sends ``init_spike[14:0]`` to the lane that holds the spike
+tap, registered at ``E_n + 6`` of every INIT and held between them, and the
+lane registers it again. Two INITs are at least two symbols apart, so the
+value holds through each one's port B writes. It sends ``step_offset[2:0]``
+to ``eq_error_gen``, which adds it to the step of the broadcast.

@@ -128,7 +128,8 @@ specification (the DFE loop of one symbol and the update of every tap by
 edge ``E_n + 16``), so the comparison checks them too. The status outputs
 are compared at every symbol.
 
-The checks below need no model and run in every run.
+The checks below need no model and run in every run. The acquisition
+runs add checks of their own (see Acquisition and lock entry).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +170,7 @@ The checks below need no model and run in every run.
 Runs
 ----
 
-Runs 1 to 7 and 11, and the parts of runs 8 to 10 whose outcome the
+Runs 1 to 8 and 12, and the parts of runs 9 to 11 whose outcome the
 specification defines, are compared symbol by symbol with the model.
 Register outcomes are checked by the read and poll operations of each case.
 
@@ -186,11 +187,16 @@ Register outcomes are checked by the read and poll operations of each case.
      - every symbol, and the throughput figure, and gives the activity for
        power
    * - ``acquire_low``
-     - input 6 dB below nominal
-     - every symbol, acquisition to LOCK through the modulus estimator
+     - input 6 dB below nominal, the largest gain of the level phase
+     - every symbol, the acquisition limits
    * - ``acquire_high``
-     - input about 3 dB above nominal, with idle slots
-     - every symbol, acquisition to LOCK with jittered input
+     - input 3 dB above nominal, with idle slots
+     - every symbol, the acquisition limits with jittered input
+   * - ``lock_dip``
+     - an MSE dip below ``lock_enter`` of fewer than 64 symbols in RDE on an
+       unequalized channel, then clean input held until LOCK
+     - every symbol, no LOCK in the dip, LOCK after 64 symbols below
+       ``lock_enter``
    * - ``loss_restore``
      - loss of lock in a fade, restore of the snapshot, return to LOCK, a
        fade across a snapshot refresh interval
@@ -227,7 +233,8 @@ Register outcomes are checked by the read and poll operations of each case.
      - ``CTRL.force`` with each mode, a forced restore under force, release
        of force, then the largest modulus, ``p_nom`` and step sizes
      - every symbol, the scale, dispersion, errors, outputs and FFE and DFE
-       taps at their limits, saturated taps read through the window
+       taps at their limits, saturated taps read through the window, level
+       phases at the smallest gain and at a step offset of -1
 
 
 Throughput figure
@@ -247,22 +254,86 @@ Sign-off records ``N`` as ``bench_clocks_per_symbol``, which must not exceed
 6.0.
 
 
-Acquisition against the input level
------------------------------------
+Acquisition and lock entry
+--------------------------
 
-The bench compares the RTL with the model at nominal level and at 6 dB
-below and 3 dB above it. The model's own tests (``model/test_model.py``, in
-``make test``) judge where acquisition ends. They run on the channel and seed of
-``acquire_high``. At nominal level, with idle slots, the block must reach
-LOCK within 3,000 symbols and hold an MSE average below 16, about twice its
-steady state, 1,000 symbols later. The same test at 3 dB above nominal, and
-LOCK within 9,000 symbols at 6 dB below nominal with the settings of
-``acquire_low``, fail on the current design. They are marked as expected
-failures in strict mode and stand as the listed misses ``acquire_high_mse``
-and ``acquire_low_lock``, so that a fix makes them fail until the marks are
-taken off. Design review P23 gives the cause. With the model's initial
-spike set to the gain for each level (11,585 at +3 dB, 32,767 at -6 dB),
-both tests pass, in a run that is not kept.
+The specification limits acquisition with the acquisition configuration of
+the cases and ``rde_limit`` at its reset value: LOCK within 10,000 symbols
+of reset at nominal level and at 6 dB below and 3 dB above it, and an MSE
+below 16 a further 1,000 symbols on.
+``workload`` (nominal, full rate), ``acquire_low`` (6 dB below, full rate)
+and ``acquire_high`` (3 dB above, with idle slots) check both limits in the
+bench, from the outputs alone, besides the comparison with the model. The
+generator asserts the same limits on the model, so a case that misses them
+is not written.
+
+The bench numbers the symbols from 0 after the core reset. ``lock_symbols``
+is the number of symbols from reset up to and including the first with
+``symbol_lock`` high, and must not exceed 10,000. ``settled_mse`` is
+``status_mse`` on the symbol that comes 1,001 symbols after that one, the
+MSE after the 1,000th further decision, and must be below 16. Both are
+printed as ``FIGURE`` lines, and sign-off records those of ``workload`` as
+``bench_lock_symbols`` and ``bench_settled_mse``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input level
+     - ``lock_symbols``
+     - ``settled_mse``
+   * - ``workload``
+     - nominal
+     - 2,130
+     - 7
+   * - ``acquire_low``
+     - 6 dB below
+     - 1,829
+     - 8
+   * - ``acquire_high``
+     - 3 dB above
+     - 906
+     - 6
+
+In ``workload``, ``acquire_low``, ``acquire_high``, ``lock_dip``,
+``loss_restore``, ``loss_blind``, ``rde_fade`` and ``jitter``,
+``MSE_LEVELS`` keeps its reset value and neither freeze nor force is used.
+There the bench follows the entry counter from the outputs. It counts the
+symbols in a row whose ``status_mse`` is below ``lock_enter`` (36) and whose
+previous symbol was produced in RDE or TRIAL, because that ``status_mse``
+and that mode belong to the same decision. A symbol that follows one in RDE
+or TRIAL must be in LOCK exactly when the count has reached 64 (``16 *
+lock_hold``), so both an early and a late entry fail.
+
+``lock_dip`` gives clean input in RDE between two stretches of the echo
+fade. In symbols 395 to 664 the bench requires ``symbol_lock`` low and the
+mode at RDE, and a run of 8 to 63 symbols with ``status_mse`` below
+``lock_enter``, and after them a LOCK. It prints ``FIGURE dip_symbols N``,
+the longest run in the window (28). The window is held in the bench and in
+the generator, which asserts that the case keeps to it.
+
+Each bench run takes one seed of the source. The model test
+``test_acquisition_by_input_level`` gives the spread: it runs 16 seeds at
+each of the three levels, the odd seeds with the idle slots of
+``acquire_high``, and asserts both limits on each. With ``rde_limit`` at
+3,072, as the other cases have it, 15 of 32 seeds at 3 dB above nominal did
+not lock within 12,000 symbols, because RDE ran out and fell back before it
+had converged (model runs, not kept). With the reset value, 64 further seeds
+(32 to 95, not kept) locked by symbol 8,123 at 3 dB above, 5,647 at nominal
+and 5,222 at 6 dB below.
+
+The model tests also hold the level phase and the lock entry to the
+specification directly: the sum, the gain and the spike of one phase and
+the step of every later update (``test_level_phase_sets_the_spike``), the
+clips of the gain and the step offset table (``test_level_gain_clips``), a
+run of 63 symbols below ``lock_enter`` that does not lock and one of 64 that
+does (``test_lock_entry_needs_a_run_of_symbols``), and the restarts of a
+phase by freeze, force and ``rde_limit`` in BLIND
+(``test_level_phase_restarts``). Each was seen to fail on a copy of the
+model with one rule broken: the level INIT not loading the gain failed the
+first and most acquisition tests, an entry counter that always qualifies
+failed the lock entry test, and a force that marks no restart or a BLIND
+without ``rde_limit`` failed the restart test.
 
 Scan shift simulation
 ---------------------
@@ -434,11 +505,11 @@ requires 90% of the lines and 90% of the branches.
      - Covered
      - Figure
    * - lines
-     - 1121 of 1121
-     - 100%
+     - 1253 of 1262
+     - 99.3%
    * - branches
-     - 477 of 481
-     - 99.2%
+     - 524 of 532
+     - 98.5%
 
 Two places are excluded in the sign-off configuration, because only
 ``test_mode`` high reaches them, and the interface specification requires it
@@ -448,8 +519,14 @@ registers with neither a write nor a reset, which their clock gate gives only
 through its test enable.
 
 The branches left uncovered are the saturation of the unlock, trial, RDE and
-snapshot counters at 65535. Each needs 65,535 symbols in one mode, about
-393,000 ``clk`` cycles, which is more than all runs together. For the same
+snapshot counters at 65535 and of the entry counter at 255, the two clips of
+the step shift with the level's offset (below 0 and above 31), and the INIT
+that ends a BLIND which has run out of ``rde_limit``. A counter at 65535
+needs 65,535 symbols in one mode, about 393,000 ``clk`` cycles, which is
+more than all runs together. The entry counter cannot reach 255, because
+LOCK follows at ``16 * lock_hold``, 240 at most. The step clips and BLIND
+running out are held by the model's tests only (``test_level_phase_restarts``
+for BLIND). For the same
 reason no run carries the symbol count (register ``SYMBOLS``) into its
 upper half, which takes its carry from the register ``symbols_low_full`` in
 ``eq_events``. Line coverage reaches that register, but a fault in it would
@@ -471,15 +548,26 @@ the copied bit, and its inverted output gives the decision the copied bit
 itself. Symbols are at least six clocks apart, because ``symbol_valid``
 follows the free-running phase counters of the lanes, so no later copy falls
 inside that window. A core reset clears ``stat_valid`` and the stages before
-it, so a decision always follows its copy by exactly four clocks.
+it, so a decision always follows its copy by exactly four clocks. A write of
+``CTRL.force`` placed on the edge that decides a copy does not show it
+either, because the mutant still loads the copy at ``E_n + 1`` and differs
+only in the clocks between a copy and the next one.
 
-The mutated netlist was simulated with and without the mutant in all eleven
-runs, and every output of the top was the same in every clock. In every
-cycle with ``stat_valid`` high the inverted register equalled the copied
+The mutated netlist was simulated with and without the mutant in the eleven
+runs other than ``lock_dip``, and every output of the top was the same in
+every clock. In every cycle with ``stat_valid`` high the inverted register equalled the copied
 bit, while in the other cycles it differed in about 60% of them. The
 check's own proof stops after 8 time frames, far fewer than the clocks
 from reset to the first decision, so it reports the mutant as a survivor
-and not as proved.
+and not as proved. All twelve runs pass with the mutant in place.
+
+A mutant that loads the copy of ``lock_hold`` at every edge but ``E_n + 1``
+gives symbol ``n`` the value from before edge ``E_n``, so it differs from
+the specified copy only when ``MSE_LEVELS`` is written at exactly ``E_n``.
+``registers`` makes that write in RDE, 33 decisions into a run below
+``lock_enter``, and lowers ``lock_hold`` from 4 to 1. The model enters LOCK
+at symbol ``n``, and the mutant one symbol later, which the symbol
+comparison catches.
 
 
 Not checked
@@ -500,3 +588,11 @@ Not checked
 - Symbols in stretches of a case whose exact cycles the model cannot know
   (after polling, for example). The generator restarts the comparison after
   a reset there, or checks only the register outcome.
+- The acquisition limits on more than one seed of the source per input
+  level, and at input levels between the three that are run (see
+  Acquisition and lock entry).
+- The lock entry rule without the model in runs that freeze, force a mode
+  or write ``MSE_LEVELS``, and ``lock_hold`` at values other than 4. There
+  the model comparison alone checks it.
+- A level phase that measures a power of 0, which needs an input of zeros
+  for 64 symbols.

@@ -4,7 +4,7 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 240,129 ``clk`` cycles. Every random source has a fixed seed, so the
+run for 242,189 ``clk`` cycles. Every random source has a fixed seed, so the
 files are the same on every run of the generator, which takes about 5 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
@@ -16,11 +16,28 @@ at unit gain. White Gaussian noise is added 38 dB below the signal. The
 nominal channel has a pre-cursor echo one symbol early (0.020, 0.9 rad) and
 post-cursor echoes at 1.5 and 3.5 symbols (0.036, -2.1 rad and 0.014,
 0.4 rad). The echo fade has echoes of 0.10, 0.30 and 0.20 at -1, +1 and
-+2.5 symbols, and the deep fade lowers the level by 8 dB. Unless the table
-says otherwise, every case writes ``STEP`` = 0x080B_0E10, ``DISP`` =
-0x1000_07D0, ``MSE_LEVELS`` = 0x0030_0024, ``COUNTS`` = 0x0200_0040 and
-``LIMITS`` = 0x0400_0C00 before ``rst_n`` is released, and then sends
-samples at the full rate.
++2.5 symbols, the deep fade lowers the level by 8 dB, and the clean channel
+has the main path alone. A change of channel reaches the block up to 16
+symbols late, because the source generates its samples in blocks.
+
+Unless the table says otherwise, every case writes the acquisition settings
+before ``rst_n`` is released and then sends samples at the full rate. They
+are ``STEP`` = 0x080B_0E10, ``DISP`` = 0x1000_07D0, ``MSE_LEVELS`` =
+0x0030_4024 (``lock_enter`` 36, ``lock_hold`` 4, ``unlock_level`` 48, the
+reset value), ``COUNTS`` = 0x0200_0040 and ``LIMITS`` = 0x0400_0C00
+(``rde_limit`` 3072, ``snap_interval`` 1024). They are the acquisition
+configuration that the specification's acquisition limits refer to, and
+``ACQUIRE`` in the generator.
+
+Every acquisition starts with a level phase of 80 symbols in BLIND in which
+no error is admitted, and RDE is entered when the dispersion average has
+fallen below ``rde_enter``, at about symbol 330 after a reset. In RDE the
+MSE average wanders around ``lock_enter`` until it stays below it for 64
+decisions, so the time to LOCK varies between cases by more than 1,000
+symbols. Symbols are numbered from 0 after each core reset. An event "at
+symbol ``n``" is the decision of symbol ``n``, so "LOCK at 2128" makes symbol
+2129 the first in LOCK. The generator asserts each event that the table
+names, and a case that misses one is not written.
 
 An AXI operation whose response the specification leaves open, a tap window
 access that meets an ``rst_n`` pulse or a register write that meets a
@@ -38,99 +55,126 @@ executing edge.
      - Checked
      - Cycles
    * - ``workload``
-     - full input rate, nominal channel, BLIND to RDE at symbol 334, LOCK at
-       536, snapshot refreshes every 1024 symbols
-     - every symbol, ``FIGURE clocks_per_symbol``
+     - full input rate, nominal channel, level phase to symbol 79, BLIND to
+       RDE at symbol 334, LOCK at 2128, snapshot refreshes every 1024
+       symbols (2129, 3153, 4177)
+     - every symbol, ``FIGURE clocks_per_symbol``, the acquisition limits
      - 30,200
    * - ``acquire_low``
-     - input 6 dB below nominal, ``STEP`` = 0x080B_0E0F and ``DISP`` =
-       0x1000_0A00, 3,000 symbols. The block stays in BLIND. The scale
-       reaches its limit of 512 at symbol 1487, and the dispersion falls from
-       about 6,500 to 4,200 but stays above ``rde_enter``
-     - every symbol, ``STATUS`` in BLIND
-     - 18,405
+     - input 6 dB below nominal. The level phase measures a power of 623,
+       which sets ``g`` to its limit of 512, the spike to 32767 and the step
+       offset to -2. RDE at symbol 326, LOCK at 1827
+     - every symbol, the acquisition limits, ``STATUS`` and ``MSE`` with
+       the input stopped
+     - 17,498
    * - ``acquire_high``
-     - input 3 dB above nominal, jittered input with idle slots,
-       ``rde_limit`` = 8192, RDE at symbol 495, LOCK at 6208. The scale
-       swings between 205 and 290 for about 3,000 symbols after RDE is
-       entered, and the MSE stays at or above ``lock_enter`` in RDE until it
-       falls below at symbol 6208. It stays between 36 and 50 after lock, so
-       decision-directed adaptation has not converged
-     - every symbol
-     - 52,557
+     - input 3 dB above nominal, jittered input with idle slots. The level
+       phase measures a power of 4960 (``g`` = 189, spike 12096, step offset
+       +1). RDE at symbol 314, LOCK at 904
+     - every symbol, the acquisition limits, ``STATUS`` and ``MSE`` with
+       the input stopped
+     - 14,990
+   * - ``lock_dip``
+     - RDE at symbol 334 on the nominal channel, then 60 symbols of the echo
+       fade, which take the MSE to about 200. Clean input from symbol 395
+       until the MSE falls below ``lock_enter``, then the echo fade again.
+       The samples already on their way keep the MSE below ``lock_enter``
+       for 28 decisions (symbols 543 to 570), and the mode stays RDE. After
+       symbol 664 clean input is held: the MSE is below ``lock_enter`` from
+       symbol 937, and LOCK follows at 1000, the 64th decision in a row
+     - every symbol, ``symbol_lock`` low and the mode RDE in symbols 395 to
+       664 with a run of 8 to 63 symbols below ``lock_enter``, LOCK only
+       after 64
+     - 7,029
    * - ``loss_restore``
      - ``snap_interval`` = 512, an echo fade of 70 symbols that starts 60
        symbols before the end of a refresh interval, so that the unlock
-       count covers it, RESTORE at symbol 1081, TRIAL, LOCK at 1278, refreshes
-       at 1279 and 1791, and a second fade of 70 symbols restored from the
-       second refresh (RESTORE at 2054, LOCK at 2205). The next refresh, at
-       2455, counts on from the snapshot count held at the loss
+       count covers it, RESTORE at symbol 1541, TRIAL, LOCK at 1756,
+       refreshes at 1757 and 2269, and a second fade of 70 symbols restored
+       from the second refresh (RESTORE at 2533, LOCK at 2766). The next
+       refresh, at 3015, counts on from the snapshot count held at the loss
      - every symbol, no refresh between the start of the fade and the
        restore, ``STATUS`` and ``EVENTS``
-     - 15,759
+     - 19,119
    * - ``loss_blind``
-     - ``CTRL.restore`` = 0, ``trial_limit`` = 256, ``rde_limit`` = 1536:
-       loss of lock to BLIND (INIT) at symbol 735, new lock at 2009,
-       ``CTRL.restore`` = 1, a long fade whose trial runs out (RESTORE at
-       2244, INIT at 2500), an RDE that runs out (INIT at 4037), LOCK again
-       at 5145
+     - ``CTRL.restore`` = 0, ``trial_limit`` = 256: an echo fade of 70
+       symbols, over before the level phase measures, loss of lock to BLIND
+       (INIT) at symbol 2322, new lock at 3344. Then ``CTRL.restore`` = 1
+       and ``rde_limit`` = 512: an echo fade of 250 symbols whose trial runs
+       out (RESTORE at 3573, INIT at 3829), an RDE from 3910 that runs out
+       (INIT at 4422), ``rde_limit`` back to 3072 during the level phase,
+       LOCK again at 5487
      - every symbol, ``STATUS`` and ``EVENTS``
-     - 31,911
+     - 33,963
    * - ``rde_fade``
-     - ``rde_exit`` = 3072, the deep fade for 300 symbols, 40 symbols after
-       RDE is entered at symbol 374, back to BLIND by ``rde_exit`` at
-       529, second acquisition after the fade with LOCK at 2884. The fade
-       does not reach the reset value of ``rde_exit`` (4096), because the
-       scale follows the power average too slowly
+     - ``rde_exit`` = 3072, the deep fade for 130 symbols, 40 symbols after
+       RDE is entered at symbol 373, back to BLIND by ``rde_exit`` at 535.
+       The level phase to 615 sees the last faded samples in its first
+       symbols and sets ``g`` to 278. RDE at 722, LOCK at 2001. The fade does
+       not reach the reset value of ``rde_exit`` (4096), because the scale
+       follows the power average too slowly
      - every symbol
-     - 18,813
+     - 13,515
    * - ``jitter``
      - jittered input at the limit of two samples in six clocks with late
        pairs, then seven samples on consecutive clocks (two dropped, at
-       symbol 850). An even number of drops keeps the on-time samples at odd
-       indices, so lock holds
+       symbol 1285). An even number of drops keeps the on-time samples at
+       odd indices, so lock holds
      - every symbol, ``STATUS.overflow`` and ``EVENTS`` before and after
        ``CMD.clear``, ``SYMBOLS``
-     - 8,145
+     - 11,307
    * - ``registers``
      - with the core in reset: every register's reset value, ``wstrb``
        patterns on every RW register, writes to RO registers, DECERR, the
-       tap window (SLVERR). In traffic: window SLVERR, forced restore,
+       tap window (SLVERR). In RDE, once 32 decisions in a row are below
+       ``lock_enter``, a write of ``MSE_LEVELS`` executed at exactly
+       ``E_n`` lowers ``lock_hold`` from 4 to 1, so that symbol ``n`` is
+       the first to use it and LOCK follows at ``n`` = 939. ``lock_hold``
+       then returns to 4. Then in traffic: window SLVERR, forced restore,
        freeze, forced restore rejected, quiet, every window word read,
        window writes with read-back, a window write with ``wstrb`` = 0x3, a
        window read and write in one cycle, frozen traffic on written taps,
        release of freeze with a window read in the same cycle
-     - register contents and responses, every symbol, mode held at LOCK
+     - register contents and responses, every symbol, LOCK at the symbol
+       whose copy first holds the new ``lock_hold``, mode held at LOCK
        while frozen, loss and restore after release, ``CMD.clear``
-     - 15,697
+     - 18,325
    * - ``resets``
      - ``rst_n`` alone for 3 cycles while frozen in LOCK with a sample
        captured at core edge 0, old snapshot words read through the window,
-       new acquisition; ``reg_rst_n`` alone for 3 ``clk_reg`` cycles with a
-       read in the first cycle after it; both together with a sample and an
-       access in the first cycle after
+       new acquisition after release (the level phase, marked for restart
+       by the freeze, starts again with an INIT at symbol 40, LOCK at
+       1177); ``reg_rst_n``
+       alone for 3 ``clk_reg`` cycles with a read in the first cycle after
+       it; both together with a sample and an access in the first cycle
+       after (LOCK at 1526)
      - every symbol, ``STATUS``, snapshot words kept, live taps back to
        their initial values, configuration back to reset values
-     - 21,596
+     - 30,482
    * - ``reset_crossing``
      - ``reg_rst_n`` asserted at each of the eight ``clk`` cycles of a
        ``MODULUS`` write in LOCK, then ``rst_n`` asserted at each of 24
-       cycles of a tap window access while frozen, new acquisition
+       cycles of a tap window access while frozen, new acquisition (LOCK at
+       1279)
      - every symbol, ``MODULUS`` and ``CTRL`` at their reset values, quiet
        after each core reset
-     - 14,672
+     - 27,710
    * - ``forced``
      - ``STEP`` = 0x070B_0E10. ``CTRL.force`` from LOCK with ``force_mode``
-       BLIND, RDE, LOCK and TRIAL for about 60 symbols each from symbol 638,
-       ``CMD.restore`` under force, release in TRIAL and LOCK at symbol 901.
-       Then forced BLIND with ``MODULUS`` = 0xFFFF_FFFF from symbol 1010, so
-       that the scale reaches 512 and the dispersion sample, the CMA error,
-       the outputs and the FFE taps saturate, and ``mu_cma`` = 0 for 50
-       symbols. Then ``p_nom`` = 1, which takes the scale to 128, and forced
-       LOCK with ``mu_dd`` = 31 and ``mu_dfe`` = 0, which saturates the DFE
-       taps
+       BLIND, RDE, LOCK and TRIAL for about 60 symbols each from symbol
+       1072, ``CMD.restore`` under force, release in TRIAL and LOCK at symbol
+       1398. Then forced BLIND with ``MODULUS`` = 0xFFFF_FFFF from symbol
+       1507, so that the scale reaches 512 and the dispersion sample, the
+       CMA error, the outputs and the FFE taps saturate, and ``mu_cma`` = 0
+       for 50 symbols. Then ``p_nom`` = 1, which takes the scale to 128, and
+       forced LOCK with ``mu_dd`` = 31 and ``mu_dfe`` = 0, which saturates
+       the DFE taps. Then the acquisition ``STEP``, ``MODULUS`` =
+       0x0001_0EE8 and release in LOCK with ``CTRL.restore`` = 0: loss to
+       BLIND at 2355 and a level phase that clips ``r`` at 64 (``g`` = 128,
+       step offset +2). Then ``p_nom`` = 5456, forced LOCK and release: loss
+       at 2570 and a level phase that sets ``g`` to 379 (step offset -1)
      - every symbol, ``STATUS`` in each forced mode and with
        ``restore_rejected``, ``MSE`` and ``MEASURE`` at both limits of the
        scale, and every FFE tap and then every DFE tap read through the
        window while frozen
-     - 12,374
+     - 18,051

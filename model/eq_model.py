@@ -21,7 +21,7 @@ REG_RESET = {
     CTRL: 0x0000_0010,
     STEP: 0x080B_0E10,
     DISP: 0x1000_07D0,
-    MSE_LEVELS: 0x0030_0024,
+    MSE_LEVELS: 0x0030_4024,
     COUNTS: 0x0200_0100,
     LIMITS: 0x1000_4000,
     MODULUS: 0x0AA8_0EE8,
@@ -31,7 +31,7 @@ REG_WRITABLE = {
     CTRL: 0x0000_001F,
     STEP: 0x1F1F_1F1F,
     DISP: 0xFFFF_FFFF,
-    MSE_LEVELS: 0x0FFF_0FFF,
+    MSE_LEVELS: 0x0FFF_FFFF,
     COUNTS: 0xFFFF_FFFF,
     LIMITS: 0xFFFF_FFFF,
     MODULUS: 0xFFFF_FFFF,
@@ -40,7 +40,43 @@ REG_WRITABLE = {
 MSE_RESET = 4095
 DISP_RESET = 65535
 SCALE_RESET = 256
+SPIKE_RESET = 16384
+GAIN_RESET = 256
 DFE_TAPS = 8
+
+# level phase, counted in symbols of BLIND after the INIT that starts it
+LEVEL_FIRST, LEVEL_LAST, LEVEL_INIT = 8, 71, 79
+
+
+def isqrt(value):
+    root = 0
+    bit = 1 << 20
+    while bit:
+        if value >= root + bit:
+            value -= root + bit
+            root = (root >> 1) + bit
+        else:
+            root >>= 1
+        bit >>= 2
+    return root
+
+
+# step shift for the input level, by the table of the specification: 2 log2(256 / g)
+# rounded, where the spike is 64 g
+GAIN_BOUNDS = (431, 305, 216, 153)
+
+
+def step_offset(gain):
+    return sum(1 for bound in GAIN_BOUNDS if gain < bound) - 2
+
+
+def level_gain(power, p_nom):
+    ratio = min(max((256 * p_nom) // max(power, 1), 64), 1024)
+    return isqrt(256 * ratio)
+
+
+def level_spike(gain):
+    return min(64 * gain, 32767)
 
 
 def rnd(value, shift):
@@ -85,6 +121,7 @@ class Config:
         self.rde_enter = regs[DISP] & 0xFFFF
         self.rde_exit = regs[DISP] >> 16
         self.lock_enter = regs[MSE_LEVELS] & 0xFFF
+        self.lock_hold = (regs[MSE_LEVELS] >> 12) & 0xF
         self.unlock_level = (regs[MSE_LEVELS] >> 16) & 0xFFF
         self.unlock_count = regs[COUNTS] & 0xFFFF
         self.trial_limit = regs[COUNTS] >> 16
@@ -140,7 +177,7 @@ class Core:
         self.reset_state(None)
 
     def initial_tap(self, k):
-        return (16384, 0) if k == 2 * ((3 * self.lanes) // 2) else (0, 0)
+        return (self.init_spike, 0) if k == 2 * ((3 * self.lanes) // 2) else (0, 0)
 
     # clears everything that rst_n clears; SRAM contents stay
     def reset_state(self, regs):
@@ -160,12 +197,18 @@ class Core:
         self.decisions = []
         self.mode = BLIND
         self.rde_count = 0
+        self.entry_count = 0
+        self.level_count = 0
+        self.level_acc = 0
+        self.gain = GAIN_RESET
+        self.gain_next = GAIN_RESET
+        self.init_spike = SPIKE_RESET
+        self.restart = False
         self.unlock_count = 0
         self.trial_count = 0
         self.snap_count = 0
         self.snap_pending = False
         self.snap_valid = False
-        self.freeze_seen = False
         self.skip_until = None
         self.restore_pending = None
         self.clear_pending = None
@@ -407,13 +450,8 @@ class Core:
         ei, eq = errs[LOCK]
         m = min((ei * ei + eq * eq) >> 4, 4095)
         v = min(abs(r_cma - q), 65535)
-        if self.freeze_seen and not cfg.freeze:
-            self.mse_acc = m << 6
-            self.disp_acc = v << 6
-            self.freeze_seen = False
-        else:
-            self.mse_acc = (self.mse_acc + m - (self.mse_acc >> 6)) & 0x3FFFF
-            self.disp_acc = (self.disp_acc + v - (self.disp_acc >> 6)) & 0x3FFFFF
+        self.mse_acc = (self.mse_acc + m - (self.mse_acc >> 6)) & 0x3FFFF
+        self.disp_acc = (self.disp_acc + v - (self.disp_acc >> 6)) & 0x3FFFFF
         mse = self.mse_acc >> 6
         disp = self.disp_acc >> 6
 
@@ -424,7 +462,7 @@ class Core:
             scale = min(max((256 * cfg.p_nom) // max(power, 1), 128), 512)
             self.scale_next = (scale, n + 16)
 
-        kind, err_mode = self.transition(symbol, cfg, mse, disp)
+        kind, err_mode = self.transition(symbol, cfg, mse, disp, q)
 
         # skip rule after RESTORE or INIT
         if kind == UPDATE and self.skip_until is not None and symbol.P + 1 < self.skip_until:
@@ -433,8 +471,8 @@ class Core:
         if kind is None:
             action = None
         elif kind == UPDATE:
-            action = Action(UPDATE, n, errs[err_mode], cfg.mu[err_mode],
-                            err_mode >= LOCK, cfg.mu_dfe)
+            mu = min(max(cfg.mu[err_mode] + step_offset(self.gain), 0), 31)
+            action = Action(UPDATE, n, errs[err_mode], mu, err_mode >= LOCK, cfg.mu_dfe)
         else:
             action = Action(kind, n)
             if kind in (RESTORE, INIT):
@@ -454,12 +492,14 @@ class Core:
             n, "skip" if kind is None else ACTION_NAMES[kind], MODE_NAMES[self.mode], mse, disp,
             " e = %d %+dj mu %d" % (action.err + (action.mu,)) if kind == UPDATE else ""))
 
-    def transition(self, symbol, cfg, mse, disp):
+    def transition(self, symbol, cfg, mse, disp, q):
         """Mode rules in order. Returns (action or None, mode of the admitted error)."""
         mode = self.mode
         restore = self.restore_pending is not None and self.restore_pending + 1 <= symbol.E
         if cfg.freeze:
-            self.freeze_seen = True
+            self.entry_count = 0
+            if mode == BLIND and self.level_count is not None:
+                self.restart = True
             if restore:
                 self.restore_pending = None
                 self.restore_rejected = True
@@ -470,31 +510,59 @@ class Core:
             if not cfg.force and self.snap_valid:
                 self.enter(TRIAL)
                 self.trial_count = 0
+                self.restart = False
                 return RESTORE, mode
             self.restore_rejected = True
 
         if cfg.force:
             self.enter(cfg.force_mode)
+            self.level_count = None
+            self.restart = True
+            self.entry_count = 0
             self.unlock_count = 0
             self.trial_count = 0
             self.rde_count = 0
             self.snap_count = 0
             return UPDATE, cfg.force_mode
 
+        if self.restart:
+            self.restart = False
+            if mode == BLIND:
+                self.fall_back()
+                return INIT, mode
+
+        if mode == BLIND and self.level_count is not None:
+            count = self.level_count
+            self.level_count = count + 1
+            if LEVEL_FIRST <= count <= LEVEL_LAST:
+                self.level_acc += q
+            if count == LEVEL_LAST:
+                self.gain_next = level_gain(self.level_acc >> 6, cfg.p_nom)
+            if count == LEVEL_INIT:
+                self.gain = self.gain_next
+                self.init_spike = level_spike(self.gain)
+                self.level_count = None
+                return INIT, mode
+            return None, mode
+
         if mode == BLIND:
+            self.rde_count = min(self.rde_count + 1, 0xFFFF)
             if disp < cfg.rde_enter:
                 self.enter(RDE)
                 self.rde_count = 0
+            elif self.rde_count >= cfg.rde_limit:
+                self.fall_back()
+                return INIT, mode
             return UPDATE, mode
 
         if mode == RDE:
             self.rde_count = min(self.rde_count + 1, 0xFFFF)
-            if mse < cfg.lock_enter:
+            if self.qualified(cfg, mse):
                 self.enter(LOCK)
                 self.snap_pending = True
                 return UPDATE, mode
             if disp > cfg.rde_exit or self.rde_count >= cfg.rde_limit:
-                self.enter(BLIND)
+                self.fall_back()
                 return INIT, mode
             return UPDATE, mode
 
@@ -509,7 +577,7 @@ class Core:
                     self.enter(TRIAL)
                     self.trial_count = 0
                     return RESTORE, mode
-                self.enter(BLIND)
+                self.fall_back()
                 return INIT, mode
             if self.snap_pending:
                 self.snap_pending = False
@@ -523,18 +591,36 @@ class Core:
             return UPDATE, mode
 
         self.trial_count = min(self.trial_count + 1, 0xFFFF)
-        if mse < cfg.lock_enter:
+        if self.qualified(cfg, mse):
             self.enter(LOCK)
             return UPDATE, mode
         if self.trial_count >= cfg.trial_limit:
-            self.enter(BLIND)
+            self.fall_back()
             return INIT, mode
         return UPDATE, mode
+
+    def qualified(self, cfg, mse):
+        if mse >= cfg.lock_enter:
+            self.entry_count = 0
+            return False
+        self.entry_count = min(self.entry_count + 1, 0xFF)
+        return self.entry_count >= 16 * cfg.lock_hold
+
+    def fall_back(self):
+        self.enter(BLIND)
+        self.level_count = 0
+        self.level_acc = 0
+        self.rde_count = 0
+        self.init_spike = SPIKE_RESET
 
     def enter(self, mode):
         if mode != LOCK:
             self.unlock_count = 0
             self.snap_pending = False
+        if mode != BLIND:
+            self.level_count = None
+        if mode in (RDE, TRIAL):
+            self.entry_count = 0
         self.mode = mode
 
     # register bank side

@@ -12,7 +12,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
-from channels import DEEP_FADE, FADE, NOMINAL, Stream
+from channels import DEEP_FADE, FADE, NOMINAL, Channel, Stream
 from eq_model import (BLIND, CMD, COUNTS, CTRL, DFE_BASE, DFE_SNAP_BASE, DISP, EVENTS, LIMITS, LOCK, MEASURE,
                       MODE_NAMES, MODULUS, MSE, MSE_LEVELS, OKAY, PARAM, RDE, REG_RESET, SNAP_BASE,
                       SNAPSHOT, STATUS, STEP, SYMBOLS, TAP_BASE, TRIAL, EqModel, pack_complex)
@@ -28,14 +28,34 @@ OP_END, OP_WRITE, OP_READ, OP_POLL = 0, 1, 2, 3
 STATUS_REGISTERS = (STATUS, MSE, MEASURE, SYMBOLS, EVENTS)
 QUIET = 1 << 3
 
+# the specification's acquisition limits, also held by the testbench
+LOCK_WITHIN = 10000
+SETTLE_SYMBOLS = 1000
+SETTLED_MSE = 16
+
+# lock entry qualification at the reset values of MSE_LEVELS
+LOCK_ENTER = 36
+LOCK_RUN = 64
+
+# lock_dip: symbols over which the testbench holds symbol_lock low
+DIP_WINDOW = (395, 664)
+DIP_SHORTEST = 8
+
+# main path only, so that the initial spike equalizes it
+CLEAN = Channel([])
+
 # acquisition settings written before rst_n is released
 ACQUIRE = {
     STEP: 0x080B_0E10,
     DISP: 0x1000_07D0,
-    MSE_LEVELS: 0x0030_0024,
+    MSE_LEVELS: 0x0030_4024,
     COUNTS: 0x0200_0040,
     LIMITS: 0x0400_0C00,
 }
+
+# the acquisition limits hold with rde_limit at its reset value
+LEVEL_RANGE = dict(ACQUIRE)
+LEVEL_RANGE[LIMITS] = 0x0400_4000
 
 
 class Operation:
@@ -331,32 +351,103 @@ def expected_word(out):
 def workload():
     case = Case("workload", seed=13)
     case.release_resets()
-    case.wait_mode(LOCK, 3000)
+    acquisition_limits(case)
     case.tick_to(30000)
     return case
 
 
+def first_lock(case):
+    return next((n for n, out in enumerate(case.model.outputs) if out["mode"] == LOCK), None)
+
+
+def acquisition_limits(case):
+    """LOCK among the first 10,000 symbols, then the MSE after a further 1,000 symbols below 16."""
+    case.run_until(lambda: first_lock(case) is not None or len(case.model.outputs) >= LOCK_WITHIN,
+                   12 * LOCK_WITHIN, "symbol %d" % LOCK_WITHIN)
+    locked = first_lock(case)
+    assert locked is not None and locked + 1 <= LOCK_WITHIN, "%s: no LOCK within %d symbols (%s)" % (
+        case.name, LOCK_WITHIN, case.summary())
+    settled = locked + SETTLE_SYMBOLS + 1
+    case.run_until(lambda: len(case.model.outputs) > settled, 12 * SETTLE_SYMBOLS, "settled MSE")
+    mse = case.model.outputs[settled]["status_mse"]
+    assert mse < SETTLED_MSE, "%s: MSE %d at symbol %d" % (case.name, mse, settled)
+    return locked, mse
+
+
 def acquire_low():
-    config = dict(ACQUIRE)
-    config[STEP] = 0x080B_0E0F
-    config[DISP] = 0x1000_0A00
     case = Case("acquire_low", seed=3, level_db=-6.0)
-    case.release_resets(config)
-    # the block does not lock at this level yet: the run records where acquisition stands
-    case.run_symbols(3000)
-    case.read(STATUS)
-    case.run_symbols(20)
+    case.release_resets(LEVEL_RANGE)
+    acquisition_limits(case)
+    settled_registers(case)
     return case
 
 
 def acquire_high():
-    config = dict(ACQUIRE)
-    config[LIMITS] = 0x0400_2000
     case = Case("acquire_high", seed=3, level_db=3.0)
-    case.release_resets(config, full=False)
+    case.release_resets(LEVEL_RANGE, full=False)
     case.jittered(seed=21, late=0.04)
-    case.wait_mode(LOCK, 8000)
-    case.run_symbols(700)
+    acquisition_limits(case)
+    settled_registers(case)
+    return case
+
+
+def settled_registers(case):
+    """STATUS and MSE read with the input stopped, so that both hold still around the read."""
+    case.run_symbols(20)
+    case.stop_samples()
+    case.tick(60)
+    case.read(STATUS)
+    case.read(MSE)
+    case.tick_to(case.axi_free + 8)
+
+
+def runs_below(outputs, first, last, level):
+    """Runs of consecutive symbols whose status_mse is below level, as (first, last) symbol pairs."""
+    runs = []
+    start = None
+    for n in range(first, last + 1):
+        if outputs[n]["status_mse"] < level:
+            start = n if start is None else start
+        elif start is not None:
+            runs.append((start, n - 1))
+            start = None
+    if start is not None:
+        runs.append((start, last))
+    return runs
+
+
+def lock_dip():
+    case = Case("lock_dip", seed=13)
+    case.release_resets()
+    case.wait_mode(RDE, 1000)
+
+    # echo fade in RDE, then clean input until the MSE falls below lock_enter, then the fade again
+    case.stream.set_channel(FADE)
+    case.run_symbols(60)
+    outputs = case.model.outputs
+    first = len(outputs)
+    case.stream.set_channel(CLEAN)
+    case.run_until(lambda: outputs[-1]["status_mse"] < LOCK_ENTER, 6 * 1000, "MSE below lock_enter")
+    case.stream.set_channel(FADE)
+    case.run_until(lambda: len(outputs) > DIP_WINDOW[1], 6 * 1000, "end of the dip window")
+    assert first >= DIP_WINDOW[0], first
+
+    # below lock_enter for a few symbols, fewer than the qualifying run, and never LOCK
+    window = range(DIP_WINDOW[0], DIP_WINDOW[1] + 1)
+    runs = runs_below(outputs, DIP_WINDOW[0], DIP_WINDOW[1], LOCK_ENTER)
+    longest = max((last - start + 1 for start, last in runs), default=0)
+    assert DIP_SHORTEST <= longest < LOCK_RUN, runs
+    assert runs[-1][1] < DIP_WINDOW[1] - 20, runs
+    assert all(outputs[n]["mode"] == RDE for n in window)
+
+    # clean input held, so that the MSE stays below lock_enter and LOCK follows
+    case.stream.set_channel(CLEAN)
+    case.run_until(lambda: first_lock(case) is not None, 6 * 2000, "lock on clean input")
+    locked = first_lock(case)
+    assert all(outputs[n]["status_mse"] < LOCK_ENTER for n in range(locked - LOCK_RUN + 1, locked + 1))
+    case.run_symbols(100)
+    case.read(STATUS)
+    case.run_symbols(20)
     return case
 
 
@@ -369,7 +460,7 @@ def fade(case, channel, symbols):
 def loss_restore():
     config = dict(ACQUIRE)
     config[LIMITS] = 0x0200_0C00
-    case = Case("loss_restore", seed=13)
+    case = Case("loss_restore", seed=10)
     case.release_resets(config)
     case.wait_mode(LOCK, 3000)
     locked = case.core.next_n
@@ -404,30 +495,42 @@ def loss_restore():
     return case
 
 
+def note_symbols(case, first, text):
+    return [n for n, note in case.core.notes[first:] if note == text]
+
+
 def loss_blind():
     config = dict(ACQUIRE)
     config[CTRL] = 0x00
     config[COUNTS] = 0x0100_0040
-    config[LIMITS] = 0x0400_0600
     case = Case("loss_blind", seed=13)
     case.release_resets(config)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, 4000)
     case.run_symbols(100)
 
-    # loss with CTRL.restore clear
-    fade(case, FADE, 200)
-    assert case.core.mode != LOCK
-    case.wait_mode(LOCK, 3000, "second lock")
+    # loss with CTRL.restore clear; the fade is over before the level phase measures
+    first = len(case.core.notes)
+    fade(case, FADE, 70)
+    case.wait_mode(BLIND, 200, "loss of lock")
+    assert note_symbols(case, first, "LOCK>BLIND")
+    case.wait_mode(LOCK, 4000, "second lock")
     case.run_symbols(100)
 
-    # restore trial that runs out
+    # restore trial that runs out, then an RDE that runs out at a short rde_limit
     case.write(CTRL, 0x10)
+    case.write(LIMITS, 0x0400_0200)
     case.run_symbols(50)
     first = len(case.core.notes)
-    fade(case, FADE, 450)
-    notes = [text for n, text in case.core.notes[first:]]
-    assert "TRIAL>BLIND" in notes, notes
-    case.wait_mode(LOCK, 3000, "third lock")
+    fade(case, FADE, 250)
+    case.wait_mode(BLIND, 600, "end of the trial")
+    assert note_symbols(case, first, "RESTORE") and note_symbols(case, first, "TRIAL>BLIND")
+    case.wait_mode(RDE, 400, "RDE after the trial")
+    case.wait_mode(BLIND, 600, "end of the RDE")
+    entered = note_symbols(case, first, "BLIND>RDE")[-1]
+    left = note_symbols(case, first, "RDE>BLIND")[-1]
+    assert left - entered == 0x200, (entered, left)
+    case.write(LIMITS, ACQUIRE[LIMITS])
+    case.wait_mode(LOCK, 4000, "third lock")
     case.run_symbols(100)
     case.read(STATUS)
     case.read(EVENTS)
@@ -442,17 +545,22 @@ def rde_fade():
     case.release_resets(config)
     case.wait_mode(RDE, 2000)
     case.run_symbols(40)
+
+    # short enough that the level phase after the exit measures mostly the nominal level
     first = len(case.core.notes)
-    fade(case, DEEP_FADE, 300)
-    notes = [text for n, text in case.core.notes[first:]]
-    assert "RDE>BLIND" in notes and "RDE>LOCK" not in notes, notes
-    case.wait_mode(LOCK, 3000, "lock after the fade")
+    fade(case, DEEP_FADE, 130)
+    case.run_symbols(100)
+    entered = note_symbols(case, 0, "BLIND>RDE")[0]
+    left = note_symbols(case, first, "RDE>BLIND")
+    assert left and left[0] - entered < ACQUIRE[LIMITS] & 0xFFFF, (entered, left)
+    assert not note_symbols(case, first, "RDE>LOCK")
+    case.wait_mode(LOCK, 4000, "lock after the fade")
     case.run_symbols(200)
     return case
 
 
 def jitter():
-    case = Case("jitter", seed=13)
+    case = Case("jitter", seed=10)
     case.release_resets(full=False)
     case.jittered(seed=7, late=0.03)
     case.wait_mode(LOCK, 3000)
@@ -485,7 +593,7 @@ def jitter():
 
 
 def registers():
-    case = Case("registers", seed=13)
+    case = Case("registers", seed=10)
     case.tick(4)
     case.reg_rst_n = 1
     case.tick(12)
@@ -527,7 +635,8 @@ def registers():
         case.write(addr, value)
     case.tick_to(case.axi_free + 4)
     case.release_core()
-    case.wait_mode(LOCK, 3000)
+    shorten_lock_hold(case)
+    case.write(MSE_LEVELS, ACQUIRE[MSE_LEVELS])
     case.run_symbols(300)
     case.read(STATUS)
 
@@ -605,6 +714,28 @@ def registers():
     return case
 
 
+def shorten_lock_hold(case):
+    """Lowers lock_hold from 4 to 1 by a write executed at E_n, the last edge whose writes symbol n uses."""
+    core = case.core
+    case.run_until(lambda: core.mode == RDE and core.entry_count >= LOCK_RUN // 2, 6 * 3000,
+                   "run below lock_enter in RDE")
+    n = min(core.symbols)
+    symbol = core.symbols[n]
+    edge = case.model.core_edge0 + symbol.E
+    assert symbol.cfg is None and edge % 2 == 0, (n, edge)
+    write = case.write(MSE_LEVELS, (ACQUIRE[MSE_LEVELS] & ~0xF000) | 0x1000, at=edge - 4)
+    assert write.cycle + 4 == edge
+
+    def copied():
+        assert symbol.cfg.lock_hold == 1, "%s: lock_hold not in the copy of symbol %d" % (case.name, n)
+    case.check_at(edge + 1, copied)
+
+    # a run of 16 to 63 qualifies at lock_hold 1 and not at 4, so a copy taken before the write locks later
+    case.run_until(lambda: n not in core.symbols, 100, "decision of symbol %d" % n)
+    assert core.mode == LOCK and (n, "RDE>LOCK") in core.notes, case.summary()
+    assert 16 <= core.entry_count < LOCK_RUN, core.entry_count
+
+
 def reset_pulse(case, rst_n, reg_rst_n, length):
     if rst_n:
         case.rst_n = 0
@@ -624,7 +755,7 @@ def quiet_actions(case, edges):
 
 
 def resets():
-    case = Case("resets", seed=13)
+    case = Case("resets", seed=10)
     case.release_resets()
     case.wait_mode(LOCK, 3000)
     case.run_symbols(300)
@@ -656,7 +787,7 @@ def resets():
     case.write(CTRL, 0x10, at=case.axi_free)
     case.tick_to(case.axi_free + 8)
     case.full_rate()
-    case.wait_mode(LOCK, 3000, "lock after rst_n")
+    case.wait_mode(LOCK, 4000, "lock after rst_n")
     case.run_symbols(200)
 
     # reg_rst_n alone, 3 clk_reg cycles, a read in the first cycle after it
@@ -671,7 +802,7 @@ def resets():
     case.run_symbols(100)
     for addr, value in ACQUIRE.items():
         case.write(addr, value)
-    case.run_symbols(200)
+    case.run_symbols(330)
 
     # both resets, a sample and an access in the first cycle after each
     case.tick_to(case.axi_free + 2)
@@ -687,7 +818,7 @@ def resets():
     case.read(STATUS, at=low + 9, spread=(0, 4))
     for addr, value in ACQUIRE.items():
         case.write(addr, value)
-    case.wait_mode(LOCK, 3000, "lock after both resets")
+    case.wait_mode(LOCK, 4000, "lock after both resets")
     case.run_symbols(200)
     return case
 
@@ -745,7 +876,7 @@ def reset_crossing():
 def forced():
     config = dict(ACQUIRE)
     config[STEP] = 0x070B_0E10
-    case = Case("forced", seed=13)
+    case = Case("forced", seed=10)
     case.release_resets(config)
     case.wait_mode(LOCK, 3000)
     case.run_symbols(100)
@@ -785,7 +916,32 @@ def forced():
     case.write(CTRL, 0x1A)
     case.run_symbols(100)
     frozen_taps(case, 0x1B, [DFE_BASE + 4 * k for k in range(8)])
+
+    # level phases at both ends of the step offset: released in LOCK with a high MSE, the block
+    # falls back to BLIND and measures with p_nom at 1 (smallest gain), then at twice the nominal
+    case.write(STEP, ACQUIRE[STEP])
+    case.write(MODULUS, 0x0001_0EE8)
+    case.write(CTRL, 0x00)
+    case.tick_to(case.axi_free + 8)
+    case.full_rate()
+    level_phase(case, 128, 128)
+    case.run_symbols(60)
+    case.write(MODULUS, 0x1550_0EE8)
+    case.write(CTRL, 0x0A)
+    case.run_symbols(10)
+    case.write(CTRL, 0x00)
+    level_phase(case, 305, 430)
+    case.run_symbols(60)
+    case.read(STATUS)
+    case.run_symbols(20)
     return case
+
+
+def level_phase(case, lowest, highest):
+    """Waits for a fall back to BLIND and the end of its level phase, which must set a gain in range."""
+    first = len(case.core.notes)
+    case.run_until(lambda: len(note_symbols(case, first, "INIT")) >= 2, 6 * 400, "level phase")
+    assert lowest <= case.core.gain <= highest, (case.core.gain, lowest, highest)
 
 
 def frozen_taps(case, ctrl, addresses):
@@ -806,6 +962,7 @@ CASES = {
     "workload": workload,
     "acquire_low": acquire_low,
     "acquire_high": acquire_high,
+    "lock_dip": lock_dip,
     "loss_restore": loss_restore,
     "loss_blind": loss_blind,
     "rde_fade": rde_fade,

@@ -10,7 +10,8 @@ import eq_model
 from eq_model import (CMD, COUNTS, CTRL, DFE_SNAP_BASE, INIT, LOCK, MSE_LEVELS, RESTORE, SNAP_BASE, SNAPSHOT, TAP_BASE,
                       TRIAL, UPDATE)
 from eq_model import DISP, LIMITS, STEP
-from gen_cases import ACQUIRE, LANES, SPIKE_TAP, TAPS, Case
+from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS,
+                       Case)
 
 
 class Recorder:
@@ -185,51 +186,136 @@ def test_snapshot_restore_init_and_skip(monkeypatch):
         late = recorder.slots[n] + 1 >= E_m + 14
         assert (action is not None) == late, n
 
-    # INIT after the trial runs out: the centre spike and zeros come back
+    # INIT after the trial runs out: the measurement spike and zeros come back
     case.wait_mode(eq_model.BLIND, 400)
     case.tick(14)
-    spike = [(16384, 0) if k == SPIKE_TAP else (0, 0) for k in range(TAPS)]
+    spike = [(eq_model.SPIKE_RESET, 0) if k == SPIKE_TAP else (0, 0) for k in range(TAPS)]
     assert [case.core.live[k // 6][k % 6] for k in range(TAPS)] == spike
     assert case.core.b == [(0, 0)] * 8
     init = [r for r in recorder.reads if r[4] is not None and r[4].kind == INIT and r[4].m is not None]
     assert init and all(written == spike[6 * lane + j] for c, lane, j, value, action, written in init)
 
 
-# acquisition against the input level
+# level phase and lock entry
 
-def acquire(level_db, config, jitter):
-    case = Case("level", seed=3, level_db=level_db)
-    case.release_resets(config, full=not jitter)
-    if jitter:
-        case.jittered(seed=21, late=0.04)
-    return case
+def test_level_phase_sets_the_spike(monkeypatch):
+    recorder = Recorder(monkeypatch)
+    sums = []
+    decide = eq_model.Core.decide
+
+    def traced(core, symbol):
+        q = (symbol.y[0] ** 2 + symbol.y[1] ** 2) >> 8
+        sums.append((symbol.n, q))
+        decide(core, symbol)
+
+    monkeypatch.setattr(eq_model.Core, "decide", traced)
+    case = Case("level", seed=3, level_db=-4.0)
+    case.release_resets(ACQUIRE)
+    case.run_symbols(120)
+
+    # nothing is admitted before the INIT that ends the phase at symbol 79
+    actions = {n: action for n, (E, action) in recorder.decisions.items()}
+    assert all(actions[n] is None for n in range(79))
+    assert actions[79].kind == INIT and actions[79].m == 79
+    assert all(actions[n] is not None for n in range(84, 110))
+
+    # the gain follows the sum of q over symbols 8 to 71, through the measurement spike
+    level = sum(q for n, q in sums if 8 <= n <= 71) >> 6
+    gain = eq_model.level_gain(level, ACQUIRE.get(eq_model.MODULUS, 0x0AA8_0EE8) >> 16)
+    assert case.core.gain == gain and 380 < gain < 430
+    written = [r[5] for r in recorder.reads if r[4] is not None and r[4].kind == INIT and r[4].m == 79]
+    assert (64 * gain, 0) in written
+
+    # the step of every admitted FFE update carries the offset of that gain
+    updates = [action for action in actions.values() if action is not None and action.kind == UPDATE]
+    assert updates and all(action.mu == 0x10 - 1 for action in updates)
 
 
-def test_acquisition_at_nominal_level_converges():
-    case = acquire(0.0, ACQUIRE, jitter=True)
-    case.wait_mode(LOCK, 3000)
-    case.run_symbols(1000)
-    assert case.core.mse_acc >> 6 < 16
+def test_level_gain_clips():
+    assert eq_model.level_gain(2728 // 4, 2728) == 512 and eq_model.level_spike(512) == 32767
+    assert eq_model.level_gain(2728, 2728) == 256 and eq_model.level_spike(256) == 16384
+    assert eq_model.level_gain(4 * 2728, 2728) == 128
+    assert eq_model.level_gain(100 * 2728, 2728) == 128
+    assert eq_model.level_gain(0, 2728) == 512 and eq_model.level_gain(2728, 0) == 128
+    offsets = [eq_model.step_offset(g) for g in (512, 431, 430, 305, 304, 256, 216, 215, 153, 152, 128)]
+    assert offsets == [-2, -2, -1, -1, 0, 0, 0, 1, 1, 2, 2]
 
 
-# The two tests below fail on the current design and stand as the listed misses
-# acquire_low_lock and acquire_high_mse. Strict marking makes a fix fail here until the
-# marks are taken off.
+def test_lock_entry_needs_a_run_of_symbols():
+    core = eq_model.Core(LANES)
+    core.mode = eq_model.RDE
+    core.level_count = None
+    regs = dict(eq_model.REG_RESET)
+    cfg = eq_model.Config(regs)
+    symbol = eq_model.Symbol(0, 6, LANES)
+    symbol.E = 10 ** 6
 
-@pytest.mark.xfail(strict=True, reason="listed miss acquire_low_lock")
-def test_acquisition_6db_below_nominal_locks():
-    config = dict(ACQUIRE)
-    config[STEP] = 0x080B_0E0F
-    config[DISP] = 0x1000_0A00
-    case = acquire(-6.0, config, jitter=False)
-    case.wait_mode(LOCK, 9000)
+    # 63 symbols below lock_enter, one above, then 64 below
+    trace = [30] * 63 + [40] + [30] * 64
+    modes = []
+    for mse in trace:
+        core.transition(symbol, cfg, mse, 1000, 0)
+        modes.append(core.mode)
+    assert modes[:127] == [eq_model.RDE] * 127
+    assert modes[127] == LOCK
+
+    # lock_hold = 0 enters on the first symbol below
+    regs[MSE_LEVELS] = 0x0030_0024
+    core.mode = eq_model.RDE
+    core.entry_count = 0
+    core.transition(symbol, eq_model.Config(regs), 35, 1000, 0)
+    assert core.mode == LOCK
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss acquire_high_mse")
-def test_acquisition_3db_above_nominal_converges():
-    config = dict(ACQUIRE)
-    config[LIMITS] = 0x0400_2000
-    case = acquire(3.0, config, jitter=True)
-    case.wait_mode(LOCK, 3000)
-    case.run_symbols(1000)
-    assert case.core.mse_acc >> 6 < 16
+# acquisition against the input level, with the limits of the specification
+
+@pytest.mark.parametrize("level_db", [0.0, -6.0, 3.0])
+@pytest.mark.parametrize("seed", range(16))
+def test_acquisition_by_input_level(level_db, seed):
+    case = Case("level", seed=seed, level_db=level_db)
+    case.release_resets(LEVEL_RANGE, full=seed % 2 == 0)
+    if seed % 2:
+        case.jittered(seed=21 + seed, late=0.04)
+    case.wait_mode(LOCK, LOCK_WITHIN)
+    case.run_symbols(SETTLE_SYMBOLS)
+    assert case.core.mode == LOCK
+    assert case.core.mse_acc >> 6 < SETTLED_MSE
+
+
+def test_level_phase_restarts():
+    regs = dict(eq_model.REG_RESET)
+    core = eq_model.Core(LANES)
+    symbol = eq_model.Symbol(0, 6, LANES)
+    symbol.E = 10 ** 6
+
+    def decide(ctrl=0x10, mse=4095, disp=9000):
+        regs[CTRL] = ctrl
+        return core.transition(symbol, eq_model.Config(regs), mse, disp, 0)[0]
+
+    # a freeze in the phase restarts it with an INIT on release
+    assert [decide() for _ in range(30)] == [None] * 30
+    assert decide(ctrl=0x11) is None and core.level_count == 30
+    assert decide() == INIT and core.level_count == 0 and core.init_spike == eq_model.SPIKE_RESET
+    assert [decide() for _ in range(79)] == [None] * 79
+    assert decide() == INIT and core.level_count is None
+
+    # BLIND that runs out of rde_limit measures again
+    regs[LIMITS] = 0x1000_0010
+    assert [decide() for _ in range(15)] == [UPDATE] * 15
+    assert decide() == INIT and core.level_count == 0
+
+    # force ends the phase, and its release in BLIND starts a new one
+    assert decide(ctrl=0x12) == UPDATE and core.level_count is None
+    assert decide() == INIT and core.level_count == 0
+
+    # force released in another mode takes no action
+    assert decide(ctrl=0x16) == UPDATE and core.mode == eq_model.RDE
+    assert decide(mse=4095, disp=100) == UPDATE and core.mode == eq_model.RDE
+
+    # a frozen decision clears the entry counter
+    regs[LIMITS] = 0x1000_4000
+    for _ in range(40):
+        decide(mse=30, disp=100)
+    assert core.entry_count == 40
+    decide(ctrl=0x11, mse=30, disp=100)
+    assert core.entry_count == 0 and core.mode == eq_model.RDE

@@ -9,12 +9,12 @@ module eq_error_gen (
   input  logic [4:0]  symbol_hard_q,
   input  logic [1:0]  symbol_mode,
 
-  input  logic        cfg_freeze,
   input  logic        cfg_force,
   input  logic [1:0]  cfg_force_mode,
   input  logic [4:0]  cfg_mu_cma,
   input  logic [4:0]  cfg_mu_rde,
   input  logic [4:0]  cfg_mu_dd,
+  input  logic [2:0]  step_offset,
   input  logic [15:0] cfg_modulus,
 
   input  logic [9:0]  scale,
@@ -56,7 +56,6 @@ module eq_error_gen (
   assign decision_q = {symbol_hard_q, 1'b1};
 
   // configuration copy at E_n + 1
-  logic        freeze_copy;
   logic        force_copy;
   logic [1:0]  force_mode_copy;
   logic [4:0]  mu_cma_copy;
@@ -67,7 +66,6 @@ module eq_error_gen (
 
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
-      freeze_copy <= cfg_freeze;
       force_copy <= cfg_force;
       force_mode_copy <= cfg_force_mode;
       mu_cma_copy <= cfg_mu_cma;
@@ -233,28 +231,17 @@ module eq_error_gen (
     part_high_q <= soft_copy_q * distance_high;
   end
 
-  // averages, E_n + 4, restarted by the first symbol after freeze is released
-  logic        frozen;
-  logic        restart;
+  // averages, E_n + 4, running through freeze
   logic [17:0] mse_acc;
   logic [21:0] disp_acc;
 
-  assign restart = frozen && !freeze_copy;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      frozen <= 1'b0;
       mse_acc <= {12'd4095, 6'd0};
       disp_acc <= {16'd65535, 6'd0};
     end else if (sample_valid) begin
-      frozen <= freeze_copy;
-      if (restart) begin
-        mse_acc <= {mse_sample, 6'd0};
-        disp_acc <= {disp_sample, 6'd0};
-      end else begin
-        mse_acc <= mse_acc + 18'(mse_sample) - 18'(mse_acc[17:6]);
-        disp_acc <= disp_acc + 22'(disp_sample) - 22'(disp_acc[21:6]);
-      end
+      mse_acc <= mse_acc + 18'(mse_sample) - 18'(mse_acc[17:6]);
+      disp_acc <= disp_acc + 22'(disp_sample) - 22'(disp_acc[21:6]);
     end
   end
 
@@ -302,6 +289,8 @@ module eq_error_gen (
 
   // broadcast, first stage, E_n + 6
   logic [4:0] step;
+  logic [6:0] step_sum;
+  logic [4:0] step_level;
 
   always_comb begin
     case (error_mode)
@@ -309,6 +298,18 @@ module eq_error_gen (
       MODE_RDE: step = mu_rde_copy;
       default: step = mu_dd_copy;
     endcase
+  end
+
+  // step shift moved by the input level, clipped to 0..31
+  assign step_sum = 7'(step) + {{4{step_offset[2]}}, step_offset};
+
+  always_comb begin
+    if (step_sum[6])
+      step_level = 5'd0;
+    else if (step_sum[5])
+      step_level = 5'd31;
+    else
+      step_level = step_sum[4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -326,7 +327,7 @@ module eq_error_gen (
       bc_action <= dec_action;
       bc_err_i <= err_i;
       bc_err_q <= err_q;
-      bc_mu <= step;
+      bc_mu <= step_level;
     end
   end
 

@@ -25,6 +25,7 @@ module eq_lane #(
   input  logic [13:0] bc_err_i,
   input  logic [13:0] bc_err_q,
   input  logic [4:0]  bc_mu,
+  input  logic [14:0] init_spike,
 
   input  logic        win_req,
   input  logic [2:0]  win_lane,
@@ -598,8 +599,17 @@ module eq_lane #(
       new_q = updated_q[15:0];
   end
 
-  // centre spike 16384 + 0j
-  assign init_word = HAS_SPIKE && write_tap == 3'(SPIKE_TAP) ? 32'h0000_4000 : 32'd0;
+  // centre spike, set by the level phase
+  logic [14:0] spike_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      spike_copy <= 15'd16384;
+    else
+      spike_copy <= init_spike;
+  end
+
+  assign init_word = HAS_SPIKE && write_tap == 3'(SPIKE_TAP) ? {17'd0, spike_copy} : 32'd0;
 
   // tap bank port B, written three clocks after the read of the same tap
   always_ff @(posedge clk) begin

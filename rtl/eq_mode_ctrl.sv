@@ -13,6 +13,7 @@ module eq_mode_ctrl #(
   input  logic [15:0] cfg_rde_enter,
   input  logic [15:0] cfg_rde_exit,
   input  logic [11:0] cfg_lock_enter,
+  input  logic [3:0]  cfg_lock_hold,
   input  logic [11:0] cfg_unlock_level,
   input  logic [15:0] cfg_unlock_count,
   input  logic [15:0] cfg_trial_limit,
@@ -30,6 +31,10 @@ module eq_mode_ctrl #(
   output logic        dec_valid,
   output logic        dec_admit,
   output logic [1:0]  dec_action,
+  output logic        dec_level_add,
+  output logic        dec_level_first,
+  output logic        dec_level_last,
+  output logic        dec_spike_load,
 
   output logic        ev_loss,
   output logic        ev_restore_rejected,
@@ -64,6 +69,11 @@ module eq_mode_ctrl #(
   // and the count is loaded from the decision register one clock later
   localparam logic [3:0] DRAIN_CLOCKS = 4'd10;
 
+  // level phase, by symbols of the phase
+  localparam logic [6:0] LEVEL_FIRST = 7'd8;
+  localparam logic [6:0] LEVEL_LAST = 7'd71;
+  localparam logic [6:0] LEVEL_INIT = 7'd79;
+
   // forced restore, taken by the first symbol whose copy follows the command
   logic restore_pending;
 
@@ -85,6 +95,7 @@ module eq_mode_ctrl #(
   logic [15:0] rde_enter_copy;
   logic [15:0] rde_exit_copy;
   logic [11:0] lock_enter_copy;
+  logic [3:0]  lock_hold_copy;
   logic [11:0] unlock_level_copy;
   logic [15:0] unlock_count_copy;
   logic [15:0] trial_limit_copy;
@@ -101,6 +112,7 @@ module eq_mode_ctrl #(
       rde_enter_copy <= cfg_rde_enter;
       rde_exit_copy <= cfg_rde_exit;
       lock_enter_copy <= cfg_lock_enter;
+      lock_hold_copy <= cfg_lock_hold;
       unlock_level_copy <= cfg_unlock_level;
       unlock_count_copy <= cfg_unlock_count;
       trial_limit_copy <= cfg_trial_limit;
@@ -114,6 +126,10 @@ module eq_mode_ctrl #(
   logic [15:0] trial_counter;
   logic [15:0] rde_counter;
   logic [15:0] snap_counter;
+  logic [7:0]  entry_counter;
+  logic        level_phase;
+  logic [6:0]  level_counter;
+  logic        level_restart;
   logic        snap_pending;
   logic        snap_valid;
   logic [5:0]  skip_count;
@@ -123,6 +139,7 @@ module eq_mode_ctrl #(
   logic [15:0] trial_step;
   logic [15:0] rde_step;
   logic [15:0] snap_step;
+  logic [7:0]  entry_step;
   logic        unlock_above;
   logic        lock_below;
 
@@ -132,6 +149,7 @@ module eq_mode_ctrl #(
   assign trial_step = &trial_counter ? trial_counter : trial_counter + 16'd1;
   assign rde_step = &rde_counter ? rde_counter : rde_counter + 16'd1;
   assign snap_step = &snap_counter ? snap_counter : snap_counter + 16'd1;
+  assign entry_step = !lock_below ? 8'd0 : (&entry_counter ? entry_counter : entry_counter + 8'd1);
 
   // limit comparisons
   // The counters hold from the previous decision and the limits from the copy at E_n + 1, so
@@ -144,7 +162,9 @@ module eq_mode_ctrl #(
   logic trial_reach;
   logic rde_reach;
   logic snap_reach;
+  logic entry_reach;
   logic loss_reach;
+  logic qualified;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -160,10 +180,12 @@ module eq_mode_ctrl #(
       trial_reach <= 17'(trial_counter) + 17'd1 >= 17'(trial_limit_copy);
       rde_reach <= 17'(rde_counter) + 17'd1 >= 17'(rde_limit_copy);
       snap_reach <= 17'(snap_counter) + 17'd1 >= 17'(snap_interval_copy);
+      entry_reach <= 9'(entry_counter) + 9'd1 >= {1'b0, lock_hold_copy, 4'd0};
     end
   end
 
   assign loss_reach = unlock_above ? unlock_reach : unlock_free;
+  assign qualified = lock_below && entry_reach;
 
   // decision for symbol n, made once its statistics are in
   logic [1:0]  next_mode;
@@ -171,6 +193,14 @@ module eq_mode_ctrl #(
   logic [15:0] next_trial;
   logic [15:0] next_rde;
   logic [15:0] next_snap;
+  logic [7:0]  next_entry;
+  logic        next_level_phase;
+  logic [6:0]  next_level;
+  logic        next_restart;
+  logic        level_add;
+  logic        level_first;
+  logic        level_last;
+  logic        spike_load;
   logic        next_snap_pending;
   logic        next_snap_valid;
   logic        admit;
@@ -184,6 +214,14 @@ module eq_mode_ctrl #(
     next_trial = trial_counter;
     next_rde = rde_counter;
     next_snap = snap_counter;
+    next_entry = entry_counter;
+    next_level_phase = level_phase;
+    next_level = level_counter;
+    next_restart = level_restart;
+    level_add = 1'b0;
+    level_first = 1'b0;
+    level_last = 1'b0;
+    spike_load = 1'b0;
     next_snap_pending = snap_pending;
     next_snap_valid = snap_valid;
     admit = 1'b0;
@@ -193,10 +231,15 @@ module eq_mode_ctrl #(
 
     if (freeze_copy) begin
       rejected = restore_taken;
+      next_entry = 8'd0;
+      if (mode == MODE_BLIND && level_phase)
+        next_restart = 1'b1;
     end else if (restore_taken && !force_copy && snap_valid) begin
       action = ACTION_RESTORE;
       next_mode = MODE_TRIAL;
       next_trial = 16'd0;
+      next_entry = 8'd0;
+      next_restart = 1'b0;
     end else begin
       rejected = restore_taken;
       if (force_copy) begin
@@ -206,25 +249,58 @@ module eq_mode_ctrl #(
         next_trial = 16'd0;
         next_rde = 16'd0;
         next_snap = 16'd0;
+        next_entry = 8'd0;
+        next_level_phase = 1'b0;
+        next_restart = 1'b1;
+      end else if (level_restart && mode == MODE_BLIND) begin
+        action = ACTION_INIT;
+        next_restart = 1'b0;
+        next_level_phase = 1'b1;
+        next_level = 7'd0;
+        next_rde = 16'd0;
       end else begin
+        next_restart = 1'b0;
         case (mode)
           MODE_BLIND: begin
-            admit = 1'b1;
-            if (disp < rde_enter_copy) begin
+            if (level_phase) begin
+              next_level = level_counter + 7'd1;
+              level_add = level_counter >= LEVEL_FIRST && level_counter <= LEVEL_LAST;
+              level_first = level_counter == LEVEL_FIRST;
+              level_last = level_counter == LEVEL_LAST;
+              if (level_counter == LEVEL_INIT) begin
+                action = ACTION_INIT;
+                spike_load = 1'b1;
+                next_level_phase = 1'b0;
+              end
+            end else if (disp < rde_enter_copy) begin
+              admit = 1'b1;
               next_mode = MODE_RDE;
               next_rde = 16'd0;
+              next_entry = 8'd0;
+            end else if (rde_reach) begin
+              action = ACTION_INIT;
+              next_level_phase = 1'b1;
+              next_level = 7'd0;
+              next_rde = 16'd0;
+            end else begin
+              admit = 1'b1;
+              next_rde = rde_step;
             end
           end
 
           MODE_RDE: begin
             next_rde = rde_step;
-            if (lock_below) begin
+            next_entry = entry_step;
+            if (qualified) begin
               admit = 1'b1;
               next_mode = MODE_LOCK;
               next_snap_pending = 1'b1;
             end else if (disp > rde_exit_copy || rde_reach) begin
               action = ACTION_INIT;
               next_mode = MODE_BLIND;
+              next_level_phase = 1'b1;
+              next_level = 7'd0;
+              next_rde = 16'd0;
             end else begin
               admit = 1'b1;
             end
@@ -237,9 +313,13 @@ module eq_mode_ctrl #(
                 action = ACTION_RESTORE;
                 next_mode = MODE_TRIAL;
                 next_trial = 16'd0;
+                next_entry = 8'd0;
               end else begin
                 action = ACTION_INIT;
                 next_mode = MODE_BLIND;
+                next_level_phase = 1'b1;
+                next_level = 7'd0;
+                next_rde = 16'd0;
               end
             end else begin
               next_unlock = unlock_step;
@@ -261,12 +341,16 @@ module eq_mode_ctrl #(
 
           default: begin
             next_trial = trial_step;
-            if (lock_below) begin
+            next_entry = entry_step;
+            if (qualified) begin
               admit = 1'b1;
               next_mode = MODE_LOCK;
             end else if (trial_reach) begin
               action = ACTION_INIT;
               next_mode = MODE_BLIND;
+              next_level_phase = 1'b1;
+              next_level = 7'd0;
+              next_rde = 16'd0;
             end else begin
               admit = 1'b1;
             end
@@ -275,11 +359,13 @@ module eq_mode_ctrl #(
       end
     end
 
-    // the unlock count and a pending snapshot belong to LOCK
+    // the unlock count and a pending snapshot belong to LOCK, a level phase to BLIND
     if (next_mode != MODE_LOCK) begin
       next_unlock = 16'd0;
       next_snap_pending = 1'b0;
     end
+    if (next_mode != MODE_BLIND)
+      next_level_phase = 1'b0;
 
     if (skip_count != 6'd0)
       admit = 1'b0;
@@ -293,11 +379,19 @@ module eq_mode_ctrl #(
       trial_counter <= 16'd0;
       rde_counter <= 16'd0;
       snap_counter <= 16'd0;
+      entry_counter <= 8'd0;
+      level_phase <= 1'b1;
+      level_counter <= 7'd0;
+      level_restart <= 1'b0;
       snap_pending <= 1'b0;
       snap_valid <= 1'b0;
       dec_valid <= 1'b0;
       dec_admit <= 1'b0;
       dec_action <= ACTION_NONE;
+      dec_level_add <= 1'b0;
+      dec_level_first <= 1'b0;
+      dec_level_last <= 1'b0;
+      dec_spike_load <= 1'b0;
       ev_loss <= 1'b0;
       ev_restore_rejected <= 1'b0;
     end else begin
@@ -310,10 +404,18 @@ module eq_mode_ctrl #(
         trial_counter <= next_trial;
         rde_counter <= next_rde;
         snap_counter <= next_snap;
+        entry_counter <= next_entry;
+        level_phase <= next_level_phase;
+        level_counter <= next_level;
+        level_restart <= next_restart;
         snap_pending <= next_snap_pending;
         snap_valid <= next_snap_valid;
         dec_admit <= admit;
         dec_action <= action;
+        dec_level_add <= level_add;
+        dec_level_first <= level_first;
+        dec_level_last <= level_last;
+        dec_spike_load <= spike_load;
       end
     end
   end

@@ -8,8 +8,15 @@ module eq_modulus (
   input  logic        q_valid,
   input  logic [15:0] q,
   input  logic        dec_valid,
+  input  logic [1:0]  dec_action,
+  input  logic        dec_level_add,
+  input  logic        dec_level_first,
+  input  logic        dec_level_last,
+  input  logic        dec_spike_load,
 
   output logic [9:0]  scale,
+  output logic [14:0] init_spike,
+  output logic [2:0]  step_offset,
   output logic [15:0] st_power
 );
 
@@ -119,6 +126,129 @@ module eq_modulus (
       scale <= 10'd256;
     else if (symbol_valid && index == 6'd14)
       scale <= scale_next;
+  end
+
+  // level phase sum, q(n) held from E_n + 3 to the decision at E_n + 5
+  logic [15:0] q_held;
+  logic [15:0] p_nom_symbol;
+  logic [21:0] level_acc;
+  logic [21:0] level_sum;
+  logic        level_start;
+
+  always_ff @(posedge clk) begin
+    if (q_valid)
+      q_held <= q;
+    if (symbol_valid)
+      p_nom_symbol <= cfg_p_nom;
+  end
+
+  assign level_sum = (dec_level_first ? 22'd0 : level_acc) + 22'(q_held);
+  assign level_start = dec_valid && dec_level_last;
+
+  always_ff @(posedge clk) begin
+    if (dec_valid && dec_level_add)
+      level_acc <= level_sum;
+  end
+
+  // level gain g = sqrt(256 r), r = 256 * p_nom / L clipped to 64..1024
+  // Steps 21 to 11 divide as the scale divider does, steps 10 to 1 take the root a bit at a
+  // time into the divisor's register, where g stays until the next phase divides.
+  logic [4:0]  level_steps;
+  logic [23:0] rest;
+  logic [25:0] operand;
+  logic [9:0]  ratio_bits;
+  logic [26:0] level_trial;
+  logic        level_fits;
+  logic [10:0] level_ratio;
+  logic        level_dividing;
+  logic [18:0] radicand;
+  logic [18:0] root_bit;
+  logic [19:0] root_trial;
+  logic        root_fits;
+
+  assign level_trial = 27'(rest) - 27'(operand);
+  assign level_fits = level_trial[26:24] == 3'd0;
+  assign level_ratio = {ratio_bits, level_fits};
+  assign level_dividing = level_steps > 5'd10;
+
+  always_comb begin
+    if (level_ratio[10])
+      radicand = 19'd1024 << 8;
+    else if (level_ratio < 11'd64)
+      radicand = 19'd64 << 8;
+    else
+      radicand = 19'(level_ratio) << 8;
+  end
+
+  assign root_bit = 19'd1 << (2 * (level_steps - 5'd1));
+  assign root_trial = 20'(rest[18:0]) - (20'(operand[18:0]) + 20'(root_bit));
+  assign root_fits = !root_trial[19];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      level_steps <= 5'd0;
+    else if (level_start)
+      level_steps <= 5'd21;
+    else if (level_steps != 5'd0)
+      level_steps <= level_steps - 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (level_start) begin
+      rest <= {p_nom_symbol, 8'd0};
+      operand <= {(level_sum[21:6] == 16'd0 ? 16'd1 : level_sum[21:6]), 10'd0};
+    end else if (level_steps == 5'd11) begin
+      rest <= 24'(radicand);
+      operand <= 26'd0;
+    end else if (level_dividing) begin
+      if (level_fits)
+        rest <= level_trial[23:0];
+      operand <= operand >> 1;
+      ratio_bits <= level_ratio[9:0];
+    end else if (level_steps != 5'd0) begin
+      if (root_fits) begin
+        rest <= 24'(root_trial[18:0]);
+        operand <= 26'((operand[18:0] >> 1) + root_bit);
+      end else begin
+        operand <= 26'(operand[18:0] >> 1);
+      end
+    end
+  end
+
+  // The INIT that ends a level phase loads g and writes the spike 64 g, every other INIT
+  // writes the measurement spike. INITs are at least two symbols apart, so the value holds
+  // through each one's port B writes.
+  localparam logic [1:0] ACTION_INIT = 2'd3;
+  logic [9:0] gain;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gain <= 10'd256;
+      init_spike <= 15'd16384;
+    end else if (dec_valid && dec_action == ACTION_INIT) begin
+      if (dec_spike_load) begin
+        gain <= operand[9:0];
+        init_spike <= operand[9] ? 15'h7fff : {operand[8:0], 6'd0};
+      end else begin
+        init_spike <= 15'd16384;
+      end
+    end
+  end
+
+  // step shift for the level, 2 log2(256 / g) rounded
+  always_ff @(posedge clk) begin
+    if (reset)
+      step_offset <= 3'd0;
+    else if (gain >= 10'd431)
+      step_offset <= 3'h6;
+    else if (gain >= 10'd305)
+      step_offset <= 3'h7;
+    else if (gain >= 10'd216)
+      step_offset <= 3'd0;
+    else if (gain >= 10'd153)
+      step_offset <= 3'd1;
+    else
+      step_offset <= 3'd2;
   end
 
   // status, E_n + 6

@@ -34,6 +34,7 @@ module eq_reg_bank #(
   output logic [15:0] cfg_rde_enter,
   output logic [15:0] cfg_rde_exit,
   output logic [11:0] cfg_lock_enter,
+  output logic [3:0]  cfg_lock_hold,
   output logic [11:0] cfg_unlock_level,
   output logic [15:0] cfg_unlock_count,
   output logic [15:0] cfg_trial_limit,
@@ -90,12 +91,12 @@ module eq_reg_bank #(
 
   localparam logic [31:0] CTRL_BITS = 32'h0000_001F;
   localparam logic [31:0] STEP_BITS = 32'h1F1F_1F1F;
-  localparam logic [31:0] LEVELS_BITS = 32'h0FFF_0FFF;
+  localparam logic [31:0] LEVELS_BITS = 32'h0FFF_FFFF;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0010;
   localparam logic [31:0] STEP_RESET = 32'h080B_0E10;
   localparam logic [31:0] DISP_RESET = 32'h1000_07D0;
-  localparam logic [31:0] LEVELS_RESET = 32'h0030_0024;
+  localparam logic [31:0] LEVELS_RESET = 32'h0030_4024;
   localparam logic [31:0] COUNTS_RESET = 32'h0200_0100;
   localparam logic [31:0] LIMITS_RESET = 32'h1000_4000;
   localparam logic [31:0] MODULUS_RESET = 32'h0AA8_0EE8;
@@ -345,6 +346,7 @@ module eq_reg_bank #(
   assign cfg_rde_enter = disp[15:0];
   assign cfg_rde_exit = disp[31:16];
   assign cfg_lock_enter = levels[11:0];
+  assign cfg_lock_hold = levels[15:12];
   assign cfg_unlock_level = levels[27:16];
   assign cfg_unlock_count = counts[15:0];
   assign cfg_trial_limit = counts[31:16];

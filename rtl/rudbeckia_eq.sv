@@ -86,6 +86,7 @@ module rudbeckia_eq #(
   logic [15:0] cfg_rde_enter;
   logic [15:0] cfg_rde_exit;
   logic [11:0] cfg_lock_enter;
+  logic [3:0]  cfg_lock_hold;
   logic [11:0] cfg_unlock_level;
   logic [15:0] cfg_unlock_count;
   logic [15:0] cfg_trial_limit;
@@ -175,6 +176,7 @@ module rudbeckia_eq #(
     .cfg_rde_enter(cfg_rde_enter),
     .cfg_rde_exit(cfg_rde_exit),
     .cfg_lock_enter(cfg_lock_enter),
+    .cfg_lock_hold(cfg_lock_hold),
     .cfg_unlock_level(cfg_unlock_level),
     .cfg_unlock_count(cfg_unlock_count),
     .cfg_trial_limit(cfg_trial_limit),
@@ -278,6 +280,8 @@ module rudbeckia_eq #(
   logic [13:0] bc_err_i;
   logic [13:0] bc_err_q;
   logic [4:0]  bc_mu;
+  logic [14:0] init_spike;
+  logic [2:0]  step_offset;
   logic        bc_dfe;
 
   // lanes, lane l + 1 one clock behind lane l
@@ -324,6 +328,7 @@ module rudbeckia_eq #(
       .bc_err_i(bc_err_i),
       .bc_err_q(bc_err_q),
       .bc_mu(bc_mu),
+      .init_spike(init_spike),
       .win_req(win_req),
       .win_lane(win_lane),
       .win_word(win_word),
@@ -388,6 +393,10 @@ module rudbeckia_eq #(
   logic        dec_valid;
   logic        dec_admit;
   logic [1:0]  dec_action;
+  logic        dec_level_add;
+  logic        dec_level_first;
+  logic        dec_level_last;
+  logic        dec_spike_load;
 
   eq_error_gen error_gen (
     .clk(clk),
@@ -398,12 +407,12 @@ module rudbeckia_eq #(
     .symbol_hard_i(symbol_hard_i),
     .symbol_hard_q(symbol_hard_q),
     .symbol_mode(symbol_mode),
-    .cfg_freeze(cfg_freeze),
     .cfg_force(cfg_force),
     .cfg_force_mode(cfg_force_mode),
     .cfg_mu_cma(cfg_mu_cma),
     .cfg_mu_rde(cfg_mu_rde),
     .cfg_mu_dd(cfg_mu_dd),
+    .step_offset(step_offset),
     .cfg_modulus(cfg_modulus),
     .scale(scale),
     .dec_valid(dec_valid),
@@ -432,7 +441,14 @@ module rudbeckia_eq #(
     .q_valid(q_valid),
     .q(q),
     .dec_valid(dec_valid),
+    .dec_action(dec_action),
+    .dec_level_add(dec_level_add),
+    .dec_level_first(dec_level_first),
+    .dec_level_last(dec_level_last),
+    .dec_spike_load(dec_spike_load),
     .scale(scale),
+    .init_spike(init_spike),
+    .step_offset(step_offset),
     .st_power(st_power)
   );
 
@@ -449,6 +465,7 @@ module rudbeckia_eq #(
     .cfg_rde_enter(cfg_rde_enter),
     .cfg_rde_exit(cfg_rde_exit),
     .cfg_lock_enter(cfg_lock_enter),
+    .cfg_lock_hold(cfg_lock_hold),
     .cfg_unlock_level(cfg_unlock_level),
     .cfg_unlock_count(cfg_unlock_count),
     .cfg_trial_limit(cfg_trial_limit),
@@ -462,6 +479,10 @@ module rudbeckia_eq #(
     .dec_valid(dec_valid),
     .dec_admit(dec_admit),
     .dec_action(dec_action),
+    .dec_level_add(dec_level_add),
+    .dec_level_first(dec_level_first),
+    .dec_level_last(dec_level_last),
+    .dec_spike_load(dec_spike_load),
     .ev_loss(ev_loss),
     .ev_restore_rejected(ev_restore_rejected),
     .status_lock(status_lock),

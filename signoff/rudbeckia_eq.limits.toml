@@ -77,3 +77,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_clocks_per_symbol"
 max = 6.0
+
+# outline frozen with the RTL: 3,886.08 x 971.46 um (4:1, 50% by the starting definition);
+# the reduced outline keeps the width and gives up height, so it lies below this too
+[[goal]]
+figure = "die_area_um2"
+max = 3776000

@@ -18,6 +18,15 @@ module rudbeckia_eq_tb;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int FAR_PAST = -1000000;
   localparam logic [11:0] MSE_RESET = 12'hfff;
+  localparam int LOCK_WITHIN = 10000;
+  localparam int SETTLE_SYMBOLS = 1000;
+  localparam int SETTLED_MSE = 16;
+  localparam int LOCK_ENTER = 36;
+  localparam int LOCK_RUN = 64;
+  localparam int DIP_SHORTEST = 8;
+  localparam logic [1:0] MODE_RDE = 2'd1;
+  localparam logic [1:0] MODE_LOCK = 2'd2;
+  localparam logic [1:0] MODE_TRIAL = 2'd3;
 
   // ports
   logic clk = 1'b0;
@@ -216,10 +225,35 @@ module rudbeckia_eq_tb;
     for (int index = 0; index < operation_count; index++)
       next_start[index] = index + 1 < operation_count ? operation_start(index + 1) : NEVER;
 
+    select_limits();
     end_cycle = stimulus_count + TAIL_CYCLES;
     watchdog_cycles = end_cycle + WATCHDOG_MARGIN;
     $display("case %s: %0d stimulus cycles, %0d expected symbols, %0d AXI operations", test_name, stimulus_count,
              expected_count, operation_count);
+  endtask
+
+  // limits of the specification that some runs check without the model
+  bit check_acquisition = 1'b0;
+  bit check_entry = 1'b0;
+  int dip_first = -1;
+  int dip_last = -1;
+
+  task automatic select_limits;
+    case (test_name)
+      "workload", "acquire_low", "acquire_high": begin
+        check_acquisition = 1'b1;
+        check_entry = 1'b1;
+      end
+      "loss_restore", "loss_blind", "rde_fade", "jitter":
+        check_entry = 1'b1;
+      // the generator holds the same window
+      "lock_dip": begin
+        check_entry = 1'b1;
+        dip_first = 395;
+        dip_last = 664;
+      end
+      default: ;
+    endcase
   endtask
 
   initial begin : watchdog
@@ -243,6 +277,15 @@ module rudbeckia_eq_tb;
   int expected_index = 0;
   int steady_start_cycle = 0;
   int figure_last_cycle = 0;
+
+  // symbols since the core's reset, as the limit checks count them
+  int symbol_number = 0;
+  logic [1:0] previous_mode = '0;
+  int below_run = 0;
+  int first_lock_symbol = -1;
+  int settled_mse = -1;
+  int dip_run = 0;
+  int dip_longest = 0;
 
   task automatic compare_field(string field, int expected_value, int seen_value);
     if (expected_value != seen_value)
@@ -274,6 +317,43 @@ module rudbeckia_eq_tb;
     expected_index++;
   endtask
 
+  // below_run counts the decisions of RDE or TRIAL in a row with an MSE below lock_enter, as the
+  // entry counter does; status_mse and the previous symbol's mode belong to the same decision
+  task automatic judge_symbol;
+    bit counted;
+    bit adapting;
+
+    if (stopped)
+      return;
+    adapting = symbol_number > 0 && (previous_mode == MODE_RDE || previous_mode == MODE_TRIAL);
+    counted = adapting && int'(status_mse) < LOCK_ENTER;
+    below_run = counted ? below_run + 1 : 0;
+    if (check_entry && adapting && (symbol_mode == MODE_LOCK) != (below_run >= LOCK_RUN))
+      fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %s seen %0d (%0d decisions in a row below lock_enter %0d)",
+                         cycle, symbol_number, below_run >= LOCK_RUN ? "2" : "other than 2", symbol_mode, below_run,
+                         LOCK_ENTER));
+
+    if (symbol_lock && first_lock_symbol < 0)
+      first_lock_symbol = symbol_number;
+    if (first_lock_symbol >= 0 && symbol_number == first_lock_symbol + SETTLE_SYMBOLS + 1)
+      settled_mse = int'(status_mse);
+
+    if (symbol_number >= dip_first && symbol_number <= dip_last) begin
+      if (symbol_lock)
+        fail_now($sformatf("cycle %0d symbol %0d field symbol_lock expected 0 seen 1 (inside the dip, symbols %0d to %0d)",
+                           cycle, symbol_number, dip_first, dip_last));
+      if (symbol_mode != MODE_RDE)
+        fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %0d seen %0d (inside the dip, symbols %0d to %0d)",
+                           cycle, symbol_number, MODE_RDE, symbol_mode, dip_first, dip_last));
+      dip_run = int'(status_mse) < LOCK_ENTER ? dip_run + 1 : 0;
+      if (dip_run > dip_longest)
+        dip_longest = dip_run;
+    end
+
+    previous_mode = symbol_mode;
+    symbol_number++;
+  endtask
+
   task automatic check_core;
     bit acting;
     logic [36:0] symbol_now;
@@ -286,6 +366,10 @@ module rudbeckia_eq_tb;
       core_released = 1'b0;
       last_symbol_cycle = FAR_PAST;
       earlier_symbol_cycle = FAR_PAST;
+      symbol_number = 0;
+      below_run = 0;
+      first_lock_symbol = -1;
+      settled_mse = -1;
     end else if (core_known && !core_released) begin
       core_released = 1'b1;
       core_edge_zero = cycle;
@@ -325,6 +409,7 @@ module rudbeckia_eq_tb;
       else fail_now($sformatf("cycle %0d: symbol_valid %0d clocks after the previous one", cycle,
                               cycle - last_symbol_cycle));
       compare_symbol();
+      judge_symbol();
       earlier_symbol_cycle = last_symbol_cycle;
       last_symbol_cycle = cycle;
       if (symbols_seen == STEADY_FROM)
@@ -697,6 +782,41 @@ module rudbeckia_eq_tb;
       end
       clocks_per_symbol = real'(figure_last_cycle - steady_start_cycle) / real'(symbols_seen - 1 - STEADY_FROM);
       $display("FIGURE clocks_per_symbol %0.3f", clocks_per_symbol);
+    end
+    if (check_acquisition) begin
+      if (first_lock_symbol < 0) begin
+        fail_now($sformatf("no symbol in LOCK after %0d symbols", symbol_number));
+        return;
+      end
+      $display("FIGURE lock_symbols %0d", first_lock_symbol + 1);
+      if (first_lock_symbol + 1 > LOCK_WITHIN) begin
+        fail_now($sformatf("first symbol in LOCK is symbol %0d, not within %0d symbols of reset", first_lock_symbol,
+                           LOCK_WITHIN));
+        return;
+      end
+      if (settled_mse < 0) begin
+        fail_now($sformatf("%0d symbols after LOCK, too few to judge the MSE %0d symbols on",
+                           symbol_number - first_lock_symbol, SETTLE_SYMBOLS));
+        return;
+      end
+      $display("FIGURE settled_mse %0d", settled_mse);
+      if (settled_mse >= SETTLED_MSE) begin
+        fail_now($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
+                           first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
+        return;
+      end
+    end
+    if (dip_first >= 0) begin
+      $display("FIGURE dip_symbols %0d", dip_longest);
+      if (dip_longest < DIP_SHORTEST || dip_longest >= LOCK_RUN) begin
+        fail_now($sformatf("MSE below lock_enter for at most %0d symbols in a row in symbols %0d to %0d, not %0d to %0d",
+                           dip_longest, dip_first, dip_last, DIP_SHORTEST, LOCK_RUN - 1));
+        return;
+      end
+      if (first_lock_symbol <= dip_last) begin
+        fail_now($sformatf("no LOCK after the dip (first symbol in LOCK %0d)", first_lock_symbol));
+        return;
+      end
     end
     if (mismatches > 0) begin
       fail_now($sformatf("%0d AXI mismatches, the first: %s", mismatches, first_mismatch));
