@@ -384,6 +384,23 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - ``acquire_low``, ``acquire_high``, model tests
        ``test_acquisition_by_input_level`` (nominal, 6 dB below and 3 dB
        above, with and without idle slots), ``test_level_phase_sets_the_spike``
+   * - P24
+     - An ECO round's buffer move stops with RSZ-0074 ("found route to 1
+       pins, expected 2") on a two-pin net whose pins lie in one global
+       routing cell of 7.2 um, such as a placement buffer 2.4 um from the
+       gate that it drives (``net28562`` on the reduced outline of runs 21
+       to 23). Such a net has no global route segment, and the move builds
+       its tree from the global routes. The reduced outline has 16,064
+       such nets.
+     - medium
+     - None in the flow. The round was run on that database with the
+       unbuffer move left out (same stop), with the incremental global
+       route closed before repair (same stop), with no global route open
+       (a crash in the router's callback as the first cell is resized) and
+       with those nets marked dont_touch (ODB-0373, as a move connects a pin
+       to one of them). Every round after the first therefore sizes and
+       swaps pins only, and so does the reduced outline's first round.
+     - run 24 (probes on the databases of run 23)
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a

@@ -63,8 +63,8 @@ Outline and pins
      - 3,886.08 x 971.46
      - 3,855.36 x 963.90 at (15.36, 3.78)
    * - reduced
-     - 3,886.08 x 869.40
-     - 3,855.36 x 861.84 at (15.36, 3.78)
+     - 3,886.08 x 884.52
+     - 3,855.36 x 876.96 at (15.36, 3.78)
 
 Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
 south edges. Their positions are tabulated in the section Pins of the

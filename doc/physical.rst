@@ -31,47 +31,46 @@ logic and electrical repair (fanout, slew and capacitance) 32%. Another 6% is
 left for the clock tree and timing repair.
 
 The first outline (3,826.08 x 956.34 um, runs 02 to 17) was sized on the
-first synthesis of run 02. Since run 15, synthesis maps the registers before
-it optimizes and keeps 222 flip-flops that it used to merge or drop, and the
-symbol counter has a carry register of its own. By the same definition that
-netlist came to 51.6% on the first outline, more than the one point that
-``scripts/check_floorplan.py`` allows, so from run 18 the outline is sized
-again on it.
+first synthesis of run 02. From run 18 the outline was sized again on the
+netlist of runs 15 to 18 (821,773 um2 of logic and 6,101 flip-flops), which
+came to 49.99% of the core below. That outline was frozen with the RTL, and
+the locked limits hold the die to at most 3,776,000 um2. The RTL revision
+with the level phase adds the level sum, its divider and square root and the
+lock entry counter, and the outline stays as it was.
 
-.. list-table:: Outline derivation, netlist of runs 15 to 18
+.. list-table:: Utilization by the starting definition, netlist of run 24 (``scripts/check_floorplan.py``)
    :header-rows: 1
 
    * - Item
      - Area (um2)
    * - synthesized logic, without buffers and ties
-     - 821,773
-   * - scan swap, 6,101 flops at +14.52 um2 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``)
-     - 88,557
+     - 843,193
+   * - scan swap, 6,287 flops at +14.52 um2 (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``)
+     - 91,257
    * - ties, repair and clock tree, 45% of the synthesized logic
-     - 369,798
+     - 379,437
    * - six SRAMs of 702.83 x 136.97 um
      - 577,600
    * - total
-     - 1,857,727
-   * - core area for 50%
-     - 3,715,454
+     - 1,891,487
 
 The core is 3,855.36 x 963.90 um (8,032 sites of 0.48 um, 255 rows of 3.78
-um), 3,716,181 um2, which puts the total at 49.99%. The die adds 15.36 um on
-the west and east sides and 3.78 um on the north and south sides, so it is
-3,886.08 x 971.46 um (3,775,151 um2). The core therefore starts at
-(15.36, 3.78) um, and every x below is measured from the die's west edge and
-every y from its south edge.
+um), 3,716,181 um2, which puts the total at 50.90%, within the one point that
+``scripts/check_floorplan.py`` allows. The die adds 15.36 um on the west and
+east sides and 3.78 um on the north and south sides, so it is 3,886.08 x
+971.46 um (3,775,151 um2). The core therefore starts at (15.36, 3.78) um, and
+every x below is measured from the die's west edge and every y from its south
+edge.
 
 For the reduced outline the same total must come to 56%. At the same width
-this needs 3,317,370 um2 of core, or 860.46 um of height. The reduced core
-has 228 rows (861.84 um), which puts the total at 55.91%, the nearest of any
-whole number of rows (227 rows give 56.16%). The north edge is therefore
-102.06 um (27 rows) lower, and the reduced die is 3,886.08 x 869.40 um
-(3,378,558 um2). The tap row moves down with the north edge, and the history
-row, the lanes' x positions, the keep-outs and the regions' x ranges stay as
-they are (``flow/reduced.mk``).
-
+this needs 3,377,655 um2 of core, or 876.10 um of height. The reduced core
+has 232 rows (876.96 um), which puts the total at 55.94%, the nearest of any
+whole number of rows (231 rows give 56.19%). The north edge is therefore
+86.94 um (23 rows) lower, and the reduced die is 3,886.08 x 884.52 um
+(3,437,316 um2). The first netlist came to 55.91% in 228 rows (runs 21 to
+23). The tap row moves down with the north edge, and the history row, the
+lanes' x positions, the keep-outs and the regions' x ranges stay as they are
+(``flow/reduced.mk``).
 
 Macros
 ------

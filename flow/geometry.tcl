@@ -58,7 +58,7 @@ set band_yh [expr {$core_yh - $sram_height}]
 set east_xl [expr {[lane_x [expr {$lanes - 1}]] + $sram_width}]
 
 # The reduced outline holds this netlist at 56% in place of 50%, so its north edge comes down by
-# about 11% of the core height (105 um). West and east pins stay below its tap row with 45 um to
+# about 9% of the core height (87 um). West and east pins stay below its tap row with 63 um to
 # spare, and both outlines place them from the base outline's core.
 set base_core_yh [lindex $::env(BASE_CORE_AREA) 3]
 set reduced_band_yh [expr {$base_core_yh - $sram_height - 150.0}]

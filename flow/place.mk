@@ -1,5 +1,10 @@
 # placement
-export PLACE_DENSITY = 0.55
+# The first placement, with the unit regions, diverges once the regions have finished (overflow
+# 0.19, wirelength up 81% in ten iterations). At 0.55 the netlist of the level phase never
+# recovered and ran to the iteration limit at four times the wirelength, -0.56 to -0.73 ns after
+# placement repair with the resizer's changes dropped or smaller steps; at 0.60 the placer went
+# back to its snapshot at overflow 0.125, as run 20 did at 0.55, and reached -0.26 ns (run 24).
+export PLACE_DENSITY = 0.60
 # The routability mode diverged here and stopped at 19% overflow, which legalization then moved
 # cells up to 200 um to clear. Without it the placer converges to 10%.
 export GPL_ROUTABILITY_DRIVEN = 0

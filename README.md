@@ -16,32 +16,31 @@ and south pin and the x positions of the north pins.
 
 ![routed layout, run 20, variant r20_eco4](runs/layout.png)
 
-**Status: both revisions signed off by `signoff run` (SIGNOFF PASS, runs 20
-and 21), with the project's own checks passing.** The base outline is routed,
-repaired in four ECO rounds and judged by a whole `signoff run` (run 20,
-variant `r20_eco4`, rebuilt by `make` from the committed files on an empty
-build folder): setup with 0.079 ns to spare at the slow corner, hold with
+**Status: the RTL has reopened, and the new netlist is not yet signed off.
+The last signed-off commit is 7c8fbdf: both revisions passed `signoff run`
+(SIGNOFF PASS) with the project's own checks in runs 20 to 23, and the
+tables below give its figures.** The RTL now measures the input level before
+it adapts and sets the initial spike and the step size from it, so that the
+block acquires from 6 dB below to 3 dB above nominal (design review P23),
+and it enters LOCK only after 64 symbols in a row below `lock_enter` (P5).
+The model's tests by input level and the bench runs `acquire_low`,
+`acquire_high` and `lock_dip` pass, with every other bench run, coverage and
+the mutants. The new netlist comes to 63,384 logic cells (6,287 flip-flops)
+and 50.90% of the frozen base outline by the starting definition; the
+reduced outline is derived again for it at 232 rows, 55.94% (run 24).
+
+The previous revision, commit 7c8fbdf: the base outline is routed, repaired
+in four ECO rounds and judged by a whole `signoff run` (run 20, variant
+`r20_eco4`): setup with 0.079 ns to spare at the slow corner, hold with
 0.041 ns at the fast one. The reduced outline re-implements the same netlist
 from the floorplan on in a core 102.06 um lower, at 55.91% by the starting
-definition, and is repaired in five ECO rounds (run 21, variant `r21_eco5`,
-`signoff/rudbeckia_eq_reduced.toml`): setup +0.135 ns, hold +0.035 ns. Its
-west, east and south pins are exactly those of the base outline, and its
-north pins keep their order and x positions (`scripts/compare_pins.py`).
-Runs 22 and 23 rebuilt both revisions from fresh clones with an empty build
-folder, `make signoff` and `make signoff OUTLINE=reduced` each in one piece
-and side by side on seven threads, run 23 with the strict antenna check
-inside `make signoff`: every routed database and ECO round came out byte
-for byte as in runs 20 and 21, and both whole runs passed again.
+definition, and is repaired in five ECO rounds (run 21, variant `r21_eco5`):
+setup +0.135 ns, hold +0.035 ns. Its west, east and south pins are exactly
+those of the base outline, and its north pins keep their order and x
+positions (`scripts/compare_pins.py`). Runs 22 and 23 rebuilt both revisions
+from fresh clones with an empty build folder and gave the same databases.
 DRC passes with the kit's main rules; the extra rule decks are left out, as a
-release run leaves them out over 10,000 cells. `runs/signoff.csv` holds the
-figures of runs 20 and 21 for the `record` check. Two misses of the
-project's own acquisition runs stand in `signoff/pending` with their
-figures, and as expected failures among the model's tests. Their cause is
-known (design review P23), and a fix needs an RTL change and a new closure
-of both outlines. The RTL was frozen at commit 060f435; one change has followed, the
-registered carry of the symbol counter in `eq_events` (commit 3db2ceb), made
-for run 11's worst path. The base outline was sized again at run 18 on the
-netlist that synthesis has given since run 15.
+release run leaves them out over 10,000 cells.
 
 ## Targets and results
 
@@ -92,7 +91,8 @@ area. Since run 15 synthesis keeps every register of the RTL, which adds
 | DRC | passes with the main rules (runs 20 and 21); the extra rule decks are not run |
 | LVS, antenna, IR | pass (runs 20 to 22; LVS with the SRAM as a black box) |
 | antenna, strict deck | the project's stricter copy of the kit's deck (`make antenna_strict`) finds nothing on the base outline, and on the reduced outline one net, `sample_valid` from its west pin to a hold buffer 106 um in, at a cumulative ratio of 201.4 against the rule's 200, within the allowance of 220 (runs 22 and 23) |
-| other | acquisition at 6 dB below nominal does not lock, and at 3 dB above it locks late (model and RTL agree; listed misses `acquire_low_lock` and `acquire_high_mse`). The cause is the T/2 taps' response above the signal band, which keeps the start gain (design review P23); ECO rounds after the first size and swap pins only, since buffer insertion and removal crashed on an ECO's own result (run 17), and on the reduced outline the first round does the same (run 21) |
+| closure | the netlist of the level phase is not yet taken through both outlines to sign-off; the tables give commit 7c8fbdf |
+| other | ECO rounds after the first size and swap pins only, and on the reduced outline the first round too: the buffer move stops with RSZ-0074 on a two-pin net whose pins lie in one global-routing cell, a fault of the tool that no change of the round's order removed (runs 17, 21 and 24) |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
