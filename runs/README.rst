@@ -6,9 +6,10 @@ Up to run 07, slack is taken with ideal clocks and placement parasitics,
 setup at the slow corner and hold at the fast one, with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
 after the clock tree with placement parasitics, and runs 09 and 11 and later give
-sign-off's slack with extracted parasitics, except run 13, which gives placement
-slack. Overflow is the global placer's final
-overflow up to run 07 and the global router's after it. DRC is the router's
+sign-off's slack with extracted parasitics, except runs 13 and 24, which give
+placement slack. Overflow is the global placer's final
+overflow up to run 07 and in run 24, which stopped at placement, and the
+global router's otherwise. DRC is the router's
 count of violations. Area is cells and macros, and utilization is over the
 core.
 
@@ -276,3 +277,21 @@ core.
      - 0
      - 0
      - 1,832,400 (55.1%)
+   * - :doc:`run-24` (``t24d``)
+     - 3
+     - placement with timing repair, level phase netlist, density 0.60
+     - -0.26
+     - -2.24
+     - +0.01
+     - 0.0996
+     - not routed
+     - 1,748,715 (47.1%)
+   * - :doc:`run-24` (``t24a`` to ``t24c``)
+     - 3
+     - the same, density 0.55 with other placer settings
+     - -0.44 to -0.73
+     - -12.6 to -31.3
+     - not taken
+     - not taken
+     - not routed
+     - not taken
