@@ -124,19 +124,19 @@ eco4: $(ECO4_RESULTS)/6_final.gds
 eco5: $(ECO5_RESULTS)/6_final.gds
 
 # the variant that sign-off judges and the hand-off takes
-FINAL_VARIANT_base = $(ECO4_VARIANT)
+FINAL_VARIANT_base = $(ECO5_VARIANT)
 FINAL_VARIANT_reduced = $(ECO5_VARIANT)
 FINAL_VARIANT = $(FINAL_VARIANT_$(OUTLINE))
 FINAL_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FINAL_VARIANT)
 
 # start database, variant, parasitics, move sequence, rounds of useful skew, input slew of the
-# repeaters to move (ns), largest lead of an sram clock pin (ns)
+# repeaters to move (ns), largest lead of an sram clock pin (ns), margin of the sram output loads (%)
 define eco_round
 	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
 	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
-	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_SRAM_LEAD_MAX=$(7) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_SRAM_LEAD_MAX=$(7) ECO_SRAM_PINS=$(8) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
@@ -172,13 +172,17 @@ $(ECO4_RESULTS)/5_route.odb: $(ECO3_RESULTS)/6_final.gds $(call stamp,eco4,flow/
   constraints/func.sdc $(ECO4_PARASITICS)/slow_1p08V_125C.spef $(ECO4_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO3_RESULTS)/5_route.odb,$(ECO4_VARIANT),$(ECO4_PARASITICS),sizeup$(comma)swap,,0.3)
 
-# The fifth round, on the reduced outline only, gives each sram clock pin that leads the core
-# clock's registers by more than 0.75 ns a buffer of its own (flow/eco_sram_clock.tcl), then sizes
-# and swaps pins. After the fourth round one pin led by 0.813 ns, more than the 0.8 ns that the
-# clock report allows (run 21).
+# The fifth round works on the srams' pins, then sizes and swaps pins. Each sram clock pin that
+# leads the core clock's registers by more than 0.75 ns gets a buffer of its own
+# (flow/eco_sram_clock.tcl): on the reduced outline one pin led by 0.813 ns after the fourth round,
+# more than the 0.8 ns that the clock report allows (run 21). Each gate that forces an sram enable
+# off in test mode gets test_mode through a buffer, and each sram output loaded within 5% of its
+# limit a buffer at the pin (flow/eco_sram_pins.tcl): both outlines broke the srams' slew limit on
+# enables, and the base outline their load limit on one output (run 25).
 $(ECO5_RESULTS)/5_route.odb: $(ECO4_RESULTS)/6_final.gds $(call stamp,eco5,flow/eco.tcl flow/eco_sram_clock.tcl \
-  constraints/func.sdc $(ECO5_PARASITICS)/slow_1p08V_125C.spef $(ECO5_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(ECO4_RESULTS)/5_route.odb,$(ECO5_VARIANT),$(ECO5_PARASITICS),sizeup$(comma)swap,,,0.75)
+  flow/eco_sram_pins.tcl constraints/func.sdc $(ECO5_PARASITICS)/slow_1p08V_125C.spef \
+  $(ECO5_PARASITICS)/fast_1p32V_m40C.spef)
+	$(call eco_round,$(ECO4_RESULTS)/5_route.odb,$(ECO5_VARIANT),$(ECO5_PARASITICS),sizeup$(comma)swap,,,0.75,5)
 
 # the finishing steps of each round's variant
 define eco_finish
@@ -251,15 +255,16 @@ clock_report:
 	done
 
 # the whole sign-off from a clean checkout
-# The routed design is extracted by the sign-off command, and four ECO rounds repair it, each on
-# sign-off's parasitics of its start, five on the reduced outline. The whole run and the project's
-# own checks then judge the last round's variant, and the hand-off views are written from it.
+# The routed design is extracted by the sign-off command, and five ECO rounds repair it, each on
+# sign-off's parasitics of its start. The hand-off views of the last
+# round's variant are written before the whole run, so that it compares the committed views with
+# them, and the whole run and the project's own checks then judge that variant.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
 ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
 ECO3_OUT = build/signoff/eco3_$(FLOW_VARIANT)
 ECO4_OUT = build/signoff/eco4_$(FLOW_VARIANT)
-REDUCED = $(filter reduced,$(OUTLINE))
+FINAL_OUT = build/signoff/final_$(FLOW_VARIANT)
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS =
 signoff: finish
@@ -273,17 +278,18 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
 	$(MAKE) --no-print-directory eco4 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
 	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics ECO4_PARASITICS=$(ECO3_OUT)/parasitics
-	$(if $(REDUCED),signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO4_VARIANT) --out $(ECO4_OUT))
-	$(if $(REDUCED),$(MAKE) --no-print-directory eco5 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO4_VARIANT) --out $(ECO4_OUT)
+	$(MAKE) --no-print-directory eco5 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics \
 	  ECO2_PARASITICS=$(ECO_OUT)/parasitics ECO3_PARASITICS=$(ECO2_OUT)/parasitics \
-	  ECO4_PARASITICS=$(ECO3_OUT)/parasitics ECO5_PARASITICS=$(ECO4_OUT)/parasitics)
+	  ECO4_PARASITICS=$(ECO3_OUT)/parasitics ECO5_PARASITICS=$(ECO4_OUT)/parasitics
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FINAL_VARIANT) --out $(FINAL_OUT)
+	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(FINAL_OUT)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory scan_sim FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory antenna_strict FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
-	  $(MAKE) --no-print-directory handoff || status=1; \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid
@@ -303,15 +309,17 @@ floorplan_check:
 	python3 scripts/check_floorplan.py build/floorplan_check/$(FLOW_VARIANT).def $(FLOORPLAN_CHECK_$(OUTLINE)) \
 	  --synth-stat build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/synth_stat.txt
 
-PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco4/6_final.def
+PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco5/6_final.def
 compare_pins:
 	mkdir -p $(HANDOFF)
-	python3 scripts/compare_pins.py $(PINS_BASE) $(FINAL_RESULTS)/6_final.def | tee $(HANDOFF)/pin_comparison.txt; \
+	{ echo "generated by make compare_pins OUTLINE=reduced (scripts/compare_pins.py)"; \
+	  python3 scripts/compare_pins.py $(PINS_BASE) $(FINAL_RESULTS)/6_final.def; } | tee $(HANDOFF)/pin_comparison.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # hand-off views of the signed-off variant: GDS, abstract, netlists, the sign-off run's SPEF, a
 # timing model for each corner and the constraints by mode
 HANDOFF = build/handoff/$(SIGNOFF_NAME_$(OUTLINE))
+HANDOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
 STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 CORNER_LIBS_slow_1p08V_125C = $(STDCELL_LIBS)_slow_1p08V_125C.lib $(SRAM_LIBS)_slow_1p08V_125C.lib
@@ -319,7 +327,7 @@ CORNER_LIBS_typ_1p20V_25C = $(STDCELL_LIBS)_typ_1p20V_25C.lib $(SRAM_LIBS)_typ_1
 CORNER_LIBS_fast_1p32V_m40C = $(STDCELL_LIBS)_fast_1p32V_m40C.lib $(SRAM_LIBS)_fast_1p32V_m55C.lib
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 define timing_model
-cp $(SIGNOFF_OUT)/parasitics/$(1).spef $(HANDOFF)/rudbeckia_eq_$(1).spef
+cp $(HANDOFF_PARASITICS)/$(1).spef $(HANDOFF)/rudbeckia_eq_$(1).spef
 	FINAL_DB=$(FINAL_RESULTS)/6_final.odb VIEWS=$(HANDOFF) CORNER=$(1) MODEL_SDC=constraints/model.sdc \
 	  CORNER_SPEF=$(HANDOFF)/rudbeckia_eq_$(1).spef CORNER_LIBS="$(CORNER_LIBS_$(1))" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/write_timing_model.tcl \
@@ -329,6 +337,7 @@ endef
 handoff:
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/rudbeckia_eq.gds
+	cp $(RESULTS)/1_synth.v $(HANDOFF)/rudbeckia_eq.synth.v
 	FINAL_DB=$(FINAL_RESULTS)/6_final.odb VIEWS=$(HANDOFF) openroad -exit -no_init flow/write_abstract.tcl \
 	  > $(HANDOFF)/write_abstract.log 2>&1 || { tail -3 $(HANDOFF)/write_abstract.log; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS),$(call timing_model,$(corner)))

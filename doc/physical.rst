@@ -30,13 +30,11 @@ run 01, the four-lane netlist, where tie cells added 6.6% of the synthesized
 logic and electrical repair (fanout, slew and capacitance) 32%. Another 6% is
 left for the clock tree and timing repair.
 
-The first outline (3,826.08 x 956.34 um, runs 02 to 17) was sized on the
-first synthesis of run 02. From run 18 the outline was sized again on the
-netlist of runs 15 to 18 (821,773 um2 of logic and 6,101 flip-flops), which
-came to 49.99% of the core below. That outline was frozen with the RTL, and
-the locked limits hold the die to at most 3,776,000 um2. The RTL revision
-with the level phase adds the level sum, its divider and square root and the
-lock entry counter, and the outline stays as it was.
+The outline was sized on the netlist of the first frozen RTL (821,773 um2
+of logic and 6,101 flip-flops), which came to 49.99% of the core below, and
+was frozen with that RTL. The locked limits hold the die to at most
+3,776,000 um2. The present netlist adds the level phase and the lock entry
+counter and fits the same outline.
 
 .. list-table:: Utilization by the starting definition, netlist of run 24 (``scripts/check_floorplan.py``)
    :header-rows: 1
@@ -67,8 +65,7 @@ this needs 3,377,655 um2 of core, or 876.10 um of height. The reduced core
 has 232 rows (876.96 um), which puts the total at 55.94%, the nearest of any
 whole number of rows (231 rows give 56.19%). The north edge is therefore
 86.94 um (23 rows) lower, and the reduced die is 3,886.08 x 884.52 um
-(3,437,316 um2). The first netlist came to 55.91% in 228 rows (runs 21 to
-23). The tap row moves down with the north edge, and the history row, the
+(3,437,316 um2). The tap row moves down with the north edge, and the history row, the
 lanes' x positions, the keep-outs and the regions' x ranges stay as they are
 (``flow/reduced.mk``).
 

@@ -67,6 +67,13 @@ if {[info exists ::env(ECO_SRAM_LEAD_MAX)] && $::env(ECO_SRAM_LEAD_MAX) ne ""} {
   source [file join [file dirname [info script]] eco_sram_clock.tcl]
   delay_leading_sram_clocks $::env(ECO_SRAM_LEAD_MAX)
 }
+# sram enable gates behind test_mode, and sram outputs loaded within ECO_SRAM_PINS percent of
+# their limit, where a round asks for it
+if {[info exists ::env(ECO_SRAM_PINS)] && $::env(ECO_SRAM_PINS) ne ""} {
+  source [file join [file dirname [info script]] eco_sram_pins.tcl]
+  buffer_test_mode_at_sram_gates
+  buffer_loaded_sram_outputs 0.064 $::env(ECO_SRAM_PINS)
+}
 repair_design -slew_margin 10 -cap_margin 10
 # useful skew, where a round asks for it (ECO_SKEW_ROUNDS)
 if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne "" && $::env(ECO_SKEW_ROUNDS) > 0} {
