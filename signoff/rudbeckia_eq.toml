@@ -3,3 +3,12 @@ include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.common.toml
 
 [vars]
 variant = "base"
+
+# views that the top level takes from the checkout, written by make handoff
+[[rebuilt]]
+committed = "views/rudbeckia_eq/rudbeckia_eq.lef"
+built = "build/handoff/rudbeckia_eq/rudbeckia_eq.lef"
+
+[[rebuilt]]
+committed = "views/rudbeckia_eq/*.lib"
+built = "build/handoff/rudbeckia_eq/*.lib"

@@ -5,3 +5,12 @@ name = "rudbeckia_eq-reduced"
 
 [vars]
 variant = "reduced"
+
+# views that the top level takes from the checkout, written by make handoff
+[[rebuilt]]
+committed = "views/rudbeckia_eq-reduced/rudbeckia_eq.lef"
+built = "build/handoff/rudbeckia_eq-reduced/rudbeckia_eq.lef"
+
+[[rebuilt]]
+committed = "views/rudbeckia_eq-reduced/*.lib"
+built = "build/handoff/rudbeckia_eq-reduced/*.lib"
