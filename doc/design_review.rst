@@ -401,6 +401,20 @@ the testbench (``+test=NAME``) unless stated otherwise.
        to one of them). Every round after the first therefore sizes and
        swaps pins only, and so does the reduced outline's first round.
      - run 24 (probes on the databases of run 23)
+   * - P25
+     - ``test_mode`` runs from its port over the whole block unbuffered
+       (207 loads, 1.05 pF), because the flow holds it by case analysis and
+       repair passes over it. Its 1.8 to 2.2 ns edge reaches the gates that
+       force the SRAM enables off in test mode, and STA carries it through
+       them into the enable pins, which then exceed the SRAM's slew limit
+       of 0.5952 ns (0.61 to 0.64 ns). The ECO rounds' electrical repair
+       sees the pins but changes nothing, since the driver's own load is
+       small.
+     - medium
+     - The fifth ECO round buffers ``test_mode`` beside each gate that
+       drives an SRAM pin (``flow/eco_sram_pins.tcl``). A buffer tree on
+       the port in the flow is not yet made.
+     - run 25
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a

@@ -536,12 +536,21 @@ dates, through stamp files in ``build/stamps``.
        variant ``r20_eco4`` for ``r20``
      - ``flow/eco.tcl``, ``flow/eco_repeaters.tcl``
    * - ``make eco5``
-     - reduced outline only: a fifth round on the fourth one's result and
-       sign-off's parasitics of it (``ECO5_PARASITICS``), in which each SRAM
-       clock pin that leads the ``clk`` registers' mean arrival by more than
-       0.75 ns gets a buffer (``sg13g2_buf_1``) of its own, followed by
-       sizing and pin swaps, as the variant ``r21_eco5`` for ``r21``
-     - ``flow/eco.tcl``, ``flow/eco_sram_clock.tcl``
+     - a fifth round on the fourth one's result and sign-off's parasitics
+       of it (``ECO5_PARASITICS``), on the SRAMs' pins: each SRAM clock pin
+       that leads the ``clk`` registers' mean arrival by more than 0.75 ns
+       gets a buffer (``sg13g2_buf_1``) of its own, each gate that forces an
+       SRAM enable off in test mode takes ``test_mode`` through a buffer
+       beside it, and each SRAM output loaded within 5% of its 64 fF limit
+       gets an ``sg13g2_buf_4`` beside the pin, followed by sizing and pin
+       swaps, as the variant ``base_eco5``
+     - ``flow/eco.tcl``, ``flow/eco_sram_clock.tcl``,
+       ``flow/eco_sram_pins.tcl``
+   * - ``make eco6``
+     - base outline only: a sixth round on the fifth one's result and
+       sign-off's parasitics of it (``ECO6_PARASITICS``), sizing and pin
+       swaps only, as the variant ``base_eco6``
+     - ``flow/eco.tcl``
    * - ``make handoff``
      - hand-off views of the last round's variant (see the
        Rudbeckia-EQ integration notes)

@@ -295,3 +295,48 @@ core.
      - not taken
      - not routed
      - not taken
+   * - :doc:`run-25`
+     - 3
+     - level phase netlist, make signoff from a clean checkout, four ECO rounds; base outline, electrical failed at SRAM pins
+     - +0.114
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,843,913 (49.6%)
+   * - :doc:`run-25`
+     - 3
+     - the same run, five ECO rounds; reduced outline, electrical failed at SRAM pins
+     - +0.145
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,848,014 (54.7%)
+   * - :doc:`run-25` (``base_eco5``)
+     - 3
+     - fifth ECO round on the SRAM pins, on run 25's databases; base outline, electrical passed, setup failed
+     - -0.014
+     - -0.034
+     - +0.042
+     - 0
+     - 0
+     - 1,844,000 (49.6%)
+   * - :doc:`run-25` (``base_eco6``)
+     - 3
+     - sixth ECO round, sizing; base outline, SIGNOFF PASS
+     - +0.120
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,844,055 (49.6%)
+   * - :doc:`run-25` (``reduced_eco5``)
+     - 3
+     - fifth ECO round with the SRAM pins, again from the fourth; reduced outline, SIGNOFF PASS
+     - +0.145
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,848,066 (54.7%)
