@@ -14,31 +14,49 @@ Views
 
 ``make handoff`` writes the views of the signed-off variant into
 ``build/handoff/rudbeckia_eq/``, and ``make handoff OUTLINE=reduced`` into
-``build/handoff/rudbeckia_eq-reduced/``. ``make signoff`` ends with the same
-step. None of the views is committed.
+``build/handoff/rudbeckia_eq-reduced/``. ``make signoff`` writes them from
+the last ECO round's database before its whole sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Made by
    * - ``rudbeckia_eq.gds``
      - layout, with the SRAMs' and cells' own layouts merged in
+     - the flow's final stage
    * - ``rudbeckia_eq.lef``
      - abstract: outline, pins, and every routing layer blocked over the
-       block (``write_abstract_lef -bloat_occupied_layers``)
+       block
+     - ``write_abstract_lef -bloat_occupied_layers``
+       (``flow/write_abstract.tcl``)
+   * - ``rudbeckia_eq.synth.v``
+     - synthesized netlist, before scan insertion
+     - Yosys, the flow's synthesis stage
    * - ``rudbeckia_eq.v``, ``rudbeckia_eq.pg.v``
      - final netlist without fill, and the same with supply connections
+     - ``write_verilog`` (``flow/write_abstract.tcl``)
    * - ``rudbeckia_eq_CORNER.spef``
-     - parasitics that the sign-off run extracted, for the slow, typical and
-       fast corners
+     - parasitics of the slow, typical and fast corners
+     - the sign-off command's extraction
    * - ``rudbeckia_eq_CORNER.lib``
-     - timing model of each corner (``write_timing_model``)
+     - timing model of each corner
+     - ``write_timing_model`` (``flow/write_timing_model.tcl``)
    * - ``func.sdc``, ``shift.sdc``
      - the block's constraints by mode
+     - copied from ``constraints/``
    * - ``pin_comparison.txt``
      - reduced outline only: the comparison of its pins with the base
-       outline's (``scripts/compare_pins.py``)
+       outline's
+     - ``scripts/compare_pins.py`` (``make compare_pins OUTLINE=reduced``)
+
+The abstracts, the timing models and the pin comparison of both revisions
+are also committed under ``views/``, as generated files that name their
+generator in their first line, so that the top level can run its flow from
+a checkout. The sign-off run compares each committed abstract and timing
+model with the one just built and fails where they differ. GDS, netlists and
+SPEF are only built.
 
 Each timing model is written in an OpenROAD session of its own with only
 that corner's Liberty and SPEF loaded, because with several corners loaded
@@ -66,18 +84,49 @@ Outline and pins
      - 3,886.08 x 884.52
      - 3,855.36 x 876.96 at (15.36, 3.78)
 
-Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
-south edges. Their positions are tabulated in the section Pins of the
-Rudbeckia-EQ physical design document. Every signal is routed on Metal1 to
-Metal5, and the abstract blocks Metal1 to TopMetal1 over the whole block.
-TopMetal2 is left to the top level.
+.. list-table:: Signal pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - Metal3
+     - 21
+     - ``sample_valid``, ``sample_i``, ``sample_q``
+   * - east
+     - Metal3
+     - 38
+     - ``symbol_*``
+   * - north
+     - Metal4
+     - 15
+     - ``status_lock``, ``status_mode``, ``status_mse``
+   * - south
+     - Metal4
+     - 128
+     - ``clk``, ``rst_n``, ``clk_reg``, ``reg_rst_n``, ``s_axi_*``,
+       ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``
+
+Their positions are tabulated in the section Pins of the Rudbeckia-EQ
+physical design document. The reduced outline keeps every west, east and
+south pin at the same position on the same layer, and its north pins keep
+their order and x positions and move down with the edge, by 86.94 um. West
+and east pins lie in a band that both outlines share. The committed pin
+comparison (``views/rudbeckia_eq-reduced/pin_comparison.txt``) is the check
+of this for the signed-off databases.
+
+Every signal is routed on Metal1 to Metal5, and the abstract blocks Metal1
+to TopMetal1 over the whole block. TopMetal2 is left to the top level.
 
 The abstract carries no antenna areas. The block's input pins have no diode
-of their own: the gate behind each sees the metal inside the block, up to a
-cumulative ratio of 201.4 on the reduced outline's ``sample_valid`` under
-the project's strict antenna check (runs 22 and 23). The top level's wiring into an
-input pin therefore needs its own diode or a driver joined at or below the
-pin's layer, and its antenna check should see the block's GDS.
+of their own, and the gate behind each sees the metal inside the block. The
+project's strict antenna check finds no net over the rule's ratio of 200 in
+either revision (run 25), but the top level's wiring into an input pin adds
+to that metal. It therefore needs its own diode or a driver joined at or
+below the pin's layer, and the top level's antenna check should see the
+block's GDS.
 
 Supplies
 --------
@@ -85,27 +134,49 @@ Supplies
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are TopMetal1
 stripes, 2.2 um wide, that run north-south over the whole core. A ``VDD`` and a
 ``VSS`` stripe with 6.2 um between their centres form a pair, and the pairs
-repeat every 50.4 um. The top level must join them from
-TopMetal2. The static drop analysis assumes TopMetal2 straps that run
-east-west with one ``VDD`` and one ``VSS`` strap in every 100 um of height,
-``VDD`` at 25 um and ``VSS`` at 75 um within each 100 um, and feeds the block
-where they cross its stripes (``signoff/rudbeckia_eq.power.toml`` and
-``signoff/rudbeckia_eq_reduced.power.toml``). The specification's limit of 3%
-a rail is shared with the top level, whose own drop adds to the block's.
+repeat every 50.4 um. The top level must join them from TopMetal2.
+
+The static drop analysis assumes TopMetal2 straps that run east-west with one
+``VDD`` and one ``VSS`` strap in every 100 um of height, ``VDD`` at 25 um and
+``VSS`` at 75 um within each 100 um, and feeds the block where they cross its
+stripes (``signoff/rudbeckia_eq.power.toml`` and
+``signoff/rudbeckia_eq_reduced.power.toml``, written by ``make
+power_sources``). The specification's limit of 3% a rail is shared with the
+top level, whose own drop adds to the block's.
+
+.. list-table:: Static drop inside the block, at those feed points (run 25)
+   :header-rows: 1
+
+   * - Revision
+     - ``VDD``
+     - ``VSS``
+     - Left to the top level
+   * - base
+     - 0.090%
+     - 0.100%
+     - 2.90%
+   * - reduced
+     - 0.099%
+     - 0.105%
+     - 2.89%
+
+The drop rests on the power estimate below and on the SRAMs' abstracts,
+whose internal grid is not modelled, so it is an estimate.
 
 Clocks and resets
 -----------------
 
 ``clk`` enters on the south edge in the gap west of lane 2. ``clk_reg`` must
-be ``clk`` divided by two at the top level with its rising edges aligned to
-those of ``clk``, because the block times the two as one synchronous pair.
-Inside the block the ``clk_reg`` tree is built to the insertion delay of the
-``clk`` tree, so that the mean arrivals at the registers differ by at most
-0.2 ns. The top level must therefore deliver the two pins with the same
-arrival, and any skew between them counts against the transfers between the
-two clocks.
+be ``clk`` divided by two at the top level, with its rising edges aligned to
+rising edges of ``clk``, because the block times the two as one synchronous
+pair. Taken from a divider's register, ``clk_reg`` rises on a rising edge of
+``clk`` and lags it by the divider's clock-to-output delay, which counts
+against the transfers between the two clocks in either direction. Inside the
+block the ``clk_reg`` tree is built to the insertion delay of the ``clk``
+tree, so that the mean arrivals at the registers differ by at most 0.2 ns.
+The top level must therefore deliver the two pins with the same arrival.
 
-.. list-table:: Mean clock insertion delay at the registers, extracted
+.. list-table:: Mean clock insertion delay at the registers, extracted (run 25)
    :header-rows: 1
 
    * - Clock
@@ -114,22 +185,42 @@ two clocks.
      - Reduced, slow (ns)
      - Reduced, fast (ns)
    * - ``clk``
-     - 2.785
-     - 1.233
-     - 2.683
-     - 1.183
-   * - ``clk_reg``
-     - 2.832
+     - 2.648
+     - 1.167
+     - 2.789
      - 1.231
-     - 2.609
-     - 1.135
+   * - ``clk_reg``
+     - 2.665
+     - 1.164
+     - 2.822
+     - 1.230
 
-The base figures are those of run 20 and the reduced ones those of run 21.
+``rst_n`` and ``reg_rst_n`` are synchronized inside the block by two flops
+of their own clock, and every flop is reset through its D input. A reset
+therefore acts from the second edge after it is first sampled low, and the
+logic runs from the second edge after it is first sampled high. In test mode
+the synchronizers are bypassed.
 
-``rst_n`` and ``reg_rst_n`` are synchronized inside the block. Their minimum
-lengths and the behaviour of each port while the logic behind it is in reset
-are given in the Rudbeckia-EQ specification, section Clocks and resets, and in the
-Rudbeckia-EQ interface document, section Ports.
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Ports while in reset
+   * - ``rst_n``
+     - 3 ``clk`` cycles
+     - ``sample_*`` ignored, ``symbol_valid`` low, ``status_*`` at their
+       reset values, tap window accesses answered with SLVERR, other register
+       accesses served
+   * - ``reg_rst_n``
+     - 3 ``clk_reg`` cycles
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` low, and a transfer in progress
+       dropped without a response. The core keeps running under the
+       configuration's reset values.
+
+What each reset clears and keeps is given in the Rudbeckia-EQ specification,
+section Clocks and resets.
 
 Timing budgets
 --------------
@@ -173,3 +264,19 @@ Test
 Scan shift runs at 25 MHz with ``scan_enable`` high and ``test_mode`` high.
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``. Every tester
 input and output has 10 ns of the 40 ns shift period.
+
+
+What was not checked
+--------------------
+
+DRC is run with the kit's main rules. Its extra rules are left out, as a
+release run leaves them out above 10,000 cells, and its density rules are
+not run, since the block has no metal fill and the top level fills the die.
+LVS compares every pin of every instance with the final database and takes
+each SRAM as a black box, whose pins are compared and whose insides are the
+kit's.
+The power figure is an estimate at the typical corner, from the switching of
+the ``workload`` bench run without cell delays, and the static drop rests on
+it. The timing models hold the block's arcs at each corner from the signed-off
+parasitics and leave out clock uncertainty and port budgets, which the top
+level applies.

@@ -316,27 +316,27 @@ cell drives over a long net to the middle of that net (run 20).
      - 0.2
      - pair products into the scaled update and the pair sums
 
-.. list-table:: Clock trees of run 20 (variant ``r20_eco4``), sign-off's parasitics
+.. list-table:: Clock trees of run 25 (variant ``base_eco6``), sign-off's parasitics
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max (ns)
-     - 2.52, 2.79, 3.63
-     - 1.11, 1.23, 1.59
+     - 2.39, 2.65, 3.37
+     - 1.05, 1.17, 1.47
    * - ``clk`` skew, 1st to 99th percentile (ns), useful skew included
-     - 0.51
-     - 0.23
+     - 0.47
+     - 0.21
    * - ``clk_reg`` mean insertion (ns)
-     - 2.83
-     - 1.23
+     - 2.67
+     - 1.16
    * - ``clk_reg`` mean minus ``clk`` mean (ns), limit 0.2
-     - +0.047
-     - -0.002
+     - +0.018
+     - -0.004
    * - SRAM clock pins ahead of the ``clk`` mean (ns)
-     - 0.50 to 0.71
-     - 0.25 to 0.34
+     - 0.59 to 0.69
+     - 0.28 to 0.32
 
 ``scripts/clock_report.tcl`` gives these figures for a database at one
 corner. It fails when the two means are more than 0.2 ns apart, and, at the
