@@ -1,5 +1,5 @@
 Run 25: the level phase's netlist through both outlines, and a fifth ECO round for the SRAM pins
-==============================================================================================
+================================================================================================
 
 Run 25 took the netlist of the level phase (RTL of commit c1374e1, flow of
 commit 86093a3) through both outlines in a fresh clone of commit 5442a15,
