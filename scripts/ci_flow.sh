@@ -21,7 +21,7 @@ for mode in func shift; do
     fi
 done
 
-signoff run signoff/rudbeckia_eq.toml --early "$placed_db" --out build/signoff/ci_early
+signoff run signoff/rudbeckia_eq.toml --early "$placed_db" -D variant=base --out build/signoff/ci_early
 
 python3 scripts/check_floorplan.py "$placed_def"
 

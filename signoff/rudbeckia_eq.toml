@@ -2,7 +2,9 @@ include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.common.toml
   "signoff/rudbeckia_eq.power.toml"]
 
 [vars]
-variant = "base"
+# the signed-off database, after the last ECO round (FINAL_VARIANT in the Makefile); the flow's
+# own runs name each stage's variant with -D variant=...
+variant = "base_eco6"
 
 # views that the top level takes from the checkout, written by make handoff
 [[rebuilt]]

@@ -4,7 +4,9 @@ include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.common.toml
 name = "rudbeckia_eq-reduced"
 
 [vars]
-variant = "reduced"
+# the signed-off database, after the last ECO round (FINAL_VARIANT in the Makefile); the flow's
+# own runs name each stage's variant with -D variant=...
+variant = "reduced_eco5"
 
 # views that the top level takes from the checkout, written by make handoff
 [[rebuilt]]
