@@ -56,7 +56,8 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built.
+SPEF are only built. The views of release 1.0 (tag ``v1.0``, commit cc14682)
+are those of run 26, whose record gives each file's size.
 
 Each timing model is written in an OpenROAD session of its own with only
 that corner's Liberty and SPEF loaded, because with several corners loaded
@@ -123,7 +124,7 @@ to TopMetal1 over the whole block. TopMetal2 is left to the top level.
 The abstract carries no antenna areas. The block's input pins have no diode
 of their own, and the gate behind each sees the metal inside the block. The
 project's strict antenna check finds no net over the rule's ratio of 200 in
-either revision (run 25), but the top level's wiring into an input pin adds
+either revision (run 26), but the top level's wiring into an input pin adds
 to that metal. It therefore needs its own diode or a driver joined at or
 below the pin's layer, and the top level's antenna check should see the
 block's GDS.
@@ -144,7 +145,7 @@ stripes (``signoff/rudbeckia_eq.power.toml`` and
 power_sources``). The specification's limit of 3% a rail is shared with the
 top level, whose own drop adds to the block's.
 
-.. list-table:: Static drop inside the block, at those feed points (run 25)
+.. list-table:: Static drop inside the block, at those feed points (run 26)
    :header-rows: 1
 
    * - Revision
@@ -176,7 +177,7 @@ block the ``clk_reg`` tree is built to the insertion delay of the ``clk``
 tree, so that the mean arrivals at the registers differ by at most 0.2 ns.
 The top level must therefore deliver the two pins with the same arrival.
 
-.. list-table:: Mean clock insertion delay at the registers, extracted (run 25)
+.. list-table:: Mean clock insertion delay at the registers, extracted (run 26)
    :header-rows: 1
 
    * - Clock

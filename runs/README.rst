@@ -340,3 +340,21 @@ core.
      - 0
      - 0
      - 1,848,066 (54.7%)
+   * - :doc:`run-26` (``base_eco6``)
+     - 3
+     - clean clone of the release commit, six ECO rounds; base outline, SIGNOFF PASS, release run passed
+     - +0.120
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,844,055 (49.6%)
+   * - :doc:`run-26` (``reduced_eco5``)
+     - 3
+     - clean clone of the release commit, five ECO rounds; reduced outline, SIGNOFF PASS, release run passed
+     - +0.145
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,848,066 (54.7%)

@@ -14,45 +14,43 @@ in two revisions of one netlist: the base outline, and a reduced outline
 that gives up a strip along the north edge to the decoder and keeps every
 west, east and south pin and the x positions of the north pins.
 
-![routed layout of the base outline, run 25](runs/layout.png)
+![routed layout of the base outline, run 26](runs/layout.png)
 
-**Status: the RTL of commit c1374e1 (frozen again with the level phase and
-the qualified lock entry) passes `signoff run` with SIGNOFF PASS and the
-project's own checks in both revisions, on the databases of run 25 after a
-fifth ECO round on the reduced outline and a sixth on the base outline, with
-the flow of commit 6b460b7. That whole flow has not yet run in one piece from a
-clean clone: run 25 ran the first four rounds that way, and the later rounds
-on its databases. The last commit signed off from a clean clone is 7c8fbdf,
-the previous RTL (runs 22 and 23).**
+**Status: release 1.0, tag `v1.0` on commit cc14682. The RTL of commit
+c1374e1 (frozen with the level phase and the qualified lock entry) passes
+`signoff run --release` with SIGNOFF PASS in both revisions, and the
+project's own checks pass, on the databases that `make signoff` and `make
+signoff OUTLINE=reduced` built in one piece from a clean clone of commit
+cc14682 (run 26): six ECO rounds on the base outline and five on the reduced
+one. Run 26 rebuilt the databases of run 25 byte for byte.**
 
 The netlist has 63,328 logic cells without buffers and ties and 6,287
-flip-flops (run 25). It fills the frozen base outline to 50.90% by the
+flip-flops (run 26). It fills the frozen base outline to 50.90% by the
 starting definition, and the reduced outline is derived again for it at 232
 rows, 55.94%.
 
 ## Targets and results
 
-The figures are those of run 25: the flow to the fourth ECO round from a
-clean clone of commit 5442a15, the fifth round of commit 8e3bf5e and the
-sixth of commit 6b460b7 on its databases, and the whole sign-off run on
-`base_eco6` and `reduced_eco5`.
+The figures are those of run 26, from a clean clone of commit cc14682 with
+an empty build folder: the flow, the ECO rounds and the whole sign-off run
+on `base_eco6` and `reduced_eco5`, and the release runs on them.
 
 | Target | Requirement | Base outline | Reduced outline | Run |
 |---|---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.120 ns | WNS +0.145 ns | 25 |
-| hold | fast corner, 0.05 ns uncertainty | +0.042 ns | +0.058 ns | 25 |
-| placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.26 ns, TNS -2.24 ns | -0.05 ns, TNS -0.05 ns | 25 |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 25 |
-| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 906 to 2,130 symbols, settled MSE 6 to 8 over the bench runs; no LOCK on an MSE dip of 28 symbols | the same netlist | bench, 25 |
-| cells | about 33,000 placed | 91,911 placed standard cells (1,266,455 um2) with tree, repair and antenna diodes, fill left out; 63,328 logic cells synthesized, 6,287 of them flip-flops, `LANES` = 3 | 92,223 placed standard cells (1,270,466 um2) | 25 |
-| utilization | 50% base, 56% reduced, by the starting definition | 50.90% (49.6% placed) | 55.94% (54.7% placed) | 25 |
-| outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 884.52 um (3,437,315 um2) | 25 |
-| pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 25, `make compare_pins` |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.120 ns | WNS +0.145 ns | 26 |
+| hold | fast corner, 0.05 ns uncertainty | +0.042 ns | +0.058 ns | 26 |
+| placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.26 ns, TNS -2.24 ns | -0.05 ns, TNS -0.05 ns | 26 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 26 |
+| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 906 to 2,130 symbols, settled MSE 6 to 8 over the bench runs; no LOCK on an MSE dip of 28 symbols | the same netlist | bench, 26 |
+| cells | about 33,000 placed | 91,911 placed standard cells (1,266,455 um2) with tree, repair and antenna diodes, fill left out; 63,328 logic cells synthesized, 6,287 of them flip-flops, `LANES` = 3 | 92,223 placed standard cells (1,270,466 um2) | 26 |
+| utilization | 50% base, 56% reduced, by the starting definition | 50.90% (49.6% placed) | 55.94% (54.7% placed) | 26 |
+| outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 884.52 um (3,437,315 um2) | 26 |
+| pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 26, `make compare_pins` |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.018 ns at slow, -0.004 ns at fast | +0.033 ns at slow, -0.001 ns at fast | 25, `scripts/clock_report.tcl` |
-| power | reported | 156.3 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 153.8 mW, an estimate as for the base outline | 25 |
-| IR drop | 3% per rail | 0.090% on VDD, 0.100% on VSS, static, fed at the assumed TopMetal2 crossings | 0.099% on VDD, 0.105% on VSS | 25 |
-| scan | eight chains that shift | all eight shift | all eight shift | 25, `scripts/scan_shift_sim.py` |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.018 ns at slow, -0.004 ns at fast | +0.033 ns at slow, -0.001 ns at fast | 26, `scripts/clock_report.tcl` |
+| power | reported | 156.3 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 153.8 mW, an estimate as for the base outline | 26 |
+| IR drop | 3% per rail | 0.090% on VDD, 0.100% on VSS, static, fed at the assumed TopMetal2 crossings | 0.099% on VDD, 0.105% on VSS | 26 |
+| scan | eight chains that shift | all eight shift | all eight shift | 26, `scripts/scan_shift_sim.py` |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
 both far above the estimate of 33,000, so three lanes were chosen as the
@@ -64,11 +62,11 @@ on the reduced one (run 21), from 61,282 logic cells and 6,101 flip-flops.
 
 | Class | State |
 |---|---|
-| setup, hold | pass on both outlines (run 25) |
-| electrical | passes on both outlines after the fifth ECO round, which buffers `test_mode` at the gates that drive the SRAM enables and the one SRAM output loaded over its limit (run 25) |
-| DRC, LVS, antenna, IR | pass (run 25); DRC with the kit's main rules, LVS with the SRAM as a black box |
-| antenna, strict deck | `make antenna_strict` finds nothing on either outline (run 25) |
-| clean-clone run | `make signoff` in one piece from a clean clone of the present flow, with the fifth and sixth rounds, is still to be run |
+| setup, hold | pass on both outlines (run 26) |
+| electrical | passes on both outlines after the fifth ECO round, which buffers `test_mode` at the gates that drive the SRAM enables and the one SRAM output loaded over its limit (run 26) |
+| DRC, LVS, antenna, IR | pass (run 26); DRC with the kit's main rules, LVS with the SRAM as a black box |
+| antenna, strict deck | `make antenna_strict` finds nothing on either outline (run 26) |
+| release | both `make signoff` runs pass from a clean clone of commit cc14682, and `signoff run --release` passes on their databases for both configurations, with the committed views equal to the built ones (run 26) |
 | ECO rounds | timing repair after the first round sizes and swaps pins only, and so does the reduced outline's first round: the buffer move stops with RSZ-0074 on a two-pin net whose pins lie in one global-routing cell, a fault of the tool (design review P24) |
 | paths closed by skew | the DFE tap update (P18) and `error_gen.err_q` against `part_low_q` (P19) still close by useful skew, although the latency table has room to pipeline them; the weak driver of P20 is still moved by the fourth round rather than by the flow's repair settings |
 | `test_mode` | unbuffered from its port in the flow, since it is held by case analysis; the fifth ECO round buffers it only where it reaches the SRAM enables |
@@ -93,6 +91,7 @@ flow and is not committed.
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the tests of the project's scripts, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make signoff` | synthesis, the flow to GDS, six ECO rounds (`make eco` to `make eco6`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check and the clock report |
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with five ECO rounds, and the floorplan check and the pin comparison at the end |
+| `signoff run signoff/rudbeckia_eq.toml --release`, and the same with `signoff/rudbeckia_eq_reduced.toml` | the release run on each revision's signed-off database, after `make signoff` |
 | `make handoff` | GDS, abstract, netlists, SPEF, a timing model of each corner and the SDC of the signed-off variant, in `build/handoff/` |
 | `make finish` | the flow from synthesis to GDS (`make place_repair`, `cts`, `global_route` and `route` stop earlier) |
 | `make floorplan_check`, `make compare_pins` | the floorplan targets of either outline on its global placement, and the pins of the reduced outline against the base outline's |
@@ -107,7 +106,8 @@ OUTLINE=reduced` can run side by side on fifteen cores once `make synth` has
 run. In run 25, synthesis took 2 minutes, each outline's flow to GDS about 95
 minutes, each ECO round about 18 with 5 more for its finishing steps, each
 extraction about 4, the whole sign-off run about 20 and the strict antenna
-check about 20. Each `make signoff` of run 25 took 3 h 52 min.
+check about 20. In run 26 `make signoff` took 4 h 1 min on the base outline
+and 3 h 29 min on the reduced one, side by side.
 
 ## Repository
 
