@@ -69,6 +69,7 @@ on the reduced one (run 21), from 61,282 logic cells and 6,101 flip-flops.
 | release | both `make signoff` runs pass from a clean clone of commit cc14682, and `signoff run --release` passes on their databases for both configurations, with the committed views equal to the built ones (run 26) |
 | ECO rounds | timing repair after the first round sizes and swaps pins only, and so does the reduced outline's first round: the buffer move stops with RSZ-0074 on a two-pin net whose pins lie in one global-routing cell, a fault of the tool (design review P24) |
 | paths closed by skew | the DFE tap update (P18) and `error_gen.err_q` against `part_low_q` (P19) still close by useful skew, although the latency table has room to pipeline them; the weak driver of P20 is still moved by the fourth round rather than by the flow's repair settings |
+| listed weaknesses | the lower end of the input range leaves 0.24% of headroom on the tap word (design review L11); one mutant of the mutant check, an inverted `force_copy`, survives, since no input sequence can show it (verification plan, Mutants) |
 | `test_mode` | unbuffered from its port in the flow, since it is held by case analysis; the fifth ECO round buffers it only where it reaches the SRAM enables |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
