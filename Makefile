@@ -210,8 +210,9 @@ timing:
 
 # checks that CI runs on every landing
 .PHONY: test bench cases model_tests script_tests signoff
-test: bench model_tests script_tests
-	bash scripts/ci_flow.sh
+# the function checks and tests run beside the flow (scripts/ci_test.sh)
+test:
+	bash scripts/ci_test.sh
 
 bench:
 	signoff run signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

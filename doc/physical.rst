@@ -577,8 +577,13 @@ SRAM's slow view) and the fast one (1.32 V, -40 C, with the SRAM's fast view
 at -55 C, the nearest it has). Signals are routed on Metal2 to Metal5, and
 Metal1 carries the cells' own pins.
 
-CI runs ``scripts/ci_flow.sh``. It runs the flow through global placement
-and stops on the first failure of the checks below, on the placed database.
+CI runs ``scripts/ci_test.sh``. It starts the function checks, the model's
+tests and the scripts' tests in the background and runs ``scripts/ci_flow.sh``
+beside them, which runs the flow through global placement and stops on the
+first failure of the checks below, on the placed database. The
+timing-driven placer keeps about two of its seven threads busy, so the two
+parts share the machine. CI fails if either part fails, and the function
+checks' log is printed after the flow's.
 
 .. list-table:: CI checks of the placed design
    :header-rows: 1

@@ -89,7 +89,7 @@ flow and is not committed.
 
 | Command | Does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests, the tests of the project's scripts, the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests and the tests of the project's scripts, beside the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make signoff` | synthesis, the flow to GDS, six ECO rounds (`make eco` to `make eco6`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check and the clock report |
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with five ECO rounds, and the floorplan check and the pin comparison at the end |
 | `signoff run signoff/rudbeckia_eq.toml --release`, and the same with `signoff/rudbeckia_eq_reduced.toml` | the release run on each revision's signed-off database, after `make signoff` |
