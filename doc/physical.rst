@@ -583,7 +583,11 @@ beside them, which runs the flow through global placement and stops on the
 first failure of the checks below, on the placed database. The
 timing-driven placer keeps about two of its seven threads busy, so the two
 parts share the machine. CI fails if either part fails, and the function
-checks' log is printed after the flow's.
+checks' log is printed after the flow's. From a fresh clone with an empty
+``HOME`` on an otherwise idle machine, CI took 19 min 12 s on commit
+2cb242e, against 21 min 36 s on commit cf72138 with the parts one after
+the other; the placed database was the same in both (the flow's hash of
+``3_3_place_gp.odb``).
 
 .. list-table:: CI checks of the placed design
    :header-rows: 1
