@@ -56,7 +56,7 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The views of release 1.0 (tag ``v1.0``, commit cc14682)
+SPEF are only built. The views of release 1.0 (commit cc14682)
 are those of run 26, whose record gives each file's size.
 
 Each timing model is written in an OpenROAD session of its own with only

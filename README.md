@@ -16,7 +16,7 @@ west, east and south pin and the x positions of the north pins.
 
 ![routed layout of the base outline, run 26](runs/layout.png)
 
-**Status: release 1.0, tag `v1.0` on commit cc14682. The RTL of commit
+**Status: release 1.0 is commit cc14682. The RTL of commit
 c1374e1 (frozen with the level phase and the qualified lock entry) passes
 `signoff run --release` with SIGNOFF PASS in both revisions, and the
 project's own checks pass, on the databases that `make signoff` and `make
@@ -28,6 +28,13 @@ The netlist has 63,328 logic cells without buffers and ties and 6,287
 flip-flops (run 26). It fills the frozen base outline to 50.90% by the
 starting definition, and the reduced outline is derived again for it at 232
 rows, 55.94%.
+
+## Releases
+
+| Release | Commit | Run | Change from the previous release |
+|---|---|---|---|
+| 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
+| 1.1 | not yet released | | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), and fewer ECO rounds |
 
 ## Targets and results
 
