@@ -87,8 +87,8 @@ the testbench (``+test=NAME``) unless stated otherwise.
        so a model fed with samples alone fails at the first gap.
      - medium
      - The rule is stated in clocks (a read issued at or after edge
-       ``E_m + 14`` carries ``e(m)``), and the model runs the FIFO and slot
-       grid clock by clock.
+       ``E_m + 15`` carries ``e(m)``, ``E_m + 14`` before release 1.1),
+       and the model runs the FIFO and slot grid clock by clock.
      - ``acquire_high``, ``jitter``, the model's own tests
    * - R9
      - The ``clk`` tree is about 2.5 ns at the slow corner against about

@@ -230,15 +230,18 @@ every DFE tap. With ``mu`` the step-size shift of the mode:
    b_k  <-  sat16( b_k - rnd(e(m) * conj(d(m - k)), mu_dfe) )
 
 The FFE update of tap ``k`` is made from the read of tap ``k`` that its lane
-issues in the window of edges ``E_m + 8`` to ``E_m + 13``: port B writes the
+issues in the window of edges ``E_m + 9`` to ``E_m + 14``: port B writes the
 new value three clocks after that read. As a result, **a read issued at or
-after edge E_m + 14 carries the update of e(m), and a read issued earlier
+after edge E_m + 15 carries the update of e(m), and a read issued earlier
 does not.** Because the reads of ``y(n)`` are spread over ``LANES + 5``
 clocks, a symbol can carry an update on some taps and not on others. Back to
-back, ``y(m + 4)`` carries ``e(m)`` on taps with ``l + j >= LANES + 1`` only. With
-one idle slot in between it carries it on every tap.
+back, ``y(m + 4)`` carries ``e(m)`` on taps with ``l + j >= LANES + 2`` only.
+With one idle slot in between it carries it on every tap when ``LANES`` is
+at most 4. At five lanes tap 0 would miss it.
 
-The DFE taps take the update of ``e(m)`` at edge ``E_m + 8``.
+The DFE taps take the update of ``e(m)`` at edge ``E_m + 8``, one clock
+before the first FFE update read. Back to back, ``y(m + 3)`` is the first
+symbol whose feedback sum carries it.
 
 The sample ``x[2m + 1 - k]`` comes from the lane's history bank, a circular
 buffer at address ``i mod 256`` for sample ``x[i]``. A lane uses zero for a
@@ -383,7 +386,7 @@ actions.
    :header-rows: 1
 
    * - Action
-     - FFE (port A reads at ``E_n + 8`` to ``E_n + 13``)
+     - FFE (port A reads at ``E_n + 9`` to ``E_n + 14``)
      - DFE (at ``E_n + 8``)
    * - SNAPSHOT
      - live tap ``k`` read, written to snapshot word ``8 + j``
@@ -406,7 +409,7 @@ the middle of the span, so CMA has room for pre-cursor and post-cursor taps,
 and on an even tap, which multiplies the on-time sample of each pair.
 
 After RESTORE or INIT in place of ``e(m)``, the error of a later symbol
-``n`` is not admitted when ``P_n + 1 < E_m + 14``, because that symbol was
+``n`` is not admitted when ``P_n + 1 < E_m + 15``, because that symbol was
 computed with taps from before the action.
 
 Reset writes the initial taps as an INIT whose reads are issued at edges 1
@@ -514,7 +517,7 @@ Freeze and the tap window
 Freeze stops the admission of errors and actions. The block reports quiet
 (``STATUS.quiet``) once ``CTRL.freeze`` has been set for at least six
 ``clk`` cycles and the last write of every admitted error or action has been
-made (edge ``E_m + 16``). After reset quiet stays low until the initial taps
+made (edge ``E_m + 17``). After reset quiet stays low until the initial taps
 have been written (edge 9). Quiet falls in the clock after freeze is
 cleared. The tap window is open
 only while the block is quiet. An access to it at any other time, and every
@@ -550,26 +553,30 @@ Pipeline
      - lane ``l`` partial sum complete
    * - ``P_n + 11 + l``
      - running sum registered at lane ``l``'s east boundary
-   * - ``E_n - 5``
-     - DFE products start from the held taps and decisions
+   * - ``E_n - 8`` to ``E_n - 5``
+     - DFE product operands registered from the held taps, ``d(n - 1)`` last
+   * - ``E_n - 2``
+     - ``G(n)`` registered
    * - ``E_n - 1``
      - ``F(n) - G(n)`` registered
    * - ``E_n``
      - ``y(n)``, ``d(n)`` in the output register, ``symbol_valid`` high for
        one clock
    * - ``E_n + 5``
-     - ``e(n)`` and the mode decision registered
+     - mode decision registered
    * - ``E_n + 6``
-     - status outputs updated, error broadcast launched
+     - ``e(n)`` registered, status outputs updated, action sent to the DFE
    * - ``E_n + 7``
-     - error registered in every lane
-   * - ``E_n + 8`` to ``E_n + 13``
-     - update reads, DFE taps updated at ``E_n + 8``
-   * - ``E_n + 11`` to ``E_n + 16``
+     - first broadcast stage registered in the error generator
+   * - ``E_n + 8``
+     - broadcast registered in every lane, DFE taps updated
+   * - ``E_n + 9`` to ``E_n + 14``
+     - update reads
+   * - ``E_n + 12`` to ``E_n + 17``
      - port B writes
 
 The requirements fix two latencies. Every tap carries the update of ``e(n)``
-by edge ``E_n + 16``, inside the 18 clocks allowed, and the error reaches all
+by edge ``E_n + 17``, inside the 18 clocks allowed, and the error reaches all
 lanes on the same clock whatever ``LANES`` is. A decision made at ``E_n`` is
 used by ``y(n + 1)``, whose DFE products start at ``E_(n+1) - 5 >= E_n + 1``,
 inside the six clocks allowed.
@@ -662,15 +669,19 @@ registered at ``P_n + 10 + l`` (the running sum up to lane ``l - 1``), with
 ``sum_valid``. The last lane's sum is ``F(n)``, registered at ``E_n - 2``.
 The last lane also sends ``dfe_start``, high after ``E_n - 5`` for one clock.
 
-``eq_error_gen`` to every lane: the broadcast, registered at ``E_m + 6`` in
-the error generator and again at ``E_m + 7`` in each lane:
+``eq_error_gen`` to every lane: the broadcast, registered at ``E_m + 7`` in
+the error generator and again at ``E_m + 8`` in each lane:
 ``bc_valid``, ``bc_action[1:0]`` (0 update, 1 snapshot, 2 restore, 3 init),
 ``bc_err_i``, ``bc_err_q`` (14 bits), ``bc_mu[4:0]``. An admitted error or an
 action is launched, nothing else. The lane starts its update or action with
-the read issued at ``E_m + 8``. The address of that read is registered at
-``E_m + 7`` from the first broadcast stage. The same broadcast goes to
-``eq_feedback`` for the DFE, with ``bc_dfe`` set when the DFE takes the
-update.
+the read issued at ``E_m + 9``. The address of that read is registered at
+``E_m + 8`` from the first broadcast stage.
+
+``eq_error_gen`` to ``eq_feedback``: a separate, earlier copy of the valid
+and the action, registered at ``E_m + 6`` from the mode decision, with a
+flag set when the DFE takes the update. It carries no error, because the DFE
+forms its update from its own decision-directed error and ``mu_dfe``. The
+DFE applies the update or action at ``E_m + 8``.
 
 ``eq_window`` to each lane: ``win_req`` (one clock), ``win_lane``,
 ``win_word[3:0]`` (0 to 5 live, 8 to 13 snapshot), ``win_write``,
@@ -691,5 +702,7 @@ divider, and the square root one bit a clock, in 21 clocks from the decision
 of symbol 71. It sends ``init_spike[14:0]`` to the lane that holds the spike
 tap, registered at ``E_n + 6`` of every INIT and held between them, and the
 lane registers it again. Two INITs are at least two symbols apart, so the
-value holds through each one's port B writes. It sends ``step_offset[2:0]``
-to ``eq_error_gen``, which adds it to the step of the broadcast.
+value holds through each one's port B writes, which end at ``E_n + 17``,
+before the next INIT's value is registered at ``E_n + 18`` at the earliest.
+It sends ``step_offset[2:0]`` to ``eq_error_gen``, which adds it to the step
+of the broadcast.

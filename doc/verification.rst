@@ -125,8 +125,16 @@ The symbol comparison checks every ``symbol_valid`` pulse against the next
 expected word, field by field, including its cycle, so a late, early,
 missing or extra symbol fails. The model applies the fixed latencies of the
 specification (the DFE loop of one symbol and the update of every tap by
-edge ``E_n + 16``), so the comparison checks them too. The status outputs
+edge ``E_n + 17``), so the comparison checks them too. The status outputs
 are compared at every symbol.
+
+The model test ``test_update_edges`` holds the model to those edges. A tap
+read issued at ``E_m + 14`` returns the value that ``e(m)`` updates, and one
+issued at ``E_m + 15`` returns the updated value. The DFE takes ``e(m)`` at
+``E_m + 8``, so back to back ``y(m + 2)`` misses it and ``y(m + 3)`` carries
+it. The test failed on the model of release 1.0, whose lanes read at
+``E_m + 8`` to ``E_m + 13``, and on a copy of the present model with the DFE
+moved to ``E_m + 9``.
 
 The checks below need no model and run in every run. The acquisition
 runs add checks of their own (see Acquisition and lock entry).
@@ -273,7 +281,10 @@ is the number of symbols from reset up to and including the first with
 ``status_mse`` on the symbol that comes 1,001 symbols after that one, the
 MSE after the 1,000th further decision, and must be below 16. Both are
 printed as ``FIGURE`` lines, and sign-off records those of ``workload`` as
-``bench_lock_symbols`` and ``bench_settled_mse``.
+``bench_lock_symbols`` and ``bench_settled_mse``. The figures below are
+the model's for the cases of run 27 (``make cases``), and the bench printed
+the same in run 27 (``signoff run signoff/rudbeckia_eq.toml --only
+lock,design,bench``), where all twelve runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +295,8 @@ printed as ``FIGURE`` lines, and sign-off records those of ``workload`` as
      - ``settled_mse``
    * - ``workload``
      - nominal
-     - 2,130
-     - 7
+     - 2,166
+     - 8
    * - ``acquire_low``
      - 6 dB below
      - 1,829
@@ -316,11 +327,14 @@ Each bench run takes one seed of the source. The model test
 ``test_acquisition_by_input_level`` gives the spread: it runs 16 seeds at
 each of the three levels, the odd seeds with the idle slots of
 ``acquire_high``, and asserts both limits on each. With ``rde_limit`` at
-3,072, as the other cases have it, 15 of 32 seeds at 3 dB above nominal did
+3,072, as most other cases have it, 15 of 32 seeds at 3 dB above nominal did
 not lock within 12,000 symbols, because RDE ran out and fell back before it
 had converged (model runs, not kept). With the reset value, 64 further seeds
-(32 to 95, not kept) locked by symbol 8,123 at 3 dB above, 5,647 at nominal
-and 5,222 at 6 dB below.
+(32 to 95, model runs of run 27, not kept) gave a ``lock_symbols`` of at
+most 8,604 at 3 dB above, 5,636 at nominal and 5,206 at 6 dB below. The
+model of release 1.0, whose lanes took each update one clock earlier, gave
+8,121, 5,915 and 5,190 on the same seeds, and the mean moved by less than
+2% at each level.
 
 The model tests also hold the level phase and the lock entry to the
 specification directly: the sum, the gain and the spike of one phase and

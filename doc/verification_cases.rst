@@ -4,8 +4,8 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 242,189 ``clk`` cycles. Every random source has a fixed seed, so the
-files are the same on every run of the generator, which takes about 5 s.
+run for 294,383 ``clk`` cycles. Every random source has a fixed seed, so the
+files are the same on every run of the generator, which takes about 7 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
 start of every update or action).
@@ -27,7 +27,10 @@ are ``STEP`` = 0x080B_0E10, ``DISP`` = 0x1000_07D0, ``MSE_LEVELS`` =
 reset value), ``COUNTS`` = 0x0200_0040 and ``LIMITS`` = 0x0400_0C00
 (``rde_limit`` 3072, ``snap_interval`` 1024). They are the acquisition
 configuration that the specification's acquisition limits refer to, and
-``ACQUIRE`` in the generator.
+``ACQUIRE`` in the generator. ``loss_blind`` and ``resets`` keep
+``rde_limit`` at its reset value instead (``LEVEL_RANGE`` in the generator),
+as the limits assume, because each has an acquisition that runs out of an
+``rde_limit`` of 3072 and falls back before it has converged.
 
 Every acquisition starts with a level phase of 80 symbols in BLIND in which
 no error is admitted, and RDE is entered when the dispersion average has
@@ -35,8 +38,8 @@ fallen below ``rde_enter``, at about symbol 330 after a reset. In RDE the
 MSE average wanders around ``lock_enter`` until it stays below it for 64
 decisions, so the time to LOCK varies between cases by more than 1,000
 symbols. Symbols are numbered from 0 after each core reset. An event "at
-symbol ``n``" is the decision of symbol ``n``, so "LOCK at 2128" makes symbol
-2129 the first in LOCK. The generator asserts each event that the table
+symbol ``n``" is the decision of symbol ``n``, so "LOCK at 2164" makes symbol
+2165 the first in LOCK. The generator asserts each event that the table
 names, and a case that misses one is not written.
 
 An AXI operation whose response the specification leaves open, a tap window
@@ -56,8 +59,8 @@ executing edge.
      - Cycles
    * - ``workload``
      - full input rate, nominal channel, level phase to symbol 79, BLIND to
-       RDE at symbol 334, LOCK at 2128, snapshot refreshes every 1024
-       symbols (2129, 3153, 4177)
+       RDE at symbol 334, LOCK at 2164, snapshot refreshes every 1024
+       symbols (2165, 3189, 4213)
      - every symbol, ``FIGURE clocks_per_symbol``, the acquisition limits
      - 30,200
    * - ``acquire_low``
@@ -81,40 +84,40 @@ executing edge.
        The samples already on their way keep the MSE below ``lock_enter``
        for 28 decisions (symbols 543 to 570), and the mode stays RDE. After
        symbol 664 clean input is held: the MSE is below ``lock_enter`` from
-       symbol 937, and LOCK follows at 1000, the 64th decision in a row
+       symbol 941, and LOCK follows at 1004, the 64th decision in a row
      - every symbol, ``symbol_lock`` low and the mode RDE in symbols 395 to
        664 with a run of 8 to 63 symbols below ``lock_enter``, LOCK only
        after 64
-     - 7,029
+     - 7,053
    * - ``loss_restore``
      - ``snap_interval`` = 512, an echo fade of 70 symbols that starts 60
        symbols before the end of a refresh interval, so that the unlock
-       count covers it, RESTORE at symbol 1541, TRIAL, LOCK at 1756,
-       refreshes at 1757 and 2269, and a second fade of 70 symbols restored
-       from the second refresh (RESTORE at 2533, LOCK at 2766). The next
-       refresh, at 3015, counts on from the snapshot count held at the loss
+       count covers it, RESTORE at symbol 1541, TRIAL, LOCK at 1738,
+       refreshes at 1739 and 2251, and a second fade of 70 symbols restored
+       from the second refresh (RESTORE at 2517, LOCK at 2728). The next
+       refresh, at 2975, counts on from the snapshot count held at the loss
      - every symbol, no refresh between the start of the fade and the
        restore, ``STATUS`` and ``EVENTS``
-     - 19,119
+     - 18,879
    * - ``loss_blind``
      - ``CTRL.restore`` = 0, ``trial_limit`` = 256: an echo fade of 70
        symbols, over before the level phase measures, loss of lock to BLIND
-       (INIT) at symbol 2322, new lock at 3344. Then ``CTRL.restore`` = 1
+       (INIT) at symbol 2341, new lock at 5538. Then ``CTRL.restore`` = 1
        and ``rde_limit`` = 512: an echo fade of 250 symbols whose trial runs
-       out (RESTORE at 3573, INIT at 3829), an RDE from 3910 that runs out
-       (INIT at 4422), ``rde_limit`` back to 3072 during the level phase,
-       LOCK again at 5487
+       out (RESTORE at 5773, INIT at 6029), an RDE from 6110 that runs out
+       (INIT at 6622), ``rde_limit`` back to its reset value during the
+       level phase, LOCK again at 8558
      - every symbol, ``STATUS`` and ``EVENTS``
-     - 33,963
+     - 52,389
    * - ``rde_fade``
      - ``rde_exit`` = 3072, the deep fade for 130 symbols, 40 symbols after
        RDE is entered at symbol 373, back to BLIND by ``rde_exit`` at 535.
        The level phase to 615 sees the last faded samples in its first
-       symbols and sets ``g`` to 278. RDE at 722, LOCK at 2001. The fade does
+       symbols and sets ``g`` to 278. RDE at 722, LOCK at 2014. The fade does
        not reach the reset value of ``rde_exit`` (4096), because the scale
        follows the power average too slowly
      - every symbol
-     - 13,515
+     - 13,593
    * - ``jitter``
      - jittered input at the limit of two samples in six clocks with late
        pairs, then seven samples on consecutive clocks (two dropped, at
@@ -129,7 +132,7 @@ executing edge.
        tap window (SLVERR). In RDE, once 32 decisions in a row are below
        ``lock_enter``, a write of ``MSE_LEVELS`` executed at exactly
        ``E_n`` lowers ``lock_hold`` from 4 to 1, so that symbol ``n`` is
-       the first to use it and LOCK follows at ``n`` = 939. ``lock_hold``
+       the first to use it and LOCK follows at ``n`` = 940. ``lock_hold``
        then returns to 4. Then in traffic: window SLVERR, forced restore,
        freeze, forced restore rejected, quiet, every window word read,
        window writes with read-back, a window write with ``wstrb`` = 0x3, a
@@ -138,43 +141,43 @@ executing edge.
      - register contents and responses, every symbol, LOCK at the symbol
        whose copy first holds the new ``lock_hold``, mode held at LOCK
        while frozen, loss and restore after release, ``CMD.clear``
-     - 18,325
+     - 18,337
    * - ``resets``
      - ``rst_n`` alone for 3 cycles while frozen in LOCK with a sample
        captured at core edge 0, old snapshot words read through the window,
        new acquisition after release (the level phase, marked for restart
        by the freeze, starts again with an INIT at symbol 40, LOCK at
-       1177); ``reg_rst_n``
+       2836); ``reg_rst_n``
        alone for 3 ``clk_reg`` cycles with a read in the first cycle after
        it; both together with a sample and an access in the first cycle
-       after (LOCK at 1526)
+       after (LOCK at 5522)
      - every symbol, ``STATUS``, snapshot words kept, live taps back to
        their initial values, configuration back to reset values
-     - 30,482
+     - 64,418
    * - ``reset_crossing``
      - ``reg_rst_n`` asserted at each of the eight ``clk`` cycles of a
        ``MODULUS`` write in LOCK, then ``rst_n`` asserted at each of 24
        cycles of a tap window access while frozen, new acquisition (LOCK at
-       1279)
+       1235)
      - every symbol, ``MODULUS`` and ``CTRL`` at their reset values, quiet
        after each core reset
-     - 27,710
+     - 27,662
    * - ``forced``
      - ``STEP`` = 0x070B_0E10. ``CTRL.force`` from LOCK with ``force_mode``
        BLIND, RDE, LOCK and TRIAL for about 60 symbols each from symbol
-       1072, ``CMD.restore`` under force, release in TRIAL and LOCK at symbol
-       1398. Then forced BLIND with ``MODULUS`` = 0xFFFF_FFFF from symbol
-       1507, so that the scale reaches 512 and the dispersion sample, the
+       1073, ``CMD.restore`` under force, release in TRIAL and LOCK at symbol
+       1399. Then forced BLIND with ``MODULUS`` = 0xFFFF_FFFF from symbol
+       1508, so that the scale reaches 512 and the dispersion sample, the
        CMA error, the outputs and the FFE taps saturate, and ``mu_cma`` = 0
        for 50 symbols. Then ``p_nom`` = 1, which takes the scale to 128, and
        forced LOCK with ``mu_dd`` = 31 and ``mu_dfe`` = 0, which saturates
        the DFE taps. Then the acquisition ``STEP``, ``MODULUS`` =
        0x0001_0EE8 and release in LOCK with ``CTRL.restore`` = 0: loss to
-       BLIND at 2355 and a level phase that clips ``r`` at 64 (``g`` = 128,
+       BLIND at 2356 and a level phase that clips ``r`` at 64 (``g`` = 128,
        step offset +2). Then ``p_nom`` = 5456, forced LOCK and release: loss
-       at 2570 and a level phase that sets ``g`` to 379 (step offset -1)
+       at 2571 and a level phase that sets ``g`` to 378 (step offset -1)
      - every symbol, ``STATUS`` in each forced mode and with
        ``restore_rejected``, ``MSE`` and ``MEASURE`` at both limits of the
        scale, and every FFE tap and then every DFE tap read through the
        window while frozen
-     - 18,051
+     - 18,057

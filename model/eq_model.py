@@ -190,6 +190,7 @@ class Core:
         self.events = {}
         self.writes = {}
         self.actions = {}
+        self.dfe_actions = {}
         self.action = None
         self.action_end = None
         self.b = [(0, 0)] * DFE_TAPS
@@ -277,11 +278,14 @@ class Core:
         for bank, lane, word, value in self.writes.pop(c, ()):
             self.write_word(bank, lane, word, value)
 
-        # action window and DFE
+        # dfe taps, one clock ahead of the lanes
+        if c in self.dfe_actions:
+            self.dfe_action(self.dfe_actions.pop(c))
+
+        # action window of the lanes
         if c in self.actions:
             self.action = self.actions.pop(c)
             self.action_end = c + 5
-            self.dfe_action(self.action)
             self.log("%s reads of e(%s) start" % (ACTION_NAMES[self.action.kind],
                                                 "reset" if self.action.m is None else self.action.m))
 
@@ -467,7 +471,6 @@ class Core:
         # skip rule after RESTORE or INIT
         if kind == UPDATE and self.skip_until is not None and symbol.P + 1 < self.skip_until:
             kind = None
-        start = symbol.E + 8
         if kind is None:
             action = None
         elif kind == UPDATE:
@@ -476,12 +479,13 @@ class Core:
         else:
             action = Action(kind, n)
             if kind in (RESTORE, INIT):
-                self.skip_until = symbol.E + 14
+                self.skip_until = symbol.E + 15
             if kind == SNAPSHOT:
                 self.snap_valid = True
         if action is not None:
-            self.actions[start] = action
-            self.last_write = symbol.E + 16
+            self.dfe_actions[symbol.E + 8] = action
+            self.actions[symbol.E + 9] = action
+            self.last_write = symbol.E + 17
         if kind not in (None, UPDATE):
             self.notes.append((n, ACTION_NAMES[kind]))
         if self.mode != symbol.mode:

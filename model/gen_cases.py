@@ -500,7 +500,7 @@ def note_symbols(case, first, text):
 
 
 def loss_blind():
-    config = dict(ACQUIRE)
+    config = dict(LEVEL_RANGE)
     config[CTRL] = 0x00
     config[COUNTS] = 0x0100_0040
     case = Case("loss_blind", seed=13)
@@ -529,7 +529,7 @@ def loss_blind():
     entered = note_symbols(case, first, "BLIND>RDE")[-1]
     left = note_symbols(case, first, "RDE>BLIND")[-1]
     assert left - entered == 0x200, (entered, left)
-    case.write(LIMITS, ACQUIRE[LIMITS])
+    case.write(LIMITS, LEVEL_RANGE[LIMITS])
     case.wait_mode(LOCK, 4000, "third lock")
     case.run_symbols(100)
     case.read(STATUS)
@@ -756,7 +756,7 @@ def quiet_actions(case, edges):
 
 def resets():
     case = Case("resets", seed=10)
-    case.release_resets()
+    case.release_resets(LEVEL_RANGE)
     case.wait_mode(LOCK, 3000)
     case.run_symbols(300)
 
@@ -800,7 +800,7 @@ def resets():
     case.read(STEP, at=low + 22)
     case.read(MSE_LEVELS)
     case.run_symbols(100)
-    for addr, value in ACQUIRE.items():
+    for addr, value in LEVEL_RANGE.items():
         case.write(addr, value)
     case.run_symbols(330)
 
@@ -816,9 +816,9 @@ def resets():
     case.tick()
     assert case.core.edge == 0 and case.core.input_reg is not None
     case.read(STATUS, at=low + 9, spread=(0, 4))
-    for addr, value in ACQUIRE.items():
+    for addr, value in LEVEL_RANGE.items():
         case.write(addr, value)
-    case.wait_mode(LOCK, 4000, "lock after both resets")
+    case.wait_mode(LOCK, LOCK_WITHIN, "lock after both resets")
     case.run_symbols(200)
     return case
 

@@ -44,7 +44,7 @@ class Recorder:
 
         def traced_decide(core, symbol):
             decide(core, symbol)
-            recorder.decisions[symbol.n] = (symbol.E, core.actions.get(symbol.E + 8))
+            recorder.decisions[symbol.n] = (symbol.E, core.actions.get(symbol.E + 9))
 
         monkeypatch.setattr(eq_model.Core, "read_tap", traced_read)
         monkeypatch.setattr(eq_model.Core, "start_slot", traced_start)
@@ -102,19 +102,78 @@ def test_update_rule_per_tap(monkeypatch):
             continue
         for k in range(TAPS):
             read_edge = P + 1 + k // 6 + k % 6
-            carried = [m for m in updates if edges[m] + 14 <= read_edge]
+            carried = [m for m in updates if edges[m] + 15 <= read_edge]
             expected = updates[max(carried)][k][1]
             assert recorder.used[(n, k)] == expected, (n, k)
         m = n - 4
         if m in updates and P - recorder.slots[m] == 24:
             for k in range(TAPS):
                 old, new = updates[m][k]
-                carries = k // 6 + k % 6 >= LANES + 1
+                carries = k // 6 + k % 6 >= LANES + 2
                 assert recorder.used[(n, k)] == (new if carries else old)
             checked_back_to_back += 1
         if m in updates and P - recorder.slots[m] == 30:
             checked_idle += 1
     assert checked_back_to_back > 100 and checked_idle >= 1
+
+
+def test_update_edges(monkeypatch):
+    recorder = Recorder(monkeypatch)
+    dfe_steps = []
+    held = {}
+    dfe_action = eq_model.Core.dfe_action
+    finish_symbol = eq_model.Core.finish_symbol
+
+    def traced_dfe(core, action):
+        before = list(core.b)
+        dfe_action(core, action)
+        dfe_steps.append((core.edge, action, before, list(core.b)))
+
+    def traced_finish(core, symbol, outputs):
+        held[symbol.n] = list(symbol.b)
+        finish_symbol(core, symbol, outputs)
+
+    monkeypatch.setattr(eq_model.Core, "dfe_action", traced_dfe)
+    monkeypatch.setattr(eq_model.Core, "finish_symbol", traced_finish)
+
+    # forced LOCK at full rate, so that every symbol updates both sections
+    config = dict(ACQUIRE)
+    config[CTRL] = 0x1A
+    config[eq_model.STEP] = 0x0808_0808
+    case = started_case("edges", config)
+    case.run_symbols(400)
+    edges = {n: E for n, (E, _) in recorder.decisions.items()}
+
+    # FFE: a read at E_m + 14 returns the value that e(m) updates, one at E_m + 15 the updated value
+    reads = {(c, lane): (j, value) for c, lane, j, value, action, written in recorder.reads}
+    updates = {}
+    for c, lane, j, value, action, written in recorder.reads:
+        if action is not None and action.kind == UPDATE:
+            updates[(action.m, lane, j)] = (c, value, written)
+    missed = carried = 0
+    for m in range(20, 380):
+        E = edges[m]
+        for lane in range(LANES):
+            j, value = reads[(E + 14, lane)]
+            first, old, new = updates[(m, lane, j)]
+            assert first == E + 14 and value == old
+            missed += new != old
+            j, value = reads[(E + 15, lane)]
+            first, old, new = updates[(m, lane, j)]
+            assert first == E + 9 and value == new
+            carried += new != old
+    assert missed > 500 and carried > 500
+
+    # DFE: e(m) lands at E_m + 8, so back to back y(m + 2) misses it and y(m + 3) carries it
+    changed = 0
+    for edge, action, before, after in dfe_steps:
+        m = action.m
+        if m is None or not 20 <= m < 380:
+            continue
+        assert action.kind == UPDATE and action.dfe and edge == edges[m] + 8
+        assert held[m + 2] == before and held[m + 3] == after
+        changed += before != after
+    assert changed > 300
 
 
 def test_hand_computed_symbol():
@@ -183,7 +242,7 @@ def test_snapshot_restore_init_and_skip(monkeypatch):
     E_m = recorder.decisions[restored][0]
     for n in range(restored + 1, restored + 12):
         action = recorder.decisions[n][1]
-        late = recorder.slots[n] + 1 >= E_m + 14
+        late = recorder.slots[n] + 1 >= E_m + 15
         assert (action is not None) == late, n
 
     # INIT after the trial runs out: the measurement spike and zeros come back

@@ -35,7 +35,10 @@ module eq_error_gen (
   output logic [13:0] bc_err_i,
   output logic [13:0] bc_err_q,
   output logic [4:0]  bc_mu,
-  output logic        bc_dfe,
+
+  output logic        launch_valid,
+  output logic [1:0]  launch_action,
+  output logic        launch_dfe,
 
   output logic [15:0] st_disp,
   output logic [9:0]  st_scale
@@ -86,6 +89,7 @@ module eq_error_gen (
   // stage valids
   logic radius_valid;
   logic sample_valid;
+  logic error_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,11 +97,13 @@ module eq_error_gen (
       q_valid <= 1'b0;
       sample_valid <= 1'b0;
       stat_valid <= 1'b0;
+      error_valid <= 1'b0;
     end else begin
       radius_valid <= symbol_valid;
       q_valid <= radius_valid;
       sample_valid <= q_valid;
       stat_valid <= sample_valid;
+      error_valid <= stat_valid;
     end
   end
 
@@ -221,7 +227,7 @@ module eq_error_gen (
   assign distance_middle = {1'b0, distance[12:7]};
   assign distance_high = distance[18:13];
 
-  // no enable, because both factors hold from E_n + 3 until the error is taken at E_n + 5
+  // no enable, because both factors hold from E_n + 3 until the low sum is taken at E_n + 5
   always_ff @(posedge clk) begin
     part_low_i <= soft_copy_i * distance_low;
     part_low_q <= soft_copy_q * distance_low;
@@ -248,18 +254,43 @@ module eq_error_gen (
   assign mse = mse_acc[17:6];
   assign disp = disp_acc[21:6];
 
-  // blind and radius-directed error
-  logic signed [29:0] blind_i;
-  logic signed [29:0] blind_q;
+  // blind and radius-directed error, y (R - q) = 8192 high + 128 middle + low
+  // rnd(y (R - q), 12) is 2 high + (128 middle + low + 2048) >>> 12, an 18-bit sum that is
+  // split at bit 9 over two clocks. Its low nine bits and their carry are registered at E_n + 5
+  // with the upper bits of the rounded middle and low sum, and the high part, which holds until
+  // E_n + 8, joins them at E_n + 6.
+  logic signed [26:0] low_sum_i;
+  logic signed [26:0] low_sum_q;
+  logic signed [14:0] low_rounded_i;
+  logic signed [14:0] low_rounded_q;
+  logic [9:0]         rounded_low_i;
+  logic [9:0]         rounded_low_q;
+  logic [5:0]         rounded_upper_i;
+  logic [5:0]         rounded_upper_q;
+
+  assign low_sum_i = 27'(part_middle_i) * 27'sd128 + 27'(part_low_i) + 27'sd2048;
+  assign low_sum_q = 27'(part_middle_q) * 27'sd128 + 27'(part_low_q) + 27'sd2048;
+  assign low_rounded_i = 15'(low_sum_i >>> 12);
+  assign low_rounded_q = 15'(low_sum_q >>> 12);
+
+  always_ff @(posedge clk) begin
+    rounded_low_i <= {1'b0, part_high_i[7:0], 1'b0} + {1'b0, low_rounded_i[8:0]};
+    rounded_low_q <= {1'b0, part_high_q[7:0], 1'b0} + {1'b0, low_rounded_q[8:0]};
+    rounded_upper_i <= low_rounded_i[14:9];
+    rounded_upper_q <= low_rounded_q[14:9];
+  end
+
+  logic [8:0]         rounded_high_i;
+  logic [8:0]         rounded_high_q;
   logic signed [17:0] blind_rounded_i;
   logic signed [17:0] blind_rounded_q;
   logic signed [13:0] blind_error_i;
   logic signed [13:0] blind_error_q;
 
-  assign blind_i = 30'(part_high_i) * 30'sd8192 + 30'(part_middle_i) * 30'sd128 + 30'(part_low_i) + 30'sd2048;
-  assign blind_q = 30'(part_high_q) * 30'sd8192 + 30'(part_middle_q) * 30'sd128 + 30'(part_low_q) + 30'sd2048;
-  assign blind_rounded_i = 18'(blind_i >>> 12);
-  assign blind_rounded_q = 18'(blind_q >>> 12);
+  assign rounded_high_i = 9'(part_high_i >>> 8) + {{3{rounded_upper_i[5]}}, rounded_upper_i} + {8'd0, rounded_low_i[9]};
+  assign rounded_high_q = 9'(part_high_q >>> 8) + {{3{rounded_upper_q[5]}}, rounded_upper_q} + {8'd0, rounded_low_q[9]};
+  assign blind_rounded_i = {rounded_high_i, rounded_low_i[8:0]};
+  assign blind_rounded_q = {rounded_high_q, rounded_low_q[8:0]};
 
   always_comb begin
     if (blind_rounded_i > 18'sd8191)
@@ -276,18 +307,7 @@ module eq_error_gen (
       blind_error_q = blind_rounded_q[13:0];
   end
 
-  // e(n), E_n + 5
-  logic signed [13:0] err_i;
-  logic signed [13:0] err_q;
-
-  always_ff @(posedge clk) begin
-    if (stat_valid) begin
-      err_i <= decision_directed ? 14'(dd_error_i) : blind_error_i;
-      err_q <= decision_directed ? 14'(dd_error_q) : blind_error_q;
-    end
-  end
-
-  // broadcast, first stage, E_n + 6
+  // step of the symbol's error mode, moved by the input level and clipped to 0..31
   logic [4:0] step;
   logic [6:0] step_sum;
   logic [4:0] step_level;
@@ -300,7 +320,6 @@ module eq_error_gen (
     endcase
   end
 
-  // step shift moved by the input level, clipped to 0..31
   assign step_sum = 7'(step) + {{4{step_offset[2]}}, step_offset};
 
   always_comb begin
@@ -312,22 +331,51 @@ module eq_error_gen (
       step_level = step_sum[4:0];
   end
 
+  // e(n) and its step, E_n + 6, taken while the output register still holds the mode of n
+  logic signed [13:0] err_i;
+  logic signed [13:0] err_q;
+  logic [4:0]         err_mu;
+
+  always_ff @(posedge clk) begin
+    if (error_valid) begin
+      err_i <= decision_directed ? 14'(dd_error_i) : blind_error_i;
+      err_q <= decision_directed ? 14'(dd_error_q) : blind_error_q;
+      err_mu <= step_level;
+    end
+  end
+
+  // launch, E_n + 6
+  // The feedback unit takes this stage, because the DFE makes its own error and lands its taps
+  // at E_n + 8.
   always_ff @(posedge clk) begin
     if (reset) begin
-      bc_valid <= 1'b0;
-      bc_dfe <= 1'b0;
+      launch_valid <= 1'b0;
+      launch_dfe <= 1'b0;
     end else begin
-      bc_valid <= dec_valid && (dec_admit || dec_action != 2'd0);
-      bc_dfe <= dec_valid && (dec_action != 2'd0 || (dec_admit && decision_directed));
+      launch_valid <= dec_valid && (dec_admit || dec_action != 2'd0);
+      launch_dfe <= dec_valid && (dec_action != 2'd0 || (dec_admit && decision_directed));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dec_valid) begin
-      bc_action <= dec_action;
+    if (dec_valid)
+      launch_action <= dec_action;
+  end
+
+  // broadcast to the lanes, E_n + 7
+  always_ff @(posedge clk) begin
+    if (reset)
+      bc_valid <= 1'b0;
+    else
+      bc_valid <= launch_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_valid) begin
+      bc_action <= launch_action;
       bc_err_i <= err_i;
       bc_err_q <= err_q;
-      bc_mu <= step_level;
+      bc_mu <= err_mu;
     end
   end
 

@@ -13,9 +13,9 @@ module eq_feedback #(
   input  logic [1:0]  mode,
   input  logic [4:0]  cfg_mu_dfe,
 
-  input  logic        bc_valid,
-  input  logic [1:0]  bc_action,
-  input  logic        bc_dfe,
+  input  logic        launch_valid,
+  input  logic [1:0]  launch_action,
+  input  logic        launch_dfe,
 
   input  logic        dfe_win_req,
   input  logic [2:0]  dfe_win_tap,
@@ -86,12 +86,13 @@ module eq_feedback #(
   logic signed [11:0] dd_error_q;
 
   // product units
-  // Units 0 and 1 take the feedback sum in phases 2, 3, 0 and 1, and unit 1 the update taps 6
-  // and 8 in phases 4 and 5. Unit 2 takes the update taps 1 to 5 and 7 in phases 0 to 5, so
-  // stream A needs no select after the product registers.
+  // Units 0 and 1 take the feedback sum in phases 4, 5, 0 and 1 and the update taps 4, 5, 7 and
+  // 8 in phases 2 and 3. Unit 2 takes the update taps 1, 2, 3 and 6 in phases 0 to 3 and is idle
+  // in phases 4 and 5, so its multiplicand needs no select. Every update product is then ready at
+  // E_m + 4, four clocks ahead of the landing.
   // Every operand is registered one clock ahead of its product, so the multipliers start from
-  // flops. The taps change only at the edge into phase 2 and the decisions only at the edge into
-  // phase 0, so the operands of those phases are taken from the values that these edges load.
+  // flops. The decisions change only at the edge into phase 0, and in phases 3 and 4 a symbol
+  // between dfe_start and its output register means that history[0] is still d(n - 2).
   logic signed [15:0] factor_i [2];
   logic signed [15:0] factor_q [2];
   logic signed [5:0]  decision_i [3];
@@ -116,25 +117,40 @@ module eq_feedback #(
   logic signed [20:0] product_qi [3];
   logic signed [15:0] tap_load_i [8];
   logic signed [15:0] tap_load_q [8];
-  logic               pending_next;
-
-  assign pending_next = dfe_start || (pending && !difference_valid);
 
   always_ff @(posedge clk) begin
     case (phase)
       3'd1: begin
-        factor_i[0] <= tap_load_i[4];
-        factor_q[0] <= tap_load_q[4];
-        factor_i[1] <= tap_load_i[5];
-        factor_q[1] <= tap_load_q[5];
-        decision_i[0] <= pending_next ? history_i[3] : history_i[4];
-        decision_q[0] <= pending_next ? history_q[3] : history_q[4];
-        decision_i[1] <= pending_next ? history_i[4] : history_i[5];
-        decision_q[1] <= pending_next ? history_q[4] : history_q[5];
+        factor_i[0] <= 16'(dd_error_i);
+        factor_q[0] <= 16'(dd_error_q);
+        factor_i[1] <= 16'(dd_error_i);
+        factor_q[1] <= 16'(dd_error_q);
+        decision_i[0] <= history_i[4];
+        decision_q[0] <= history_q[4];
+        decision_i[1] <= history_i[5];
+        decision_q[1] <= history_q[5];
         decision_i[2] <= history_i[3];
         decision_q[2] <= history_q[3];
       end
       3'd2: begin
+        decision_i[0] <= history_i[7];
+        decision_q[0] <= history_q[7];
+        decision_i[1] <= history_i[8];
+        decision_q[1] <= history_q[8];
+        decision_i[2] <= history_i[6];
+        decision_q[2] <= history_q[6];
+      end
+      3'd3: begin
+        factor_i[0] <= tap_i[4];
+        factor_q[0] <= tap_q[4];
+        factor_i[1] <= tap_i[5];
+        factor_q[1] <= tap_q[5];
+        decision_i[0] <= pending ? history_i[3] : history_i[4];
+        decision_q[0] <= pending ? history_q[3] : history_q[4];
+        decision_i[1] <= pending ? history_i[4] : history_i[5];
+        decision_q[1] <= pending ? history_q[4] : history_q[5];
+      end
+      3'd4: begin
         factor_i[0] <= tap_i[6];
         factor_q[0] <= tap_q[6];
         factor_i[1] <= tap_i[7];
@@ -143,24 +159,6 @@ module eq_feedback #(
         decision_q[0] <= pending ? history_q[5] : history_q[6];
         decision_i[1] <= pending ? history_i[6] : history_i[7];
         decision_q[1] <= pending ? history_q[6] : history_q[7];
-        decision_i[2] <= history_i[4];
-        decision_q[2] <= history_q[4];
-      end
-      3'd3: begin
-        factor_i[1] <= 16'(dd_error_i);
-        factor_q[1] <= 16'(dd_error_q);
-        decision_i[1] <= history_i[6];
-        decision_q[1] <= history_q[6];
-        decision_i[2] <= history_i[5];
-        decision_q[2] <= history_q[5];
-      end
-      3'd4: begin
-        factor_i[1] <= 16'(dd_error_i);
-        factor_q[1] <= 16'(dd_error_q);
-        decision_i[1] <= history_i[8];
-        decision_q[1] <= history_q[8];
-        decision_i[2] <= history_i[7];
-        decision_q[2] <= history_q[7];
       end
       3'd5: begin
         factor_i[0] <= tap_i[2];
@@ -171,8 +169,8 @@ module eq_feedback #(
         decision_q[0] <= difference_valid ? history_q[1] : history_q[2];
         decision_i[1] <= difference_valid ? history_i[2] : history_i[3];
         decision_q[1] <= difference_valid ? history_q[2] : history_q[3];
-        decision_i[2] <= difference_valid ? history_i[0] : history_i[1];
-        decision_q[2] <= difference_valid ? history_q[0] : history_q[1];
+        decision_i[2] <= history_i[0];
+        decision_q[2] <= history_q[0];
       end
       default: begin
         factor_i[0] <= tap_i[0];
@@ -251,11 +249,11 @@ module eq_feedback #(
 
   always_ff @(posedge clk) begin
     case (phase)
-      3'd4: begin
+      3'd0: begin
         sum_i <= 25'(pair_sum_i) - 25'sd256;
         sum_q <= 25'(pair_sum_q) - 25'sd256;
       end
-      3'd5,
+      3'd1,
       3'd2: begin
         sum_i <= sum_i + 25'(pair_sum_i);
         sum_q <= sum_q + 25'(pair_sum_q);
@@ -397,150 +395,120 @@ module eq_feedback #(
       step <= cfg_mu_dfe;
   end
 
-  // update, scaled: s = 2 e conj(d) >>> mu, so that rnd(v, mu) = floor(s / 2) + s[0]
-  // Stream A carries taps 1 to 5 and 7 from unit 2, stream B taps 6 and 8 from unit 1.
-  logic signed [20:0] update_a_re;
-  logic signed [20:0] update_a_im;
-  logic signed [20:0] update_b_re;
-  logic signed [20:0] update_b_im;
-  logic signed [21:0] doubled_a_re;
-  logic signed [21:0] doubled_a_im;
-  logic signed [21:0] doubled_b_re;
-  logic signed [21:0] doubled_b_im;
-  logic signed [21:0] scaled_a_re;
-  logic signed [21:0] scaled_a_im;
-  logic signed [21:0] scaled_b_re;
-  logic signed [21:0] scaled_b_im;
-
-  assign update_a_re = product_ii[2] + product_qq[2];
-  assign update_a_im = product_qi[2] - product_iq[2];
-  assign update_b_re = product_ii[1] + product_qq[1];
-  assign update_b_im = product_qi[1] - product_iq[1];
-  assign doubled_a_re = {update_a_re, 1'b0};
-  assign doubled_a_im = {update_a_im, 1'b0};
-  assign doubled_b_re = {update_b_re, 1'b0};
-  assign doubled_b_im = {update_b_im, 1'b0};
-
-  always_ff @(posedge clk) begin
-    scaled_a_re <= doubled_a_re >>> step;
-    scaled_a_im <= doubled_a_im >>> step;
-    scaled_b_re <= doubled_b_re >>> step;
-    scaled_b_im <= doubled_b_im >>> step;
-  end
-
-  // updated taps, b - rnd(v, mu) = (2b - s) >>> 1, read after the previous landing at E_m + 2
-  logic [2:0]         stream_tap;
-  logic signed [15:0] stream_tap_i;
-  logic signed [15:0] stream_tap_q;
-  logic signed [15:0] stream_b_tap_i;
-  logic signed [15:0] stream_b_tap_q;
-  logic signed [22:0] stepped_a_i;
-  logic signed [22:0] stepped_a_q;
-  logic signed [22:0] stepped_b_i;
-  logic signed [22:0] stepped_b_q;
-  logic signed [15:0] updated_a_i;
-  logic signed [15:0] updated_a_q;
-  logic signed [15:0] updated_b_i;
-  logic signed [15:0] updated_b_q;
-  logic signed [15:0] next_i [6];
-  logic signed [15:0] next_q [6];
-
-  // tap of stream A in the next phase
-  always_ff @(posedge clk) begin
-    case (phase)
-      3'd1: stream_tap <= 3'd0;
-      3'd2: stream_tap <= 3'd1;
-      3'd3: stream_tap <= 3'd2;
-      3'd4: stream_tap <= 3'd3;
-      3'd5: stream_tap <= 3'd4;
-      default: stream_tap <= 3'd6;
-    endcase
-  end
-
-  // tap values of both streams for the next phase, tap 1 taken as the landing loads it
-  always_ff @(posedge clk) begin
-    case (phase)
-      3'd1: begin
-        stream_tap_i <= tap_load_i[0];
-        stream_tap_q <= tap_load_q[0];
-      end
-      3'd2: begin
-        stream_tap_i <= tap_i[1];
-        stream_tap_q <= tap_q[1];
-      end
-      3'd3: begin
-        stream_tap_i <= tap_i[2];
-        stream_tap_q <= tap_q[2];
-      end
-      3'd4: begin
-        stream_tap_i <= tap_i[3];
-        stream_tap_q <= tap_q[3];
-      end
-      3'd5: begin
-        stream_tap_i <= tap_i[4];
-        stream_tap_q <= tap_q[4];
-      end
-      default: begin
-        stream_tap_i <= tap_i[6];
-        stream_tap_q <= tap_q[6];
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == 3'd5) begin
-      stream_b_tap_i <= tap_i[5];
-      stream_b_tap_q <= tap_q[5];
-    end else begin
-      stream_b_tap_i <= tap_i[7];
-      stream_b_tap_q <= tap_q[7];
-    end
-  end
-
-  assign stepped_a_i = (23'(stream_tap_i) * 23'sd2 - 23'(scaled_a_re)) >>> 1;
-  assign stepped_a_q = (23'(stream_tap_q) * 23'sd2 - 23'(scaled_a_im)) >>> 1;
-  assign stepped_b_i = (23'(stream_b_tap_i) * 23'sd2 - 23'(scaled_b_re)) >>> 1;
-  assign stepped_b_q = (23'(stream_b_tap_q) * 23'sd2 - 23'(scaled_b_im)) >>> 1;
+  // update of e(m), one stream per product unit, four stages from the products to the landing:
+  // delta, scaled s = 2 e conj(d) >>> mu, stepped (2b - s) >>> 1 = b - rnd(v, mu) with
+  // rnd(v, mu) = floor(s / 2) + s[0], and the saturated tap
+  logic signed [20:0] update_re [3];
+  logic signed [20:0] update_im [3];
+  logic signed [20:0] delta_re [3];
+  logic signed [20:0] delta_im [3];
+  logic signed [21:0] scaled_re [3];
+  logic signed [21:0] scaled_im [3];
 
   always_comb begin
-    if (stepped_a_i > 23'sd32767)
-      updated_a_i = 16'sh7fff;
-    else if (stepped_a_i < -23'sd32768)
-      updated_a_i = 16'sh8000;
-    else
-      updated_a_i = stepped_a_i[15:0];
-    if (stepped_a_q > 23'sd32767)
-      updated_a_q = 16'sh7fff;
-    else if (stepped_a_q < -23'sd32768)
-      updated_a_q = 16'sh8000;
-    else
-      updated_a_q = stepped_a_q[15:0];
-    if (stepped_b_i > 23'sd32767)
-      updated_b_i = 16'sh7fff;
-    else if (stepped_b_i < -23'sd32768)
-      updated_b_i = 16'sh8000;
-    else
-      updated_b_i = stepped_b_i[15:0];
-    if (stepped_b_q > 23'sd32767)
-      updated_b_q = 16'sh7fff;
-    else if (stepped_b_q < -23'sd32768)
-      updated_b_q = 16'sh8000;
-    else
-      updated_b_q = stepped_b_q[15:0];
+    for (int u = 0; u < 3; u++) begin
+      update_re[u] = product_ii[u] + product_qq[u];
+      update_im[u] = product_qi[u] - product_iq[u];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (phase != 3'd1) begin
-      next_i[stream_tap] <= updated_a_i;
-      next_q[stream_tap] <= updated_a_q;
-    end
-    if (phase == 3'd0) begin
-      next_i[5] <= updated_b_i;
-      next_q[5] <= updated_b_q;
+    for (int u = 0; u < 3; u++) begin
+      delta_re[u] <= update_re[u];
+      delta_im[u] <= update_im[u];
+      scaled_re[u] <= signed'({delta_re[u], 1'b0}) >>> step;
+      scaled_im[u] <= signed'({delta_im[u], 1'b0}) >>> step;
     end
   end
 
-  // broadcast, second stage
+  // tap of each stream at its stepped stage, read between the landings at E_m + 2 and E_m + 8
+  logic signed [15:0] stream_tap_i [3];
+  logic signed [15:0] stream_tap_q [3];
+
+  always_comb begin
+    case (phase)
+      3'd3: begin
+        stream_tap_i[2] = tap_i[0];
+        stream_tap_q[2] = tap_q[0];
+      end
+      3'd4: begin
+        stream_tap_i[2] = tap_i[1];
+        stream_tap_q[2] = tap_q[1];
+      end
+      3'd5: begin
+        stream_tap_i[2] = tap_i[2];
+        stream_tap_q[2] = tap_q[2];
+      end
+      default: begin
+        stream_tap_i[2] = tap_i[5];
+        stream_tap_q[2] = tap_q[5];
+      end
+    endcase
+    if (phase == 3'd5) begin
+      stream_tap_i[0] = tap_i[3];
+      stream_tap_q[0] = tap_q[3];
+      stream_tap_i[1] = tap_i[4];
+      stream_tap_q[1] = tap_q[4];
+    end else begin
+      stream_tap_i[0] = tap_i[6];
+      stream_tap_q[0] = tap_q[6];
+      stream_tap_i[1] = tap_i[7];
+      stream_tap_q[1] = tap_q[7];
+    end
+  end
+
+  logic signed [21:0] stepped_i [3];
+  logic signed [21:0] stepped_q [3];
+  logic signed [15:0] updated_i [3];
+  logic signed [15:0] updated_q [3];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 3; u++) begin
+      stepped_i[u] <= 22'((23'(stream_tap_i[u]) * 23'sd2 - 23'(scaled_re[u])) >>> 1);
+      stepped_q[u] <= 22'((23'(stream_tap_q[u]) * 23'sd2 - 23'(scaled_im[u])) >>> 1);
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      if (stepped_i[u][21:15] == {7{stepped_i[u][21]}})
+        updated_i[u] = stepped_i[u][15:0];
+      else
+        updated_i[u] = stepped_i[u][21] ? 16'sh8000 : 16'sh7fff;
+      if (stepped_q[u][21:15] == {7{stepped_q[u][21]}})
+        updated_q[u] = stepped_q[u][15:0];
+      else
+        updated_q[u] = stepped_q[u][21] ? 16'sh8000 : 16'sh7fff;
+    end
+  end
+
+  // taps 1 to 5 wait for the landing, taps 6 to 8 land from their streams
+  logic signed [15:0] next_i [5];
+  logic signed [15:0] next_q [5];
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      3'd4: begin
+        next_i[0] <= updated_i[2];
+        next_q[0] <= updated_q[2];
+      end
+      3'd5: begin
+        next_i[1] <= updated_i[2];
+        next_q[1] <= updated_q[2];
+      end
+      3'd0: begin
+        next_i[2] <= updated_i[2];
+        next_q[2] <= updated_q[2];
+        next_i[3] <= updated_i[0];
+        next_q[3] <= updated_q[0];
+        next_i[4] <= updated_i[1];
+        next_q[4] <= updated_q[1];
+      end
+      default: ;
+    endcase
+  end
+
+  // action of e(m), E_m + 7
   logic       action_valid;
   logic [1:0] action;
 
@@ -548,12 +516,12 @@ module eq_feedback #(
     if (reset)
       action_valid <= 1'b0;
     else
-      action_valid <= bc_valid && bc_dfe;
+      action_valid <= launch_valid && launch_dfe;
   end
 
   always_ff @(posedge clk) begin
-    if (bc_valid)
-      action <= bc_action;
+    if (launch_valid)
+      action <= launch_action;
   end
 
   // window accesses are served at the next edge of phase 2, where the taps may change
@@ -607,15 +575,15 @@ module eq_feedback #(
         tap_load_i[k] = 16'sd0;
         tap_load_q[k] = 16'sd0;
       end else if (action_valid && action == ACTION_UPDATE) begin
-        if (k < 6) begin
+        if (k < 5) begin
           tap_load_i[k] = next_i[k];
           tap_load_q[k] = next_q[k];
-        end else if (k == 6) begin
-          tap_load_i[k] = updated_a_i;
-          tap_load_q[k] = updated_a_q;
+        end else if (k == 5) begin
+          tap_load_i[k] = updated_i[2];
+          tap_load_q[k] = updated_q[2];
         end else begin
-          tap_load_i[k] = updated_b_i;
-          tap_load_q[k] = updated_b_q;
+          tap_load_i[k] = updated_i[k - 6];
+          tap_load_q[k] = updated_q[k - 6];
         end
       end else if (action_valid && action == ACTION_RESTORE) begin
         tap_load_i[k] = snap_i[k];

@@ -44,8 +44,8 @@ module eq_lane #(
   // phase is the local tap read at the next edge, (c - 1 - LANE) mod 6 for a read at edge c
   localparam logic [2:0] PHASE_RESET = 3'((47 - LANE) % 6);
 
-  // the first history address of slot m is registered at E_m + 4, this many clocks after the lane shifts slot m in
-  localparam int FETCH_DELAY = 15 + LANES - LANE;
+  // the first history address of slot m is registered at E_m + 5, this many clocks after the lane shifts slot m in
+  localparam int FETCH_DELAY = 16 + LANES - LANE;
   localparam logic [2:0] FETCH_PHASE = 3'((FETCH_DELAY - 1) % 6);
   localparam int FETCH_SLOT = (FETCH_DELAY - 2) / 6;
 
@@ -359,7 +359,7 @@ module eq_lane #(
 
   // history prefetch
   // Every active slot fetches its six update samples before the lane knows whether its error is
-  // admitted, because the first read is issued at E_m + 5, before the broadcast is here.
+  // admitted, because the first read is issued at E_m + 6, before the broadcast is here.
   logic       fetch_active;
   logic [8:0] fetch_newest;
   logic [8:0] fetch_next;

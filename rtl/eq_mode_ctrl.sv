@@ -61,13 +61,13 @@ module eq_mode_ctrl #(
   localparam logic [1:0] ACTION_INIT = 2'd3;
 
   // After RESTORE or INIT in place of e(m), the error of symbol n is dropped while
-  // E_n < E_m + 25 + LANES. Both decisions are made at E + 5, so the window is counted
+  // E_n < E_m + 26 + LANES. Both decisions are made at E + 5, so the window is counted
   // in clocks from the decision of m.
-  localparam logic [5:0] SKIP_CLOCKS = 6'(24 + LANES);
+  localparam logic [5:0] SKIP_CLOCKS = 6'(25 + LANES);
 
-  // the last port B write of a launched error or action is made 11 clocks after its decision,
+  // the last port B write of a launched error or action is made 12 clocks after its decision,
   // and the count is loaded from the decision register one clock later
-  localparam logic [3:0] DRAIN_CLOCKS = 4'd10;
+  localparam logic [3:0] DRAIN_CLOCKS = 4'd11;
 
   // level phase, by symbols of the phase
   localparam logic [6:0] LEVEL_FIRST = 7'd8;

@@ -282,7 +282,9 @@ module rudbeckia_eq #(
   logic [4:0]  bc_mu;
   logic [14:0] init_spike;
   logic [2:0]  step_offset;
-  logic        bc_dfe;
+  logic        launch_valid;
+  logic [1:0]  launch_action;
+  logic        launch_dfe;
 
   // lanes, lane l + 1 one clock behind lane l
   /* verilator lint_off UNUSEDSIGNAL */
@@ -363,9 +365,9 @@ module rudbeckia_eq #(
     .ffe_q(lane_sum_q[LANES]),
     .mode(mode),
     .cfg_mu_dfe(cfg_mu_dfe),
-    .bc_valid(bc_valid),
-    .bc_action(bc_action),
-    .bc_dfe(bc_dfe),
+    .launch_valid(launch_valid),
+    .launch_action(launch_action),
+    .launch_dfe(launch_dfe),
     .dfe_win_req(dfe_win_req),
     .dfe_win_tap(dfe_win_tap),
     .dfe_win_snap(dfe_win_snap),
@@ -428,7 +430,9 @@ module rudbeckia_eq #(
     .bc_err_i(bc_err_i),
     .bc_err_q(bc_err_q),
     .bc_mu(bc_mu),
-    .bc_dfe(bc_dfe),
+    .launch_valid(launch_valid),
+    .launch_action(launch_action),
+    .launch_dfe(launch_dfe),
     .st_disp(st_disp),
     .st_scale(st_scale)
   );
