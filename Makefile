@@ -252,6 +252,23 @@ antenna_strict:
 xcheck:
 	XCHECK_WORK=build/xcheck/$(OUTLINE) bash scripts/reset_xcheck.sh
 
+# logic cells by unit (doc/unit_cells.rst), from a synthesis that keeps the hierarchy beside a flat one
+# Both read one copy of the RTL, taken first, so that an edit during the run cannot make them differ.
+UNITS_WORK = build/units
+UNITS_REPORTS = $(UNITS_WORK)/flow/reports/ihp-sg13g2/rudbeckia_eq
+UNITS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(UNITS_WORK)/flow NUM_CORES=2 VERILOG_FILES="$(addprefix $(CURDIR)/$(UNITS_WORK)/source/,$(RTL))"
+.PHONY: unit_cells
+unit_cells:
+	rm -rf $(UNITS_WORK)
+	mkdir -p $(UNITS_WORK)/source
+	cp --parents $(RTL) $(UNITS_WORK)/source/
+	{ git rev-parse --short HEAD && git diff --name-only HEAD -- $(RTL); } > $(UNITS_WORK)/revision.txt
+	$(UNITS_ORFS) FLOW_VARIANT=hierarchical SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
+	$(UNITS_ORFS) FLOW_VARIANT=flat do-yosys-canonicalize do-yosys
+	python3 scripts/unit_cells.py $(UNITS_REPORTS)/hierarchical/synth_stat.txt $(UNITS_REPORTS)/flat/synth_stat.txt \
+	  --revision $(UNITS_WORK)/revision.txt --out doc/unit_cells.rst
+
 # clock tree figures of the final database at both corners, with the sign-off run's parasitics
 CLOCK_DB = $(RESULTS)/6_final.odb
 clock_report:

@@ -69,6 +69,51 @@ whole number of rows (231 rows give 56.19%). The north edge is therefore
 lanes' x positions, the keep-outs and the regions' x ranges stay as they are
 (``flow/reduced.mk``).
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps a unit's name on its flip-flops only, so the cells are
+counted by unit in a second synthesis of the same RTL with the same settings,
+except that the hierarchy is kept (``SYNTH_HIERARCHICAL`` = 1 and
+``SYNTH_MINIMUM_KEEP_SIZE`` = 0, so that every module stays).
+``make unit_cells`` runs this synthesis and the flat one from one copy of the
+RTL in ``build/units`` and writes the table below. It took about 2 minutes
+on two threads in run 27. Logic cells are counted as in the run records:
+every standard cell except buffers, delay gates (which are buffers by
+function) and ties. The area is that of the cells' LEF sizes. Delay gates
+are left out of the area as well, so the flat total is a little below the
+synthesized logic that sizes the outline (842,380 against 843,193 um2 for
+release 1.0). Each lane is a module of its own after elaboration, because
+``LANE`` differs. The clock gates are counted apart from the units that hold
+them, and the enable gates of the SRAM wrappers with their lane.
+
+.. include:: unit_cells.rst
+
+The figures are those of run 27, on RTL that already carries the added
+pipeline stage of the error generator and the DFE update. The two syntheses
+run by hand on the RTL of release 1.0 gave 63,328 logic cells and 6,287
+flip-flops flat, as in run 25, and 64,403 logic cells and 6,332 flip-flops
+with the hierarchy kept. The hierarchical netlist is about 2% larger because
+nothing is optimized across a unit's ports. Flip-flops whose outputs have no
+load at the top level stay (``dfe_start`` and ``sum_valid`` of lanes 0 and 1,
+and the 41 shift outputs of lane 2, which feed no further lane), and constant
+inputs such as lane 0's zero running sum are not folded into the unit.
+
+The requirements estimate about 33,000 placed cells for four lanes, with no
+breakdown by unit. The three lanes alone come to about 30,000 logic cells,
+and the feedback section and the error generator to about 27,000 more. Each
+lane forms one complex FFE product and one complex update product per clock,
+each of them two Booth-coded products of 16 by 10 bits summed in carry-save
+form, so a lane holds eight real multipliers with their adders, the running
+sum, the shift and rounding by the step size, and the tap saturation. The
+feedback section is the largest unit. It holds its eight complex taps and
+their snapshot in 512 of its roughly 2,000 flip-flops, three complex product
+units of eight partial products each for the feedback sum and the tap update,
+the 1024-QAM slicer and the output register. The error generator forms the
+output power, the CMA and RDE terms and the decision-directed error with
+eighteen partial multipliers. Flip-flops are a tenth of the logic cells but
+about 37% of their area (48.99 um2 each).
+
 Macros
 ------
 
