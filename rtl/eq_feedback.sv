@@ -227,20 +227,24 @@ module eq_feedback #(
   end
 
   // feedback sum G(n) = 8 * sum of b * d, with the rounding constant of y taken out
-  // The sum of each pair of products is registered before it is accumulated, so G(n) is
+  // Each unit's complex product is registered before the two are accumulated, so G(n) is
   // registered at E_n - 2, one clock ahead of F - G. The rounding constant enters with the
-  // first pair.
-  logic signed [23:0] pair_i;
-  logic signed [23:0] pair_q;
-  logic signed [23:0] pair_sum_i;
-  logic signed [23:0] pair_sum_q;
+  // first pair. One registered sum of both units' four parts missed setup by 0.2 ns.
+  logic signed [22:0] pair_i [2];
+  logic signed [22:0] pair_q [2];
+  logic signed [22:0] pair_sum_i [2];
+  logic signed [22:0] pair_sum_q [2];
   logic signed [24:0] sum_i;
   logic signed [24:0] sum_q;
   logic signed [28:0] feedback_i;
   logic signed [28:0] feedback_q;
 
-  assign pair_i = 24'(product_ii[0]) - 24'(product_qq[0]) + 24'(product_ii[1]) - 24'(product_qq[1]);
-  assign pair_q = 24'(product_iq[0]) + 24'(product_qi[0]) + 24'(product_iq[1]) + 24'(product_qi[1]);
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      pair_i[u] = 23'(product_ii[u]) - 23'(product_qq[u]);
+      pair_q[u] = 23'(product_iq[u]) + 23'(product_qi[u]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     pair_sum_i <= pair_i;
@@ -250,13 +254,13 @@ module eq_feedback #(
   always_ff @(posedge clk) begin
     case (phase)
       3'd0: begin
-        sum_i <= 25'(pair_sum_i) - 25'sd256;
-        sum_q <= 25'(pair_sum_q) - 25'sd256;
+        sum_i <= 25'(pair_sum_i[0]) + 25'(pair_sum_i[1]) - 25'sd256;
+        sum_q <= 25'(pair_sum_q[0]) + 25'(pair_sum_q[1]) - 25'sd256;
       end
       3'd1,
       3'd2: begin
-        sum_i <= sum_i + 25'(pair_sum_i);
-        sum_q <= sum_q + 25'(pair_sum_q);
+        sum_i <= sum_i + 25'(pair_sum_i[0]) + 25'(pair_sum_i[1]);
+        sum_q <= sum_q + 25'(pair_sum_q[0]) + 25'(pair_sum_q[1]);
       end
       default: ;
     endcase
@@ -264,8 +268,8 @@ module eq_feedback #(
 
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      feedback_i <= (29'(sum_i) + 29'(pair_sum_i)) <<< 3;
-      feedback_q <= (29'(sum_q) + 29'(pair_sum_q)) <<< 3;
+      feedback_i <= (29'(sum_i) + 29'(pair_sum_i[0]) + 29'(pair_sum_i[1])) <<< 3;
+      feedback_q <= (29'(sum_q) + 29'(pair_sum_q[0]) + 29'(pair_sum_q[1])) <<< 3;
     end
   end
 
@@ -422,38 +426,40 @@ module eq_feedback #(
   end
 
   // tap of each stream at its stepped stage, read between the landings at E_m + 2 and E_m + 8
+  // The tap is selected for the next phase and registered, so that the phase decode and the
+  // select stay off the subtraction. No tap changes at the edges that load a value in use.
   logic signed [15:0] stream_tap_i [3];
   logic signed [15:0] stream_tap_q [3];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (phase)
+      3'd2: begin
+        stream_tap_i[2] <= tap_i[0];
+        stream_tap_q[2] <= tap_q[0];
+      end
       3'd3: begin
-        stream_tap_i[2] = tap_i[0];
-        stream_tap_q[2] = tap_q[0];
+        stream_tap_i[2] <= tap_i[1];
+        stream_tap_q[2] <= tap_q[1];
       end
       3'd4: begin
-        stream_tap_i[2] = tap_i[1];
-        stream_tap_q[2] = tap_q[1];
-      end
-      3'd5: begin
-        stream_tap_i[2] = tap_i[2];
-        stream_tap_q[2] = tap_q[2];
+        stream_tap_i[2] <= tap_i[2];
+        stream_tap_q[2] <= tap_q[2];
       end
       default: begin
-        stream_tap_i[2] = tap_i[5];
-        stream_tap_q[2] = tap_q[5];
+        stream_tap_i[2] <= tap_i[5];
+        stream_tap_q[2] <= tap_q[5];
       end
     endcase
-    if (phase == 3'd5) begin
-      stream_tap_i[0] = tap_i[3];
-      stream_tap_q[0] = tap_q[3];
-      stream_tap_i[1] = tap_i[4];
-      stream_tap_q[1] = tap_q[4];
+    if (phase == 3'd4) begin
+      stream_tap_i[0] <= tap_i[3];
+      stream_tap_q[0] <= tap_q[3];
+      stream_tap_i[1] <= tap_i[4];
+      stream_tap_q[1] <= tap_q[4];
     end else begin
-      stream_tap_i[0] = tap_i[6];
-      stream_tap_q[0] = tap_q[6];
-      stream_tap_i[1] = tap_i[7];
-      stream_tap_q[1] = tap_q[7];
+      stream_tap_i[0] <= tap_i[6];
+      stream_tap_q[0] <= tap_q[6];
+      stream_tap_i[1] <= tap_i[7];
+      stream_tap_q[1] <= tap_q[7];
     end
   end
 
