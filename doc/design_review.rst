@@ -10,7 +10,10 @@ reviewed from the requirements and the changed specification alone, before
 the RTL was changed, by working through an input 6 dB below and 3 dB above
 nominal, a fade during RDE, a loss of lock during freeze, restores, fall
 backs, force and freeze inside a level phase, register writes and a reset in
-a phase. Each row gives the failing case, its severity, the fix now in the
+a phase. The changes of release 1.1, the pipelined error generator and DFE
+update and the spare cells and decap, were reviewed from the requirements
+and the changed documents by working concrete cases through them, before the
+layout. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are runs of
 the testbench (``+test=NAME``) unless stated otherwise.
 
@@ -506,3 +509,62 @@ the testbench (``+test=NAME``) unless stated otherwise.
        margin for a main cursor below 1, and the range is 6 dB below to
        3 dB above as required.
      - ``acquire_low``
+   * - S1
+     - ``rst_n`` released with ``CTRL.freeze`` held. Quiet rose at edge 5
+       while the initial taps were written at edges 4 to 9, so a ``STATUS``
+       read from edge 6 on saw quiet, and a window write executed at edge 5
+       or 6 got OKAY and was lost, because the lane took its data in a clock
+       in which it loaded the INIT's write data. The interface said that a
+       window write cannot meet the initial taps.
+     - medium
+     - Quiet cannot rise before the initial taps are written (edge 9), also
+       with freeze held, and the lane takes the window data when it starts
+       the port B access. The specification gives the edge, and the
+       interface row holds again.
+     - ``resets`` (a ``STATUS`` read and a window write at each edge from 0
+       to 12 to each lane's word written at edge 9, both parities of edge
+       0), model test ``test_quiet_after_reset_with_freeze_held``
+   * - S2
+     - Freeze just after an admitted ``e(m)``. Quiet rose at ``E_m + 16``,
+       and the window judged an access by quiet one clock later than a
+       ``STATUS`` read, so a window write executed at ``E_m + 16`` or six
+       clocks after the freeze write got OKAY and a read at ``E_m + 17`` saw
+       quiet, where the model gave SLVERR and clear. The specification fixed
+       none of these edges, and every case waited for a poll of quiet. The
+       margin to the last update was one clock, and with a drain one clock
+       shorter a write was lost with OKAY.
+     - medium
+     - A ``STATUS`` read and a window access executed at edge X follow one
+       rule and see quiet when X > C + 6, X > ``E_m + 17`` and X > 9. Quiet
+       rises at ``E_m + 17``,
+       the window judges a request by the level that a ``STATUS`` read at
+       the same edge returns, and the model judges window accesses where it
+       judges reads.
+     - ``registers`` (a ``STATUS`` read and a window write at each edge
+       from ``E_m + 12`` to ``E_m + 20``, both parities, and at ``C + 6``
+       to ``C + 10``), model tests ``test_quiet_after_an_admitted_error``
+       and ``test_quiet_after_freeze``
+   * - S3
+     - Window writes while frozen with samples flowing. The model made an
+       FFE window write at its executing edge X and a DFE one at the next
+       phase-2 edge, while the RTL makes the FFE write on port B from
+       X + 4 and the DFE write from X + 2, so the next symbols differed. The
+       specification gave neither edge, and the generator allowed window
+       accesses only with the core idle.
+     - low
+     - The specification counts both edges from X, and the model schedules
+       the writes at them. No RTL change.
+     - ``registers`` (writes to every lane and to ``b_1`` at each of the
+       six phases in frozen traffic, every symbol compared), model test
+       ``test_window_write_edges``
+   * - S4
+     - ``rde_limit`` at 0 or 1. The INIT that ends a level phase at symbol
+       79 is followed by the INIT of rule 6 at symbol 80, whose measurement
+       spike reaches the first one's spike write, which then writes 16384
+       in place of ``min(64 g, 32767)``. The specification said that two
+       INITs are at least two symbols apart.
+     - low
+     - None in the design, because the second INIT writes every tap again,
+       and RTL and model agree. The specification states the exception.
+     - ``forced`` (``rde_limit`` 1 after a core reset), model test
+       ``test_level_init_followed_by_init``

@@ -192,9 +192,15 @@ While idle, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
 high. A write whose address and data have both been taken by ``clk_reg`` edge
 ``r`` is executed at edge ``r + 1``, where an ordinary register takes its new
 value and ``bvalid`` rises. A read taken at edge ``r`` is executed at edge
-``r + 1``, where ``rdata`` and ``rvalid`` are registered. A tap window access waits
-for the core, and its response is raised after the SRAM access has been made
-(at most 16 ``clk`` cycles). The register bank stops its clock between
+``r + 1``, where ``rdata`` and ``rvalid`` are registered. A tap window access
+is executed at edge ``r + 1`` in the same way, where the register bank passes
+it to the core, unless another window access is still waiting for its
+response or a window read is executed at the same edge. It is then executed
+at the ``clk_reg`` edge after the one that raises that access's response.
+The core judges a window access by quiet at its executing edge, as a
+``STATUS`` read executed there sees it (see the specification, Freeze and
+the tap window), and its response is raised after the SRAM access has been
+made (at most 16 ``clk`` cycles). The register bank stops its clock between
 transfers.
 
 .. list-table:: Responses
@@ -360,8 +366,11 @@ Where requests meet
    * - tap window access before quiet
      - SLVERR, no effect. Software sets ``freeze`` and polls ``quiet``.
    * - tap window write against an update, copy, restore or initial taps
-     - cannot occur: the window is open only while quiet, and freeze admits
-       no error or action
+     - cannot occur: quiet waits for the last write of every admitted error
+       or action and, after reset, of the initial taps, also when ``rst_n``
+       is released with ``freeze`` set, and freeze admits no new one
+   * - ``STATUS`` read and tap window access executed at the same edge
+     - both see the same quiet
    * - forced restore while frozen, forced or without a valid snapshot
      - rejected, ``restore_rejected`` set
    * - loss of lock during freeze

@@ -296,6 +296,14 @@ of the phase is an INIT that loads ``g`` and writes the spike
 ends. A phase that ends in any other way (force, a restore) leaves ``g`` as
 it was. ``g`` is reset to 256.
 
+With ``rde_limit`` below 2 the INIT that ends a phase is followed on the
+next symbol by the INIT of rule 6, which starts a new phase (see
+Transitions). With three lanes the measurement spike of the second INIT
+then also reaches the spike write of the first, which writes 16384 in place
+of ``min(64 * g, 32767)``. ``g`` is loaded all the same, and the second INIT
+writes every live tap again, so the taps are those of the second INIT
+either way.
+
 The tap update is proportional to the input power, so ``g`` also sets the
 FFE's step size. The step offset ``o`` below is added to ``mu_cma``,
 ``mu_rde`` and ``mu_dd`` of every admitted error, and the sum is clipped to
@@ -514,25 +522,43 @@ symbol with ``C + 1 <= E_n``.
 Freeze and the tap window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Freeze stops the admission of errors and actions. The block reports quiet
-(``STATUS.quiet``) once ``CTRL.freeze`` has been set for at least six
-``clk`` cycles and the last write of every admitted error or action has been
-made (edge ``E_m + 17``). After reset quiet stays low until the initial taps
-have been written (edge 9). Quiet falls in the clock after freeze is
-cleared. The tap window is open
-only while the block is quiet. An access to it at any other time, and every
-access while the core is in reset, completes with SLVERR and has no effect.
+Freeze stops the admission of errors and actions. The block then reports
+quiet (``STATUS.quiet``) once every admitted error or action has made its
+last port B write, and the tap window is open only while the block is quiet.
+A ``STATUS`` read or a tap window access is judged at the ``clk`` edge X that
+coincides with the ``clk_reg`` edge executing it (see the interface
+specification, AXI4-Lite), and it sees quiet exactly when all of these hold:
 
-A window access to word ``j`` of a lane is made on port B in the clock in
-which port A reads local tap ``j + 3 (mod 6)``, as an update is, so the two
-ports never meet on one address. The write response is sent after the write
-has been made. A live tap written through the window is used by the FFE from
-its next read. A DFE tap written through the window takes its value at the
-next edge on which DFE updates land, the edges ``c`` with ``c mod 6 = (2 +
-LANES) mod 6``. On release of freeze the mode controller continues from the
-state it held, with the averages as they ran through freeze. A level phase
-that saw a frozen symbol starts again with an INIT, so taps written through
-the window during a phase are replaced by the measurement spike.
+- ``CTRL.freeze`` was set by a write executed at edge C with X > C + 6, and
+  no write executed before edge X has cleared it.
+- X > E_m + 17, where m is the last symbol since reset whose error or
+  action was admitted, and E_m + 17 is the edge of its last port B write.
+- X > 9, because the initial taps make their last write at edge 9. This
+  holds also when ``rst_n`` is released with ``CTRL.freeze`` already set,
+  and it then decides alone.
+
+A ``STATUS`` read and a window access executed at the same edge therefore
+see the same value. A read executed at the edge of the write that clears
+``CTRL.freeze`` is executed first and still sees quiet. An access to the tap
+window while the block is not quiet, and every access while the core is in
+reset, completes with SLVERR and has no effect.
+
+A window access to word ``j`` of lane ``l`` executed at edge X is made on
+port B at the first edge ``w >= X + 4`` at which port A reads local tap
+``j + 3 (mod 6)``, that is with ``(w - 1 - l) mod 6 = (j + 3) mod 6``, as an
+update is, so the two ports never meet on one address. A live tap written
+at ``w`` is used by the FFE from its next read, issued at ``w + 3``. A DFE
+tap or its snapshot written through the window takes its value at the first
+edge ``c >= X + 2`` with ``c mod 6 = (2 + LANES) mod 6``, where DFE updates
+land. The write response is sent after the write has been made. An FFE
+window write is thus made at ``E_m + 22`` at the earliest, five clocks after
+the last write of ``e(m)``, and a DFE window write lands at ``E_m + 20`` at
+the earliest, against ``E_m + 8`` for ``e(m)``.
+
+On release of freeze the mode controller continues from the state it held,
+with the averages as they ran through freeze. A level phase that saw a
+frozen symbol starts again with an INIT, so taps written through the window
+during a phase are replaced by the measurement spike.
 
 
 Pipeline
@@ -687,11 +713,20 @@ DFE applies the update or action at ``E_m + 8``.
 ``win_word[3:0]`` (0 to 5 live, 8 to 13 snapshot), ``win_write``,
 ``win_wdata[31:0]``. The lane answers with ``win_done`` (one clock) and
 ``win_rdata[31:0]``. ``eq_feedback`` has the same port for the DFE taps.
+The request fields hold from ``win_req`` until ``win_done``, and the lane
+takes the write data when it starts the port B access, not when it accepts
+the request, so a window write never depends on the lane being idle when it
+arrives.
+``eq_window`` sees a request executed at ``clk_reg`` edge X first at X + 1,
+and judges it by ``quiet`` delayed by one clock, which is the level that a
+``STATUS`` read executed at X returns.
 
 ``eq_mode_ctrl`` receives the per-symbol statistics and sends ``mode``,
 ``lock``, ``quiet``, ``snap_valid``, the action and admission for each
 symbol, and ``loss_event`` and ``restore_rejected_event`` to
-``eq_events``. With each decision, registered at ``E_n + 5``, it tells
+``eq_events``. ``quiet`` rises at edge ``max(C + 6, E_m + 17, 9)`` with
+the edges of Freeze and the tap window, and falls in the clock after freeze
+is cleared. With each decision, registered at ``E_n + 5``, it tells
 ``eq_modulus`` whether ``q(n)`` enters the level sum, whether it is the first
 or the last of the phase (symbols 8 and 71), and whether the decision is the
 INIT that ends a phase.
@@ -701,8 +736,11 @@ level division with a divider of its own, so it never waits for the scale
 divider, and the square root one bit a clock, in 21 clocks from the decision
 of symbol 71. It sends ``init_spike[14:0]`` to the lane that holds the spike
 tap, registered at ``E_n + 6`` of every INIT and held between them, and the
-lane registers it again. Two INITs are at least two symbols apart, so the
-value holds through each one's port B writes, which end at ``E_n + 17``,
-before the next INIT's value is registered at ``E_n + 18`` at the earliest.
+lane registers it again. With ``rde_limit`` at 2 or more, two INITs are at
+least two symbols apart, so the value holds through each one's port B
+writes, which end at ``E_n + 17``, before the next INIT's value is
+registered at ``E_n + 18`` at the earliest. With ``rde_limit`` below 2 the
+next INIT can follow one symbol later, and its value, registered at
+``E_n + 12``, reaches the spike write of the first (see Input level).
 It sends ``step_offset[2:0]`` to ``eq_error_gen``, which adds it to the step
 of the broadcast.

@@ -136,6 +136,30 @@ it. The test failed on the model of release 1.0, whose lanes read at
 ``E_m + 8`` to ``E_m + 13``, and on a copy of the present model with the DFE
 moved to ``E_m + 9``.
 
+Four model tests hold the edges of quiet and of the tap window.
+``test_quiet_after_an_admitted_error`` takes quiet as a ``STATUS`` read or a
+window access would see it at every edge from ``E_m + 10`` to ``E_m + 22``
+after freeze follows an admitted ``e(m)``, for both parities of edge 0, and
+checks that a ``STATUS`` read and a window write executed together agree on
+both sides of ``E_m + 17``. ``test_quiet_after_freeze`` does the same from ``C``
+to ``C + 11`` without traffic, and ``test_quiet_after_reset_with_freeze_held``
+from edge 1 to 13 with a window write at every ``clk_reg`` edge.
+``test_window_write_edges`` writes a word of each lane at each of the six
+phases of the slot grid, and ``b_1`` at each phase, while frozen traffic
+runs. The first read that returns the new word must be the one issued at
+``w + 3``, and ``b_1`` must change at the first ``c >= X + 2``. On the model before these
+edges were fixed (commit 08e0875), which judged a window write after the
+core's step and made it at once, all four failed: a write at ``E_m + 17``
+got OKAY, quiet at ``C + 7`` was clear, a write at edge 9 got OKAY, and the
+first read after ``X`` returned the new word. A copy of the present model that
+lands a DFE window write at ``X + 1`` failed the DFE part.
+
+``test_level_init_followed_by_init`` runs a level phase at ``rde_limit`` 1
+and requires the INIT at symbol 79 to load ``g`` and write 16384 to the
+spike tap, and the INIT of rule 6 to follow at symbol 80. The model already
+did so, and a copy that takes the spike at the decision of its INIT failed
+it.
+
 The checks below need no model and run in every run. The acquisition
 runs add checks of their own (see Acquisition and lock entry).
 
@@ -181,6 +205,19 @@ Runs
 Runs 1 to 8 and 12, and the parts of runs 9 to 11 whose outcome the
 specification defines, are compared symbol by symbol with the model.
 Register outcomes are checked by the read and poll operations of each case.
+The sign-off command allows twelve runs, so the edges of quiet and of the
+tap window (see the specification, Freeze and the tap window) are checked by
+stretches added at the end of ``registers`` and ``resets``, and the INITs one
+symbol apart at the end of ``forced``. Their accesses are strict operations
+at exact edges, answered as the model answers them there. On the RTL of
+commit 08e0875, before quiet and the window were fixed, ``registers``
+failed at the ``STATUS`` read executed at ``E_m + 17`` (0x8E against 0x86)
+and ``resets`` at the window write executed at edge 5 (OKAY against
+SLVERR), and both failed again on copies of the fixed RTL with the drain
+one or two clocks shorter. Cases written by the model before its window
+edges were fixed failed on the fixed RTL in ``resets`` (a window write at
+edge 9 answered SLVERR against OKAY) and, with the quiet stretches left
+out, in ``registers`` at the first symbol after a window write in traffic.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +260,23 @@ Register outcomes are checked by the read and poll operations of each case.
    * - ``registers``
      - reset values, reads and writes, ``wstrb``, DECERR, ``CMD``, the tap
        window before and after quiet, a read and a write in one cycle,
-       forced restore while frozen, freeze with written taps
+       forced restore while frozen, freeze with written taps. Then a
+       ``STATUS`` read and a window write executed together at each edge
+       from ``E_m + 12`` to ``E_m + 20`` after freeze follows an admitted
+       ``e(m)``, and at ``C + 6`` to ``C + 10`` without traffic, and window
+       writes in frozen traffic at every phase of the slot grid
      - register contents and responses, symbols where they are defined,
-       no loss of lock while frozen, written taps used after release
+       no loss of lock while frozen, written taps used after release, the
+       exact edge at which quiet rises, the response and read-back of each
+       window write, and the symbols that first use each written tap
    * - ``resets``
      - ``rst_n`` alone, ``reg_rst_n`` alone and both, each at its minimum
        length in traffic, with a sample or an access in the first cycle
-       after
+       after, then ``rst_n`` released with freeze held and a ``STATUS`` read
+       and a window write executed together at each edge from 0 to 12
      - every defined symbol, restart from SRAM contents left by adaptation,
-       register contents after each reset
+       register contents after each reset, quiet and the window closed until
+       the initial taps are written
    * - ``reset_crossing``
      - ``reg_rst_n`` in each ``clk`` cycle of a register write, ``rst_n``
        in each cycle of a tap window access
@@ -242,7 +287,8 @@ Register outcomes are checked by the read and poll operations of each case.
        of force, then the largest modulus, ``p_nom`` and step sizes
      - every symbol, the scale, dispersion, errors, outputs and FFE and DFE
        taps at their limits, saturated taps read through the window, level
-       phases at the smallest gain and at a step offset of -1
+       phases at the smallest gain and at a step offset of -1, the level
+       INIT followed by an INIT at ``rde_limit`` 1
 
 
 Throughput figure
@@ -510,7 +556,9 @@ Coverage
 
 Sign-off measures the line and branch coverage of the RTL over all runs
 together, and counts each module once, however many instances it has. It
-requires 90% of the lines and 90% of the branches.
+requires 90% of the lines and 90% of the branches. The figures below are
+those of run 27 (``signoff run signoff/rudbeckia_eq.toml --only
+lock,design,bench,coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -519,11 +567,11 @@ requires 90% of the lines and 90% of the branches.
      - Covered
      - Figure
    * - lines
-     - 1253 of 1262
-     - 99.3%
+     - 1275 of 1279
+     - 99.7%
    * - branches
-     - 524 of 532
-     - 98.5%
+     - 514 of 521
+     - 98.7%
 
 Two places are excluded in the sign-off configuration, because only
 ``test_mode`` high reaches them, and the interface specification requires it
@@ -533,14 +581,15 @@ registers with neither a write nor a reset, which their clock gate gives only
 through its test enable.
 
 The branches left uncovered are the saturation of the unlock, trial, RDE and
-snapshot counters at 65535 and of the entry counter at 255, the two clips of
-the step shift with the level's offset (below 0 and above 31), and the INIT
-that ends a BLIND which has run out of ``rde_limit``. A counter at 65535
-needs 65,535 symbols in one mode, about 393,000 ``clk`` cycles, which is
-more than all runs together. The entry counter cannot reach 255, because
-LOCK follows at ``16 * lock_hold``, 240 at most. The step clips and BLIND
-running out are held by the model's tests only (``test_level_phase_restarts``
-for BLIND). For the same
+snapshot counters at 65535 and of the entry counter at 255, and the two
+clips of the step shift with the level's offset (below 0 and above 31),
+whose lines are the four lines left uncovered. A counter at 65535 needs
+65,535 symbols in one mode, about 393,000 ``clk`` cycles, which is more
+than all runs together. The entry counter cannot reach 255, because LOCK
+follows at ``16 * lock_hold``, 240 at most. The step clips are held by the
+model's tests only. The INIT that ends a BLIND which has run out of
+``rde_limit`` is reached by the ``rde_limit`` 1 stretch of ``forced``. For
+the same
 reason no run carries the symbol count (register ``SYMBOLS``) into its
 upper half, which takes its carry from the register ``symbols_low_full`` in
 ``eq_events``. Line coverage reaches that register, but a fault in it would
@@ -610,3 +659,8 @@ Not checked
   the model comparison alone checks it.
 - A level phase that measures a power of 0, which needs an input of zeros
   for 64 symbols.
+- A ``STATUS`` read or a window access executed at ``C + 2`` or ``C + 4``
+  after the write that sets freeze at ``C``, because the testbench presents
+  an operation only after the one before it has completed (a read and a
+  write given the same cycle aside). The model tests check every edge from
+  ``C``.

@@ -4,7 +4,7 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 294,383 ``clk`` cycles. Every random source has a fixed seed, so the
+run for 303,189 ``clk`` cycles. Every random source has a fixed seed, so the
 files are the same on every run of the generator, which takes about 7 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
@@ -47,7 +47,12 @@ access that meets an ``rst_n`` pulse or a register write that meets a
 ``reg_rst_n`` pulse, has bit 11 set in its ``.axi`` word, and its response
 and read data are not checked. Reads of status registers are placed where
 the value is steady for at least six ``clk`` cycles on each side of the
-executing edge.
+executing edge, except in the stretches that find the edges of quiet. There
+a ``STATUS`` read and a tap window access are strict operations at one
+exact edge (``exact`` in the generator), and their expected response and
+data are the model's at that edge. A core reset inside a case can place
+core edge 0 on either parity of the ``clk_reg`` edges (``restart_core``),
+so that every edge of a range can be reached.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +142,24 @@ executing edge.
        freeze, forced restore rejected, quiet, every window word read,
        window writes with read-back, a window write with ``wstrb`` = 0x3, a
        window read and write in one cycle, frozen traffic on written taps,
-       release of freeze with a window read in the same cycle
+       release of freeze with a window read in the same cycle. Then forced
+       LOCK at full rate, restarted by ``rst_n`` with edge 0 on each parity
+       in turn: freeze executed at ``E_m + 1`` or ``E_m + 2`` after an
+       admitted ``e(m)``, and a ``STATUS`` read and a window write to lane
+       0's tap 4 (the word that ``e(m)`` writes last) executed together at
+       one edge from ``E_m + 12`` to ``E_m + 20``, nine runs in all. With
+       the input stopped, the same at ``C + 6``, ``C + 8`` and ``C + 10``
+       after the freeze write. Then in frozen forced LOCK at full rate,
+       window writes to word 2 of each lane and to ``b_1`` executed at each
+       of the six phases of the slot grid (three for each parity of edge 0)
      - register contents and responses, every symbol, LOCK at the symbol
        whose copy first holds the new ``lock_hold``, mode held at LOCK
-       while frozen, loss and restore after release, ``CMD.clear``
-     - 18,337
+       while frozen, loss and restore after release, ``CMD.clear``. Quiet
+       and OKAY exactly from ``E_m + 18`` and from ``C + 7``, each window
+       word read back (the written value after OKAY, the value left by
+       ``e(m)`` after SLVERR), and every symbol after each window write in
+       traffic
+     - 22,679
    * - ``resets``
      - ``rst_n`` alone for 3 cycles while frozen in LOCK with a sample
        captured at core edge 0, old snapshot words read through the window,
@@ -150,10 +168,16 @@ executing edge.
        2836); ``reg_rst_n``
        alone for 3 ``clk_reg`` cycles with a read in the first cycle after
        it; both together with a sample and an access in the first cycle
-       after (LOCK at 5522)
+       after (LOCK at 5522). Then with ``CTRL.freeze`` held and the input
+       stopped, 39 pulses of ``rst_n``, each followed by a ``STATUS`` read
+       and a window write executed together at one edge from 0 to 12, to
+       one of the words that the initial taps write at edge 9 (taps 5, 10
+       and 15)
      - every symbol, ``STATUS``, snapshot words kept, live taps back to
-       their initial values, configuration back to reset values
-     - 64,418
+       their initial values, configuration back to reset values. Quiet and
+       OKAY exactly from edge 10, and each word read back (the written value
+       after OKAY, zero after SLVERR)
+     - 67,538
    * - ``reset_crossing``
      - ``reg_rst_n`` asserted at each of the eight ``clk`` cycles of a
        ``MODULUS`` write in LOCK, then ``rst_n`` asserted at each of 24
@@ -175,9 +199,13 @@ executing edge.
        0x0001_0EE8 and release in LOCK with ``CTRL.restore`` = 0: loss to
        BLIND at 2356 and a level phase that clips ``r`` at 64 (``g`` = 128,
        step offset +2). Then ``p_nom`` = 5456, forced LOCK and release: loss
-       at 2571 and a level phase that sets ``g`` to 378 (step offset -1)
+       at 2571 and a level phase that sets ``g`` to 378 (step offset -1).
+       Then ``rde_limit`` = 1 and a core reset: every level phase ends with
+       an INIT at its symbol 79 that loads ``g`` (305 to 430) and an INIT of
+       rule 6 on the next symbol (79 and 80, 160 and 161)
      - every symbol, ``STATUS`` in each forced mode and with
        ``restore_rejected``, ``MSE`` and ``MEASURE`` at both limits of the
        scale, and every FFE tap and then every DFE tap read through the
-       window while frozen
-     - 18,057
+       window while frozen, the symbol that reads the spike tap between the
+       two INITs (measurement spike, not ``64 * g``)
+     - 19,401

@@ -311,9 +311,15 @@ class Core:
 
         # dfe taps written through the window
         if self.dfe_window and c % 6 == (2 + self.lanes) % 6:
-            for store, key, value in self.dfe_window:
-                store[key] = value
-            self.dfe_window = []
+            waiting = []
+            for first, snapshot, key, value in self.dfe_window:
+                if c < first:
+                    waiting.append((first, snapshot, key, value))
+                elif snapshot:
+                    self.b_snap[key] = value
+                else:
+                    self.b[key] = value
+            self.dfe_window = waiting
 
         # status of the previous decision first, so that y(n) carries it
         for kind, n in sorted(self.events.pop(c, ()), key=lambda event: event[0] != HOLD_STATUS):
@@ -630,15 +636,18 @@ class Core:
     # register bank side
 
     def quiet(self, freeze):
+        """Quiet as seen by a STATUS read or a window access executed at the next edge X."""
         if self.in_reset or not freeze or self.freeze_since is None:
             return False
-        return self.edge >= self.freeze_since + 6 and self.edge >= self.last_write
+        edge = self.edge + 1
+        return edge > self.freeze_since + 6 and edge > self.last_write
 
     def track_freeze(self, freeze):
+        """Called after each edge; freeze_since is the edge C of the write that set freeze."""
         if self.in_reset:
             return
         if freeze and self.freeze_since is None:
-            self.freeze_since = self.edge
+            self.freeze_since = self.edge - 1
         elif not freeze:
             self.freeze_since = None
 
@@ -690,12 +699,22 @@ class Core:
         else:
             store, key = self.b_snap, index
         if write:
-            if kind in ("dfe", "dfe_snap"):
-                self.dfe_window.append((store, key, unpack_complex(data)))
-            else:
-                store[key] = unpack_complex(data)
+            self.window_write(kind, index, word, unpack_complex(data))
             return OKAY, 0
         return OKAY, pack_complex(store[key])
+
+    def window_write(self, kind, index, word, value):
+        """Schedules a window write executed at the next edge X."""
+        edge = self.edge + 1
+        if kind in ("dfe", "dfe_snap"):
+            self.dfe_window.append((edge + 2, kind == "dfe_snap", index, value))
+            return
+
+        # port B, in the clock in which port A reads word + 3
+        made = edge + 4
+        while (made - 1 - index) % 6 != (word + 3) % 6:
+            made += 1
+        self.writes.setdefault(made, []).append((0 if kind == "tap" else 1, index, word, value))
 
 
 class EqModel:
@@ -720,8 +739,9 @@ class EqModel:
         """One clk posedge; the pins are those driven after the previous posedge.
 
         operations are AXI accesses that the register bank executes at this posedge, each
-        (kind, addr, data, wstrb) with kind "r" or "w"; a read sees the core as it was just
-        before the edge, and a write is seen by the core from the next edge.
+        (kind, addr, data, wstrb) with kind "r" or "w". Reads and tap window accesses see the
+        core as it was just before the edge, and a register write is seen by the core from the
+        next edge.
         """
         self.bench_edge += 1
         b = self.bench_edge
@@ -729,6 +749,9 @@ class EqModel:
             self.bank_reset = not self.reg_sync[1]
             self.reg_sync = [reg_rst_n, self.reg_sync[0]]
         results = [self.execute(op) if op[0] == "r" else None for op in operations]
+        for index, op in enumerate(operations):
+            if op[0] == "w" and self.core.window_word(op[1] & 0xFFC) is not None:
+                results[index] = self.execute(op)
 
         core_reset = not self.rst_sync[1]
         self.rst_sync = [rst_n, self.rst_sync[0]]
@@ -744,7 +767,7 @@ class EqModel:
         if b % 2 == 0 and self.bank_reset:
             self.regs = dict(REG_RESET)
         for index, op in enumerate(operations):
-            if op[0] == "w":
+            if op[0] == "w" and results[index] is None:
                 results[index] = self.execute(op)
         return results
 

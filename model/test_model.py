@@ -10,8 +10,9 @@ import eq_model
 from eq_model import (CMD, COUNTS, CTRL, DFE_SNAP_BASE, INIT, LOCK, MSE_LEVELS, RESTORE, SNAP_BASE, SNAPSHOT, TAP_BASE,
                       TRIAL, UPDATE)
 from eq_model import DISP, LIMITS, STEP
-from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS,
-                       Case)
+from eq_model import OKAY, SLVERR, STATUS
+from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, SETTLE_SYMBOLS, SETTLED_MSE,
+                       SPIKE_TAP, TAPS, Case, admitted_ahead)
 
 
 class Recorder:
@@ -174,6 +175,155 @@ def test_update_edges(monkeypatch):
         assert held[m + 2] == before and held[m + 3] == after
         changed += before != after
     assert changed > 300
+
+
+# quiet and the tap window, with accesses closer together than the testbench can present them
+
+def forced_lock(parity, name="window"):
+    """Forced LOCK at full rate, restarted so that core edge 0 falls on a bench edge of the given parity."""
+    config = dict(ACQUIRE)
+    config[CTRL] = 0x1A
+    case = started_case(name, config)
+    case.restart_core(parity)
+    case.run_symbols(40)
+    return case
+
+
+def quiet_by_edge(case, edges):
+    """Quiet as a STATUS read or a window access executed at each edge would see it."""
+    seen = {}
+    while case.core.edge + 1 <= max(edges):
+        if case.core.edge + 1 in edges:
+            seen[case.core.edge + 1] = case.core.quiet(case.model.regs[CTRL] & 1)
+        case.tick()
+    return seen
+
+
+@pytest.mark.parametrize("parity", [0, 1])
+def test_quiet_after_an_admitted_error(parity):
+    case = forced_lock(parity, "quiet")
+    symbol = admitted_ahead(case, 12)
+    E = symbol.E
+    freeze = E + 1 + (case.model.core_edge0 + E + 1) % 2
+    case.exact(freeze, OP_WRITE, CTRL, 0x1B, busy=2)
+
+    # a STATUS read and a window write to lane 0's tap 4, executed together at E_m + 16 or E_m + 17 and at
+    # E_m + 18 or E_m + 19, agree with each other
+    first = E + 16 + (case.model.core_edge0 + E + 16) % 2
+    probes = []
+    for edge in (first, first + 2):
+        probes.append((edge, case.exact(edge, OP_READ, STATUS, busy=2),
+                       case.exact(edge, OP_WRITE, TAP_BASE + 4 * 4, 0x0011_0022, busy=2)))
+    seen = quiet_by_edge(case, range(E + 10, E + 23))
+    assert case.core.last_write == E + 17
+    assert seen == {edge: edge > E + 17 for edge in range(E + 10, E + 23)}
+    case.tick_to(case.axi_free)
+    for edge, status, write in probes:
+        quiet = edge > E + 17
+        assert bool(status.data & 0x8) == quiet and write.resp == (OKAY if quiet else SLVERR), (edge - E, status.data)
+
+
+def test_quiet_after_freeze():
+    case = forced_lock(0, "quiet")
+    case.stop_samples()
+    case.tick(60)
+    freeze = case.line + 6 - case.model.core_edge0
+    case.exact(freeze, OP_WRITE, CTRL, 0x1B, busy=2)
+    probes = [(edge, case.exact(edge, OP_WRITE, TAP_BASE + 4 * 4, 0x0022_0011, busy=2))
+              for edge in (freeze + 6, freeze + 8)]
+    seen = quiet_by_edge(case, range(freeze, freeze + 12))
+    assert seen == {edge: edge > freeze + 6 for edge in range(freeze, freeze + 12)}
+    case.tick_to(case.axi_free)
+    assert [write.resp for edge, write in probes] == [SLVERR, OKAY]
+
+
+@pytest.mark.parametrize("parity", [0, 1])
+def test_quiet_after_reset_with_freeze_held(parity):
+    config = dict(ACQUIRE)
+    config[CTRL] = 0x11
+    case = started_case("reset", config, full=False)
+    writes = []
+
+    def place(edge0):
+        for edge in range(parity, 13, 2):
+            writes.append((edge, case.exact(edge, OP_WRITE, TAP_BASE + 4 * 5, 0x0011_0022 + edge, busy=2,
+                                            edge0=edge0)))
+    case.restart_core(parity, place, full=False)
+    seen = quiet_by_edge(case, range(1, 14))
+    assert seen == {edge: edge > 9 for edge in range(1, 14)}
+    case.tick(40)
+    assert [write.resp for edge, write in writes] == [OKAY if edge > 9 else SLVERR for edge, write in writes]
+    assert case.core.live[0][5] == eq_model.unpack_complex(writes[-1][1].data)
+
+
+def test_window_write_edges(monkeypatch):
+    recorder = Recorder(monkeypatch)
+    case = forced_lock(0)
+    case.write(CTRL, 0x1B)
+    case.run_until(lambda: case.core.quiet(1), 200, "quiet")
+    core = case.core
+    regs = case.model.regs
+    checked = set()
+
+    # window writes made as the register bank makes one executed at edge X, before the core's edge X
+    for phase in range(6):
+        for lane, j in ((0, 1), (1, 2), (2, 5)):
+            case.tick(12 + (phase - core.edge - 1) % 6)
+            X = core.edge + 1
+            old = core.live[lane][j]
+            new = (old[0] + 0x0100, old[1] - 0x0100)
+            core.window_access(("tap", lane, j), True, eq_model.pack_complex(new), 0xF, regs)
+            case.tick(20)
+            made = next(w for w in range(X + 4, X + 10) if (w - 1 - lane) % 6 == (j + 3) % 6)
+            reads = [(c, value) for c, l, word, value, action, written in recorder.reads
+                     if l == lane and word == j and c > X]
+            assert reads[0][0] < made + 3 and reads[0][1] == old
+            assert (made + 3, new) in reads and all(value == old for c, value in reads if c < made + 3)
+            checked.add((X - lane - j) % 6)
+
+        case.tick(12 + (phase - core.edge - 1) % 6)
+        X = core.edge + 1
+        old = core.b[0]
+        new = (old[0] + 0x0080, old[1])
+        core.window_access(("dfe", 0, 0), True, eq_model.pack_complex(new), 0xF, regs)
+        landing = next(c for c in range(X + 2, X + 8) if c % 6 == (2 + LANES) % 6)
+        while core.edge < landing - 1:
+            case.tick()
+            assert core.b[0] == old
+        case.tick()
+        assert core.b[0] == new
+    assert len(checked) == 6
+
+
+def test_level_init_followed_by_init(monkeypatch):
+    recorder = Recorder(monkeypatch)
+    config = dict(ACQUIRE)
+    config[LIMITS] = 0x0400_0001
+    case = Case("level", seed=3, level_db=-4.0)
+    case.release_resets(config)
+    case.run_symbols(100)
+
+    # rde_limit 1: the INIT that ends the phase at 79 is followed by the INIT of rule 6 at 80
+    actions = {n: action for n, (E, action) in recorder.decisions.items()}
+    assert actions[79].kind == INIT and actions[80].kind == INIT and actions[81] is None
+    gain = case.core.gain
+    assert 380 < gain < 430
+
+    # the measurement spike of the second reaches the spike write of the first, and g is loaded
+    spike = {action.m: written for c, lane, j, value, action, written in recorder.reads
+             if action is not None and action.kind == INIT and 6 * lane + j == SPIKE_TAP}
+    assert spike[79] == (eq_model.SPIKE_RESET, 0) and spike[80] == (eq_model.SPIKE_RESET, 0)
+    assert eq_model.step_offset(gain) == -1
+
+    # at rde_limit 2 the level INIT writes 64 g
+    recorder.reads.clear()
+    config[LIMITS] = 0x0400_0002
+    case = Case("level", seed=3, level_db=-4.0)
+    case.release_resets(config)
+    case.run_symbols(100)
+    spike = {action.m: written for c, lane, j, value, action, written in recorder.reads
+             if action is not None and action.kind == INIT and 6 * lane + j == SPIKE_TAP}
+    assert spike[79] == (eq_model.level_spike(case.core.gain), 0) and 80 not in spike
 
 
 def test_hand_computed_symbol():

@@ -247,8 +247,10 @@ module eq_feedback #(
   end
 
   always_ff @(posedge clk) begin
-    pair_sum_i <= pair_i;
-    pair_sum_q <= pair_q;
+    for (int u = 0; u < 2; u++) begin
+      pair_sum_i[u] <= pair_i[u];
+      pair_sum_q[u] <= pair_q[u];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -491,7 +491,7 @@ module eq_lane #(
   logic update_busy;
   logic update_clk;
 
-  assign update_busy = bc_valid || read_valid || capture_valid || tap_valid || window_accept || window_pending;
+  assign update_busy = bc_valid || read_valid || capture_valid || tap_valid || window_pending;
 
   eq_clock_gate update_gate (
     .clk(clk),
@@ -612,6 +612,8 @@ module eq_lane #(
   assign init_word = HAS_SPIKE && write_tap == 3'(SPIKE_TAP) ? {17'd0, spike_copy} : 32'd0;
 
   // tap bank port B, written three clocks after the read of the same tap
+  // Window data is taken from win_wdata at the issue, since eq_window holds it from its accept
+  // until win_done. An action still has priority, and quiet keeps the two at least four clocks apart.
   always_ff @(posedge clk) begin
     if (reset) begin
       tap_b_write <= 1'b0;
@@ -632,7 +634,6 @@ module eq_lane #(
       endcase
     end else if (window_issue) begin
       tap_b_addr <= {4'd0, window_addr};
-    end else if (window_accept) begin
       tap_b_wdata <= win_wdata;
     end
   end

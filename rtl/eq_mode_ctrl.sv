@@ -69,6 +69,10 @@ module eq_mode_ctrl #(
   // and the count is loaded from the decision register one clock later
   localparam logic [3:0] DRAIN_CLOCKS = 4'd11;
 
+  // The reset INIT makes its last port B write at edge 9, so the count starts where an action
+  // with that last write would have left it, and quiet cannot rise before the initial taps.
+  localparam logic [3:0] DRAIN_RESET = DRAIN_CLOCKS - 4'd1;
+
   // level phase, by symbols of the phase
   localparam logic [6:0] LEVEL_FIRST = 7'd8;
   localparam logic [6:0] LEVEL_LAST = 7'd71;
@@ -429,7 +433,7 @@ module eq_mode_ctrl #(
   always_ff @(posedge clk) begin
     if (reset) begin
       skip_count <= 6'd0;
-      drain_count <= 4'd0;
+      drain_count <= DRAIN_RESET;
     end else begin
       if (stat_valid && (action == ACTION_RESTORE || action == ACTION_INIT))
         skip_count <= SKIP_CLOCKS;
@@ -443,8 +447,8 @@ module eq_mode_ctrl #(
   end
 
   // quiet
-  // The level rises one clock before the last port B write, because a status read or a window
-  // request taken at an edge sees the level from before that edge.
+  // The level rises at the edge of the last port B write (E_m + 17), so a status read executed
+  // at a later edge sees it. eq_window judges a request by the same level a clock later.
   logic [2:0] freeze_time;
 
   always_ff @(posedge clk) begin
@@ -456,7 +460,7 @@ module eq_mode_ctrl #(
         freeze_time <= 3'd0;
       else if (freeze_time != 3'd5)
         freeze_time <= freeze_time + 3'd1;
-      st_quiet <= cfg_freeze && freeze_time == 3'd5 && drain_count <= 4'd2 && !dec_launch;
+      st_quiet <= cfg_freeze && freeze_time == 3'd5 && drain_count <= 4'd1 && !dec_launch;
     end
   end
 

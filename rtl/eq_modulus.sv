@@ -216,8 +216,9 @@ module eq_modulus (
   end
 
   // The INIT that ends a level phase loads g and writes the spike 64 g, every other INIT
-  // writes the measurement spike. INITs are at least two symbols apart, so the value holds
-  // through each one's port B writes.
+  // writes the measurement spike. With rde_limit of 2 or more INITs are at least two symbols
+  // apart, so the value holds through each one's port B writes. Below 2 the next symbol's INIT
+  // can overwrite the level spike, which that INIT then writes over anyway.
   localparam logic [1:0] ACTION_INIT = 2'd3;
   logic [9:0] gain;
 

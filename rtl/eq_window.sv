@@ -57,6 +57,17 @@ module eq_window #(
     end
   end
 
+  // A request executed at clk_reg edge X is seen here at X + 1, and a status read executed at X
+  // returns quiet as registered at X - 1, so the request is judged by quiet one clock late.
+  logic quiet_delayed;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      quiet_delayed <= 1'b0;
+    else
+      quiet_delayed <= st_quiet;
+  end
+
   // request handling
   // a request that drops while the lane is busy was cut by reg_reset, and the lane access
   // is finished but not answered, so a new request never receives the old data.
@@ -64,8 +75,8 @@ module eq_window #(
   assign target_rdata = target_dfe ? dfe_win_rdata : win_rdata;
   assign start = window_request && !window_ack && !busy;
   assign finish = busy && target_done && window_request && !abandoned;
-  assign accept = start && !reset && st_quiet;
-  assign refuse = window_request && !window_ack && !finish && (reset || (start && !st_quiet));
+  assign accept = start && !reset && quiet_delayed;
+  assign refuse = window_request && !window_ack && !finish && (reset || (start && !quiet_delayed));
 
   always_ff @(posedge clk) begin
     busy <= accept || (busy && !target_done && !reset);
