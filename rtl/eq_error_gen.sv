@@ -109,19 +109,18 @@ module eq_error_gen (
 
   // squares, y at E_n + 1 and e_dd at E_n + 2 on the same squarers
   // Each square is registered as three partial products of the root's upper and lower six
-  // bits, r^2 = 4096 h^2 + 128 h l + l^2, and the six parts are added in the next stage.
+  // bits, r^2 = 4096 h^2 + 128 h l + l^2. Each part is summed over both axes before it is
+  // registered, and the three sums are added in the next stage. A sum of all six parts there
+  // left the MSE sample 0.05 ns short after the clock tree.
   logic signed [11:0] root_i;
   logic signed [11:0] root_q;
   logic signed [5:0]  root_high_i;
   logic signed [5:0]  root_high_q;
   logic signed [6:0]  root_low_i;
   logic signed [6:0]  root_low_q;
-  logic [10:0]        square_high_i;
-  logic [10:0]        square_high_q;
-  logic signed [12:0] square_cross_i;
-  logic signed [12:0] square_cross_q;
-  logic [11:0]        square_low_i;
-  logic [11:0]        square_low_q;
+  logic [11:0]        square_high;
+  logic signed [13:0] square_cross;
+  logic [12:0]        square_low;
   logic [10:0]        radius_sum;
   logic signed [11:0] soft_copy_i;
   logic signed [11:0] soft_copy_q;
@@ -145,12 +144,9 @@ module eq_error_gen (
 
   always_ff @(posedge clk) begin
     if (symbol_valid || square_error) begin
-      square_high_i <= 11'(root_high_i * root_high_i);
-      square_high_q <= 11'(root_high_q * root_high_q);
-      square_cross_i <= 13'(root_high_i * root_low_i);
-      square_cross_q <= 13'(root_high_q * root_low_q);
-      square_low_i <= 12'(root_low_i * root_low_i);
-      square_low_q <= 12'(root_low_q * root_low_q);
+      square_high <= 12'($unsigned(11'(root_high_i * root_high_i))) + 12'($unsigned(11'(root_high_q * root_high_q)));
+      square_cross <= 14'(13'(root_high_i * root_low_i)) + 14'(13'(root_high_q * root_low_q));
+      square_low <= 13'($unsigned(12'(root_low_i * root_low_i))) + 13'($unsigned(12'(root_low_q * root_low_q)));
     end
   end
 
@@ -174,7 +170,7 @@ module eq_error_gen (
   logic [15:0] rde_low;
   logic [15:0] rde_high;
 
-  assign power_sum = (24'(square_high_i) + 24'(square_high_q)) * 24'd4096 + (24'(square_cross_i) + 24'(square_cross_q)) * 24'd128 + 24'(square_low_i) + 24'(square_low_q);
+  assign power_sum = 24'(square_high) * 24'd4096 + 24'(square_cross) * 24'd128 + 24'(square_low);
 
   always_ff @(posedge clk) begin
     if (radius_valid) begin
