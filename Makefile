@@ -38,10 +38,12 @@ SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/synth.mk flow/synth_canoni
 FLOOR_INPUTS = flow/floorplan.mk flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
 FLOOR_INPUTS += $(filter-out flow/config.mk,$(FLOW_CONFIG))
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl flow/test_mode_tree.tcl \
+  flow/spares.tcl
 PLACE_REPAIR_INPUTS = flow/after_place_repair.tcl flow/sram_enables.tcl flow/rebuffer_chains.tcl
-CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl flow/endpoint_skew.tcl
+CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl
+DETAIL_ROUTE_INPUTS = flow/decap.tcl
 
 .PHONY: synth floorplan global_place place place_repair cts global_route route finish timing
 
@@ -93,106 +95,59 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(call stamp,cts,$(
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,route,$(ROUTE_INPUTS))
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,detail_route,$(DETAIL_ROUTE_INPUTS))
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # timing repair on the routed database, as a variant of its own that the finishing steps complete
-# The second round starts from the first one's result with sign-off's parasitics of that result.
+# Each round repairs on sign-off's parasitics of its start, the second on those of the first
+# round's result.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 ECO2_PARASITICS = $(SIGNOFF_OUT)/parasitics
 ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
-ECO3_VARIANT = $(FLOW_VARIANT)_eco3
-ECO3_PARASITICS = $(SIGNOFF_OUT)/parasitics
-ECO3_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO3_VARIANT)
-ECO4_VARIANT = $(FLOW_VARIANT)_eco4
-ECO4_PARASITICS = $(SIGNOFF_OUT)/parasitics
-ECO4_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO4_VARIANT)
-ECO5_VARIANT = $(FLOW_VARIANT)_eco5
-ECO5_PARASITICS = $(SIGNOFF_OUT)/parasitics
-ECO5_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO5_VARIANT)
-ECO6_VARIANT = $(FLOW_VARIANT)_eco6
-ECO6_PARASITICS = $(SIGNOFF_OUT)/parasitics
-ECO6_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO6_VARIANT)
-.PHONY: eco eco2 eco3 eco4 eco5 eco6
+.PHONY: eco eco2
 eco: $(ECO_RESULTS)/6_final.gds
 eco2: $(ECO2_RESULTS)/6_final.gds
-eco3: $(ECO3_RESULTS)/6_final.gds
-eco4: $(ECO4_RESULTS)/6_final.gds
-eco5: $(ECO5_RESULTS)/6_final.gds
-eco6: $(ECO6_RESULTS)/6_final.gds
 
 # the variant that sign-off judges and the hand-off takes
-FINAL_VARIANT_base = $(ECO6_VARIANT)
-FINAL_VARIANT_reduced = $(ECO5_VARIANT)
-FINAL_VARIANT = $(FINAL_VARIANT_$(OUTLINE))
+FINAL_VARIANT = $(ECO2_VARIANT)
 FINAL_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(FINAL_VARIANT)
 
-# start database, variant, parasitics, move sequence, rounds of useful skew, input slew of the
-# repeaters to move (ns), largest lead of an sram clock pin (ns), margin of the sram output loads (%)
+# start database, variant, parasitics, move sequence
 define eco_round
 	mkdir -p build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2) build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/
 	ECO_START=$(1) ECO_SDC=constraints/func.sdc ECO_RESULT=build/flow/results/ihp-sg13g2/rudbeckia_eq/$(2)/5_route \
-	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_SKEW_ROUNDS=$(5) ECO_REPEATER_SLEW=$(6) ECO_SRAM_LEAD_MAX=$(7) ECO_SRAM_PINS=$(8) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
+	  ECO_PARASITICS=$(3) ECO_SEQUENCE=$(4) ECO_REPORTS=build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(2) \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(shell grep FILL_CELLS flow/route.mk | cut -d= -f2)" \
 	  DONT_USE_CELLS="$(shell $(ORFS) print-DONT_USE_CELLS | grep '^DONT_USE_CELLS:' | sed 's/^DONT_USE_CELLS: //')" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee build/flow/logs/ihp-sg13g2/rudbeckia_eq/$(2)/5_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
-# On the reduced outline the first round stopped in setup repair (RSZ-0074, run 21), with and
-# without buffer insertion: the global route of a placement buffer's output net reached one of its
-# two loads. There the round sizes and swaps pins only, as the later rounds do.
+# The first round repairs the setup and hold misses that sign-off's parasitics show on the routed
+# design (the pre-ECO parasitics run). On the reduced outline it stopped in setup repair
+# (RSZ-0074, run 21), with and without buffer insertion: the global route of a placement buffer's
+# output net reached one of its two loads. There the round sizes and swaps pins only.
 ECO_SEQUENCE_base = unbuffer$(comma)sizeup$(comma)swap$(comma)buffer
 ECO_SEQUENCE_reduced = sizeup$(comma)swap
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(RESULTS)/5_route.odb,$(ECO_VARIANT),$(ECO_PARASITICS),$(ECO_SEQUENCE_$(OUTLINE)))
 
-# A second round crashed in buffer insertion (RSZ-0074) and in buffer removal (a segmentation
-# fault in UnbufferMove) on the first round's result, so it sizes and swaps pins only.
+# The second round repairs what the first round's own parasitics show: the nets that the first
+# round changes are timed on wire-load models there, which read 0.26 to 0.29 ns optimistic
+# (design review P16). It crashed in buffer insertion (RSZ-0074) and in buffer removal (a
+# segmentation fault in UnbufferMove) on a first round's result, so it sizes and swaps pins only.
 $(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,eco2,flow/eco.tcl constraints/func.sdc \
   $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO_RESULTS)/5_route.odb,$(ECO2_VARIANT),$(ECO2_PARASITICS),sizeup$(comma)swap)
-
-# The third round gives registers that still miss setup a later clock where their own outgoing
-# paths have room (flow/eco_skew.tcl), then sizes and swaps pins.
-$(ECO3_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.gds $(call stamp,eco3,flow/eco.tcl flow/eco_skew.tcl \
-  flow/endpoint_skew.tcl constraints/func.sdc $(ECO3_PARASITICS)/slow_1p08V_125C.spef \
-  $(ECO3_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(ECO2_RESULTS)/5_route.odb,$(ECO3_VARIANT),$(ECO3_PARASITICS),sizeup$(comma)swap,3)
-
-# The fourth round moves each buffer on a failing path whose input slew is over 0.3 ns, and whose
-# input net has no other load, to the middle of that net (flow/eco_repeaters.tcl), then sizes and
-# swaps pins.
-$(ECO4_RESULTS)/5_route.odb: $(ECO3_RESULTS)/6_final.gds $(call stamp,eco4,flow/eco.tcl flow/eco_repeaters.tcl \
-  constraints/func.sdc $(ECO4_PARASITICS)/slow_1p08V_125C.spef $(ECO4_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(ECO3_RESULTS)/5_route.odb,$(ECO4_VARIANT),$(ECO4_PARASITICS),sizeup$(comma)swap,,0.3)
-
-# The fifth round works on the srams' pins, then sizes and swaps pins. Each sram clock pin that
-# leads the core clock's registers by more than 0.75 ns gets a buffer of its own
-# (flow/eco_sram_clock.tcl): on the reduced outline one pin led by 0.813 ns after the fourth round,
-# more than the 0.8 ns that the clock report allows (run 21). Each gate that forces an sram enable
-# off in test mode gets test_mode through a buffer, and each sram output loaded within 5% of its
-# limit a buffer at the pin (flow/eco_sram_pins.tcl): both outlines broke the srams' slew limit on
-# enables, and the base outline their load limit on one output (run 25).
-$(ECO5_RESULTS)/5_route.odb: $(ECO4_RESULTS)/6_final.gds $(call stamp,eco5,flow/eco.tcl flow/eco_sram_clock.tcl \
-  flow/eco_sram_pins.tcl constraints/func.sdc $(ECO5_PARASITICS)/slow_1p08V_125C.spef \
-  $(ECO5_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(ECO4_RESULTS)/5_route.odb,$(ECO5_VARIANT),$(ECO5_PARASITICS),sizeup$(comma)swap,,,0.75,5)
-
-# The sixth round, on the base outline only, sizes and swaps pins once more. The fifth round's
-# routing left seven endpoints of lane 2's tap update up to 0.014 ns short there (run 25).
-$(ECO6_RESULTS)/5_route.odb: $(ECO5_RESULTS)/6_final.gds $(call stamp,eco6,flow/eco.tcl constraints/func.sdc \
-  $(ECO6_PARASITICS)/slow_1p08V_125C.spef $(ECO6_PARASITICS)/fast_1p32V_m40C.spef)
-	$(call eco_round,$(ECO5_RESULTS)/5_route.odb,$(ECO6_VARIANT),$(ECO6_PARASITICS),sizeup$(comma)swap)
 
 # the finishing steps of each round's variant
 define eco_finish
@@ -200,7 +155,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
 	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(CURDIR)/$$(FLOW_CONFIG) WORK_HOME=$$(CURDIR)/build/flow \
 	  FLOW_VARIANT=$$($(1)_VARIANT) NUM_CORES=$$(NUM_CORES) do-finish do-gds
 endef
-$(foreach round,ECO ECO2 ECO3 ECO4 ECO5 ECO6,$(eval $(call eco_finish,$(round))))
+$(foreach round,ECO ECO2,$(eval $(call eco_finish,$(round))))
 
 TIMING_STAGE = 3_3_place_gp
 
@@ -221,7 +176,8 @@ model_tests:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 script_tests:
-	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py scripts/test_antenna_report.py
+	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py scripts/test_antenna_report.py \
+	  scripts/test_spare_distance.py
 
 cases:
 	python3 model/gen_cases.py
@@ -251,6 +207,11 @@ antenna_strict:
 
 xcheck:
 	XCHECK_WORK=build/xcheck/$(OUTLINE) bash scripts/reset_xcheck.sh
+
+# every flip-flop of the signed-off variant within 150 um of a whole, unused spare group
+.PHONY: spare_check
+spare_check:
+	python3 scripts/spare_distance.py $(FINAL_RESULTS)/6_final.def
 
 # logic cells by unit (doc/unit_cells.rst), from a synthesis that keeps the hierarchy beside a flat one
 # Both read one copy of the RTL, taken first, so that an edit during the run cannot make them differ.
@@ -283,16 +244,12 @@ clock_report:
 	done
 
 # the whole sign-off from a clean checkout
-# The routed design is extracted by the sign-off command, and five ECO rounds repair it, six on the
-# base outline, each on sign-off's parasitics of its start. The hand-off views of the last
-# round's variant are written before the whole run, so that it compares the committed views with
-# them, and the whole run and the project's own checks then judge that variant.
+# The routed design is extracted by the sign-off command, and two ECO rounds repair it, each on
+# sign-off's parasitics of its start. The hand-off views of the last round's variant are written
+# before the whole run, so that it compares the committed views with them, and the whole run and
+# the project's own checks then judge that variant.
 PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
 ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
-ECO2_OUT = build/signoff/eco2_$(FLOW_VARIANT)
-ECO3_OUT = build/signoff/eco3_$(FLOW_VARIANT)
-ECO4_OUT = build/signoff/eco4_$(FLOW_VARIANT)
-ECO5_OUT = build/signoff/eco5_$(FLOW_VARIANT)
 FINAL_OUT = build/signoff/final_$(FLOW_VARIANT)
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS =
@@ -301,21 +258,6 @@ signoff: finish
 	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
 	$(MAKE) --no-print-directory eco2 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO2_VARIANT) --out $(ECO2_OUT)
-	$(MAKE) --no-print-directory eco3 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
-	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO3_VARIANT) --out $(ECO3_OUT)
-	$(MAKE) --no-print-directory eco4 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics \
-	  ECO3_PARASITICS=$(ECO2_OUT)/parasitics ECO4_PARASITICS=$(ECO3_OUT)/parasitics
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO4_VARIANT) --out $(ECO4_OUT)
-	$(MAKE) --no-print-directory eco5 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics \
-	  ECO2_PARASITICS=$(ECO_OUT)/parasitics ECO3_PARASITICS=$(ECO2_OUT)/parasitics \
-	  ECO4_PARASITICS=$(ECO3_OUT)/parasitics ECO5_PARASITICS=$(ECO4_OUT)/parasitics
-	$(if $(filter base,$(OUTLINE)),signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO5_VARIANT) --out $(ECO5_OUT))
-	$(if $(filter base,$(OUTLINE)),$(MAKE) --no-print-directory eco6 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics \
-	  ECO2_PARASITICS=$(ECO_OUT)/parasitics ECO3_PARASITICS=$(ECO2_OUT)/parasitics \
-	  ECO4_PARASITICS=$(ECO3_OUT)/parasitics ECO5_PARASITICS=$(ECO4_OUT)/parasitics \
-	  ECO6_PARASITICS=$(ECO5_OUT)/parasitics)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FINAL_VARIANT) --out $(FINAL_OUT)
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(FINAL_OUT)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
@@ -323,6 +265,7 @@ signoff: finish
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory antenna_strict FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory spare_check || status=1; \
 	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
 	  exit $$status
 
@@ -343,7 +286,7 @@ floorplan_check:
 	python3 scripts/check_floorplan.py build/floorplan_check/$(FLOW_VARIANT).def $(FLOORPLAN_CHECK_$(OUTLINE)) \
 	  --synth-stat build/flow/reports/ihp-sg13g2/rudbeckia_eq/$(FLOW_VARIANT)/synth_stat.txt
 
-PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco6/6_final.def
+PINS_BASE = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(BASE_VARIANT)_eco2/6_final.def
 # When both outlines run side by side, the reduced one ends first: wait for the base outline's final
 # GDS, which its flow writes after the DEF, for at most PINS_WAIT_MIN minutes, and fail after that.
 PINS_WAIT_MIN = 150

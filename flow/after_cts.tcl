@@ -85,49 +85,20 @@ proc net_loads {net} {
   return $loads
 }
 
-# useful skew in the DFE's tap update
-# Run 17's sign-off misses all lay in two stages in a row of the feedback unit: the pair products
-# into the scaled update and the pair sums (scaled_*, pair_sum_*), and the scaled update into the
-# new taps (next_*, and taps 7 and 8 straight into the taps behind tap_gate). The registers at the
-# end of these stages had 0.9 ns (pair sums) to 3.5 ns (next taps) to spare on their own outgoing
-# paths, and the taps and their snapshot 2.6 ns, so their clocks come later than the registers'
-# mean by the offsets below. The snapshot follows the taps, so that a restore or a copy between
-# the two keeps its hold. Offsets are in ns; a gate or register group not named here gets 0.
-set gate_offsets {
-  feedback.tap_gate.* 0.3
-  feedback.snap_gate.* 0.3
-}
-set register_offsets {
-  feedback.next_* 0.3
-  feedback.scaled_* 0.2
-  feedback.pair_sum_* 0.2
-}
-
-proc offset_of {name table} {
-  foreach {pattern offset} $table {
-    if {[string match $pattern $name]} { return $offset }
-  }
-  return 0.0
-}
-
-# The offsets count from the other registers of the same unit (the name up to its first dot), since
-# moving the gates loads the unit's branches of the tree and moves all its registers a little.
+# Each gate's registers are brought to the mean of the other registers of the same unit (the name
+# up to its first dot), since moving the gates loads the unit's branches of the tree and moves all
+# its registers a little.
 proc unit_of {name} {
   return [lindex [split $name .] 0]
 }
 
-proc unit_reference {unit gated offsets} {
+proc unit_reference {unit gated} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[unit_of $name] ne $unit} continue
     if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     if {[dict exists $gated $name]} continue
-    set skewed 0
-    foreach {pattern offset} $offsets {
-      if {[string match $pattern $name]} { set skewed 1 }
-    }
-    if {$skewed} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     if {[clock_arrival_at "$name/CLK"] eq ""} continue
@@ -165,8 +136,7 @@ foreach {inst leaves} $gates {
   set mean [mean_arrival $leaves]
   if {$mean eq ""} continue
   set name [$inst getName]
-  set offset [offset_of $name $gate_offsets]
-  set target [expr {$clk_mean + $offset}]
+  set target $clk_mean
   set clock_iterm [$inst findITerm CLK]
   set insertion [expr {$mean - [clock_arrival_at "$name/CLK"]}]
   lassign [$inst getLocation] gate_x gate_y
@@ -231,7 +201,7 @@ foreach {inst leaves} $gates {
     puts "$name: no net of the register tree leaves room, the gate stays on its tree"
   }
 
-  set target [expr {[unit_reference [unit_of $name] $gated $register_offsets] + $offset}]
+  set target [unit_reference [unit_of $name] $gated]
   set start $mean
   set added 0
   set step 0.1
@@ -250,66 +220,7 @@ foreach {inst leaves} $gates {
   incr gate_index
 }
 
-# register groups later than the mean: a buffer ahead of the group's pins on each leaf net, in
-# rounds, until the group's mean reaches its target
-set skew_index 0
-foreach {pattern offset} $register_offsets {
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    if {[dict exists $gated [$inst getName]]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend pins $iterm
-  }
-  set names [lmap iterm $pins { string cat [[$iterm getInst] getName] /CLK }]
-  set target [expr {[unit_reference [unit_of [file dirname [lindex $names 0]]] $gated $register_offsets] \
-    + $offset}]
-  set mean [mean_arrival $names]
-  if {$mean eq ""} {
-    error "register group $pattern has no clocked register"
-  }
-  set start $mean
-  set rounds 0
-  set step 0.1
-  while {$target - $mean > $step / 2.0 && $rounds < 6} {
-    set by_net {}
-    foreach iterm $pins {
-      dict lappend by_net [[$iterm getNet] getName] $iterm
-    }
-    dict for {net_name members} $by_net {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [llength $members]
-      set load_pins {}
-      foreach iterm $members {
-        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-        if {$pin eq ""} {
-          error "register group $pattern: no clock pin on [[$iterm getInst] getName]"
-        }
-        lappend load_pins $pin
-      }
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-        -buffer_name skew_delay_$skew_index -net_name skew_delayed_$skew_index
-      incr skew_index
-    }
-    incr rounds
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_arrival $names]
-    set step [expr {$mean - $previous}]
-  }
-  puts [format "%s: %d registers, mean %.3f ns, %.3f ns after %d rounds, target %.3f ns" $pattern \
-    [llength $pins] $start $mean $rounds $target]
-}
-
-# the registers' mean with the offsets above, for the register clock and the SRAMs
+# the registers' mean, for the register clock and the SRAMs
 set clk_mean [mean_clock_arrival clk slow]
 
 # clk_reg to clk's insertion delay
@@ -401,11 +312,6 @@ repair_timing_helper -setup
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[remove_rebuffer_chains] > 0} {
   estimate_parasitics -placement
-  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap"
-}
-
-source [file join [file dirname [info script]] endpoint_skew.tcl]
-if {[skew_late_endpoints 0.15 5] > 0} {
   repair_timing_helper -setup -sequence "unbuffer,sizeup,swap"
 }
 

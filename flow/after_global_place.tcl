@@ -20,5 +20,9 @@ set pin_box [[$block findBTerm scan_enable] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 insert_buffer -buffer_cell sg13g2_buf_8 -net [$scan_enable getName] -buffer_name scan_enable_buffer \
   -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 5.0}]]
+source [file join [file dirname [info script]] test_mode_tree.tcl]
+
+# spare groups ahead of the stitch, so that their flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

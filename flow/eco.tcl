@@ -41,11 +41,15 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 set masters [dict create]
+set spares {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} { lappend spares [$inst getName] }
 }
 
 # repair
+# Fill and decap go, so that sizing and new buffers find free sites. Spare gates are dont_touch,
+# so repair passes them by.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -54,32 +58,7 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-# repeaters moved towards weak drivers, where a round asks for it (ECO_REPEATER_SLEW, in ns), while
-# every net still has sign-off's parasitics
-set moved {}
-if {[info exists ::env(ECO_REPEATER_SLEW)] && $::env(ECO_REPEATER_SLEW) ne ""} {
-  source [file join [file dirname [info script]] eco_repeaters.tcl]
-  set moved [center_repeaters $::env(ECO_REPEATER_SLEW)]
-}
-# sram clock pins that lead the core clock by more than ECO_SRAM_LEAD_MAX (ns), where a round
-# asks for it
-if {[info exists ::env(ECO_SRAM_LEAD_MAX)] && $::env(ECO_SRAM_LEAD_MAX) ne ""} {
-  source [file join [file dirname [info script]] eco_sram_clock.tcl]
-  delay_leading_sram_clocks $::env(ECO_SRAM_LEAD_MAX)
-}
-# sram enable gates behind test_mode, and sram outputs loaded within ECO_SRAM_PINS percent of
-# their limit, where a round asks for it
-if {[info exists ::env(ECO_SRAM_PINS)] && $::env(ECO_SRAM_PINS) ne ""} {
-  source [file join [file dirname [info script]] eco_sram_pins.tcl]
-  buffer_test_mode_at_sram_gates
-  buffer_loaded_sram_outputs 0.064 $::env(ECO_SRAM_PINS)
-}
 repair_design -slew_margin 10 -cap_margin 10
-# useful skew, where a round asks for it (ECO_SKEW_ROUNDS)
-if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne "" && $::env(ECO_SKEW_ROUNDS) > 0} {
-  source [file join [file dirname [info script]] eco_skew.tcl]
-  eco_skew 0.15 $::env(ECO_SKEW_ROUNDS)
-}
 # Nets that repair changes lose their parasitics and fall back to wire-load models (EST-0027),
 # which read 0.26 to 0.29 ns optimistic on the worst paths (runs 14 and 15), so setup repair keeps
 # 0.3 ns of margin. Placement estimates cannot stand in, since they clash with the parasitics read
@@ -94,7 +73,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $masters $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[lsearch -exact $moved $inst] >= 0} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
@@ -103,11 +81,23 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-if {[llength $moved] > 0} {
-  puts "after detailed placement:"
-  report_worst_slack -max
-  report_tns
+
+# decap back in the free sites before routing, so that the router sees it
+source [file join [file dirname [info script]] decap.tcl]
+
+# spares kept
+set lost 0
+foreach name $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $masters $name]} {
+    puts "eco: spare $name removed or resized"
+    incr lost
+  }
 }
+if {$lost} {
+  error "eco: $lost of [llength $spares] spare cells removed or resized"
+}
+puts "eco: [llength $spares] spare cells kept"
 
 # nets to route again
 # Besides the nets whose pins changed or moved, every net on an SRAM loses its wires. Their pin

@@ -1,7 +1,9 @@
 # shared sram enables
 # The tap banks' read enable is one net for three banks, constant in every mode, so repair
 # passes over it and its slew reached 3.9 ns against the pins' 0.6 ns (run 11). Each bank gets
-# a buffer beside its pin, and the driver a strong buffer for the span.
+# a buffer beside its pin, and the driver a strong buffer for the span. The span itself runs
+# across the block to other gates too (1.96 ns at placement on the reduced outline, run 27), so
+# repair then builds its tree with test_mode's case analysis lifted, as for test_mode itself.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shared [dict create]
@@ -44,5 +46,15 @@ dict for {net_name pins} $shared {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_enable_root_$added -net_name sram_enable_root_net_$added
   incr added
+}
+
+if {[dict size $shared] > 0} {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  dict for {net_name pins} $shared {
+    rsz::repair_net_cmd [get_nets $net_name] 0 $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  estimate_parasitics -placement
 }
 puts "sram enables: [dict size $shared] shared nets, $added buffers"

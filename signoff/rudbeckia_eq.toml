@@ -4,7 +4,7 @@ include = ["signoff/rudbeckia_eq.limits.toml", "signoff/rudbeckia_eq.common.toml
 [vars]
 # the signed-off database, after the last ECO round (FINAL_VARIANT in the Makefile); the flow's
 # own runs name each stage's variant with -D variant=...
-variant = "base_eco6"
+variant = "base_eco2"
 
 # views that the top level takes from the checkout, written by make handoff
 [[rebuilt]]

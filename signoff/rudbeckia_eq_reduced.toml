@@ -6,7 +6,7 @@ name = "rudbeckia_eq-reduced"
 [vars]
 # the signed-off database, after the last ECO round (FINAL_VARIANT in the Makefile); the flow's
 # own runs name each stage's variant with -D variant=...
-variant = "reduced_eco5"
+variant = "reduced_eco2"
 
 # views that the top level takes from the checkout, written by make handoff
 [[rebuilt]]
