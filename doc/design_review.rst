@@ -313,22 +313,25 @@ the testbench (``+test=NAME``) unless stated otherwise.
        and sizing on sign-off's parasitics left both short (run 17,
        -0.149 ns).
      - medium
-     - The registers at the end of each stage are clocked 0.2 to 0.3 ns
-       later than the other registers of the unit; their own outgoing paths
-       have 0.9 ns and more to spare.
-     - run 17 (found), runs 18 to 20
+     - Release 1.1 adds a register in each stage and reschedules the
+       product units, so the taps still land at ``E_m + 8``. The feedback
+       sum registers each unit's product apart, and each update stream's
+       tap is selected a clock ahead. Release 1.0 clocked the registers at
+       the end of each stage 0.2 to 0.3 ns late instead.
+     - run 17 (found), runs 18 to 20 (skew), run 27 (placement and clock
+       tree without skew), run 28
    * - P19
      - The tree can clock a capture register well before its launch
        register: after the tree of run 18, ``error_gen.err_q`` was 0.27 ns
        early against ``error_gen.part_low_q`` (-0.43 ns), and repair could
        not recover it.
      - medium
-     - After repair, a register that still misses setup and whose own
-       outgoing paths have room gets a buffer at its clock pin, in up to
-       five rounds, with sizing and hold repair after. The third ECO round
-       does the same on the routed database, first clocking later the
-       register that limits such a register's room.
-     - run 18 (found), runs 19 and 20
+     - Release 1.1 registers ``e(n)`` at ``E_n + 6`` over two short stages
+       and moves the lanes' broadcast one clock, within the 18 clocks
+       allowed, and sums the square parts over both axes a stage earlier.
+       Release 1.0 gave such registers a later clock after repair and in a
+       third ECO round.
+     - run 18 (found), runs 19 and 20 (skew), run 27, run 28
    * - P20
      - ECO sizing left a cell of the smallest drive (``sg13g2_a22oi_1``,
        the kit's only size) driving 120 um of wire to a buffer beside the
@@ -336,11 +339,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        changed nets by wire-load models, read +0.18 ns and left it; sign-off
        read -0.082 ns (run 20, ``r20_eco3``).
      - medium
-     - A fourth ECO round, on sign-off's parasitics and before any other
-       change, moves each buffer on a failing path whose input slew is over
-       0.3 ns, and whose input net has no other load, to the middle of that
-       net.
-     - run 20 (found and fixed)
+     - The flow holds every net to 0.4 ns of slew in place of 0.6 ns
+       (``constraints/flow.sdc``), so placement repair buffers such a net.
+       Release 1.0 moved the buffer in a fourth ECO round instead.
+     - run 20 (found and fixed by the round), run 27, run 28
    * - P21
      - On the reduced outline, after four ECO rounds, the clock of
        ``lane[2].unit.history_bank.macro/A_CLK`` led the ``clk`` registers'
@@ -348,10 +350,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        that the clock report allows; the third round's useful skew had
        widened the spread of the register arrivals (run 21, ``r21_eco4``).
      - medium
-     - A fifth ECO round, on the reduced outline only, gives each SRAM
-       clock pin that leads by more than 0.75 ns a buffer of its own, then
-       sizes and swaps pins.
-     - run 21 (found and fixed), run 22
+     - Release 1.1 has no useful skew on registers, which had widened the
+       spread. Release 1.0 gave each such SRAM clock pin a buffer of its
+       own in a fifth ECO round.
+     - run 21 (found and fixed), run 22, run 28 (clock report)
    * - P22
      - The kit's antenna deck counts a gate as protected wherever a
        diffusion lies on its net, even where only a higher metal joins it,
@@ -414,10 +416,12 @@ the testbench (``+test=NAME``) unless stated otherwise.
        sees the pins but changes nothing, since the driver's own load is
        small.
      - medium
-     - The fifth ECO round buffers ``test_mode`` beside each gate that
-       drives an SRAM pin (``flow/eco_sram_pins.tcl``). A buffer tree on
-       the port in the flow is not yet made.
-     - run 25
+     - Release 1.1 builds a buffer tree on ``test_mode`` after global
+       placement, by electrical repair with the case analysis lifted for
+       that net alone (``flow/test_mode_tree.tcl``), and repair keeps a 50%
+       margin on load, so no SRAM output comes near its limit. Release 1.0
+       buffered ``test_mode`` at the SRAM gates in a fifth ECO round.
+     - run 25 (found), run 27, run 28
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a

@@ -321,45 +321,19 @@ sinks, the cells' fanout limit, and buffers every 100 um. The stage script
    register nearest to it, at the deepest buffer output that leaves its own
    branch room to reach its target, and buffers ahead of its clock pin bring
    its registers to that target.
-2. Some registers of the DFE's tap update are clocked later than the other
-   registers of the feedback unit (useful skew, table below). Run 17's
-   sign-off misses all lay in two stages in a row there, and the registers
-   at the end of each stage had 0.9 to 3.5 ns to spare on their own
-   outgoing paths.
-3. Buffers at the ``clk_reg`` root add delay until its mean arrival meets
+2. Buffers at the ``clk_reg`` root add delay until its mean arrival meets
    that of ``clk`` at the slow corner, and each SRAM clock pin moves up its
    branch of the tree, through buffers only, to the net whose arrival is
    nearest 0.5 ns ahead of the registers' mean.
-4. The SDC is read again, so that the port budgets count from the built
-   tree, and timing is repaired. Where a register still misses setup after
-   repair and its own outgoing paths have room, a buffer at its clock pin
-   lends it time (``flow/endpoint_skew.tcl``), in up to five rounds; sizing
-   and hold repair follow.
+3. The SDC is read again, so that the port budgets count from the built
+   tree, and timing is repaired, with sizing and hold repair after it.
 
-The third ECO round (``make eco3``) lends time the same way on the routed
-database, timed with sign-off's parasitics. After two rounds of sizing, the
-registers that still missed setup had no room of their own, since the
-register after them was just as short. Each of its three skew rounds
-(``flow/eco_skew.tcl``) therefore first clocks later that next register,
-where its own outgoing paths have room, and then the failing registers that
-now have room. The fourth round (``make eco4``) moves a buffer that a weak
-cell drives over a long net to the middle of that net (run 20).
-
-.. list-table:: Useful skew in the feedback unit, against the mean of its other registers
-   :header-rows: 1
-
-   * - Registers
-     - Later by (ns)
-     - Stage that gains
-   * - taps and snapshot (behind ``tap_gate`` and ``snap_gate``)
-     - 0.3
-     - scaled update into taps 7 and 8
-   * - ``next_i``, ``next_q``
-     - 0.3
-     - scaled update into taps 1 to 6
-   * - ``scaled_*``, ``pair_sum_*``
-     - 0.2
-     - pair products into the scaled update and the pair sums
+The SRAM clock pins are the only sinks clocked apart from the registers'
+mean on purpose. No register is clocked early or late to lend time to a
+path. Release 1.0 did so for the DFE's tap update and for registers that
+still missed setup after repair, in this step and in a third ECO round
+(design review P18, P19). Release 1.1 pipelines those paths in the RTL
+instead, and the tree builder's own balancing is left as it is.
 
 .. list-table:: Clock trees of run 25 (variant ``base_eco6``), sign-off's parasitics
    :header-rows: 1
@@ -414,6 +388,258 @@ chain drives its ``scan_out`` port, which the RTL ties low.
    * - 7
      - ``clk_reg``
      - 282
+
+
+Spare cells and decap
+---------------------
+
+A late functional fix on the routed block changes only the metal, so it can
+use only cells that are already placed. The block therefore carries groups of
+unused gates and a flop, spread so that every flip-flop has a whole group
+within 150 um (Manhattan, cell centre to the farthest cell of the group).
+A fix usually inverts, gates or selects a signal that a register already
+feeds, adds a term to an enable, or adds a register stage, and the group
+holds one cell for each of these.
+
+.. list-table:: Content of a spare group
+   :header-rows: 1
+
+   * - Role (instance ``spare_NNN_ROLE``)
+     - Cell
+     - Use in a fix
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a new register stage or state bit, the cell of most of the block's flops
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - drives a net that a fix lengthens or loads further
+   * - ``mux``
+     - ``sg13g2_mux2_2``
+     - selects between an old and a new value
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - adds a term to an enable or a condition in one stage
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - conditional inversion, a compare bit or parity
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - gates a signal, or a synchronous clear in front of the flop
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - polarity
+   * - ``ROLE_tie_PIN``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - one for each tied input (20 a group)
+
+The gates that usually drive an existing net with several loads, possibly
+across most of the 150 um, are of drive 2 and the buffer of drive 4. The
+complex gates and the xor usually feed a single gate and take the smallest
+size, and the xor has no other. Each input has its own tie cell beside the
+group and its own two-pin net (``spare_NNN_ROLE_PIN``), so a change cuts one
+input free by removing one short wire and leaves every other input tied.
+Outputs are left open. Gates and ties are ``dont_touch``, so repair and
+``remove_buffers`` never take them. The flop stays free of ``dont_touch``,
+since the clock tree builder stops on a ``dont_touch`` sink (ODB-0370).
+Repair may size it, which leaves it as useful (one of the 163 on the base
+outline in run 27).
+
+The spare flop is a scan flop like every other flop of the block, so a fix
+that uses it leaves the block fully scanned without touching a chain.
+
+* Its clock pin is on the clock port of the nearest functional flop, so the
+  tree builder balances it as a sink of that clock. In run 27, 158 of the 163
+  base groups took ``clk``, and the 5 beside the register bank ``clk_reg``.
+* Its ``RESET_B`` is tied high by its own tie cell. Every flop of the block
+  has its reset pin tied so, since the RTL resets synchronously through ``D``.
+  A fix that needs a reset builds it into ``D`` with a gate of the group.
+* ``D`` is tied low, and ``SCE`` is on the scan enable net of the nearest
+  functional flop.
+* ``flow/spares.tcl`` runs in ``flow/after_global_place.tcl`` before the
+  stitch, which puts the spare flops on the chains by location like any flop
+  (chain 7 for ``clk_reg``). The chains grow by about 23 flops each.
+
+Placement
+~~~~~~~~~
+
+Groups stand on a lattice that ``flow/spares.tcl`` derives from the core and
+the SRAMs, so it serves both outlines. The placeable area is two rectangles:
+the band between the SRAM rows over the lanes, and the region east of the
+SRAMs at full core height. Within each, rows of groups are at most a pitch
+``p`` apart and groups twice ``p`` apart along a row, every other row shifted
+by ``p``, so every point of the rectangle lies within ``p`` of a group centre.
+A group is three rows of 28.80 um (11.34 x 28.80 um), and its centre stays
+half a group inside the rectangle. A flop on a long edge of the rectangle is
+therefore at most ``p`` + 5.67 um from a centre, and the farthest cell of the
+group another 14.40 + 5.67 um away. With 10 um left for legalization, ``p``
+is at most 150 - 10 - 14.40 - 2 x 5.67 = 114.26 um, and each rectangle takes
+the fewest rows that meet it.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - rows in the lane band, pitch (um)
+     - 7, 113.1
+     - 7, 98.6
+   * - rows east of the SRAMs, pitch (um)
+     - 10, 105.8
+     - 9, 108.2
+   * - groups in lanes 0, 1, 2
+     - 28, 21, 24
+     - 30, 26, 28
+   * - groups east of the SRAMs, of them in the decision region
+     - 90, 30
+     - 77, 32
+   * - groups, cells (of them ties)
+     - 163, 4,890 (3,260)
+     - 161, 4,830 (3,220)
+   * - spare area (um2)
+     - 50,869
+     - 50,244
+   * - utilization by the starting definition, without and with spares
+     - 50.90%, 52.27%
+     - 55.94%, 57.43%
+   * - placed utilization at global placement, run 26 and run 27
+     - 45.9%, 47.3%
+     - 50.7%, 52.1%
+   * - worst flop to its nearest whole group after the clock tree, run 27 (um)
+     - 140.0 (``lane[1]``)
+     - 136.5 (``feedback``)
+   * - the same after detailed routing, run 27 (um)
+     - 143.6 (``lane[2]``)
+     -
+
+The starting definition (``scripts/check_floorplan.py``) counts the
+synthesized netlist, so the outline check is unchanged by the spares. They
+add 1.37 points to the base outline and 1.49 to the reduced one. Legalization
+moved spare cells by 7 um on average and up to 36 um (a tie) in run 27, and
+the legalization after the SRAM antenna diodes moved two ties of a group by
+the tap bank of lane 2 another 16.8 um, which left 6.4 um of the 150. The
+register bank and the modulus estimator, placed around the east end of
+lane 2's band and the south of the east region, had their flops within
+130.4 and 132.1 um of a group on the base outline.
+
+``make spare_check`` runs ``scripts/spare_distance.py`` on the final DEF of
+the variant that sign-off judges. It finds every flip-flop by its cell
+(``sg13g2_*df*``) and every group by name, counts a group only while it is
+whole and unused (every role present, every tied input still on its own tie
+net, every gate output open), and fails when a flip-flop is more than 150 um
+from the farthest cell of its nearest such group, or when the DEF cannot be
+read whole. It prints the worst flop, its distance and the counts.
+
+A metal-only change uses a spare as the ECO rounds use their cells: from the
+routed database, ``global_route -start_incremental``, disconnect the input
+from its tie net and connect it to the new net, ``odb::dbWire_destroy`` on
+each net that changed, ``global_route -end_incremental`` and
+``detailed_route``. Its tie cell is left in place with an open output.
+
+Decap
+~~~~~
+
+``flow/decap.tcl`` fills every free gap of at least four sites with
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` just before detailed routing
+(``PRE_DETAIL_ROUTE_TCL``), so that the router sees their Metal1 supply
+fingers, which reach to within 0.18 um of the cell edge. Release 1.0 placed
+no decap, since decap placed after routing can break Metal1 spacing in this
+kit. The rest of each gap, one to three sites, is left to the fill cells
+after routing.
+
+No sites are held back for later sizing. Each ECO round removes fill and
+decap before its edits, places decap again after its detailed placement and
+before it routes, and fills the rest after routing, so sizing and hold
+buffers see every free site, and a metal-only change needs none. An ECO round
+also stops when a spare cell is gone or has another cell.
+
+.. list-table:: Decap, run 27
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - decap cells
+     - 138,456
+     - 111,209
+   * - decap area (um2)
+     - 1,652,855
+     - 1,312,816
+
+The reduced outline's figures come from ``flow/decap.tcl`` run alone on its
+globally routed database, which run 27 did not route further.
+
+Run 27
+~~~~~~
+
+Run 27 placed release 1.0's netlist with the spares, from copies of run 26's
+floorplan databases, through ORFS's steps from ``do-3_3_place_gp`` to
+``do-5_1_grt`` for both outlines and ``do-5_2_route do-5_3_fillcell`` for the
+base outline, for example::
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk \
+     WORK_HOME=$PWD/build/spares/flow FLOW_VARIANT=base NUM_CORES=2 do-3_3_place_gp
+
+It used release 1.0's clock tree script (``flow/after_cts.tcl`` of commit
+cc14682), whose useful skew fits that netlist, and ran without the
+``test_mode`` tree script, which was not yet written. That script and
+``flow/spares.tcl`` were later run in turn on run 26's placed database, as the
+hook runs them, without error. Global placement itself is unchanged, since
+the spares are added after it.
+
+.. list-table:: Run 27 against run 26
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 26
+     - Base, run 27
+     - Reduced, run 26
+     - Reduced, run 27
+   * - legalization displacement, mean and max (um)
+     - 2.0, 135.7
+     - 2.2, 135.7
+     - 2.3, 137.1
+     - 2.5, 137.1
+   * - setup after placement repair (ns)
+     - -0.26
+     - -0.34
+     - -0.05
+     - -0.01
+   * - setup and hold after the clock tree (ns)
+     - +0.12, +0.10
+     - +0.12, +0.10
+     - +0.13, +0.10
+     - +0.14, +0.10
+   * - global route overflow, wirelength (um)
+     - 0, 5,014,965
+     - 0, 5,096,433
+     - 0, 4,822,848
+     - 0, 4,903,934
+   * - detailed route violations, antenna violations
+     - 0, 0
+     - 0, 0
+     -
+     -
+   * - detailed route CPU time (s)
+     - 10,691
+     - 20,699
+     -
+     -
+
+The router's count is the only DRC figure of run 27, and the kit's DRC deck
+was not run. With decap in place, the router's report after its fifth
+iteration held three Metal2 spacing violations at SRAM edges and none on
+Metal1, and its last iteration ended with none. Detailed routing took twice
+the CPU time of run 26, and the run does not separate the share of the decap
+from that of the spares. The scan shift check passed on both outlines'
+netlists after the clock tree, with the spare flops on the chains.
+
+One ECO round (``flow/eco.tcl``, sizing and pin swaps) was run on the routed
+base database, with parasitics from the flow's own extraction for both
+corners, to try the decap steps. It removed fill and decap, resized 38
+cells, placed 138,442 decaps again, routed 2,426 nets to no violation and no
+antenna violation, filled the rest and kept all 4,890 spare cells, in 35
+minutes on four threads. Its slack is not a sign-off figure.
 
 
 Constraints
@@ -524,10 +750,12 @@ dates, through stamp files in ``build/stamps``.
      - ``flow/floorplan.tcl``, ``flow/geometry.tcl``, ``flow/pins.tcl``,
        ``flow/make_tracks.tcl``, ``flow/scan_replace.tcl``, ``flow/pdn.tcl``
    * - ``make global_place``
-     - timing-driven global placement at a density of 0.55 without the
+     - timing-driven global placement at a density of 0.60 without the
        routability mode, regions released and a second placement from
-       where the cells stand, scan enable buffered, scan stitching
-     - ``flow/after_global_place.tcl``, ``flow/scan_stitch.tcl``
+       where the cells stand, scan enable buffered, the ``test_mode`` tree,
+       spare groups, scan stitching
+     - ``flow/after_global_place.tcl``, ``flow/test_mode_tree.tcl``,
+       ``flow/spares.tcl``, ``flow/scan_stitch.tcl``
    * - ``make place``
      - electrical repair and detailed placement
      -
@@ -537,18 +765,17 @@ dates, through stamp files in ``build/stamps``.
      - ``flow/after_place_repair.tcl``, ``flow/rebuffer_chains.tcl``,
        ``flow/sram_enables.tcl``
    * - ``make cts``
-     - clock trees, ``clk_reg`` balanced to ``clk``, SRAM clock pins moved
-       ahead, SDC read again, setup repair, chains of repair buffers removed
-       and sizing after them, a later clock for registers that still miss
-       setup and have room after them, hold repair with a margin of 0.1 ns
-     - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``,
-       ``flow/endpoint_skew.tcl``
+     - clock trees, clock gates moved onto the register tree and balanced,
+       ``clk_reg`` balanced to ``clk``, SRAM clock pins moved ahead, SDC read
+       again, setup repair, chains of repair buffers removed and sizing
+       after them, hold repair with a margin of 0.1 ns
+     - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``
    * - ``make global_route``
      - layer capacities, SRAM antenna diodes, global routing, antenna repair
      - ``flow/route.mk``, ``flow/before_global_route.tcl``
    * - ``make route``
-     - detailed routing and filler cells
-     - ``flow/route.mk``
+     - decap in the free sites, detailed routing and filler cells
+     - ``flow/route.mk``, ``flow/decap.tcl``
    * - ``make finish``
      - metal fill, final database, netlist and GDS
      -
@@ -556,45 +783,15 @@ dates, through stamp files in ``build/stamps``.
      - electrical, setup and hold repair on the routed database with the
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
-       routed again, then the finishing steps, as a variant of its own
-       (``r20_eco`` for ``r20``). On the reduced outline it sizes and swaps
+       routed again, decap placed again before routing, then the finishing
+       steps, as a variant of its own (``base_eco``). On the reduced outline it sizes and swaps
        pins only, since with buffer removal among its moves it stopped there
        (RSZ-0074, run 21).
      - ``flow/eco.tcl``
    * - ``make eco2``
      - a second round on the first one's result and sign-off's parasitics
        of it (``ECO2_PARASITICS``), sizing and pin swaps only, as the variant
-       ``r20_eco2`` for ``r20``
-     - ``flow/eco.tcl``
-   * - ``make eco3``
-     - a third round on the second one's result and sign-off's parasitics
-       of it (``ECO3_PARASITICS``): three rounds of useful skew, each first
-       clocking later the register that limits the room of a failing
-       register and then the failing registers that have room, followed by
-       sizing and pin swaps, as the variant ``r20_eco3`` for ``r20``
-     - ``flow/eco.tcl``, ``flow/eco_skew.tcl``, ``flow/endpoint_skew.tcl``
-   * - ``make eco4``
-     - a fourth round on the third one's result and sign-off's parasitics
-       of it (``ECO4_PARASITICS``): each buffer on a failing path whose
-       input slew is over 0.3 ns, and whose input net has no other load,
-       moved to the middle of that net, then sizing and pin swaps, as the
-       variant ``r20_eco4`` for ``r20``
-     - ``flow/eco.tcl``, ``flow/eco_repeaters.tcl``
-   * - ``make eco5``
-     - a fifth round on the fourth one's result and sign-off's parasitics
-       of it (``ECO5_PARASITICS``), on the SRAMs' pins: each SRAM clock pin
-       that leads the ``clk`` registers' mean arrival by more than 0.75 ns
-       gets a buffer (``sg13g2_buf_1``) of its own, each gate that forces an
-       SRAM enable off in test mode takes ``test_mode`` through a buffer
-       beside it, and each SRAM output loaded within 5% of its 64 fF limit
-       gets an ``sg13g2_buf_4`` beside the pin, followed by sizing and pin
-       swaps, as the variant ``base_eco5``
-     - ``flow/eco.tcl``, ``flow/eco_sram_clock.tcl``,
-       ``flow/eco_sram_pins.tcl``
-   * - ``make eco6``
-     - base outline only: a sixth round on the fifth one's result and
-       sign-off's parasitics of it (``ECO6_PARASITICS``), sizing and pin
-       swaps only, as the variant ``base_eco6``
+       ``base_eco2``, which sign-off judges and the hand-off takes
      - ``flow/eco.tcl``
    * - ``make handoff``
      - hand-off views of the last round's variant (see the
