@@ -572,3 +572,144 @@ the testbench (``+test=NAME``) unless stated otherwise.
        and RTL and model agree. The specification states the exception.
      - ``forced`` (``rde_limit`` 1 after a core reset), model test
        ``test_level_init_followed_by_init``
+   * - T1
+     - A metal-only change with a spare NAND as planned (its input cut from
+       the tie net and put on the new net). Gates and ties are
+       ``dont_touch``, and OpenROAD refuses both steps (ODB-0370 on the
+       disconnect, ODB-0369 on the connect).
+     - high
+     - The procedure clears ``dont_touch`` on each spare gate that it uses
+       (``$inst setDoNotTouch 0``) before it changes a pin. The tie keeps it.
+       The metal-only script itself is open.
+     - open (first metal-only ECO variant)
+   * - T2
+     - A metal-only change uses one cell, and the whole group stops
+       counting. With ``spare_046_nand`` in use, 94 flops of run 27's base
+       had no other group within 150 um, so ``make signoff``, which runs
+       ``spare_check`` on the final variant, fails on the first metal-only
+       change.
+     - high
+     - The check takes the list of spent roles (``--spent``), reports them
+       and the flops that have only such groups within 150 um, and does not
+       fail on them. It fails on a use that the list leaves out, on a
+       listed role not in use and on a flop with no group within 150 um that
+       is whole apart from its listed roles. Passing the list from the
+       metal-only target is open.
+     - ``test_spare_distance.py``: ``test_spent_role_without_list_fails``,
+       ``test_spent_role_on_list_passes``,
+       ``test_role_spent_other_than_listed_fails``,
+       ``test_spent_group_with_a_fault_fails``,
+       ``test_flop_beyond_every_group_fails_with_list``
+   * - T3
+     - A new register must be on its neighbours' clock. In run 27, 74
+       ``clk_reg`` flops had a ``clk`` group nearest, and 63 base flops had
+       no group on their own clock within 150 um (worst 251.6 um), yet
+       ``spare_check`` passed. Moving a spare flop to the other clock breaks
+       the fanout limit, the chain's single clock and shift hold, and the
+       same holds for a register behind a clock gate.
+     - medium
+     - The check measures each flop to the nearest whole group on its own
+       clock port, traced through buffers and clock gates (63 base and 51
+       reduced flops fail on run 27's DEFs). ``flow/spares.tcl`` puts the
+       main lattice on ``clk`` and adds one on ``clk_reg`` over the register
+       bank (16 base and 10 reduced groups). A gated register uses a flop on
+       the gate's free clock with the enable built into ``D`` through the
+       group's mux.
+     - ``test_group_on_the_other_clock_does_not_count``,
+       ``test_group_on_the_same_clock_passes``; trial on run 27's placed
+       databases (worst 116.2 and 115.9 um after detailed placement)
+   * - T4
+     - A group whose flop cannot serve counts as whole: ``CLK`` and ``SCE``
+       open, or ``RESET_B`` on a ``tielo``, all passed.
+     - medium
+     - The check requires the flop's ``CLK`` to reach a port that clocks
+       functional flops, ``SCE`` to reach their scan enable port,
+       ``RESET_B`` on a ``tiehi``, ``D`` and every gate input on a
+       ``tielo``, and ``Q`` open or on a chain.
+     - ``test_spare_flop_that_cannot_serve_fails`` (open ``CLK``, open
+       ``SCE``, ``SCE`` on a tie, ``RESET_B`` low, ``D`` high, ``Q`` on a
+       gate), ``test_flop_without_clock_port_fails``
+   * - T5
+     - Hold on a short new path (a flop, a spare NAND, the spare flop): about
+       0.26 ns of slack at the fast corner with an ideal clock, against 0.05
+       ns of uncertainty, the derates and 0.21 ns of leaf skew in the tail.
+       The group's cells add at most 0.034 ns.
+     - medium
+     - Each group has an ``sg13g2_dlygate4sd3_1`` with its own tie. The group
+       is 32.64 um wide, and the pitch is derived again. The metal-only
+       procedure checks hold at the fast corner before routing.
+     - ``test_missing_cell_fails`` (no delay cell); sign-off hold of the
+       first metal-only variant open
+   * - T6
+     - Antenna on a new long net. The procedure had no antenna step, and
+       diodes change base layers.
+     - medium
+     - After routing the procedure runs ``repair_antennas -jumper_only``
+       (in the installed OpenROAD), ``detailed_route``, ``check_antennas``
+       and ``make antenna_strict``. A violation that jumpers cannot clear
+       rules out a metal-only change. The script is open.
+     - open (first metal-only ECO variant)
+   * - T7
+     - The requirements make every requested change an ECO with its own
+       script, patch, variant and sign-off configuration, while the plan
+       typed commands on the routed database. The router also moves
+       neighbouring nets and clock trunks.
+     - medium
+     - The physical design document defines a metal-only change as such an
+       ECO on ``6_final.odb`` with a ``FLOW_VARIANT``, a ``[frozen]``
+       configuration and a make target inside ``make signoff``, and says how
+       masks are held. Script, variant, configuration and target are open.
+     - open
+   * - T8
+     - Margin of the 150 um rule. Run 27 moved spare cells by up to 36 um
+       and two ties 16.8 um more, against 10 um allowed, and ``spare_check``
+       ran only at the end of ``make signoff``.
+     - medium
+     - Gates and ties are placed ``FIRM`` as they are created, so no
+       legalization moves them. The flop stays movable, with 25 um allowed
+       (20.6 um measured), so the pitch is at most 97.34 um. CI runs the
+       check on the globally placed DEF.
+     - trial on run 27's placed databases (``check_placement`` passed, no
+       gate or tie moved); ``scripts/ci_flow.sh``; distances after the tree
+       and routing open until the next run
+   * - T9
+     - An ECO round stops when repair sizes a spare flop, which the plan
+       allows.
+     - low
+     - ``flow/eco.tcl`` counts a spare flop as kept while it is an
+       ``sg13g2_sdfrbpq`` of any drive. Every other spare keeps its cell.
+     - the check alone on a copy of run 27's placed database (a resized
+       flop kept, a swapped NAND fails); a whole ECO round not run
+   * - T10
+     - The amount of decap (44.5% of the core) is not derived, and run 27's
+       detailed routing took twice the CPU time.
+     - low
+     - The document says that no figure asks for the amount. Deriving it
+       from the block's current and supply noise, and measuring its routing
+       cost, are open.
+     - open
+   * - T11
+     - The run 27 record named only the DRC deck as not run.
+     - low
+     - The record lists LVS, equivalence, static IR, sign-off timing and DRC
+       as not run on a database with spares or decap. A whole sign-off run
+       on the finished base variant is open.
+     - open
+   * - T12
+     - The scan table gave run 05's chain lengths, and the group size was
+       given as height by width.
+     - low
+     - The scan table gives run 27's lengths with the spare flops of each
+       chain, and the group is given as 32.64 um wide and 11.34 um high.
+     - none, a document change
+   * - T13
+     - Test patterns and resets after a spare flop is used. Capture at its
+       bit and in the changed cone change, and 2,822 nets already carry 8
+       loads, the fanout limit.
+     - low
+     - The document says that chain order and length stay, that patterns and
+       the scan simulation's expected data come from the changed netlist, and
+       that a reset or enable is tapped from a net with fewer than 8 loads or
+       through the group's buffer.
+     - open (``make scan_sim`` and sign-off's fanout check on the first
+       metal-only variant)

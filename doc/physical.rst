@@ -376,7 +376,7 @@ follows its first stage, so no chain ends on a first stage and a first stage
 drives only its own second stage. A ``sg13g2_buf_4`` at the last flop of each
 chain drives its ``scan_out`` port, which the RTL ties low.
 
-.. list-table:: Scan chains (run 05)
+.. list-table:: Scan chains (run 27, after the clock tree)
    :header-rows: 1
 
    * - Chains
@@ -384,10 +384,10 @@ chain drives its ``scan_out`` port, which the RTL ties low.
      - Flops each
    * - 0 to 6
      - ``clk``
-     - 750 to 752
+     - 873 or 874, of them 12 to 40 spare (base) and 17 to 35 (reduced)
    * - 7
      - ``clk_reg``
-     - 282
+     - 334, of them 5 spare
 
 
 Spare cells and decap
@@ -395,11 +395,11 @@ Spare cells and decap
 
 A late functional fix on the routed block changes only the metal, so it can
 use only cells that are already placed. The block therefore carries groups of
-unused gates and a flop, spread so that every flip-flop has a whole group
-within 150 um (Manhattan, cell centre to the farthest cell of the group).
-A fix usually inverts, gates or selects a signal that a register already
-feeds, adds a term to an enable, or adds a register stage, and the group
-holds one cell for each of these.
+unused gates and a flop, spread so that every flip-flop has a whole group on
+its own clock within 150 um (Manhattan, cell centre to the farthest cell of
+the group). A fix usually inverts, gates or selects a signal that a register
+already feeds, adds a term to an enable, or adds a register stage, and the
+group holds one cell for each of these.
 
 .. list-table:: Content of a spare group
    :header-rows: 1
@@ -413,6 +413,9 @@ holds one cell for each of these.
    * - ``buf``
      - ``sg13g2_buf_4``
      - drives a net that a fix lengthens or loads further
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - delays a short new path for hold (about 0.26 ns at the fast corner)
    * - ``mux``
      - ``sg13g2_mux2_2``
      - selects between an old and a new value
@@ -430,34 +433,49 @@ holds one cell for each of these.
      - polarity
    * - ``ROLE_tie_PIN``
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - one for each tied input (20 a group)
+     - one for each tied input (21 a group)
 
 The gates that usually drive an existing net with several loads, possibly
 across most of the 150 um, are of drive 2 and the buffer of drive 4. The
 complex gates and the xor usually feed a single gate and take the smallest
-size, and the xor has no other. Each input has its own tie cell beside the
-group and its own two-pin net (``spare_NNN_ROLE_PIN``), so a change cuts one
-input free by removing one short wire and leaves every other input tied.
-Outputs are left open. Gates and ties are ``dont_touch``, so repair and
-``remove_buffers`` never take them. The flop stays free of ``dont_touch``,
-since the clock tree builder stops on a ``dont_touch`` sink (ODB-0370).
-Repair may size it, which leaves it as useful (one of the 163 on the base
-outline in run 27).
+size, and the xor has no other. The delay cell is there for hold. A new path
+from a flop near the group through one gate into the group's flop has about
+0.26 ns of hold slack at the fast corner (an estimate from the fast Liberty
+with an ideal clock), which the uncertainty, the derates and the tail of the
+tree's skew can use up. Each input has its
+own tie cell beside the group and its own two-pin net
+(``spare_NNN_ROLE_PIN``), so a change cuts one input free by removing one
+short wire and leaves every other input tied. Outputs are left open. Gates
+and ties are ``dont_touch``, so repair and ``remove_buffers`` never take
+them. The flop stays free of ``dont_touch``, since the clock tree builder
+stops on a ``dont_touch`` sink (ODB-0370). Repair may size it, which leaves
+it as useful (one of the 163 on the base outline in run 27), and an ECO round
+counts a sized flop as kept while it is still an ``sg13g2_sdfrbpq``. Any
+other spare that is gone or has another cell stops the round.
 
 The spare flop is a scan flop like every other flop of the block, so a fix
 that uses it leaves the block fully scanned without touching a chain.
 
-* Its clock pin is on the clock port of the nearest functional flop, so the
-  tree builder balances it as a sink of that clock. In run 27, 158 of the 163
-  base groups took ``clk``, and the 5 beside the register bank ``clk_reg``.
+* Each group is built for one clock port, and its flop's clock pin is on
+  that port, so the tree builder balances it as a sink of that clock.
 * Its ``RESET_B`` is tied high by its own tie cell. Every flop of the block
   has its reset pin tied so, since the RTL resets synchronously through ``D``.
   A fix that needs a reset builds it into ``D`` with a gate of the group.
 * ``D`` is tied low, and ``SCE`` is on the scan enable net of the nearest
-  functional flop.
+  flop on the group's clock.
 * ``flow/spares.tcl`` runs in ``flow/after_global_place.tcl`` before the
   stitch, which puts the spare flops on the chains by location like any flop
-  (chain 7 for ``clk_reg``). The chains grow by about 23 flops each.
+  (chain 7 for ``clk_reg``).
+
+A new register must be on the clock and chain of its neighbours. Moving a
+spare flop to the other clock is not a metal-only change: many leaf nets
+already carry 8 sinks, the cells' fanout limit, the flop would stay on a
+chain of its old clock, and the new crossing between the clocks would get no
+lockup latch or hold repair. A change that needs a register behind one of the
+six clock gates uses the flop of a group on the gate's free clock, with the
+enable built into ``D``: the group's mux takes ``Q`` back on one input and the
+new value on the other, and the gate's enable drives its select. No such
+change has been made.
 
 Placement
 ~~~~~~~~~
@@ -468,73 +486,141 @@ the band between the SRAM rows over the lanes, and the region east of the
 SRAMs at full core height. Within each, rows of groups are at most a pitch
 ``p`` apart and groups twice ``p`` apart along a row, every other row shifted
 by ``p``, so every point of the rectangle lies within ``p`` of a group centre.
-A group is three rows of 28.80 um (11.34 x 28.80 um), and its centre stays
-half a group inside the rectangle. A flop on a long edge of the rectangle is
-therefore at most ``p`` + 5.67 um from a centre, and the farthest cell of the
-group another 14.40 + 5.67 um away. With 10 um left for legalization, ``p``
-is at most 150 - 10 - 14.40 - 2 x 5.67 = 114.26 um, and each rectangle takes
-the fewest rows that meet it.
+These groups are on ``clk``, the clock of most flops. Each other clock gets
+the same lattice over the box of its own flops (for ``clk_reg`` the register
+bank), kept where one of its flops is in reach, and such a group moves up or
+down by a group height where it would overlap a group on ``clk``.
 
-.. list-table:: Spare groups
+A group is three rows, 32.64 um wide and 11.34 um high. The widest row holds
+the flop, the buffer and the delay cell with their four ties. Its centre
+stays half a group inside the rectangle. A flop on a long edge of the
+rectangle is therefore at most ``p`` + 5.67 um from a centre, and the
+farthest cell of the group another 16.32 + 5.67 um away.
+
+Gates and ties are placed ``FIRM`` (``FIXED`` in DEF) as they are created, so
+legalization, the tree, the SRAM antenna diodes and later diodes move none of
+them. A group whose rows a macro's halo cuts moves to the nearest place that
+rows cover whole. The flop stays movable for the tree builder and repair, and
+the first detailed placement moved it by up to 20.6 um in the trial below.
+With 25 um left for that, ``p`` is at most 150 - 25 - 16.32 - 2 x 5.67 =
+97.34 um, and each rectangle takes the fewest rows that meet it.
+
+.. list-table:: Spare groups, trial on run 27's placed databases
    :header-rows: 1
 
    * - Figure
      - Base
      - Reduced
    * - rows in the lane band, pitch (um)
-     - 7, 113.1
-     - 7, 98.6
+     - 8, 96.9
+     - 8, 84.5
    * - rows east of the SRAMs, pitch (um)
-     - 10, 105.8
-     - 9, 108.2
-   * - groups in lanes 0, 1, 2
-     - 28, 21, 24
-     - 30, 26, 28
-   * - groups east of the SRAMs, of them in the decision region
-     - 90, 30
-     - 77, 32
+     - 11, 95.3
+     - 10, 96.2
+   * - groups in lanes 0, 1, 2 and east of the SRAMs
+     - 36, 32, 32, 121
+     - 36, 36, 36, 105
+   * - groups on ``clk``, on ``clk_reg``
+     - 205, 16
+     - 203, 10
    * - groups, cells (of them ties)
-     - 163, 4,890 (3,260)
-     - 161, 4,830 (3,220)
+     - 221, 7,072 (4,641)
+     - 213, 6,816 (4,473)
    * - spare area (um2)
-     - 50,869
-     - 50,244
+     - 74,182
+     - 71,496
    * - utilization by the starting definition, without and with spares
-     - 50.90%, 52.27%
-     - 55.94%, 57.43%
-   * - placed utilization at global placement, run 26 and run 27
-     - 45.9%, 47.3%
-     - 50.7%, 52.1%
-   * - worst flop to its nearest whole group after the clock tree, run 27 (um)
-     - 140.0 (``lane[1]``)
-     - 136.5 (``feedback``)
-   * - the same after detailed routing, run 27 (um)
-     - 143.6 (``lane[2]``)
-     -
+     - 50.90%, 52.90%
+     - 55.94%, 58.05%
+   * - spare flops moved by detailed placement, count, mean and max (um)
+     - 32, 6.2, 20.6
+     - 57, 5.6, 15.1
+   * - worst flop to a whole group on its clock, global placement (um)
+     - 116.3 (``lane[1]``)
+     - 117.0 (``reg_bank``, ``clk_reg``)
+   * - the same after detailed placement (um)
+     - 116.2 (``lane[1]``)
+     - 115.9 (``feedback``)
 
-The starting definition (``scripts/check_floorplan.py``) counts the
-synthesized netlist, so the outline check is unchanged by the spares. They
-add 1.37 points to the base outline and 1.49 to the reduced one. Legalization
-moved spare cells by 7 um on average and up to 36 um (a tie) in run 27, and
-the legalization after the SRAM antenna diodes moved two ties of a group by
-the tap bank of lane 2 another 16.8 um, which left 6.4 um of the 150. The
-register bank and the modulus estimator, placed around the east end of
-lane 2's band and the south of the east region, had their flops within
-130.4 and 132.1 um of a group on the base outline.
+The trial took a copy of run 27's ``3_3_place_gp.odb`` for each outline,
+removed its spare cells and nets, ran ``flow/spares.tcl`` and
+``detailed_placement`` on one or two threads, passed ``check_placement``, and
+ran ``scripts/spare_distance.py`` on DEFs written before and after the
+legalization. The copies keep run 27's chains, so the new spare flops are on
+no chain, and nothing after detailed placement was run. The worst distance
+after the tree and routing, and the new chain lengths, come with the next
+run. The starting definition (``scripts/check_floorplan.py``) counts the
+synthesized netlist, so the outline check is unchanged by the spares.
 
-``make spare_check`` runs ``scripts/spare_distance.py`` on the final DEF of
-the variant that sign-off judges. It finds every flip-flop by its cell
-(``sg13g2_*df*``) and every group by name, counts a group only while it is
-whole and unused (every role present, every tied input still on its own tie
-net, every gate output open), and fails when a flip-flop is more than 150 um
-from the farthest cell of its nearest such group, or when the DEF cannot be
-read whole. It prints the worst flop, its distance and the counts.
+``scripts/spare_distance.py`` checks the rule. It finds every flip-flop by
+its cell (``sg13g2_*df*``), its clock port by tracing ``CLK`` back through
+buffers, inverters and clock gates, and every group by name. A group counts
+only while it is whole and unused:
 
-A metal-only change uses a spare as the ECO rounds use their cells: from the
-routed database, ``global_route -start_incremental``, disconnect the input
-from its tie net and connect it to the new net, ``odb::dbWire_destroy`` on
-each net that changed, ``global_route -end_incremental`` and
-``detailed_route``. Its tie cell is left in place with an open output.
+* every role is present with its cell (a flop of any drive),
+* every tied input is on its own tie net, ``RESET_B`` on a ``tiehi`` and every
+  other one on a ``tielo``,
+* every gate output is open, and the flop's ``Q`` is open or on a chain (scan
+  inputs and the scan output buffers, also through buffers and delay cells),
+* the flop's ``CLK`` reaches a port that clocks functional flops, and its
+  ``SCE`` reaches the port of their scan enable.
+
+It fails when a flip-flop is more than 150 um from the farthest cell of the
+nearest such group on its clock, when a flip-flop reaches no clock port, or
+when the DEF cannot be read whole, and prints the worst flop, its distance and
+the counts. CI runs it on the globally placed DEF (``scripts/ci_flow.sh``),
+and ``make spare_check`` on the final DEF of the variant that sign-off judges.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is an ECO like any other. The frozen design's RTL and
+scripts stay as they are, the RTL change is a patch in ``eco/``, and a script
+of its own works on ``6_final.odb`` of the signed-off variant. It writes
+``6_1_fill.odb`` with its SDC as a new ``FLOW_VARIANT``, and ``make
+do-6_report do-gds`` then gives its views. The change has its own sign-off
+configuration with a ``[frozen]`` table and the same limits, and a make target
+inside ``make signoff``. The script takes these steps:
+
+1. ``global_route -start_incremental``.
+2. ``$inst setDoNotTouch 0`` on each spare gate that it uses, since OpenROAD
+   refuses to disconnect or connect a pin of a ``dont_touch`` instance
+   (ODB-0369, ODB-0370). The tie keeps ``dont_touch``, because its own pin
+   does not change, and is left in place with an open output.
+3. Each used input is disconnected from its tie net and connected to its new
+   net, and each used output to its loads.
+4. Hold at the fast corner is checked with the new wiring estimated. A short
+   path takes the group's delay cell.
+5. ``odb::dbWire_destroy`` on each net that changed, then ``global_route
+   -end_incremental`` and ``detailed_route``.
+6. ``repair_antennas -jumper_only``, which changes no base layer, another
+   ``detailed_route``, and ``check_antennas``. ``make antenna_strict`` then
+   runs on the variant's GDS. A violation that layer jumpers cannot clear
+   rules out a metal-only change.
+7. The roles used are written beside the script, one ``spare_NNN ROLE`` a
+   line. ``spare_check`` on the variant reads that list (``--spent``), lists
+   the used roles and the flops that have only groups with a used role within
+   150 um, and does not fail on them. It still fails on a use that the list
+   leaves out, on a listed role that is not in use, and on any flop without a
+   group within 150 um that is whole apart from its listed roles.
+
+The router also moves neighbouring nets and the clock trunks, whatever their
+wire type, so a change routed this way touches wiring beyond its own nets.
+Where masks must be held, the unchanged nets become special nets in a scratch
+session from the DEF, and only the changed nets are routed.
+
+A used spare flop keeps its place in its chain, so chain order, length and
+shifting stay as they are. Capture at that bit and in the changed cone
+change, so any pattern set and the expected data of the scan shift
+simulation are built from the changed netlist, and ``make scan_sim`` runs on
+the variant. A reset or enable for the new logic is tapped from a net with
+fewer than 8 loads, or through the group's buffer, since 2,822 nets of run
+27's routed base database already carry 8, the fanout limit that sign-off
+checks.
+
+No metal-only change has been made, so none of these steps has run on this
+block beyond the ``dont_touch`` error, which was reproduced in a scratch
+session.
 
 Decap
 ~~~~~
@@ -550,8 +636,7 @@ after routing.
 No sites are held back for later sizing. Each ECO round removes fill and
 decap before its edits, places decap again after its detailed placement and
 before it routes, and fills the rest after routing, so sizing and hold
-buffers see every free site, and a metal-only change needs none. An ECO round
-also stops when a spare cell is gone or has another cell.
+buffers see every free site, and a metal-only change needs none.
 
 .. list-table:: Decap, run 27
    :header-rows: 1
@@ -568,6 +653,15 @@ also stops when a spare cell is gone or has another cell.
 
 The reduced outline's figures come from ``flow/decap.tcl`` run alone on its
 globally routed database, which run 27 did not route further.
+
+The amount of decap is not derived. It is whatever the free sites hold, 44.5%
+of the base core in run 27. Decap draws only leakage, so the static drop,
+the block's only IR target, does not change, and no dynamic figure asks for
+it. Deriving the amount from the block's switching current and the supply
+noise that it must hold, for example with ``analyze_power_grid`` and
+``insert_decap`` with a target capacitance at the hot spots, is open, and so
+is its cost in routing time, which run 27 does not separate from that of the
+spares.
 
 Run 27
 ~~~~~~
@@ -626,8 +720,27 @@ the spares are added after it.
      -
      -
 
-The router's count is the only DRC figure of run 27, and the kit's DRC deck
-was not run. With decap in place, the router's report after its fifth
+Run 27 placed the lattice of release 1.0: 163 base and 161 reduced groups of
+30 cells, 28.80 um wide, on a pitch of at most 114.26 um with 10 um left for
+legalization, every cell movable, and each group's flop on the clock of the
+nearest flop (5 groups on ``clk_reg`` in each outline). Its worst flop to
+any whole group was 140.0 um (base, ``lane[1]``) and 136.5 um (reduced,
+``feedback``) after the tree, and 143.6 um (base, ``lane[2]``) after
+routing. Legalization moved spare cells by 7 um on average and up to 36 um
+(a tie), and the legalization after the SRAM antenna diodes moved two ties
+of a group another 16.8 um. Measured to a group on each flop's own clock,
+as ``scripts/spare_distance.py`` now measures, 63 base flops (worst 251.6
+um, ``mode_ctrl``) and 51 reduced flops had no group within 150 um after the
+tree, which the present lattice and its fixed gates and ties replace.
+
+No sign-off item was run on a database with spares or decap: LVS,
+equivalence, static IR drop, sign-off timing with extracted parasitics and
+the kit's DRC deck were not run. The decap adds MOS devices between the rails,
+where fill cells add none, and the spare flops are registers that the RTL
+does not have, so LVS and equivalence are the items most at risk. A whole
+sign-off run on the finished base variant is open.
+
+The router's count is the only DRC figure of run 27. With decap in place, the router's report after its fifth
 iteration held three Metal2 spacing violations at SRAM edges and none on
 Metal1, and its last iteration ended with none. Detailed routing took twice
 the CPU time of run 26, and the run does not separate the share of the decap

@@ -86,16 +86,21 @@ check_placement -verbose
 source [file join [file dirname [info script]] decap.tcl]
 
 # spares kept
+# Repair may size a spare flop, which leaves it as useful, so a flop still counts while it is a scan
+# flop of the same function. Gates and ties are dont_touch and keep their cell.
 set lost 0
 foreach name $spares {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $masters $name]} {
-    puts "eco: spare $name removed or resized"
-    incr lost
+  if {$inst ne "NULL"} {
+    set master [[$inst getMaster] getName]
+    if {$master eq [dict get $masters $name]} continue
+    if {[string match spare_*_flop $name] && [regexp {^sg13g2_sdfrbpq_\d+$} $master]} continue
   }
+  puts "eco: spare $name removed or changed in function"
+  incr lost
 }
 if {$lost} {
-  error "eco: $lost of [llength $spares] spare cells removed or resized"
+  error "eco: $lost of [llength $spares] spare cells removed or changed in function"
 }
 puts "eco: [llength $spares] spare cells kept"
 

@@ -7,13 +7,15 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# every flop within this distance (um) of a whole group, with room for legalization
+# every flop within this distance (um) of a whole group
+# Gates and ties are fixed, but legalization still moves the flop (up to 20.6 um at the first
+# detailed placement), so the margin is 25 um.
 set spare_radius 150.0
-set spare_margin 10.0
+set spare_margin 25.0
 
 # content, one list for each row of a group: role, master
 set spare_rows {
-  {{flop sg13g2_sdfrbpq_1} {buf sg13g2_buf_4}}
+  {{flop sg13g2_sdfrbpq_1} {buf sg13g2_buf_4} {delay sg13g2_dlygate4sd3_1}}
   {{mux sg13g2_mux2_2} {aoi sg13g2_a21oi_1} {oai sg13g2_o21ai_1}}
   {{xor sg13g2_xor2_1} {nand sg13g2_nand2_2} {nor sg13g2_nor2_2} {inv0 sg13g2_inv_2} {inv1 sg13g2_inv_2}}
 }
@@ -38,8 +40,10 @@ foreach row $spare_rows {
   set width 0
   foreach entry $row {
     set master [$db findMaster [lindex $entry 1]]
-    set ties [llength [input_pins $master]]
-    if {[lindex $entry 0] eq "flop"} { incr ties -[llength $flop_wired] }
+    set ties 0
+    foreach pin [input_pins $master] {
+      if {[lindex $entry 0] ne "flop" || $pin ni $flop_wired} { incr ties }
+    }
     incr width [expr {[$master getWidth] + $ties * [$tie_low getWidth]}]
   }
   set group_width [expr {max($group_width, $width)}]
@@ -77,29 +81,32 @@ set rectangles [list \
 # inside the rectangle, which costs half a group height along the long edges, and the farthest cell
 # of a group lies another half width and half height away.
 set pitch_max [expr {$spare_radius - $spare_margin - $half_x - 2 * $half_y}]
-set centres {}
-foreach rectangle $rectangles {
-  lassign [lmap value $rectangle { expr {$value / double($dbu)} }] x_low y_low x_high y_high
-  set x_low [expr {$x_low + $half_x}]
-  set x_high [expr {$x_high - $half_x}]
-  set y_low [expr {$y_low + $half_y}]
-  set y_high [expr {$y_high - $half_y}]
-  if {$x_high < $x_low || $y_high < $y_low} continue
-  set intervals [expr {max(1, int(ceil(($y_high - $y_low) / $pitch_max)))}]
-  set pitch [expr {($y_high - $y_low) / $intervals}]
-  for {set row 0} {$row <= $intervals} {incr row} {
-    set y [expr {$y_low + $row * $pitch}]
-    set seen {}
-    for {set column -1} {1} {incr column} {
-      set x [expr {$x_low + ($row % 2) * $pitch + 2 * $column * $pitch}]
-      if {$x > $x_high + $pitch} break
-      if {$x < $x_low - $pitch} continue
-      set x [expr {min(max($x, $x_low), $x_high)}]
-      if {[lsearch -exact $seen $x] >= 0} continue
-      lappend seen $x
-      lappend centres [list $x $y $rectangle]
+proc lattice {rectangles pitch_max half_x half_y dbu} {
+  set centres {}
+  foreach rectangle $rectangles {
+    lassign [lmap value $rectangle { expr {$value / double($dbu)} }] x_low y_low x_high y_high
+    set x_low [expr {$x_low + $half_x}]
+    set x_high [expr {$x_high - $half_x}]
+    set y_low [expr {$y_low + $half_y}]
+    set y_high [expr {$y_high - $half_y}]
+    if {$x_high < $x_low || $y_high < $y_low} continue
+    set intervals [expr {max(1, int(ceil(($y_high - $y_low) / $pitch_max)))}]
+    set pitch [expr {($y_high - $y_low) / $intervals}]
+    for {set row 0} {$row <= $intervals} {incr row} {
+      set y [expr {$y_low + $row * $pitch}]
+      set seen {}
+      for {set column -1} {1} {incr column} {
+        set x [expr {$x_low + ($row % 2) * $pitch + 2 * $column * $pitch}]
+        if {$x > $x_high + $pitch} break
+        if {$x < $x_low - $pitch} continue
+        set x [expr {min(max($x, $x_low), $x_high)}]
+        if {[lsearch -exact $seen $x] >= 0} continue
+        lappend seen $x
+        lappend centres [list $x $y $rectangle]
+      }
     }
   }
+  return $centres
 }
 
 # functional flops, for the clock and scan enable of each group's flop
@@ -125,10 +132,79 @@ proc clock_port {net} {
 }
 
 set flops {}
+set flop_count [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    error "spares: no clock port behind [$inst getName]"
+  }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  lappend flops [list $inst $x $y $port]
+  dict incr flop_count [$port getName]
+}
+
+# The main clock's lattice covers the whole placeable area. Each other clock gets the same lattice
+# over the box of its own flops, kept where one of them is in reach, since a new register must be
+# on its neighbours' clock and chain. A centre that would overlap a group already placed moves up
+# or down by a group height.
+set counts {}
+dict for {name count} $flop_count {
+  lappend counts [list $name $count]
+}
+set clocks [lmap pair [lsort -integer -decreasing -index 1 $counts] { lindex $pair 0 }]
+set centres {}
+foreach centre [lattice $rectangles $pitch_max $half_x $half_y $dbu] {
+  lappend centres [concat $centre [lindex $clocks 0]]
+}
+foreach clock [lrange $clocks 1 end] {
+  set box {}
+  foreach flop $flops {
+    if {[[lindex $flop 3] getName] ne $clock} continue
+    lassign $flop inst x y
+    if {![llength $box]} { set box [list $x $y $x $y] }
+    set box [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+      [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+  }
+  set clipped {}
+  foreach rectangle $rectangles {
+    set low_x [expr {max([lindex $rectangle 0], [lindex $box 0] - $group_width)}]
+    set low_y [expr {max([lindex $rectangle 1], [lindex $box 1] - $group_height)}]
+    set high_x [expr {min([lindex $rectangle 2], [lindex $box 2] + $group_width)}]
+    set high_y [expr {min([lindex $rectangle 3], [lindex $box 3] + $group_height)}]
+    if {$high_x > $low_x && $high_y > $low_y} { lappend clipped [list $low_x $low_y $high_x $high_y] }
+  }
+  set reach [expr {($pitch_max + $half_x + 2 * $half_y) * $dbu}]
+  foreach centre [lattice $clipped $pitch_max $half_x $half_y $dbu] {
+    lassign $centre centre_x centre_y rectangle
+    set near 0
+    foreach flop $flops {
+      if {[[lindex $flop 3] getName] ne $clock} continue
+      if {abs([lindex $flop 1] - $centre_x * $dbu) + abs([lindex $flop 2] - $centre_y * $dbu) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    set clear 0
+    foreach step {0 1 -1 2 -2} {
+      set y [expr {$centre_y + $step * 2 * $half_y}]
+      if {$y < [lindex $rectangle 1] / double($dbu) + $half_y || $y > [lindex $rectangle 3] / double($dbu) - $half_y} continue
+      set clear 1
+      foreach other $centres {
+        if {abs([lindex $other 0] - $centre_x) < 2 * $half_x && abs([lindex $other 1] - $y) < 2 * $half_y} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} break
+    }
+    if {!$clear} {
+      puts "spares: no room for a $clock group near ($centre_x, $centre_y)"
+      continue
+    }
+    lappend centres [list $centre_x $y $rectangle $clock]
+  }
 }
 
 set ::spare_row_orient [dict create]
@@ -136,12 +212,12 @@ foreach row [$block getRows] {
   dict set ::spare_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
-proc place_cell {inst x y} {
+proc place_cell {inst x y {status FIRM}} {
   if {[dict exists $::spare_row_orient $y]} {
     $inst setOrient [dict get $::spare_row_orient $y]
   }
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
 }
 
 # nearest grid point, kept between low and high
@@ -162,21 +238,69 @@ proc tie_input {block inst pin master prefix x y} {
   return [$master getWidth]
 }
 
+# Gates and ties are fixed from the start, so that no legalization moves them, and a group that
+# a row does not cover whole (at a macro's halo) moves to the nearest place that one does.
+set ::spare_row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend ::spare_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set ::spare_taken {}
+proc group_fits {x y width height row_height} {
+  for {set row_y $y} {$row_y < $y + $height} {incr row_y $row_height} {
+    if {![dict exists $::spare_row_spans $row_y]} { return 0 }
+    set covered 0
+    foreach span [dict get $::spare_row_spans $row_y] {
+      if {[lindex $span 0] <= $x && $x + $width <= [lindex $span 1]} { set covered 1 }
+    }
+    if {!$covered} { return 0 }
+  }
+  foreach box $::spare_taken {
+    lassign $box x_low y_low
+    if {abs($x - $x_low) < $width && abs($y - $y_low) < $height} { return 0 }
+  }
+  return 1
+}
+set offsets {}
+for {set row -4} {$row <= 4} {incr row} {
+  for {set column -40} {$column <= 40} {incr column} {
+    lappend offsets [list [expr {abs($column * 4 * $site_width) + abs($row * $row_height)}] \
+      [expr {$column * 4 * $site_width}] [expr {$row * $row_height}]]
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
+
 # groups
 set group 0
 set cells 0
 set area 0
 foreach centre $centres {
-  lassign $centre centre_x centre_y rectangle
+  lassign $centre centre_x centre_y rectangle clock
   set prefix [format "spare_%03d" $group]
   set x_origin [on_grid [expr {$centre_x * $dbu - $group_width / 2.0}] [$core xMin] $site_width \
     [lindex $rectangle 0] [expr {[lindex $rectangle 2] - $group_width}]]
   set y_origin [on_grid [expr {$centre_y * $dbu - $group_height / 2.0}] [$core yMin] $row_height \
     [lindex $rectangle 1] [expr {[lindex $rectangle 3] - $group_height}]]
+  set fitted 0
+  foreach offset $offsets {
+    lassign $offset shift x_shift y_shift
+    if {[group_fits [expr {$x_origin + $x_shift}] [expr {$y_origin + $y_shift}] $group_width $group_height \
+      $row_height]} {
+      set x_origin [expr {$x_origin + $x_shift}]
+      set y_origin [expr {$y_origin + $y_shift}]
+      set fitted 1
+      break
+    }
+  }
+  if {!$fitted} {
+    error "spares: no free rows for $prefix near ($centre_x, $centre_y)"
+  }
+  lappend ::spare_taken [list $x_origin $y_origin]
 
   set nearest ""
   set best 0
   foreach flop $flops {
+    if {[[lindex $flop 3] getName] ne $clock} continue
     set distance [expr {abs([lindex $flop 1] - $centre_x * $dbu) + abs([lindex $flop 2] - $centre_y * $dbu)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest [lindex $flop 0]
@@ -191,7 +315,7 @@ foreach centre $centres {
       lassign $entry role master_name
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master "${prefix}_$role"]
-      place_cell $inst $x $y
+      place_cell $inst $x $y [expr {$role eq "flop" ? "PLACED" : "FIRM"}]
       incr x [$master getWidth]
       incr cells
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -203,13 +327,9 @@ foreach centre $centres {
         set area [expr {$area + [$tie_master getWidth] * [$tie_master getHeight]}]
       }
       if {$role eq "flop"} {
-        # The flop takes the clock port and scan enable of the nearest functional flop, so it is a
-        # sink of that clock's tree and the stitch puts it on that clock's chains.
-        set port [clock_port [[$nearest findITerm CLK] getNet]]
-        if {$port eq ""} {
-          error "spares: no clock port behind [$nearest getName]"
-        }
-        [$inst findITerm CLK] connect [$port getNet]
+        # The flop takes the group's clock port and the scan enable of the nearest flop on that
+        # clock, so it is a sink of that clock's tree and the stitch puts it on that clock's chains.
+        [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
         [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
       }
     }
@@ -227,5 +347,10 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-puts [format "spares: %d groups, %d cells, %.0f um2, pitch at most %.1f um" \
-  $group $cells [expr {$area / double($dbu) / $dbu}] $pitch_max]
+set per_clock {}
+foreach clock $clocks {
+  lappend per_clock "[llength [lsearch -all -index 3 $centres $clock]] on $clock"
+}
+puts [format "spares: %d groups (%s), %d cells, %.0f um2, %.2f x %.2f um a group, pitch at most %.1f um" \
+  $group [join $per_clock ", "] $cells [expr {$area / double($dbu) / $dbu}] \
+  [expr {$group_width / double($dbu)}] [expr {$group_height / double($dbu)}] $pitch_max]

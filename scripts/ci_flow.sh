@@ -25,4 +25,7 @@ signoff run signoff/rudbeckia_eq.toml --early "$placed_db" -D variant=base --out
 
 python3 scripts/check_floorplan.py "$placed_def"
 
+# spare groups in reach of every flop
+python3 scripts/spare_distance.py "$placed_def"
+
 echo "ci flow: $(( $(date +%s) - start )) s"
