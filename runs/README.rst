@@ -7,7 +7,8 @@ setup at the slow corner and hold at the fast one, with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
 after the clock tree with placement parasitics, and runs 09 and 11 and later give
 sign-off's slack with extracted parasitics, except runs 13 and 24, which give
-placement slack. Overflow is the global placer's final
+placement slack, and runs 27 and 28, which give slack after the clock tree with
+placement parasitics where no sign-off slack is known. Overflow is the global placer's final
 overflow up to run 07 and in run 24, which stopped at placement, and the
 global router's otherwise. DRC is the router's
 count of violations. Area is cells and macros, and utilization is over the
@@ -358,3 +359,30 @@ core.
      - 0
      - 0
      - 1,848,066 (54.7%)
+   * - :doc:`run-27` (``p27b``)
+     - 3
+     - release 1.1's pipelined RTL of 08e0875 to global route, without useful skew
+     - +0.05
+     - 0
+     - +0.10
+     - 0
+     - not routed
+     - not taken
+   * - :doc:`run-28` (``base``)
+     - 3
+     - release 1.1's flow to detailed route, ECO rounds in progress
+     - -0.05
+     - -0.06
+     - +0.10
+     - 0
+     - 0
+     - 1,984,324 (53%)
+   * - :doc:`run-28` (``reduced``)
+     - 3
+     - release 1.1's flow to detailed route, ECO rounds in progress
+     - -0.03
+     - -0.07
+     - +0.10
+     - 0
+     - 0
+     - 1,984,110 (59%)

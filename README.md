@@ -22,12 +22,16 @@ c1374e1 (frozen with the level phase and the qualified lock entry) passes
 project's own checks pass, on the databases that `make signoff` and `make
 signoff OUTLINE=reduced` built in one piece from a clean clone of commit
 cc14682 (run 26): six ECO rounds on the base outline and five on the reduced
-one. Run 26 rebuilt the databases of run 25 byte for byte.**
+one. The figures below are those of release 1.0.**
 
-The netlist has 63,328 logic cells without buffers and ties and 6,287
-flip-flops (run 26). It fills the frozen base outline to 50.90% by the
-starting definition, and the reduced outline is derived again for it at 232
-rows, 55.94%.
+**Release 1.1 is in work on this branch and is not signed off.** Its RTL
+pipelines the DFE tap update and the error generator's last stage (design
+review P18, P19), so that no register is clocked late to close setup, and
+fixes the quiet edge and the tap window found in its review (S1, S2). Its
+flow adds spare cells and decap, builds a buffer tree on `test_mode`, holds
+nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Runs 27 and
+28 give its state: the latest RTL commit is 3631117, and its freeze waits
+for closure of both outlines.
 
 ## Releases
 
@@ -67,6 +71,8 @@ on the reduced one (run 21), from 61,282 logic cells and 6,101 flip-flops.
 
 ## What is closed and open
 
+In release 1.0:
+
 | Class | State |
 |---|---|
 | setup, hold | pass on both outlines (run 26) |
@@ -78,6 +84,18 @@ on the reduced one (run 21), from 61,282 logic cells and 6,101 flip-flops.
 | paths closed by skew | the DFE tap update (P18) and `error_gen.err_q` against `part_low_q` (P19) still close by useful skew, although the latency table has room to pipeline them; the weak driver of P20 is still moved by the fourth round rather than by the flow's repair settings |
 | listed weaknesses | the lower end of the input range leaves 0.24% of headroom on the tap word (design review L11); one mutant of the mutant check, an inverted `force_copy`, survives, since no input sequence can show it (verification plan, Mutants) |
 | `test_mode` | unbuffered from its port in the flow, since it is held by case analysis; the fifth ECO round buffers it only where it reaches the SRAM enables |
+
+In release 1.1, as this branch stands:
+
+| Class | State |
+|---|---|
+| paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27, 28) |
+| SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
+| `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (run 28) |
+| spare cells | in both outlines; the check and the group content were changed after the review of the plan (design review T1 to T13), so run 28's groups predate them and fail the stricter check; a metal-only change script is not written (T7) |
+| decap | in every free gap of four sites or more before detailed routing; its amount is not derived from the block's current (T10), and it doubles detailed routing time |
+| closure | not reached: run 28 is the first run of the whole flow of release 1.1, on RTL of commit ef8f573, and the MSE sample's regrouping (3631117) came after it |
+| release views | not written for release 1.1 |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
@@ -97,8 +115,10 @@ flow and is not committed.
 | Command | Does |
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests and the tests of the project's scripts, beside the flow through global placement with its checks, the early sign-off run and the floorplan check |
-| `make signoff` | synthesis, the flow to GDS, six ECO rounds (`make eco` to `make eco6`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check and the clock report |
+| `make signoff` | synthesis, the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check, the clock report and the spare check |
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with five ECO rounds, and the floorplan check and the pin comparison at the end |
+| `make spare_check` | every flip-flop of the signed-off variant within 150 um of a whole spare group on its own clock (`scripts/spare_distance.py`) |
+| `make unit_cells` | logic cells, flip-flops and area by unit (`doc/unit_cells.rst`) |
 | `signoff run signoff/rudbeckia_eq.toml --release`, and the same with `signoff/rudbeckia_eq_reduced.toml` | the release run on each revision's signed-off database, after `make signoff` |
 | `make handoff` | GDS, abstract, netlists, SPEF, a timing model of each corner and the SDC of the signed-off variant, in `build/handoff/` |
 | `make finish` | the flow from synthesis to GDS (`make place_repair`, `cts`, `global_route` and `route` stop earlier) |
