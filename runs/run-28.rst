@@ -76,9 +76,57 @@ to ``r_i^2 + r_q^2``. Run 28 does not carry it.
 .. image:: layout-run-28-cts.png
    :alt: placement of run 28's base outline after the clock tree, spare groups included, before decap
 
+ECO rounds
+----------
+
+The first round opened on sign-off's parasitics of the routed design
+(``signoff run ... --only parasitics``) at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - setup WNS, TNS (ns)
+     - -0.32, -1.54
+     - -0.14, -0.23
+   * - hold WNS (ns)
+     - +0.05
+     - 0.00
+   * - release 1.0, run 25, same point
+     - -0.23, -1.54, hold -0.02
+     - -0.08, -0.33, hold +0.06
+
+On the base outline the failing endpoints fall in four classes:
+
+.. code-block:: none
+
+   error_gen.mse_sample[*]      12 endpoints   -0.319
+   feedback.dfe_win_rdata[*]     4 endpoints   -0.217
+   feedback.pair_sum_i[*][*]     3 endpoints   -0.017
+   feedback.dd_error_q[*]        2 endpoints   -0.001
+
+The MSE sample is the path that commit 3631117 regroups. The DFE window's
+read data is new in this run: the select from ``window.win_word`` fans out
+through a string of six buffers of the smallest sizes, each at the fanout
+limit of eight (2.8 ns from the clock pin), and the selected word then
+crosses about 1.6 ns of repeated wire to its register. The window's read is
+not time-critical in function, so the fix belongs in the RTL (a decoded
+select registered ahead of the serve) or in placement (the register beside
+its taps); neither is made yet.
+
+The first round sized 79 cells and swapped pins on 84 on the base outline
+and read -0.13 ns at its end, on wire-load models for the changed nets, with
+the MSE sample still the worst endpoint. On the reduced outline it sized 53
+cells, added two hold buffers and read +0.19 ns. Each round kept every spare
+cell (4,890 and 4,830).
+
 Not done in this run
 --------------------
 
-The record is written while the ECO rounds run. Setup and hold on sign-off's
-parasitics, the sign-off run and the project's checks are given below when
-they are known.
+The record was written while the rounds ran. The second round, the whole
+sign-off run and the project's checks of run 28 had not ended when it was
+committed, and the spare check of commit b391e4c, which also wants a delay
+cell in each group and a group on each flop's own clock, was expected to fail
+on run 28's groups of the first plan.

@@ -94,7 +94,7 @@ In release 1.1, as this branch stands:
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (run 28) |
 | spare cells | in both outlines; the check and the group content were changed after the review of the plan (design review T1 to T13), so run 28's groups predate them and fail the stricter check; a metal-only change script is not written (T7) |
 | decap | in every free gap of four sites or more before detailed routing; its amount is not derived from the block's current (T10), and it doubles detailed routing time |
-| closure | not reached: run 28 is the first run of the whole flow of release 1.1, on RTL of commit ef8f573, and the MSE sample's regrouping (3631117) came after it |
+| closure | not reached: run 28, the first run of the whole flow of release 1.1 (RTL of commit ef8f573), opened its ECO rounds at -0.32 ns on the base outline and -0.14 ns on the reduced one; the worst class, the MSE sample, is regrouped in commit 3631117 after it, and the DFE window's read data (-0.22 ns) has no fix yet |
 | release views | not written for release 1.1 |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
