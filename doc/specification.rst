@@ -712,7 +712,9 @@ DFE applies the update or action at ``E_m + 8``.
 ``eq_window`` to each lane: ``win_req`` (one clock), ``win_lane``,
 ``win_word[3:0]`` (0 to 5 live, 8 to 13 snapshot), ``win_write``,
 ``win_wdata[31:0]``. The lane answers with ``win_done`` (one clock) and
-``win_rdata[31:0]``. ``eq_feedback`` has the same port for the DFE taps.
+``win_rdata[31:0]``. ``eq_feedback`` has the same port for the DFE taps,
+and answers one clock after it serves an access, from the tap number it
+took at the serve.
 The request fields hold from ``win_req`` until ``win_done``, and the lane
 takes the write data when it starts the port B access, not when it accepts
 the request, so a window write never depends on the lane being idle when it

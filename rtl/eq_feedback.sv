@@ -625,18 +625,43 @@ module eq_feedback #(
     end
   end
 
-  // window answer
+  // window answer, a clock after the serve
+  // The word is selected from a copy of the tap number taken at the serve, since the window's own
+  // register reaches the 512 select loads across the block and then the word its register (run 28,
+  // -0.22 ns). The tap window is open only while quiet, so no tap changes at the serve edge of a
+  // read.
+  logic        answer_pending;
+  logic        answer_read;
+  logic        answer_snap;
+  logic [2:0]  answer_tap;
   logic [31:0] window_word;
 
-  assign window_word = dfe_win_snap ? {snap_q[dfe_win_tap], snap_i[dfe_win_tap]} : {tap_q[dfe_win_tap], tap_i[dfe_win_tap]};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_pending <= 1'b0;
+      answer_read <= 1'b0;
+    end else begin
+      answer_pending <= window_serve;
+      answer_read <= window_serve && !dfe_win_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_serve) begin
+      answer_snap <= dfe_win_snap;
+      answer_tap <= dfe_win_tap;
+    end
+  end
+
+  assign window_word = answer_snap ? {snap_q[answer_tap], snap_i[answer_tap]} : {tap_q[answer_tap], tap_i[answer_tap]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dfe_win_done <= 1'b0;
       dfe_win_rdata <= 32'd0;
     end else begin
-      dfe_win_done <= window_serve;
-      dfe_win_rdata <= window_serve && !dfe_win_write ? window_word : 32'd0;
+      dfe_win_done <= answer_pending;
+      dfe_win_rdata <= answer_read ? window_word : 32'd0;
     end
   end
 
