@@ -112,7 +112,7 @@ read data is new in this run: the select from ``window.win_word`` fans out
 through a string of six buffers of the smallest sizes, each at the fanout
 limit of eight (2.8 ns from the clock pin), and the selected word then
 crosses about 1.6 ns of repeated wire to its register. The window's read is
-not time-critical in function, so commit 2c4b8c4 answers it a clock after
+not time-critical in function, so commit e905ea2 answers it a clock after
 the serve, from a copy of the tap number taken at the serve. Run 28 does not
 carry it either.
 

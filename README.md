@@ -30,7 +30,7 @@ review P18, P19), so that no register is clocked late to close setup, and
 fixes the quiet edge and the tap window found in its review (S1, S2). Its
 flow adds spare cells and decap, builds a buffer tree on `test_mode`, holds
 nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Runs 27 and
-28 give its state: the latest RTL commit is 2c4b8c4, and its freeze waits
+28 give its state: the latest RTL commit is e905ea2, and its freeze waits
 for closure of both outlines.
 
 ## Releases
@@ -94,7 +94,7 @@ In release 1.1, as this branch stands:
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (run 28) |
 | spare cells | in both outlines; the check and the group content were changed after the review of the plan (design review T1 to T13), so run 28's groups predate them and fail the stricter check; a metal-only change script is not written (T7) |
 | decap | in every free gap of four sites or more before detailed routing; its amount is not derived from the block's current (T10), and it doubles detailed routing time |
-| closure | not reached: run 28, the first run of the whole flow of release 1.1 (RTL of commit ef8f573), opened its ECO rounds at -0.32 ns on the base outline and -0.14 ns on the reduced one; the worst class, the MSE sample, is regrouped in commit 3631117 after it, and the DFE window's read data (-0.22 ns) is answered a clock later from commit 2c4b8c4 |
+| closure | not reached: run 28, the first run of the whole flow of release 1.1 (RTL of commit ef8f573), opened its ECO rounds at -0.32 ns on the base outline and -0.14 ns on the reduced one; the worst class, the MSE sample, is regrouped in commit 3631117 after it, and the DFE window's read data (-0.22 ns) is answered a clock later from commit e905ea2 |
 | release views | not written for release 1.1 |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
