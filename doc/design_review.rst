@@ -422,6 +422,38 @@ the testbench (``+test=NAME``) unless stated otherwise.
        margin on load, so no SRAM output comes near its limit. Release 1.0
        buffered ``test_mode`` at the SRAM gates in a fifth ECO round.
      - run 25 (found), run 27, run 28
+   * - P26
+     - With the useful skew taken out of the clock tree step, the
+       pipelined DFE of release 1.1 still left the feedback sum 0.20 ns and
+       the stepped tap update 0.14 ns short after the tree. The sum added
+       eight partial products of both product units in one stage, and the
+       update took its tap through the phase decode ahead of its
+       subtraction.
+     - medium
+     - Each product unit's complex product is registered apart, and each
+       update stream's tap is selected a clock ahead (commit 08e0875).
+     - run 27 (found, ``p27``; +0.05 ns after the tree in ``p27b``)
+   * - P27
+     - The error generator's MSE sample added the six registered square
+       parts in one stage: 0.045 ns short after the tree and 0.32 ns short
+       on sign-off's parasitics of the routed base outline.
+     - medium
+     - The squarers' stage sums each part over both axes, so the sample
+       adds three terms (commit 3631117). The sums are equal for every
+       input tried in simulation.
+     - run 28 (found), the next run of the whole flow
+   * - P28
+     - The DFE window's read data was 0.22 ns short on sign-off's
+       parasitics of the routed base outline: the window's select register
+       reached the 512 select loads through six small buffers at the
+       fanout limit, and the word then crossed 1.6 ns of repeated wire.
+     - medium
+     - The feedback unit answers a window access a clock after it serves
+       it, from a copy of the tap number taken at the serve (commit
+       e905ea2). The window is open only while quiet, so the word read is
+       the same.
+     - run 28 (found), ``registers`` (window reads of the DFE taps), the
+       next run of the whole flow
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a
