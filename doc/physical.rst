@@ -89,8 +89,8 @@ them, and the enable gates of the SRAM wrappers with their lane.
 
 .. include:: unit_cells.rst
 
-The figures are those of run 27, on RTL that already carries the added
-pipeline stage of the error generator and the DFE update. The two syntheses
+The table was written for the RTL that its caption names, with the added
+pipeline stages of the error generator and the DFE update. The two syntheses
 run by hand on the RTL of release 1.0 gave 63,328 logic cells and 6,287
 flip-flops flat, as in run 25, and 64,403 logic cells and 6,332 flip-flops
 with the hierarchy kept. The hierarchical netlist is about 2% larger because
