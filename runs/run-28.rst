@@ -120,7 +120,25 @@ The first round sized 79 cells and swapped pins on 84 on the base outline
 and read -0.13 ns at its end, on wire-load models for the changed nets, with
 the MSE sample still the worst endpoint. On the reduced outline it sized 53
 cells, added two hold buffers and read +0.19 ns. Each round kept every spare
-cell (4,890 and 4,830).
+cell (4,890 and 4,830). Sign-off's parasitics of the first round's result
+then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first round
+     - Base
+     - Reduced
+   * - setup WNS, TNS (ns)
+     - -0.38, -1.48
+     - +0.03, 0
+   * - hold WNS (ns)
+     - +0.06
+     - +0.04
+
+On the base outline the reroute of 2,540 nets cost more than the sizing
+gained, and the MSE sample stayed the worst endpoint. The reduced outline
+met setup and hold after one round.
 
 Not done in this run
 --------------------
