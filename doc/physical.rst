@@ -965,6 +965,8 @@ the other; the placed database was the same in both (the flow's hash of
        other than Metal2 to Metal5, a supply shape on TopMetal2, and scan
        chains that are not eight, not on their clocks, not covering every
        flop or ending on a synchronizer's first stage. A miss whose key
-       (``start_utilization``) stands in ``signoff/pending`` is printed as
+       (``start_utilization_50`` for the base outline's target,
+       ``start_utilization_56`` for the reduced one's) stands in
+       ``signoff/pending`` is printed as
        ``MISS`` with its row and does not fail; a listed key that passes
        fails until its row is removed.

@@ -216,7 +216,7 @@ def main():
     report.check(abs(utilization - args.target) <= UTILIZATION_TOLERANCE,
                  f"utilization by the starting definition {100 * utilization:.2f}% (logic {logic_area:.0f} um2, "
                  f"{flops} flops, macros {macro_area:.0f} um2) is {100 * args.target:.0f}%",
-                 key="start_utilization")
+                 key=f"start_utilization_{round(100 * args.target)}")
     placed = (cell_area + macro_area) / (core_width * core_height)
     report.check(placed <= PLACED_UTILIZATION_MAX,
                  f"placed utilization {100 * placed:.1f}% (cells {cell_area:.0f} um2) is at most "
