@@ -942,7 +942,9 @@ checks' log is printed after the flow's. From a fresh clone with an empty
 ``HOME`` on an otherwise idle machine, CI took 19 min 12 s on commit
 2cb242e, against 21 min 36 s on commit cf72138 with the parts one after
 the other; the placed database was the same in both (the flow's hash of
-``3_3_place_gp.odb``).
+``3_3_place_gp.odb``). On commit 2a5c7c8, whose first placement stops at an
+overflow of 0.2, CI took 16 min 10 s from a fresh clone with an empty
+``HOME``, while the ECO rounds of run 28 ran on the same machine.
 
 .. list-table:: CI checks of the placed design
    :header-rows: 1
