@@ -7,8 +7,8 @@ setup at the slow corner and hold at the fast one, with scan flops, clock
 gates, 5% derates and the clock uncertainty in. Runs 08 and 10 give slack
 after the clock tree with placement parasitics, and runs 09 and 11 and later give
 sign-off's slack with extracted parasitics, except runs 13 and 24, which give
-placement slack, and runs 27 and 28, which give slack after the clock tree with
-placement parasitics where no sign-off slack is known. Overflow is the global placer's final
+placement slack, and run 27, which gives slack after the clock tree with
+placement parasitics. Overflow is the global placer's final
 overflow up to run 07 and in run 24, which stopped at placement, and the
 global router's otherwise. DRC is the router's
 count of violations. Area is cells and macros, and utilization is over the
@@ -368,21 +368,21 @@ core.
      - 0
      - not routed
      - not taken
-   * - :doc:`run-28` (``base``)
+   * - :doc:`run-28` (``base_eco2``)
      - 3
-     - release 1.1's flow to detailed route, ECO rounds in progress
-     - -0.05
-     - -0.06
-     - +0.10
+     - release 1.1's whole flow and sign-off run on RTL of ef8f573; fails on the MSE sample, fixed since
+     - -0.309
+     - -1.346
+     - +0.055
      - 0
      - 0
      - 1,984,324 (53%)
-   * - :doc:`run-28` (``reduced``)
+   * - :doc:`run-28` (``reduced_eco2``)
      - 3
-     - release 1.1's flow to detailed route, ECO rounds in progress
-     - -0.03
-     - -0.07
-     - +0.10
+     - release 1.1's whole flow and sign-off run on RTL of ef8f573; timing passes, rtl and rebuilt fail as the RTL and views moved on
+     - +0.094
+     - 0
+     - +0.015
      - 0
      - 0
      - 1,984,110 (59%)

@@ -140,11 +140,53 @@ On the base outline the reroute of 2,540 nets cost more than the sizing
 gained, and the MSE sample stayed the worst endpoint. The reduced outline
 met setup and hold after one round.
 
+Sign-off
+--------
+
+The whole runs of ``make signoff`` judged ``base_eco2`` and ``reduced_eco2``:
+
+.. code-block:: none
+
+   FAIL  slack        29 of 30 items passed, 246 s
+         fail setup/func/slow_1p08V_125C: -0.30873 ns (at least 0), error_gen.square_cross_i[1]_reg/Q to error_gen.mse_sample[7]_reg/D; 6 of 13732 endpoints miss, by 1.346 ns in all
+   FAIL  rtl          5 of 6 items passed, 793 s
+         fail registers: 61 of 6723 registers' next states differ from the RTL: feedback.dfe_win_done, error_gen.mse_sample[0], ...
+   SIGNOFF FAIL rudbeckia_eq (not signed off): 27 passed; failed: rtl, slack, rebuilt; not applicable: frozen, levels, faults, record
+   SIGNOFF FAIL rudbeckia_eq-reduced (not signed off): 28 passed; failed: rtl, rebuilt; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, ``base_eco2``
+     - Reduced, ``reduced_eco2``
+   * - setup WNS, slow corner (ns)
+     - -0.309 (the MSE sample only)
+     - +0.094
+   * - hold WNS, fast corner (ns)
+     - +0.055
+     - +0.015
+   * - power, typical corner (mW, estimate)
+     - 163.6
+     - 160.8
+
+``rtl`` fails because the checkout's RTL had moved on to commit e905ea2 (the
+MSE sample's regrouping and the DFE window's later answer) while the run
+judged the netlist of ef8f573. ``rebuilt`` fails because the committed views
+are release 1.0's. Every other check passed on both outlines, among them
+electrical with the ``test_mode`` tree and without an ECO round for the SRAM
+pins, DRC with the kit's main rules and LVS with the spares and decap in
+place, IR, antenna, the gate-level runs and equivalence. The reduced outline
+met setup and hold after two ECO rounds; its hold of +0.015 ns is the
+thinnest so far. The scan shift check and the reset X check passed on the
+reduced outline.
+
 Not done in this run
 --------------------
 
-The record was written while the rounds ran. The second round, the whole
-sign-off run and the project's checks of run 28 had not ended when it was
-committed, and the spare check of commit b391e4c, which also wants a delay
-cell in each group and a group on each flop's own clock, was expected to fail
-on run 28's groups of the first plan.
+The project's checks after the whole runs (strict antenna deck, clock
+report, spare check, and on the reduced outline the floorplan check and the
+pin comparison) had not ended when this record was last committed. The spare
+check of commit b391e4c, which also wants a delay cell in each group and a
+group on each flop's own clock, is expected to fail on run 28's groups of the
+first plan, and the reduced floorplan check on the larger netlist.
