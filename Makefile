@@ -266,7 +266,7 @@ signoff: finish
 	  $(MAKE) --no-print-directory antenna_strict FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory spare_check || status=1; \
-	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check compare_pins || status=1;) \
+	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check || status=1; $(MAKE) --no-print-directory compare_pins || status=1;) \
 	  exit $$status
 
 # feed points of the static drop analysis, from the floorplan's grid
