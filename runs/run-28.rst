@@ -181,12 +181,25 @@ met setup and hold after two ECO rounds; its hold of +0.015 ns is the
 thinnest so far. The scan shift check and the reset X check passed on the
 reduced outline.
 
+Project checks
+--------------
+
+.. code-block:: none
+
+   base:    SCAN SHIFT PASS, RESET XCHECK PASS, ANTENNA STRICT PASS (0 items in 31 rules),
+            clock report PASS (+0.048 ns slow, +0.006 ns fast), spare check FAIL
+   reduced: SCAN SHIFT PASS, RESET XCHECK PASS, ANTENNA STRICT PASS (0 items in 31 rules),
+            clock report PASS (+0.030 ns slow, -0.010 ns fast), spare check FAIL,
+            floorplan check FAIL (57.28% by the starting definition against 56%)
+
+The spare check of commit b391e4c found no whole group, since run 28's
+groups of the first plan have no delay cell. The reduced outline must be
+derived again for release 1.1's netlist. Its pin comparison did not run,
+because ``make signoff`` ran it in one make call after the floorplan check
+(commit 0ebaca7 runs it apart).
+
 Not done in this run
 --------------------
 
-The project's checks after the whole runs (strict antenna deck, clock
-report, spare check, and on the reduced outline the floorplan check and the
-pin comparison) had not ended when this record was last committed. The spare
-check of commit b391e4c, which also wants a delay cell in each group and a
-group on each flop's own clock, is expected to fail on run 28's groups of the
-first plan, and the reduced floorplan check on the larger netlist.
+No view of run 28 was written for release, no clean clone was used, and no
+``--release`` run was made.
