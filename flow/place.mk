@@ -23,7 +23,3 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
 
-# Repair keeps a margin on slew and load, as routed wires came out longer than placement's
-# estimates (an SRAM output at 85 fF against its limit of 64 in run 09).
-export CAP_MARGIN = 35
-export SLEW_MARGIN = 20
