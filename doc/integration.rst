@@ -82,8 +82,8 @@ Outline and pins
      - 3,886.08 x 971.46
      - 3,855.36 x 963.90 at (15.36, 3.78)
    * - reduced
-     - 3,886.08 x 884.52
-     - 3,855.36 x 876.96 at (15.36, 3.78)
+     - 3,886.08 x 899.64
+     - 3,855.36 x 892.08 at (15.36, 3.78)
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -113,7 +113,7 @@ Outline and pins
 Their positions are tabulated in the section Pins of the Rudbeckia-EQ
 physical design document. The reduced outline keeps every west, east and
 south pin at the same position on the same layer, and its north pins keep
-their order and x positions and move down with the edge, by 86.94 um. West
+their order and x positions and move down with the edge, by 71.82 um. West
 and east pins lie in a band that both outlines share. The committed pin
 comparison (``views/rudbeckia_eq-reduced/pin_comparison.txt``) is the check
 of this for the signed-off databases.

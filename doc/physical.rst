@@ -60,12 +60,17 @@ east sides and 3.78 um on the north and south sides, so it is 3,886.08 x
 every x below is measured from the die's west edge and every y from its south
 edge.
 
-For the reduced outline the same total must come to 56%. At the same width
-this needs 3,377,655 um2 of core, or 876.10 um of height. The reduced core
-has 232 rows (876.96 um), which puts the total at 55.94%, the nearest of any
-whole number of rows (231 rows give 56.19%). The north edge is therefore
-86.94 um (23 rows) lower, and the reduced die is 3,886.08 x 884.52 um
-(3,437,316 um2). The tap row moves down with the north edge, and the history row, the
+For the reduced outline the same total must come to 56%. Release 1.0's
+netlist (run 24) came to 55.94% with 232 rows (876.96 um of core, a north
+edge 86.94 um lower). Release 1.1's netlist (commit c8a701b: 866,104 um2 of
+logic without buffers and ties, 6,641 flops) reads 57.08% at 232 rows, more
+than a row off, so the reduced outline was derived again for it. At the same
+width 56% needs 893.84 um of core height. The reduced core has 236 rows
+(892.08 um), which puts the total at 56.11%, the nearest of any whole number
+of rows (235 rows give 56.35%, 237 rows 55.87%), as
+``scripts/check_floorplan.py`` read it with each height on that netlist. The
+north edge is therefore 71.82 um (19 rows) lower than the base outline's,
+and the reduced die is 3,886.08 x 899.64 um (3,496,073 um2). The tap row moves down with the north edge, and the history row, the
 lanes' x positions, the keep-outs and the regions' x ranges stay as they are
 (``flow/reduced.mk``).
 

@@ -95,7 +95,7 @@ In release 1.1, as this branch stands:
 | spare cells | in both outlines; the check and the group content were changed after the review of the plan (design review T1 to T13), so run 28's groups predate them and fail the stricter check; a metal-only change script is not written (T7) |
 | decap | in every free gap of four sites or more before detailed routing; its amount is not derived from the block's current (T10), and it doubles detailed routing time |
 | closure | not reached: in run 28, the first run of the whole flow of release 1.1 (RTL of commit ef8f573), the reduced outline passed setup (+0.094 ns) and hold (+0.015 ns) after two ECO rounds, and the base outline missed only on the MSE sample (-0.309 ns), which commit 3631117 regroups; the DFE window's read data, short before the ECO rounds, is answered a clock later from commit e905ea2; the next run must show both on the latest RTL |
-| utilization | the frozen base outline reads 51.93% by the starting definition with the netlist of commit cb009a1, against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline must be derived again for that netlist (about 57% at its present 232 rows) |
+| utilization | the frozen base outline reads 51.93% by the starting definition with the netlist of commit cb009a1, against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline is derived again for that netlist: 236 rows in place of 232, 56.11% by the starting definition, die 3,886.08 x 899.64 um |
 | global placement | the first placement now stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
 | release views | not written for release 1.1 |
 
