@@ -132,10 +132,11 @@ define eco_round
 endef
 
 # The first round repairs the setup and hold misses that sign-off's parasitics show on the routed
-# design (the pre-ECO parasitics run). On the reduced outline it stopped in setup repair
-# (RSZ-0074, run 21), with and without buffer insertion: the global route of a placement buffer's
-# output net reached one of its two loads. There the round sizes and swaps pins only.
-ECO_SEQUENCE_base = unbuffer$(comma)sizeup$(comma)swap$(comma)buffer
+# design (the pre-ECO parasitics run). It stopped in setup repair (RSZ-0074) on the reduced outline
+# in run 21, with and without buffer insertion, and on the base outline in run 29: the global route
+# of a placement buffer's output net reached only some of its loads. The round sizes and swaps
+# pins only.
+ECO_SEQUENCE_base = sizeup$(comma)swap
 ECO_SEQUENCE_reduced = sizeup$(comma)swap
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)

@@ -405,7 +405,11 @@ the testbench (``+test=NAME``) unless stated otherwise.
        with those nets marked dont_touch (ODB-0373, as a move connects a pin
        to one of them). Every round after the first therefore sizes and
        swaps pins only, and so does the reduced outline's first round.
-     - run 24 (probes on the databases of run 23)
+       In run 29 the base outline's first round stopped the same way on a
+       three-pin net (``net25253``, "found route to 2 pins, expected 3"),
+       driven by a placement buffer on the worst path. From then on the
+       base outline's first round also sizes and swaps pins only.
+     - run 24 (probes on the databases of run 23), run 29
    * - P25
      - ``test_mode`` runs from its port over the whole block unbuffered
        (207 loads, 1.05 pF), because the flow holds it by case analysis and
