@@ -158,6 +158,46 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
 endef
 $(foreach round,ECO ECO2,$(eval $(call eco_finish,$(round))))
 
+# metal-only change on the signed-off variant, as a variant of its own that the finishing steps
+# complete: METAL_ECO is the change's folder with change.tcl and spent.txt, and names the variant
+METAL_ECO =
+METAL_ECO_VARIANT = $(FINAL_VARIANT)_$(notdir $(patsubst %/,%,$(METAL_ECO)))
+METAL_ECO_HOME = build/flow
+METAL_ECO_START = $(FINAL_RESULTS)
+METAL_ECO_PARASITICS = $(FINAL_OUT)/parasitics
+METAL_ECO_RESULTS = $(METAL_ECO_HOME)/results/ihp-sg13g2/rudbeckia_eq/$(METAL_ECO_VARIANT)
+METAL_ECO_REPORTS = $(METAL_ECO_HOME)/reports/ihp-sg13g2/rudbeckia_eq/$(METAL_ECO_VARIANT)
+METAL_ECO_LOGS = $(METAL_ECO_HOME)/logs/ihp-sg13g2/rudbeckia_eq/$(METAL_ECO_VARIANT)
+.PHONY: metal_eco metal_eco_spare_check metal_eco_base_layers
+metal_eco:
+	@test -n "$(METAL_ECO)" || { echo "metal_eco: set METAL_ECO to the change's folder"; exit 1; }
+	$(MAKE) --no-print-directory $(METAL_ECO_RESULTS)/6_final.gds
+
+# The netlist is the start's. Equivalence of a functional change needs the patched RTL's netlist
+# in its place.
+$(METAL_ECO_RESULTS)/6_1_fill.odb: $(METAL_ECO_START)/6_final.odb $(METAL_ECO)/change.tcl $(METAL_ECO)/spent.txt \
+  flow/metal_eco.tcl
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS) $(METAL_ECO_LOGS)
+	cp $(METAL_ECO_START)/1_synth.v $(METAL_ECO_START)/1_synth.sdc $(METAL_ECO_RESULTS)/
+	METAL_ECO_START=$(METAL_ECO_START)/6_final.odb METAL_ECO_SDC=$(METAL_ECO_START)/6_final.sdc \
+	  METAL_ECO_PARASITICS=$(METAL_ECO_PARASITICS) METAL_ECO_CHANGE=$(METAL_ECO) METAL_ECO_RESULTS=$(METAL_ECO_RESULTS) \
+	  METAL_ECO_REPORTS=$(METAL_ECO_REPORTS) FASTROUTE_TCL=flow/fastroute.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/metal_eco.tcl 2>&1 | tee $(METAL_ECO_LOGS)/5_metal_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(METAL_ECO_HOME)) \
+	  FLOW_VARIANT=$(METAL_ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+	cp $(METAL_ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_final.sdc
+
+# the spare check on the change's variant, with the roles it used
+metal_eco_spare_check:
+	python3 scripts/spare_distance.py $(METAL_ECO_RESULTS)/6_final.def --spent $(METAL_ECO)/spent.txt
+
+# every layer below Metal1 of the change's GDS against the start's
+metal_eco_base_layers:
+	$(PYTHON_EXE) scripts/base_layers.py $(METAL_ECO_START)/6_final.gds $(METAL_ECO_RESULTS)/6_final.gds
+
 TIMING_STAGE = 3_3_place_gp
 
 timing:
@@ -178,7 +218,7 @@ model_tests:
 
 script_tests:
 	python3 -m pytest -q -p no:cacheprovider scripts/test_compare_pins.py scripts/test_antenna_report.py \
-	  scripts/test_spare_distance.py
+	  scripts/test_spare_distance.py scripts/test_base_layers.py
 
 cases:
 	python3 model/gen_cases.py

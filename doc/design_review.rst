@@ -614,10 +614,12 @@ the testbench (``+test=NAME``) unless stated otherwise.
        ``dont_touch``, and OpenROAD refuses both steps (ODB-0370 on the
        disconnect, ODB-0369 on the connect).
      - high
-     - The procedure clears ``dont_touch`` on each spare gate that it uses
-       (``$inst setDoNotTouch 0``) before it changes a pin. The tie keeps it.
-       The metal-only script itself is open.
-     - open (first metal-only ECO variant)
+     - ``flow/metal_eco.tcl`` clears ``dont_touch`` on each gate that the
+       change's list of spent roles names, before the change, and sets it
+       again after it. Ties keep it. A gate used but not listed stops the
+       change in OpenROAD (ODB-0370).
+     - metal-only trial on run 28's reduced_eco2 (``spare_139_buf``,
+       ``inv0`` and ``inv1`` rewired and routed)
    * - T2
      - A metal-only change uses one cell, and the whole group stops
        counting. With ``spare_046_nand`` in use, 94 flops of run 27's base
@@ -672,30 +674,45 @@ the testbench (``+test=NAME``) unless stated otherwise.
        The group's cells add at most 0.034 ns.
      - medium
      - Each group has an ``sg13g2_dlygate4sd3_1`` with its own tie. The group
-       is 32.64 um wide, and the pitch is derived again. The metal-only
-       procedure checks hold at the fast corner before routing.
-     - ``test_missing_cell_fails`` (no delay cell); sign-off hold of the
-       first metal-only variant open
+       is 32.64 um wide, and the pitch is derived again. Before routing, the
+       metal-only procedure times the worst hold path through each changed
+       net at the fast corner, on sign-off's parasitics with each changed net
+       estimated from its pins, and stops on a miss or on a changed net
+       without a constrained path.
+     - ``test_missing_cell_fails`` (no delay cell); metal-only trial on run
+       28's reduced_eco2 (worst +0.148 ns, estimate; a load driven from a
+       tied input stopped the change); sign-off hold of the first metal-only
+       variant open
    * - T6
      - Antenna on a new long net. The procedure had no antenna step, and
        diodes change base layers.
      - medium
-     - After routing the procedure runs ``repair_antennas -jumper_only``
-       (in the installed OpenROAD), ``detailed_route``, ``check_antennas``
-       and ``make antenna_strict``. A violation that jumpers cannot clear
-       rules out a metal-only change. The script is open.
-     - open (first metal-only ECO variant)
+     - After routing the procedure runs ``check_antennas``, and on a
+       violation ``repair_antennas -jumper_only``, ``detailed_route`` and
+       ``check_antennas`` again, and stops on any violation left. The
+       installed OpenROAD inserts no jumper on a database routed in detail,
+       so any violation after routing rules the change out. ``make
+       antenna_strict`` runs on the variant's GDS, and ``make
+       metal_eco_base_layers`` holds every layer up to Cont.
+     - metal-only trial on run 28's reduced_eco2 (0 violations, antenna
+       strict 0 items, base layers unchanged); the trial's result with the
+       ratio cut to a tenth (3,271 violations, no jumper inserted); a repair
+       by jumpers open
    * - T7
      - The requirements make every requested change an ECO with its own
        script, patch, variant and sign-off configuration, while the plan
        typed commands on the routed database. The router also moves
        neighbouring nets and clock trunks.
      - medium
-     - The physical design document defines a metal-only change as such an
-       ECO on ``6_final.odb`` with a ``FLOW_VARIANT``, a ``[frozen]``
-       configuration and a make target inside ``make signoff``, and says how
-       masks are held. Script, variant, configuration and target are open.
-     - open
+     - ``make metal_eco METAL_ECO=DIR`` runs ``flow/metal_eco.tcl`` on
+       ``6_final.odb`` of ``FINAL_VARIANT`` and completes the variant
+       ``FINAL_VARIANT_NAME`` with ``do-6_report do-gds``, and
+       ``metal_eco_spare_check`` and ``metal_eco_base_layers`` check it. The
+       ``[frozen]`` configuration and the target's place in ``make signoff``
+       come with the first change.
+     - metal-only trial on run 28's reduced_eco2 (63 min on two threads, 285
+       nets routed differently, 41 of them neither changed nor on an SRAM);
+       configuration and ``make signoff`` open
    * - T8
      - Margin of the 150 um rule. Run 27 moved spare cells by up to 36 um
        and two ties 16.8 um more, against 10 um allowed, and ``spare_check``

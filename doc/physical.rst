@@ -623,9 +623,107 @@ fewer than 8 loads, or through the group's buffer, since 2,822 nets of run
 27's routed base database already carry 8, the fanout limit that sign-off
 checks.
 
-No metal-only change has been made, so none of these steps has run on this
-block beyond the ``dont_touch`` error, which was reproduced in a scratch
-session.
+``make metal_eco METAL_ECO=DIR`` runs ``flow/metal_eco.tcl`` on
+``6_final.odb`` of ``FINAL_VARIANT`` and completes the new variant
+``FINAL_VARIANT_NAME`` (``NAME`` being the folder's name) with the flow's
+``do-6_report do-gds``. The folder holds ``change.tcl``, the edits as odb or
+OpenROAD commands, and ``spent.txt``. Hold is timed on sign-off's
+fast-corner parasitics of the start (``METAL_ECO_PARASITICS``). The script
+takes the steps above, and it also stops before any routing in these cases:
+
+* the change moves, swaps, adds or removes a cell (name, master, location,
+  orientation and placement status of every instance are compared),
+* a spare whose pins changed is not in ``spent.txt``, a listed role kept its
+  pins, or a tie changed its net,
+* a changed net with a driver and loads misses hold at the fast corner or has
+  no constrained path.
+
+Each changed net is timed from an estimate of its own: a star from the driver
+with the kit's signal wire resistance, and the wire capacitance of the pins'
+half perimeter, the least that routing can use. Every other net keeps its
+extracted parasitics. Besides the changed nets, every net on an SRAM is routed
+again, as in the timing ECO, to avoid DRT-1010. Before writing, the script
+compares every instance again and fails on a routing violation, an antenna
+violation, or a changed net left without wires. ``make metal_eco_spare_check``
+runs the spare check on the variant's DEF with the change's list, and ``make
+metal_eco_base_layers`` compares the two GDS files below Metal1
+(``scripts/base_layers.py``).
+
+For this kit the base layers are the front-end layers up to and including
+Cont. Contacts lie only inside the cells, because signal routing starts on
+Metal2 and reaches the Metal1 pins through Via1. Metal1 may change, since the
+router lands Via1 and draws pin access on it. The marker layers that come
+with the cells (boundaries, recognition and labels) are held as well. A layer
+that the kit's layer table does not name, or that the script does not place
+in one of these classes, fails the check.
+
+``repair_antennas -jumper_only`` inserted no jumper on a database routed in
+detail. On a copy of the trial's result, with the cumulative antenna ratio cut
+to a tenth so that 3,271 nets violated, it reported the violations (GRT-0012)
+and changed nothing, with every net routed and again with 40 of them stripped
+of their wires after incremental global routing. An antenna violation after
+routing therefore ends a metal-only change.
+
+A trial ran the whole procedure on a copy of run 28's reduced outline
+(``reduced_eco2/6_final.odb`` and sign-off's parasitics of that run), with a
+change that leaves the logic as it is. ``spare_139_buf`` went between
+``feedback.next_q[0][14]_reg/Q`` and one of its loads (``_247913_/A1``), and
+the inverter pair ``spare_139_inv0`` and ``spare_139_inv1`` between
+``feedback.next_i[0][5]_reg/Q`` and ``_182140_/A``. It ran on two threads:
+
+.. code-block:: none
+
+   make metal_eco OUTLINE=reduced METAL_ECO=DIR NUM_CORES=2
+
+A second run gave the same routing, net for net.
+
+.. list-table:: Metal-only trial on run 28's reduced_eco2
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - nets changed or new
+     - 8: 3 new, 2 with a new load, 3 tie nets left with the tie alone
+   * - worst hold through a changed net, fast corner (estimate)
+     - +0.148 ns (``feedback.next_q[0][14]`` into
+       ``feedback.tap_q[2][14]_reg/SCD``), +0.321 to +0.354 ns on the new
+       nets
+   * - nets routed again
+     - 2,232: 8 changed, 2,224 on SRAMs
+   * - detailed routing
+     - 47 min, 640 violations after the first pass, 0 after the fifth,
+       5.5 GB
+   * - nets routed differently from the start (DEF)
+     - 285: 8 changed, 236 on SRAMs, 41 others
+   * - ``check_antennas``, ``make antenna_strict``
+     - 0 violations, 0 items in 31 rules (21 min)
+   * - instances against the start
+     - 261,179, none differs
+   * - base layers against run 28's GDS
+     - Activ, GatPoly, Cont, pSD, NWell and five marker layers, no
+       difference (166 s)
+   * - script, report and GDS steps
+     - 63 min, 5.6 GB at most
+
+The spare check failed on the variant as it fails on run 28's own DEF: run
+28 has the first plan's groups, which lack the delay cell, so no group counts.
+On copies of both DEFs with a delay cell and its tie added to each group, the
+check with the list named the three spent roles, found 62 flip-flops with only
+a spent group within 150 um, and failed on the 108 flip-flops that are beyond
+150 um on the start too (170 without the list).
+
+Each check was seen to fail. Changes that moved ``_247913_`` by two sites,
+that also took ``spare_139_flop/D`` without listing it while listing an unused
+NAND, or that drove a load from the spare buffer with its input left on the
+tie, each stopped within 45 s, before routing. A use of a ``dont_touch`` gate
+that the list leaves out stops in OpenROAD itself (ODB-0370). The base-layer
+check failed on a copy of run 28's GDS with one ``sg13g2_buf_4`` moved by
+0.48 um (75 differences on Activ, GatPoly, Cont and pSD).
+
+Sign-off of the trial variant (timing, DRC, LVS, equivalence), ``make
+scan_sim`` and setup at the slow corner were not run, and the trial is not
+kept as a change. The ``[frozen]`` configuration and the target's place in
+``make signoff`` come with the first real change.
 
 Decap
 ~~~~~
