@@ -458,6 +458,34 @@ the testbench (``+test=NAME``) unless stated otherwise.
        the same.
      - run 28 (found), ``registers`` (window reads of the DFE taps), the
        next run of the whole flow
+   * - P29
+     - The clock tree step's repair reads placement parasitics, whose wire
+       capacitance is 11% below sign-off's extraction on the routed base
+       outline (median over 1,714 nets, ninetieth percentile 47% below).
+       The tree step ended at +0.04 ns, and the routed design read -0.31 ns
+       with 13 classes short. The worst path lost 0.56 ns, mostly at
+       placement buffers of drive 1 with seven or eight loads.
+     - high
+     - Open. Global-route parasitics read the extraction's worst slack
+       within 0.03 ns, and repair at global route took the base outline
+       from -0.34 to -0.243 ns in 293 s on four threads, so the next flow
+       repairs there (``SKIP_INCREMENTAL_REPAIR`` = 0), with the flow's
+       wire model brought to the extraction for the earlier stages.
+     - run 29 (found, and the probe of repair at global route)
+   * - P30
+     - Lane 1's scaled tap update (the resolve of the update product's
+       carry-save halves and its shift by the step) missed by 0.213 ns at
+       sign-off after two ECO rounds. The same stage had +0.716 and +0.312
+       ns in lanes 0 and 2: it is about 45 gates deep, and in lane 1 its
+       cells spread over 530 um (1,403 um of Manhattan path against 1,021
+       and 878 um).
+     - high
+     - Open. A register between the resolve and the shift moves the last
+       port B write to edge ``E_n + 18``, which must first be held against
+       the requirements' 18 clocks, in the specification, the model and
+       the bench before the RTL. Keeping each lane's update logic together
+       in placement is the alternative.
+     - run 29 (found)
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a
@@ -737,10 +765,18 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - The amount of decap (44.5% of the core) is not derived, and run 27's
        detailed routing took twice the CPU time.
      - low
-     - The document says that no figure asks for the amount. Deriving it
-       from the block's current and supply noise, and measuring its routing
-       cost, are open.
-     - open
+     - The physical design document (Decap) bounds the amount from run
+       29's power. The decap gives 4.46 nF (base) and 3.71 nF (reduced),
+       about half of what the usual rule of ten times the switched
+       capacitance asks (7.93 and 7.76 nF), all estimates. It already fills
+       nearly every free site, so the flow keeps filling every free gap.
+       The tap bank rows hold none. Whether the amount holds the supply
+       needs a dynamic analysis with the top level's grid and package,
+       which the project does not run, and the decap's share of the routing
+       time is not measured.
+     - run 29's ``base_eco2`` and ``reduced_eco2``
+       (``scripts/decap_estimate.py``); dynamic droop and routing share
+       open
    * - T11
      - The run 27 record named only the DRC deck as not run.
      - low

@@ -81,7 +81,10 @@ Outline and pins
    * - base
      - 3,886.08 x 971.46
      - 3,855.36 x 963.90 at (15.36, 3.78)
-   * - reduced
+   * - reduced, release 1.0 (the committed views)
+     - 3,886.08 x 884.52
+     - 3,855.36 x 876.96 at (15.36, 3.78)
+   * - reduced, release 1.1
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
 
@@ -113,7 +116,8 @@ Outline and pins
 Their positions are tabulated in the section Pins of the Rudbeckia-EQ
 physical design document. The reduced outline keeps every west, east and
 south pin at the same position on the same layer, and its north pins keep
-their order and x positions and move down with the edge, by 71.82 um. West
+their order and x positions and move down with the edge, by 86.94 um in
+release 1.0 and 71.82 um in release 1.1. West
 and east pins lie in a band that both outlines share. The committed pin
 comparison (``views/rudbeckia_eq-reduced/pin_comparison.txt``) is the check
 of this for the signed-off databases.
@@ -265,6 +269,43 @@ Test
 Scan shift runs at 25 MHz with ``scan_enable`` high and ``test_mode`` high.
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``clk_reg``. Every tester
 input and output has 10 ns of the 40 ns shift period.
+
+
+Late changes
+------------
+
+From release 1.1, both revisions carry spare cells and decap, so that a
+functional fix after the base layers are made needs new metal masks only.
+The spares stand in groups of ten gates and a scan flop, each input on its
+own tie cell and each output open, spread so that every flip-flop has a whole group on its own
+clock within 150 um. Their instance names begin with ``spare_``, and they
+appear in the netlists as unconnected cells. The spare flops are on the scan
+chains like any other flop. The Rudbeckia-EQ physical design document,
+section Spare cells and decap, gives the content of a group, the rules and
+the procedure of a metal-only change.
+
+.. list-table:: Spares and decap (run 29)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Reduced
+   * - spare groups, cells, area (um2)
+     - 224, 7,168, 75,189
+     - 231, 7,392, 77,538
+   * - decap cells, area (um2)
+     - 135,170, 1,613,455
+     - 113,431, 1,343,531
+
+A metal-only change keeps the pins and the abstract. It rewires inside the
+outline on Metal1 to Metal5 and their vias, and no pin, supply stripe or
+cell moves. ``make metal_eco`` stops on any moved or changed cell, and
+``make metal_eco_base_layers`` compares every layer up to Cont with the
+signed-off GDS. The abstract blocks Metal1 to TopMetal1 over the whole block, so
+it is the same after the change, which the sign-off run's comparison of the
+built abstract with the committed one shows. The change delivers a new GDS,
+netlists, SPEF and timing models, and the top level takes them without a
+change to its floorplan.
 
 
 What was not checked

@@ -557,6 +557,32 @@ after the tree and routing, and the new chain lengths, come with the next
 run. The starting definition (``scripts/check_floorplan.py``) counts the
 synthesized netlist, so the outline check is unchanged by the spares.
 
+.. list-table:: Spare groups in the signed-off variants, run 29
+   :header-rows: 1
+
+   * - Figure
+     - Base, ``base_eco2``
+     - Reduced, ``reduced_eco2``
+   * - groups on ``clk``, on ``clk_reg``
+     - 205, 19
+     - 219, 12
+   * - groups, cells (of them ties)
+     - 224, 7,168 (4,704)
+     - 231, 7,392 (4,851)
+   * - spare area (um2)
+     - 75,189
+     - 77,538
+   * - utilization by the starting definition, without and with spares
+     - 51.93%, 53.95%
+     - 56.11%, 58.37%
+   * - worst flop to a whole group on its clock, final DEF (um)
+     - 116.2 (``input_fifo``)
+     - 112.7 (``reg_bank``, ``clk_reg``)
+
+Every group was whole and unused at the end of both runs, every spare flop
+was on a chain and shifted in the scan shift check, and the ECO rounds kept
+every spare cell.
+
 ``scripts/spare_distance.py`` checks the rule. It finds every flip-flop by
 its cell (``sg13g2_*df*``), its clock port by tracing ``CLK`` back through
 buffers, inverters and clock gates, and every group by name. A group counts
@@ -741,121 +767,181 @@ decap before its edits, places decap again after its detailed placement and
 before it routes, and fills the rest after routing, so sizing and hold
 buffers see every free site, and a metal-only change needs none.
 
-.. list-table:: Decap, run 27
+.. list-table:: Decap in the signed-off variants, run 29
+   :header-rows: 1
+
+   * - Figure
+     - Base, ``base_eco2``
+     - Reduced, ``reduced_eco2``
+   * - decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
+     - 135,170 (116,190, 18,980)
+     - 113,431 (95,586, 17,845)
+   * - decap area (um2), share of the core
+     - 1,613,455, 43.4%
+     - 1,343,531, 39.1%
+
+Before the ECO rounds, detailed routing saw 135,271 and 113,456 decap cells.
+Each round removes decap and places it again around its changes.
+
+The amount of decap is bounded from the charge that the block draws in one
+clock. Sign-off's power item on run 29's ``base_eco2`` and ``reduced_eco2``
+gives 163.1 mW and 159.7 mW at the typical corner, an estimate from the
+workload's activity without cell delays. Divided by the typical 1.2 V supply
+and the 142.857 MHz clock of the specification's targets, this is the charge
+per clock, and divided by the supply once more, the switched capacitance.
+
+No document gives a dynamic supply budget. The slow corner's 1.08 V lies 10%
+below nominal, and the specification's static limit allows 3% on each rail,
+shared with the top level (integration notes, Supplies). At both limits, 4%
+is left for the regulator and the droop together. A droop of 5% (60 mV)
+within one clock is assumed, as is usual, and the rule of ten times the
+switched capacitance, which is the same bound at 10%, is shown beside it.
+Run 29's static drop inside the block was at most 0.11% on either rail
+(base).
+
+The kit's standard-cell netlist gives ``sg13g2_decap_4`` an NMOS of 0.42 by
+1.0 um and a PMOS of 1.0 by 1.0 um, each wired as a gate capacitor between
+the rails, and ``sg13g2_decap_8`` twice that gate area. The oxide thickness
+in the kit's MOS parameter file (2.24 nm NMOS, 1.97 nm PMOS) gives 24.0 and
+48.0 fF per cell. A small-signal analysis of the two cells in ngspice with
+the kit's MOS models gives 17.9 and 35.5 fF at the typical corner (1.2
+V, 25 C) and 17.1 and 33.8 fF at the slow corner (1.08 V, 125 C). These are
+lower because gate depletion and the depth of the channel charge add to the
+oxide thickness, and they are used below. They agree with the input
+capacitance of ``sg13g2_inv_1`` in the kit's typical Liberty, 11.9 fF per
+um2 of gate against 12.6 fF for the decap.
+
+Logic that does not switch in a clock also holds the supply. Its quiet nets
+carry the rest of the 644 pF of wire (sign-off's typical parasitics, base)
+and 639 pF of cell and macro inputs (the kit's typical Liberty files) after
+the 387 pF that the switching power of 39.8 mW toggles in each clock. A
+quiet net held high couples to ``VSS`` through the NMOS gates that it drives
+and not through the PMOS gates, and the other way round. Half of its
+capacitance is therefore counted, a rule of thumb. Cell internal nodes, the
+N-well junctions and the SRAMs' own capacitance are left out, since neither
+Liberty nor LEF gives them.
+
+.. list-table:: Decap against one clock's charge, run 29 (estimates)
    :header-rows: 1
 
    * - Figure
      - Base
      - Reduced
-   * - decap cells
-     - 138,456
-     - 111,209
-   * - decap area (um2)
-     - 1,652,855
-     - 1,312,816
+   * - charge per clock (nC)
+     - 0.952
+     - 0.931
+   * - switched capacitance (pF)
+     - 793
+     - 776
+   * - needed for 10% droop, the rule of ten (nF)
+     - 7.93
+     - 7.76
+   * - needed for 5% droop (nF)
+     - 15.9
+     - 15.5
+   * - ``sg13g2_decap_8``, ``sg13g2_decap_4`` cells
+     - 116,190, 18,980
+     - 95,586, 17,845
+   * - decap area (um2) and share of the free sites
+     - 1,613,455, 90.7%
+     - 1,343,531, 89.3%
+   * - decap capacitance, typical and slow (nF)
+     - 4.46, 4.25
+     - 3.71, 3.53
+   * - intrinsic capacitance of quiet logic (nF)
+     - 0.45
+     - 0.42
+   * - decap and intrinsic over switched capacitance
+     - 6.2
+     - 5.3
+   * - droop if they alone supply one clock's charge
+     - 16%
+     - 19%
 
-The reduced outline's figures come from ``flow/decap.tcl`` run alone on its
-globally routed database, which run 27 did not route further.
+The switching is concentrated in the clock tree (45.5 mW, base), the flops
+(43.8 mW) and the six SRAMs (38.0 mW), which together draw 78% of the power
+within a few nanoseconds of each clock edge. The lanes' multipliers and the
+rest of the combinational logic and buffers draw 35.7 mW. The SRAMs' typical
+Liberty gives 26.0 pJ per read and 33.4 pJ per write at each port's clock.
+Each tap bank draws 59.0 pJ a clock, one read and one write in every clock
+as the specification describes (Feed-forward section, Tap update), and each
+history bank 29.6 pJ.
 
-The amount of decap is not derived. It is whatever the free sites hold, 44.5%
-of the base core in run 27. Decap draws only leakage, so the static drop,
-the block's only IR target, does not change, and no dynamic figure asks for
-it. Deriving the amount from the block's switching current and the supply
-noise that it must hold, for example with ``analyze_power_grid`` and
-``insert_decap`` with a target capacitance at the hot spots, is open, and so
-is its cost in routing time, which run 27 does not separate from that of the
-spares.
-
-Run 27
-~~~~~~
-
-Run 27 placed release 1.0's netlist with the spares, from copies of run 26's
-floorplan databases, through ORFS's steps from ``do-3_3_place_gp`` to
-``do-5_1_grt`` for both outlines and ``do-5_2_route do-5_3_fillcell`` for the
-base outline, for example::
-
-   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk \
-     WORK_HOME=$PWD/build/spares/flow FLOW_VARIANT=base NUM_CORES=2 do-3_3_place_gp
-
-It used release 1.0's clock tree script (``flow/after_cts.tcl`` of commit
-cc14682), whose useful skew fits that netlist, and ran without the
-``test_mode`` tree script, which was not yet written. That script and
-``flow/spares.tcl`` were later run in turn on run 26's placed database, as the
-hook runs them, without error. Global placement itself is unchanged, since
-the spares are added after it.
-
-.. list-table:: Run 27 against run 26
+.. list-table:: Power and decap by region, run 29 base (estimates)
    :header-rows: 1
 
-   * - Figure
-     - Base, run 26
-     - Base, run 27
-     - Reduced, run 26
-     - Reduced, run 27
-   * - legalization displacement, mean and max (um)
-     - 2.0, 135.7
-     - 2.2, 135.7
-     - 2.3, 137.1
-     - 2.5, 137.1
-   * - setup after placement repair (ns)
-     - -0.26
-     - -0.34
-     - -0.05
-     - -0.01
-   * - setup and hold after the clock tree (ns)
-     - +0.12, +0.10
-     - +0.12, +0.10
-     - +0.13, +0.10
-     - +0.14, +0.10
-   * - global route overflow, wirelength (um)
-     - 0, 5,014,965
-     - 0, 5,096,433
-     - 0, 4,822,848
-     - 0, 4,903,934
-   * - detailed route violations, antenna violations
-     - 0, 0
-     - 0, 0
-     -
-     -
-   * - detailed route CPU time (s)
-     - 10,691
-     - 20,699
-     -
-     -
+   * - Region
+     - Power (mW)
+     - Clock tree and flops (mW)
+     - SRAM (mW)
+     - Decap (nF)
+     - Decap over switched capacitance
+   * - tap bank row
+     - 25.3
+     - 0
+     - 25.3
+     - 0
+     - 0
+   * - lane band
+     - 71.3
+     - 48.1
+     - 0
+     - 2.14
+     - 6.2
+   * - history bank row
+     - 12.7
+     - 0
+     - 12.7
+     - 0
+     - 0
+   * - east of the lanes
+     - 53.7
+     - 41.2
+     - 0
+     - 2.32
+     - 8.9
 
-Run 27 placed the lattice of release 1.0: 163 base and 161 reduced groups of
-30 cells, 28.80 um wide, on a pitch of at most 114.26 um with 10 um left for
-legalization, every cell movable, and each group's flop on the clock of the
-nearest flop (5 groups on ``clk_reg`` in each outline). Its worst flop to
-any whole group was 140.0 um (base, ``lane[1]``) and 136.5 um (reduced,
-``feedback``) after the tree, and 143.6 um (base, ``lane[2]``) after
-routing. Legalization moved spare cells by 7 um on average and up to 36 um
-(a tie), and the legalization after the SRAM antenna diodes moved two ties
-of a group another 16.8 um. Measured to a group on each flop's own clock,
-as ``scripts/spare_distance.py`` now measures, 63 base flops (worst 251.6
-um, ``mode_ctrl``) and 51 reduced flops had no group within 150 um after the
-tree, which the present lattice and its fixed gates and ties replace.
+The decap is not where the SRAM current is. The macros cover their rows and
+the gaps between the banks hold no cells. A tap bank's 49 pC a clock
+therefore reaches decap only through its Metal4 supply pins, the Metal5
+straps and the TopMetal1 stripes. Within 50.4 um of a tap bank the decap is
+1.1 to 1.5 times the switched capacitance of the bank and the logic beside
+it (0.7 to 1.2 in the reduced outline), against 5.6 for the whole block.
+Where more decap is needed, it is needed first along the tap banks' pin
+edges.
 
-No sign-off item was run on a database with spares or decap: LVS,
-equivalence, static IR drop, sign-off timing with extracted parasitics and
-the kit's DRC deck were not run. The decap adds MOS devices between the rails,
-where fill cells add none, and the spare flops are registers that the RTL
-does not have, so LVS and equivalence are the items most at risk. A whole
-sign-off run on the finished base variant is open.
+The flow's decap is not too much by either rule. It gives about half of what
+the rule of ten asks and a quarter of the 5% bound, and it already fills
+nearly all free sites, so the outline cannot hold the rule's amount in
+standard-cell decap. Whether it is enough cannot be known in the block. Both
+bounds assume that the decap alone supplies a whole clock's charge, while
+the top level's grid and package refill part of it within the clock at a
+rate set by their inductance, which no document gives. Only a dynamic
+analysis with the current's time profile and a model of the top level's
+supply can settle it, and the project runs none (sign-off's IR item is
+static). The flow keeps filling every free gap. Its cost is detailed routing
+time (57 and 55 minutes on seven threads in run 29, which does not separate
+the decap's share from that of the spares), 0.10 mW of gate leakage (base)
+and the time that each ECO round spends removing and placing decap again.
+Sizing is not limited, since each round removes the decap before its edits.
 
-The router's count is the only DRC figure of run 27. With decap in place, the router's report after its fifth
-iteration held three Metal2 spacing violations at SRAM edges and none on
-Metal1, and its last iteration ended with none. Detailed routing took twice
-the CPU time of run 26, and the run does not separate the share of the decap
-from that of the spares. The scan shift check passed on both outlines'
-netlists after the clock tree, with the spare flops on the chains.
+The figures are repeated by ``python3 scripts/decap_estimate.py`` from the
+repository's root after both ``make signoff`` runs. It reads both final
+databases through OpenROAD on one thread, the sign-off reports and the kit's netlist, models and Liberty
+files, and runs ngspice on the two decap cells.
 
-One ECO round (``flow/eco.tcl``, sizing and pin swaps) was run on the routed
-base database, with parasitics from the flow's own extraction for both
-corners, to try the decap steps. It removed fill and decap, resized 38
-cells, placed 138,442 decaps again, routed 2,426 nets to no violation and no
-antenna violation, filled the rest and kept all 4,890 spare cells, in 35
-minutes on four threads. Its slack is not a sign-off figure.
+Results
+~~~~~~~
+
+Run 29 built both outlines with the spares and decap from a clean clone and
+ran the whole sign-off run on the signed-off variants. LVS with the spares
+and decap in place, equivalence with the RTL, DRC with the kit's main rules,
+IR, antenna, the gate-level runs and electrical passed on both, and so did
+the strict antenna check and the spare check. Detailed routing took 57 and
+55 minutes on seven threads (run 28: 63 and 59). Setup failed on both
+outlines, for reasons that the spares and decap do not enter (design review
+P29, P30). Run 27, the first placement with spares, and run 28, the first
+whole run, are recorded in the runs folder.
 
 
 Constraints

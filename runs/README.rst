@@ -386,3 +386,21 @@ core.
      - 0
      - 0
      - 1,984,110 (59%)
+   * - :doc:`run-29` (``base_eco2``)
+     - 3
+     - release 1.1 from a clean clone of c61999f, RTL of e905ea2, the first ECO round sizing only from 7ba8057; misses setup on lane 1's scaled tap update
+     - -0.213
+     - -1.657
+     - +0.031
+     - 0
+     - 0
+     - 1,937,678 (52.1%)
+   * - :doc:`run-29` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline of 236 rows; misses setup on one feedback endpoint, every project check passes
+     - -0.053
+     - -0.053
+     - +0.048
+     - 0
+     - 0
+     - 1,934,347 (56.2%)

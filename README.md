@@ -29,16 +29,20 @@ pipelines the DFE tap update and the error generator's last stage (design
 review P18, P19), so that no register is clocked late to close setup, and
 fixes the quiet edge and the tap window found in its review (S1, S2). Its
 flow adds spare cells and decap, builds a buffer tree on `test_mode`, holds
-nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Runs 27 and
-28 give its state: the latest RTL commit is e905ea2, and its freeze waits
-for closure of both outlines.
+nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Run 29 took
+the RTL of commit e905ea2 through both outlines from a clean clone: setup
+misses by 0.213 ns on the base outline (lane 1's scaled tap update, design
+review P30) and by 0.053 ns on one endpoint of the reduced outline, and every
+other sign-off item and project check passes. The RTL is therefore not
+frozen for release 1.1: the freeze of release 1.0 (commit c1374e1) was
+opened by design review P18 and P19, and P30 may need another register stage.
 
 ## Releases
 
 | Release | Commit | Run | Change from the previous release |
 |---|---|---|---|
 | 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
-| 1.1 | not yet released | | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), and fewer ECO rounds |
+| 1.1 | not yet released | 29 (setup missed) | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), two ECO rounds, a reduced outline of 236 rows, and the metal-only change procedure |
 
 ## Targets and results
 
@@ -89,14 +93,16 @@ In release 1.1, as this branch stands:
 
 | Class | State |
 |---|---|
-| paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27, 28) |
+| paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27 to 29) |
+| closure | not reached (run 29, clean clone of commit c61999f with the first ECO round sizing only from commit 7ba8057): base setup -0.213 ns on lane 1's scaled tap update (design review P30), reduced setup -0.053 ns on one feedback endpoint; hold +0.031 and +0.048 ns, the base figure below release 1.0's +0.042 ns and within the flow's hold margin of 0.03 ns |
+| cause of the misses | the clock tree step repairs on placement parasitics, whose wire capacitance is 11% below sign-off's extraction, and ends at +0.04 ns on paths that read -0.31 ns once routed (P29); repair at global route read the extraction within 0.03 ns in a probe and is the next flow change |
 | SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
-| `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (run 28) |
-| spare cells | in both outlines; the check and the group content were changed after the review of the plan (design review T1 to T13), so run 28's groups predate them and fail the stricter check; a metal-only change script is not written (T7) |
-| decap | in every free gap of four sites or more before detailed routing; its amount is not derived from the block's current (T10), and it doubles detailed routing time |
-| closure | not reached: in run 28, the first run of the whole flow of release 1.1 (RTL of commit ef8f573), the reduced outline passed setup (+0.094 ns) and hold (+0.015 ns) after two ECO rounds, and the base outline missed only on the MSE sample (-0.309 ns), which commit 3631117 regroups; the DFE window's read data, short before the ECO rounds, is answered a clock later from commit e905ea2; the next run must show both on the latest RTL |
-| utilization | the frozen base outline reads 51.93% by the starting definition with the netlist of commit cb009a1, against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline is derived again for that netlist: 236 rows in place of 232, 56.11% by the starting definition, die 3,886.08 x 899.64 um |
-| global placement | the first placement now stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
+| `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them; SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off (run 29) |
+| spare cells | 224 groups on the base outline and 231 on the reduced one, every flop within 150 um of a whole group on its own clock on the final DEF, every spare flop on a chain (run 29) |
+| metal-only change | `make metal_eco` with a change folder, the spare check with the spent roles and a comparison of the base layers; tried on a copy of run 28's reduced outline with a change that keeps the logic; no jumper repair of antennas in the installed OpenROAD, so an antenna violation after routing rules a change out (design review T6, T7) |
+| decap | 135,170 and 113,431 cells in every free gap of four sites or more before detailed routing; an estimate bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
+| utilization | the frozen base outline reads 51.93% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline is derived again for the 1.1 netlist: 236 rows in place of 232, 56.11%, die 3,886.08 x 899.64 um, and its floorplan check and pin comparison pass (run 29) |
+| global placement | the first placement stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
 | release views | not written for release 1.1 |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
@@ -109,7 +115,8 @@ and how they are made are described in the Rudbeckia-EQ integration notes.
 
 The project needs `signoff`, the sign-off command, together with OpenROAD,
 OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout, Python 3
-with numpy and pytest, and the IHP SG13G2 PDK. `build/` is written by the
+with numpy and pytest, and the IHP SG13G2 PDK, and ngspice for the decap
+estimate. `build/` is written by the
 flow and is not committed.
 
 ## Commands
@@ -118,7 +125,7 @@ flow and is not committed.
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests and the tests of the project's scripts, beside the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make signoff` | synthesis, the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check, the clock report and the spare check |
-| `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with five ECO rounds, and the floorplan check and the pin comparison at the end |
+| `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with the same two ECO rounds, and the floorplan check and the pin comparison at the end |
 | `make spare_check` | every flip-flop of the signed-off variant within 150 um of a whole spare group on its own clock (`scripts/spare_distance.py`) |
 | `make unit_cells` | logic cells, flip-flops and area by unit (`doc/unit_cells.rst`) |
 | `signoff run signoff/rudbeckia_eq.toml --release`, and the same with `signoff/rudbeckia_eq_reduced.toml` | the release run on each revision's signed-off database, after `make signoff` |
@@ -129,6 +136,8 @@ flow and is not committed.
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make power_sources` | regenerates the IR feed points from the floorplan |
+| `make metal_eco METAL_ECO=DIR` | a metal-only change on the signed-off variant (`flow/metal_eco.tcl`), with `make metal_eco_spare_check` and `make metal_eco_base_layers` on its variant |
+| `python3 scripts/decap_estimate.py` | the decap amount against one clock's charge, from both signed-off variants and their sign-off runs |
 
 `make test` is the test command that CI runs. The flow runs on seven
 threads (`NUM_CORES`), so that `make signoff` and `make signoff
@@ -137,7 +146,10 @@ run. In run 25, synthesis took 2 minutes, each outline's flow to GDS about 95
 minutes, each ECO round about 18 with 5 more for its finishing steps, each
 extraction about 4, the whole sign-off run about 20 and the strict antenna
 check about 20. In run 26 `make signoff` took 4 h 1 min on the base outline
-and 3 h 29 min on the reduced one, side by side.
+and 3 h 29 min on the reduced one, side by side. In run 29, with spares and
+decap, global placement took 10 minutes, electrical repair after it 14,
+detailed routing 57, each ECO round about 22 with 7 more for its finishing
+steps, and `make signoff OUTLINE=reduced` 3 h 34 min.
 
 ## Repository
 
