@@ -466,12 +466,13 @@ the testbench (``+test=NAME``) unless stated otherwise.
        with 13 classes short. The worst path lost 0.56 ns, mostly at
        placement buffers of drive 1 with seven or eight loads.
      - high
-     - Open. Global-route parasitics read the extraction's worst slack
-       within 0.03 ns, and repair at global route took the base outline
-       from -0.34 to -0.243 ns in 293 s on four threads, so the next flow
-       repairs there (``SKIP_INCREMENTAL_REPAIR`` = 0), with the flow's
-       wire model brought to the extraction for the earlier stages.
-     - run 29 (found, and the probe of repair at global route)
+     - Global-route parasitics read the extraction's worst slack within
+       0.03 ns, and repair at global route took the base outline from -0.34
+       to -0.243 ns in 293 s on four threads, so the flow now repairs there
+       (``SKIP_INCREMENTAL_REPAIR`` = 0 in ``flow/route.mk``). Bringing the
+       flow's wire model to the extraction for the earlier stages is open.
+     - run 29 (found, and the probe of repair at global route); the next
+       whole run
    * - P30
      - Lane 1's scaled tap update (the resolve of the update product's
        carry-save halves and its shift by the step) missed by 0.213 ns at

@@ -1073,7 +1073,9 @@ dates, through stamp files in ``build/stamps``.
        after them, hold repair with a margin of 0.1 ns
      - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``
    * - ``make global_route``
-     - layer capacities, SRAM antenna diodes, global routing, antenna repair
+     - layer capacities, SRAM antenna diodes, global routing, electrical,
+       setup and hold repair on global-route parasitics (added after run
+       29 and not yet in a whole run), antenna repair
      - ``flow/route.mk``, ``flow/before_global_route.tcl``
    * - ``make route``
      - decap in the free sites, detailed routing and filler cells
@@ -1086,9 +1088,9 @@ dates, through stamp files in ``build/stamps``.
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
        routed again, decap placed again before routing, then the finishing
-       steps, as a variant of its own (``base_eco``). On the reduced outline it sizes and swaps
-       pins only, since with buffer removal among its moves it stopped there
-       (RSZ-0074, run 21).
+       steps, as a variant of its own (``base_eco``). It sizes and swaps
+       pins only, since with buffer moves among its moves it stopped on
+       both outlines (RSZ-0074, runs 21 and 29).
      - ``flow/eco.tcl``
    * - ``make eco2``
      - a second round on the first one's result and sign-off's parasitics

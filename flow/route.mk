@@ -2,9 +2,10 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Timing is repaired after the clock tree and by ECO on the routed database. Repair against
-# global-route parasitics is slow at this size, so global routing only routes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on global-route parasitics, which read the worst slack of sign-off's
+# extraction within 0.03 ns, where the placement parasitics of the clock tree step read 0.35 ns
+# high (run 29). It took about 5 minutes there on four threads.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # decap in the free sites before detailed routing, so that the router sees their Metal1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl

@@ -95,7 +95,7 @@ In release 1.1, as this branch stands:
 |---|---|
 | paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27 to 29) |
 | closure | not reached (run 29, clean clone of commit c61999f with the first ECO round sizing only from commit 7ba8057): base setup -0.213 ns on lane 1's scaled tap update (design review P30), reduced setup -0.053 ns on one feedback endpoint; hold +0.031 and +0.048 ns, the base figure below release 1.0's +0.042 ns and within the flow's hold margin of 0.03 ns |
-| cause of the misses | the clock tree step repairs on placement parasitics, whose wire capacitance is 11% below sign-off's extraction, and ends at +0.04 ns on paths that read -0.31 ns once routed (P29); repair at global route read the extraction within 0.03 ns in a probe and is the next flow change |
+| cause of the misses | the clock tree step repairs on placement parasitics, whose wire capacitance is 11% below sign-off's extraction, and ends at +0.04 ns on paths that read -0.31 ns once routed (P29); global-route parasitics read the extraction within 0.03 ns in a probe, so the flow now repairs at global route as well, which no whole run has used yet |
 | SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them; SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off (run 29) |
 | spare cells | 224 groups on the base outline and 231 on the reduced one, every flop within 150 um of a whole group on its own clock on the final DEF, every spare flop on a chain (run 29) |
