@@ -32,8 +32,9 @@ flow adds spare cells and decap, builds a buffer tree on `test_mode`, holds
 nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Run 29 took
 the RTL of commit e905ea2 through both outlines from a clean clone: setup
 misses by 0.213 ns on the base outline (lane 1's scaled tap update, design
-review P30) and by 0.053 ns on one endpoint of the reduced outline, and every
-other sign-off item and project check passes. The RTL is therefore not
+review P30) and by 0.053 ns on one endpoint of the reduced outline. Every
+project check and every other sign-off item passes, except the comparison
+with the committed views, which are still release 1.0's. The RTL is therefore not
 frozen for release 1.1: the freeze of release 1.0 (commit c1374e1) was
 opened by design review P18 and P19, and P30 may need another register stage.
 
