@@ -469,10 +469,15 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - Global-route parasitics read the extraction's worst slack within
        0.03 ns, and repair at global route took the base outline from -0.34
        to -0.243 ns in 293 s on four threads, so the flow now repairs there
-       (``SKIP_INCREMENTAL_REPAIR`` = 0 in ``flow/route.mk``). Bringing the
-       flow's wire model to the extraction for the earlier stages is open.
-     - run 29 (found, and the probe of repair at global route); the next
-       whole run
+       (``SKIP_INCREMENTAL_REPAIR`` = 0 in ``flow/route.mk``). Routed that
+       way, the reduced outline met setup on every functional endpoint
+       before any ECO round, and missed by 0.549 ns on one scan path, where
+       the repair strung more than 30 ``rebuffer*`` buffers. Removing such
+       chains after global routing, as after placement and the tree, and
+       bringing the flow's wire model to the extraction for the earlier
+       stages are open.
+     - run 29 (found, the probe of repair at global route, and its
+       continuation through routing, ``grt29r``); the next whole run
    * - P30
      - Lane 1's scaled tap update (the resolve of the update product's
        carry-save halves and its shift by the step) missed by 0.213 ns at

@@ -147,6 +147,30 @@ lane 1's scaled update again the worst endpoint. Repair at
 global route therefore sees the misses that the tree's repair misses, but it
 cannot close the lane 1 stage either.
 
+Repair at global route, continued
+---------------------------------
+
+After commit ce54b7c turned repair at global route on, both outlines were
+taken from run 29's tree databases through global routing with repair,
+detailed routing and the finishing steps, in variants of their own
+(``grt29``, ``grt29r``) on six threads each. The reduced outline routed
+clean (0 violations) and its sign-off parasitics read, before any ECO round:
+
+.. code-block:: none
+
+   worst slack max -0.55
+   tns max -0.55
+   lane[*].unit.sum_out_q[*]_reg/SCD     1 endpoint   -0.549
+
+Every functional endpoint met setup (run 29 before its rounds: -0.09 ns over
+four classes). The one miss is a scan shift path, from
+``lane[2].unit.sum_out_i[1]_reg/Q`` to the next flop's ``SCD``, on which the
+repair at global route strung more than 30 ``rebuffer*`` buffers of drive 1.
+The flow removes such chains after placement repair and after the tree
+(``flow/rebuffer_chains.tcl``) but not yet after global routing. The base
+outline's probe reached 0 routing violations and was stopped in its last
+reroute, at the end of the session, before extraction.
+
 Sign-off
 --------
 
