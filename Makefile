@@ -42,7 +42,7 @@ PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/after_global_place.tcl fl
   flow/spares.tcl
 PLACE_REPAIR_INPUTS = flow/after_place_repair.tcl flow/sram_enables.tcl flow/rebuffer_chains.tcl
 CTS_INPUTS = flow/cts.mk flow/after_cts.tcl flow/rebuffer_chains.tcl
-ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl
+ROUTE_INPUTS = flow/route.mk flow/before_global_route.tcl flow/after_global_route.tcl flow/rebuffer_chains.tcl
 DETAIL_ROUTE_INPUTS = flow/decap.tcl
 
 .PHONY: synth floorplan global_place place place_repair cts global_route route finish timing

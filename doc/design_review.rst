@@ -472,12 +472,24 @@ the testbench (``+test=NAME``) unless stated otherwise.
        (``SKIP_INCREMENTAL_REPAIR`` = 0 in ``flow/route.mk``). Routed that
        way, the reduced outline met setup on every functional endpoint
        before any ECO round, and missed by 0.549 ns on one scan path, where
-       the repair strung more than 30 ``rebuffer*`` buffers. Removing such
-       chains after global routing, as after placement and the tree, and
-       bringing the flow's wire model to the extraction for the earlier
-       stages are open.
+       the repair strung 50 ``rebuffer*`` buffers of drive 1 (6.6 ns) on
+       a scan input 40 um from its driver, which kept the scan load off a
+       critical net. Removing every chain of three or
+       more after global routing, as after placement and the tree, read
+       -3.16 and -3.29 ns on the incremental route's parasitics, and
+       sizing did not move it (probes ``g30``, ``g30r``). That reading may
+       overstate the loss: after removing the scan chain alone it read
+       -2.70 ns where a fresh global route of the same database read
+       -0.13 ns. The flow now removes, after
+       global routing, only chains that end at scan inputs alone, and
+       keeps each chain's head so that the scan load stays off the
+       critical net (``flow/after_global_route.tcl``): the reduced
+       outline's global-route parasitics then read -0.10 ns (probe
+       ``g30r``). Bringing the flow's wire model to the extraction for the
+       earlier stages is open.
      - run 29 (found, the probe of repair at global route, and its
-       continuation through routing, ``grt29r``); the next whole run
+       continuation through routing, ``grt29r``); probes ``g30``, ``g30r``
+       on run 29's tree databases; run 30
    * - P30
      - Lane 1's scaled tap update (the resolve of the update product's
        carry-save halves and its shift by the step) missed by 0.213 ns at
@@ -490,8 +502,18 @@ the testbench (``+test=NAME``) unless stated otherwise.
        port B write to edge ``E_n + 18``, which must first be held against
        the requirements' 18 clocks, in the specification, the model and
        the bench before the RTL. Keeping each lane's update logic together
-       in placement is the alternative.
-     - run 29 (found)
+       in placement is the alternative. A probe on run 29's netlist made
+       the second global placement timing-driven (weights at overflows
+       0.19, 0.15 and 0.11) and held ``scan_enable`` by case analysis
+       through global placement, since the unbuffered scan enable set the
+       placer's worst slack at -80 ns and so flattened its net weights
+       (-7 ns with it held). Lane 1's stage shortened from 1,467 to
+       1,065 um of Manhattan path but read -0.26 ns against +0.08 ns on
+       placement parasitics before timing repair, the design as a whole
+       861 violating endpoints and -208.9 ns against 645 and -173.1 ns,
+       and the second placement took 33 minutes against one, so neither
+       change was kept (probe ``p30``).
+     - run 29 (found); probe ``p30``
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a

@@ -1074,9 +1074,11 @@ dates, through stamp files in ``build/stamps``.
      - ``flow/cts.mk``, ``flow/after_cts.tcl``, ``flow/rebuffer_chains.tcl``
    * - ``make global_route``
      - layer capacities, SRAM antenna diodes, global routing, electrical,
-       setup and hold repair on global-route parasitics (added after run
-       29 and not yet in a whole run), antenna repair
-     - ``flow/route.mk``, ``flow/before_global_route.tcl``
+       setup and hold repair on global-route parasitics (from run 30),
+       antenna repair, chains of repair buffers that carry only a scan
+       shift cut to their head and their nets routed again
+     - ``flow/route.mk``, ``flow/before_global_route.tcl``,
+       ``flow/after_global_route.tcl``, ``flow/rebuffer_chains.tcl``
    * - ``make route``
      - decap in the free sites, detailed routing and filler cells
      - ``flow/route.mk``, ``flow/decap.tcl``

@@ -32,3 +32,49 @@ proc remove_rebuffer_chains {} {
   }
   return [llength $chained]
 }
+
+# Repair at global route, isolating a scan data input from a critical net, can leave a chain of
+# drive-1 buffers that carries only the scan shift: 50 of them, 6.6 ns, on one scan path of the
+# reduced outline (run 29, variant grt29r, -0.549 ns at sign-off). Such a chain of three or more
+# goes but for its head, which keeps the scan input off the critical net: with the whole chain
+# gone, a fresh global route read that net's path at -0.13 ns (probe g30r). Chains that end at
+# functional loads are left: with every chain of three or more removed after global routing, the
+# incremental route's parasitics read -3.16 and -3.29 ns, and sizing did not move them (probes
+# g30, g30r).
+proc remove_scan_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input_driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set input_driver [$iterm getInst] }
+    }
+    if {$input_driver ne "" && [string match rebuffer* [$input_driver getName]]} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
+      set current [[lindex $loads 0] getInst]
+      lappend chain [$current getName]
+    }
+    set scan_only [expr {[llength $loads] > 0}]
+    foreach load $loads {
+      if {[[$load getMTerm] getName] ne "SCD"} { set scan_only 0 }
+    }
+    if {$scan_only && [llength $chain] >= 3} {
+      lappend chained {*}[lrange $chain 1 end]
+      incr chains
+    }
+  }
+  puts "scan rebuffer chains: $chains chains, [llength $chained] buffers removed, the head of each kept"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}

@@ -6,6 +6,8 @@ export SKIP_REPORT_METRICS = 1
 # extraction within 0.03 ns, where the placement parasitics of the clock tree step read 0.35 ns
 # high (run 29). It took about 5 minutes there on four threads.
 export SKIP_INCREMENTAL_REPAIR = 0
+# chains of buffers that this repair strings on scan shift paths are removed after it
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
 
 # decap in the free sites before detailed routing, so that the router sees their Metal1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
