@@ -110,7 +110,11 @@ and the feedback section and the error generator to about 27,000 more. Each
 lane forms one complex FFE product and one complex update product per clock,
 each of them two Booth-coded products of 16 by 10 bits summed in carry-save
 form, so a lane holds eight real multipliers with their adders, the running
-sum, the shift and rounding by the step size, and the tap saturation. The
+sum, the shift and rounding by the step size, and the tap saturation. The add
+that resolves the update product's carry-save halves is split over two stages
+to level their depth. The product stage adds the low 12 bits and registers
+them with their carry, and the next stage adds the high 13 bits with that
+carry before the shift by the step size (design review P30). The
 feedback section is the largest unit. It holds its eight complex taps and
 their snapshot in 512 of its roughly 2,000 flip-flops, three complex product
 units of eight partial products each for the feedback sum and the tap update,

@@ -520,11 +520,19 @@ module eq_lane #(
   logic [53:0]        update_re_parts;
   logic [53:0]        update_im_parts;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [24:0]        update_re_sum;
-  logic [24:0]        update_re_carry;
-  logic [24:0]        update_im_sum;
-  logic [24:0]        update_im_carry;
+  logic [11:0]        update_re_low;
+  logic [11:0]        update_im_low;
+  logic               update_re_low_carry;
+  logic               update_im_low_carry;
+  logic [12:0]        update_re_sum;
+  logic [12:0]        update_re_carry;
+  logic [12:0]        update_im_sum;
+  logic [12:0]        update_im_carry;
   logic [4:0]         update_step;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0]        update_re_high;
+  logic [13:0]        update_im_high;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [24:0] product_re;
   logic signed [24:0] product_im;
   logic signed [25:0] doubled_re;
@@ -541,17 +549,25 @@ module eq_lane #(
   assign update_re_parts = complex_term(16'(error_i), update_x_i, 16'(error_q), update_x_q, 1'b0);
   assign update_im_parts = complex_term(16'(error_q), update_x_i, 16'(error_i), update_x_q, 1'b1);
 
+  // The low 12 bits are resolved here and registered with their carry, and the high 13 bits in the
+  // next stage, so that the two stages are about equally deep.
   always_ff @(posedge update_clk) begin
-    update_re_sum <= update_re_parts[24:0];
-    update_re_carry <= update_re_parts[51:27];
-    update_im_sum <= update_im_parts[24:0];
-    update_im_carry <= update_im_parts[51:27];
+    {update_re_low_carry, update_re_low} <= 13'(update_re_parts[11:0]) + 13'(update_re_parts[38:27]);
+    {update_im_low_carry, update_im_low} <= 13'(update_im_parts[11:0]) + 13'(update_im_parts[38:27]);
+    update_re_sum <= update_re_parts[24:12];
+    update_re_carry <= update_re_parts[51:39];
+    update_im_sum <= update_im_parts[24:12];
+    update_im_carry <= update_im_parts[51:39];
     update_step <= step;
   end
 
+  // the low carry rides in as the carry of a 14-bit add, as in the tap add below
+  assign update_re_high = {update_re_sum, update_re_low_carry} + {update_re_carry, update_re_low_carry};
+  assign update_im_high = {update_im_sum, update_im_low_carry} + {update_im_carry, update_im_low_carry};
+
   // rnd(v, mu) is formed as floor(u / 2) + u[0] with u = 2v >>> mu, which also holds for mu = 0
-  assign product_re = update_re_sum + update_re_carry;
-  assign product_im = update_im_sum + update_im_carry;
+  assign product_re = {update_re_high[13:1], update_re_low};
+  assign product_im = {update_im_high[13:1], update_im_low};
   assign doubled_re = {product_re, 1'b0};
   assign doubled_im = {product_im, 1'b0};
 
