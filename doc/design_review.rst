@@ -498,22 +498,36 @@ the testbench (``+test=NAME``) unless stated otherwise.
        cells spread over 530 um (1,403 um of Manhattan path against 1,021
        and 878 um).
      - high
-     - Open. A register between the resolve and the shift moves the last
-       port B write to edge ``E_n + 18``, which must first be held against
-       the requirements' 18 clocks, in the specification, the model and
-       the bench before the RTL. Keeping each lane's update logic together
-       in placement is the alternative. A probe on run 29's netlist made
-       the second global placement timing-driven (weights at overflows
-       0.19, 0.15 and 0.11) and held ``scan_enable`` by case analysis
-       through global placement, since the unbuffered scan enable set the
-       placer's worst slack at -80 ns and so flattened its net weights
-       (-7 ns with it held). Lane 1's stage shortened from 1,467 to
-       1,065 um of Manhattan path but read -0.26 ns against +0.08 ns on
-       placement parasitics before timing repair, the design as a whole
-       861 violating endpoints and -208.9 ns against 645 and -173.1 ns,
-       and the second placement took 33 minutes against one, so neither
-       change was kept (probe ``p30``).
-     - run 29 (found); probe ``p30``
+     - The add that resolves the carry-save halves is split over the two
+       stages (commit adb4c5f). The product stage adds the low 12 bits and
+       registers them with their carry, and the next stage adds the high 13
+       bits with that carry before the shift. No edge moves and every
+       output is the same clock for clock, which a Yosys SAT proof of the
+       old and the new resolve and shift showed for every input and step,
+       and each lane has 22 fewer flops. A probe synthesis of the two stages
+       without wires (an estimate) gave 12 and 26 gates before and 18 and
+       18 after. The product stage had at least +1.35 ns at run 29's
+       sign-off and grows by an estimated 0.8 to 1.25 ns.
+
+       Two other fixes were set aside. A register between the resolve and
+       the shift moves the last port B write to ``E_n + 18``, which meets
+       the requirements' 18 clocks only if the write edge itself counts,
+       and it changes the quiet edges, the model, the cases and the
+       specification. Keeping each lane's update logic together in
+       placement was probed on run 29's netlist (probe ``p30``): the second
+       global placement was made timing-driven (weights at overflows 0.19,
+       0.15 and 0.11), and ``scan_enable`` was held by case analysis through
+       global placement, since the unbuffered scan enable set the placer's
+       worst slack at -80 ns and so flattened its net weights (-7 ns with
+       it held). Lane 1's stage shortened from 1,467 to 1,065 um of
+       Manhattan path but read -0.26 ns against +0.08 ns on placement
+       parasitics before timing repair, the design as a whole had 861
+       violating endpoints and -208.9 ns against 645 and -173.1 ns, and the
+       second placement took 33 minutes against one, so neither change was
+       kept.
+     - run 29 (found); probe ``p30``; the function checks on commit
+       adb4c5f (``design``, ``bench``, ``coverage``, ``mutants``, and
+       ``gatesim`` on the synthesized netlist); run 30
    * - L1
      - On release of freeze the MSE and dispersion averages restarted from
        one symbol while the entry counter kept its count. In RDE with a
