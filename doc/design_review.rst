@@ -485,8 +485,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        keeps each chain's head so that the scan load stays off the
        critical net (``flow/after_global_route.tcl``): the reduced
        outline's global-route parasitics then read -0.10 ns (probe
-       ``g30r``). Bringing the flow's wire model to the extraction for the
-       earlier stages is open.
+       ``g30r``). In run 30, with both changes and the RTL of P30, the
+       routed designs read +0.003 and +0.117 ns on sign-off's parasitics
+       before any ECO round (run 29: -0.31 and -0.09 ns). Bringing the
+       flow's wire model to the extraction for the earlier stages is open.
      - run 29 (found, the probe of repair at global route, and its
        continuation through routing, ``grt29r``); probes ``g30``, ``g30r``
        on run 29's tree databases; run 30
