@@ -284,18 +284,18 @@ chains like any other flop. The Rudbeckia-EQ physical design document,
 section Spare cells and decap, gives the content of a group, the rules and
 the procedure of a metal-only change.
 
-.. list-table:: Spares and decap (run 29)
+.. list-table:: Spares and decap (run 30)
    :header-rows: 1
 
    * - Figure
      - Base
      - Reduced
    * - spare groups, cells, area (um2)
-     - 224, 7,168, 75,189
-     - 231, 7,392, 77,538
+     - 223, 7,136, 74,853
+     - 233, 7,456, 78,210
    * - decap cells, area (um2)
-     - 135,170, 1,613,455
-     - 113,431, 1,343,531
+     - 135,560, 1,619,034
+     - 113,987, 1,350,734
 
 A metal-only change keeps the pins and the abstract. It rewires inside the
 outline on Metal1 to Metal5 and their vias, and no pin, supply stripe or

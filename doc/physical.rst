@@ -561,27 +561,27 @@ after the tree and routing, and the new chain lengths, come with the next
 run. The starting definition (``scripts/check_floorplan.py``) counts the
 synthesized netlist, so the outline check is unchanged by the spares.
 
-.. list-table:: Spare groups in the signed-off variants, run 29
+.. list-table:: Spare groups in the signed-off variants, run 30
    :header-rows: 1
 
    * - Figure
      - Base, ``base_eco2``
      - Reduced, ``reduced_eco2``
    * - groups on ``clk``, on ``clk_reg``
-     - 205, 19
-     - 219, 12
+     - 205, 18
+     - 219, 14
    * - groups, cells (of them ties)
-     - 224, 7,168 (4,704)
-     - 231, 7,392 (4,851)
+     - 223, 7,136 (4,683)
+     - 233, 7,456 (4,893)
    * - spare area (um2)
-     - 75,189
-     - 77,538
+     - 74,853
+     - 78,210
    * - utilization by the starting definition, without and with spares
-     - 51.93%, 53.95%
-     - 56.11%, 58.37%
+     - 51.70%, 53.71%
+     - 55.86%, 58.13%
    * - worst flop to a whole group on its clock, final DEF (um)
-     - 116.2 (``input_fifo``)
-     - 112.7 (``reg_bank``, ``clk_reg``)
+     - 117.7 (``lane[2]``)
+     - 115.7 (``reg_bank``, ``clk_reg``)
 
 Every group was whole and unused at the end of both runs, every spare flop
 was on a chain and shifted in the scan shift check, and the ECO rounds kept
@@ -771,24 +771,25 @@ decap before its edits, places decap again after its detailed placement and
 before it routes, and fills the rest after routing, so sizing and hold
 buffers see every free site, and a metal-only change needs none.
 
-.. list-table:: Decap in the signed-off variants, run 29
+.. list-table:: Decap in the signed-off variants, run 30
    :header-rows: 1
 
    * - Figure
      - Base, ``base_eco2``
      - Reduced, ``reduced_eco2``
    * - decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``)
-     - 135,170 (116,190, 18,980)
-     - 113,431 (95,586, 17,845)
+     - 135,560 (116,695, 18,865)
+     - 113,987 (96,168, 17,819)
    * - decap area (um2), share of the core
-     - 1,613,455, 43.4%
-     - 1,343,531, 39.1%
+     - 1,619,034, 43.6%
+     - 1,350,734, 39.3%
 
-Before the ECO rounds, detailed routing saw 135,271 and 113,456 decap cells.
+Before the ECO rounds, detailed routing saw 135,574 and 113,992 decap cells.
 Each round removes decap and places it again around its changes.
 
 The amount of decap is bounded from the charge that the block draws in one
-clock. Sign-off's power item on run 29's ``base_eco2`` and ``reduced_eco2``
+clock. The bound below was worked on run 29's databases and was not run again
+on run 30's, whose decap differs by less than 0.5%. Sign-off's power item on run 29's ``base_eco2`` and ``reduced_eco2``
 gives 163.1 mW and 159.7 mW at the typical corner, an estimate from the
 workload's activity without cell delays. Divided by the typical 1.2 V supply
 and the 142.857 MHz clock of the specification's targets, this is the charge
@@ -937,15 +938,15 @@ files, and runs ngspice on the two decap cells.
 Results
 ~~~~~~~
 
-Run 29 built both outlines with the spares and decap from a clean clone and
+Run 30 built both outlines with the spares and decap from a clean clone and
 ran the whole sign-off run on the signed-off variants. LVS with the spares
 and decap in place, equivalence with the RTL, DRC with the kit's main rules,
-IR, antenna, the gate-level runs and electrical passed on both, and so did
-the strict antenna check and the spare check. Detailed routing took 57 and
-55 minutes on seven threads (run 28: 63 and 59). Setup failed on both
-outlines, for reasons that the spares and decap do not enter (design review
-P29, P30). Run 27, the first placement with spares, and run 28, the first
-whole run, are recorded in the runs folder.
+IR, antenna, the gate-level runs, electrical and slack passed on both, and
+so did the base outline's strict antenna check and both spare checks. Detailed
+routing took 49 and 47 minutes on seven threads (run 29: 57 and 55). Run 29
+failed setup on both outlines for reasons that the spares and decap do not
+enter (design review P29, P30). Run 27, the first placement with spares, and
+run 28, the first whole run, are recorded in the runs folder.
 
 
 Constraints

@@ -404,3 +404,21 @@ core.
      - 0
      - 0
      - 1,934,347 (56.2%)
+   * - :doc:`run-30` (``base_eco2``)
+     - 3
+     - release 1.1 from a clean clone of adb4c5f, the lanes' update add split (P30), repair at global route; passes every sign-off item but the views of release 1.0
+     - +0.108
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 1,933,456 (52.0%)
+   * - :doc:`run-30` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline
+     - +0.085
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 1,927,339 (56.0%)

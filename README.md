@@ -24,26 +24,28 @@ signoff OUTLINE=reduced` built in one piece from a clean clone of commit
 cc14682 (run 26): six ECO rounds on the base outline and five on the reduced
 one. The figures below are those of release 1.0.**
 
-**Release 1.1 is in work on this branch and is not signed off.** Its RTL
-pipelines the DFE tap update and the error generator's last stage (design
-review P18, P19), so that no register is clocked late to close setup, and
-fixes the quiet edge and the tap window found in its review (S1, S2). Its
-flow adds spare cells and decap, builds a buffer tree on `test_mode`, holds
-nets to 0.4 ns of slew, and uses two ECO rounds in place of six. Run 29 took
-the RTL of commit e905ea2 through both outlines from a clean clone: setup
-misses by 0.213 ns on the base outline (lane 1's scaled tap update, design
-review P30) and by 0.053 ns on one endpoint of the reduced outline. Every
-project check and every other sign-off item passes, except the comparison
-with the committed views, which are still release 1.0's. The RTL is therefore not
-frozen for release 1.1: the freeze of release 1.0 (commit c1374e1) was
-opened by design review P18 and P19, and P30 may need another register stage.
+**Release 1.1 is in work on this branch and is not yet released.** Its RTL,
+frozen at commit adb4c5f, pipelines the DFE tap update and the error
+generator's last stage (design review P18, P19), so that no register is
+clocked late to close setup, fixes the quiet edge and the tap window found in
+its review (S1, S2), and splits the add of the lanes' tap update over its two
+stages (P30). The freeze of release 1.0 (commit c1374e1) was opened by P18
+and P19, and P30 moved it to commit adb4c5f. The flow adds spare cells and
+decap, builds a buffer tree on `test_mode`, holds nets to 0.4 ns of slew,
+repairs timing at global route (P29) and uses two ECO rounds in place of six.
+Run 30 took commit adb4c5f through both outlines from a clean clone with
+`make signoff`. Setup and hold are met on both: base +0.108 and +0.047 ns,
+reduced +0.085 and +0.009 ns. Every sign-off item passes but the comparison
+with the committed views, which were still release 1.0's. The views that
+run 30 wrote are now committed, and the release runs on its databases are
+still to run, so release 1.1 is not signed off.
 
 ## Releases
 
 | Release | Commit | Run | Change from the previous release |
 |---|---|---|---|
 | 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
-| 1.1 | not yet released | 29 (setup missed) | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), two ECO rounds, a reduced outline of 236 rows, and the metal-only change procedure |
+| 1.1 | not yet released | 30 (`make signoff` passes on both outlines but for the views of release 1.0; release runs still to run) | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds, a reduced outline of 236 rows, and the metal-only change procedure |
 
 ## Targets and results
 
@@ -59,7 +61,7 @@ on `base_eco6` and `reduced_eco5`, and the release runs on them.
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 26 |
 | acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 906 to 2,130 symbols, settled MSE 6 to 8 over the bench runs; no LOCK on an MSE dip of 28 symbols | the same netlist | bench, 26 |
 | cells | about 33,000 placed | 91,911 placed standard cells (1,266,455 um2) with tree, repair and antenna diodes, fill left out; 63,328 logic cells synthesized, 6,287 of them flip-flops, `LANES` = 3 | 92,223 placed standard cells (1,270,466 um2) | 26 |
-| utilization | 50% base, 56% reduced, by the starting definition | 50.90% (49.6% placed) | 55.94% (54.7% placed) | 26 |
+| utilization | the frozen base outline reads 51.70% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline, derived again for the 1.1 netlist at 236 rows (die 3,886.08 x 899.64 um), reads 55.86% with the split add, about one row below its 56% and within its floorplan check's tolerance, so it was not derived again (run 30) |
 | outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 884.52 um (3,437,315 um2) | 26 |
 | pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 26, `make compare_pins` |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
@@ -95,16 +97,16 @@ In release 1.1, as this branch stands:
 | Class | State |
 |---|---|
 | paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27 to 29) |
-| closure | not reached (run 29, clean clone of commit c61999f with the first ECO round sizing only from commit 7ba8057): base setup -0.213 ns on lane 1's scaled tap update (design review P30), reduced setup -0.053 ns on one feedback endpoint; hold +0.031 and +0.048 ns, the base figure below release 1.0's +0.042 ns and within the flow's hold margin of 0.03 ns |
-| cause of the misses | the clock tree step repairs on placement parasitics, whose wire capacitance is 11% below sign-off's extraction, and ends at +0.04 ns on paths that read -0.31 ns once routed (P29); global-route parasitics read the extraction within 0.03 ns in a probe, so the flow now repairs at global route as well, which no whole run has used yet |
+| closure | reached in `make signoff` on both outlines from a clean clone of commit adb4c5f (run 30): base setup +0.108 ns and hold +0.047 ns, reduced setup +0.085 ns and hold +0.009 ns, below release 1.0's +0.145 and +0.058 ns (causes in run 30's record); the whole sign-off runs failed only on the comparison with the committed views, which were release 1.0's and are now renewed; the release runs are still to run |
+| repair at global route | global-route parasitics read the extraction far closer than the clock tree step's placement parasitics (design review P29), so the flow repairs there; with it and the split add of P30, the routed designs met setup before any ECO round (+0.003 and +0.117 ns, run 30) |
 | SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
-| `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them; SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off (run 29) |
-| spare cells | 224 groups on the base outline and 231 on the reduced one, every flop within 150 um of a whole group on its own clock on the final DEF, every spare flop on a chain (run 29) |
+| `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (runs 29 and 30); SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off in run 29 |
+| spare cells | 223 groups on the base outline and 233 on the reduced one, every flop within 150 um of a whole group on its own clock on the final DEF, every spare flop on a chain (run 30) |
 | metal-only change | `make metal_eco` with a change folder, the spare check with the spent roles and a comparison of the base layers; tried on a copy of run 28's reduced outline with a change that keeps the logic; no jumper repair of antennas in the installed OpenROAD, so an antenna violation after routing rules a change out (design review T6, T7) |
-| decap | 135,170 and 113,431 cells in every free gap of four sites or more before detailed routing; an estimate bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
-| utilization | the frozen base outline reads 51.93% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline is derived again for the 1.1 netlist: 236 rows in place of 232, 56.11%, die 3,886.08 x 899.64 um, and its floorplan check and pin comparison pass (run 29) |
+| decap | 135,560 and 113,987 cells in every free gap of four sites or more before detailed routing (run 30); an estimate on run 29 bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
+| utilization | the frozen base outline reads 51.70% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline, derived again for the 1.1 netlist at 236 rows (die 3,886.08 x 899.64 um), reads 55.86% with the split add, about one row below its 56% and within its floorplan check's tolerance, so it was not derived again (run 30) |
 | global placement | the first placement stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
-| release views | not written for release 1.1 |
+| release views | written by `make handoff` in run 30 and committed |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
@@ -150,7 +152,9 @@ check about 20. In run 26 `make signoff` took 4 h 1 min on the base outline
 and 3 h 29 min on the reduced one, side by side. In run 29, with spares and
 decap, global placement took 10 minutes, electrical repair after it 14,
 detailed routing 57, each ECO round about 22 with 7 more for its finishing
-steps, and `make signoff OUTLINE=reduced` 3 h 34 min.
+steps, and `make signoff OUTLINE=reduced` 3 h 34 min. In run 30, with
+repair at global route, global routing took 8 minutes and detailed routing
+49, and `make signoff` took 3 h 38 min on the base outline.
 
 ## Repository
 
