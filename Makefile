@@ -28,9 +28,10 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 
 # content stamps
 # A stage reruns when the names or content of its inputs change, not their dates, so that a
-# kept build folder serves a fresh checkout.
+# kept build folder serves a fresh checkout. A SPEF's *DATE line is left out, since otherwise an
+# extraction repeated on an unchanged database reruns every ECO round (run 30).
 define stamp
-$(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; if [ -e "$$f" ]; then cat "$$f"; else echo "(missing)"; fi; done | sha1sum > build/stamps/$(FLOW_VARIANT)/$(1).new && \
+$(shell mkdir -p build/stamps/$(FLOW_VARIANT) && for f in $(2); do echo "$$f"; if [ -e "$$f" ]; then sed '/^\*DATE /d' "$$f"; else echo "(missing)"; fi; done | sha1sum > build/stamps/$(FLOW_VARIANT)/$(1).new && \
   (cmp -s build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1) || mv build/stamps/$(FLOW_VARIANT)/$(1).new build/stamps/$(FLOW_VARIANT)/$(1)))build/stamps/$(FLOW_VARIANT)/$(1)
 endef
 
