@@ -406,7 +406,7 @@ core.
      - 1,934,347 (56.2%)
    * - :doc:`run-30` (``base_eco2``)
      - 3
-     - release 1.1 from a clean clone of adb4c5f, the lanes' update add split (P30), repair at global route; passes every sign-off item but the views of release 1.0
+     - release 1.1 from a clean clone of adb4c5f, the lanes' update add split (P30), repair at global route; every sign-off item but the views of release 1.0, then both release runs pass
      - +0.108
      - 0
      - +0.047

@@ -1,5 +1,5 @@
-Run 30: release 1.1, both outlines from a clean clone
-=====================================================
+Run 30: release 1.1, both outlines from a clean clone, and the release runs
+==========================================================================
 
 Run 30 took commit adb4c5f through both outlines in a fresh clone with an
 empty build folder and seven threads each:
@@ -122,8 +122,25 @@ The base outline's abstract equals the built one, since its die is
 unchanged, and its timing models do not. Every other item passed, ``rtl``, ``equiv``,
 ``lvs``, ``drc``, ``gatesim`` (24 runs, on the synthesized and the final
 netlist) and ``electrical`` among them. The views written by ``make handoff``
-in this run are committed with this record, and the release runs on these
-databases are still to be run.
+in this run were committed (commit f7bb6f4), and the release runs followed
+on these databases, in the same clone at commit 318d0ed, whose flow and RTL
+are those of adb4c5f:
+
+.. code-block:: none
+
+   signoff run signoff/rudbeckia_eq.toml --release --out build/signoff/release_rudbeckia_eq
+   signoff run signoff/rudbeckia_eq_reduced.toml --release --out build/signoff/release_rudbeckia_eq-reduced
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rudbeckia_eq: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rudbeckia_eq-reduced: 30 passed; not applicable: lock, frozen, levels, faults
+
+The first base release run was ended by the kernel's out-of-memory killer
+(7.4 GB) while both release runs, CI and the strict antenna check ran at
+once; it was run again on its own.
 
 .. list-table::
    :header-rows: 1
@@ -178,16 +195,14 @@ Project checks
    base:    SCAN SHIFT PASS, RESET XCHECK PASS, ANTENNA STRICT PASS (0 items in 31 rules),
             clock report PASS (clk_reg mean minus clk mean -0.033 ns slow, -0.038 ns fast),
             spare check PASS (223 whole groups, worst flop 117.7 um, lane[2].unit.partial_i[20])
-   reduced: SCAN SHIFT PASS; the reset X check, the strict antenna check, the clock
-            report, the spare check, the floorplan check and the pin comparison
-            were still running in make signoff when this record was written.
-            Run by hand on the same DEFs: spare check PASS (233 whole groups,
-            worst flop 115.7 um, reg_bank on clk_reg), floorplan check PASS
-            (55.86% by the starting definition), pin comparison PASS (202 pins)
+   reduced: SCAN SHIFT PASS, RESET XCHECK PASS, ANTENNA STRICT PASS (0 items in 31 rules),
+            clock report PASS (+0.023 ns slow, -0.011 ns fast),
+            spare check PASS (233 whole groups, worst flop 115.7 um, reg_bank on clk_reg),
+            floorplan check PASS (55.86% by the starting definition), pin comparison PASS (202 pins)
 
 Every scan chain of the base outline shifted, the spare flops on it included
 (6,798 flops, 223 of them spare). The base outline's ``make signoff`` took
-3 h 38 min and ended with exit status 2, from ``rebuilt`` alone.
+3 h 38 min, and both ended with exit status 2, from ``rebuilt`` alone.
 
 .. image:: layout-run-30.png
    :alt: routed base outline of run 30, base_eco2, with fill and decap in every free site
@@ -195,10 +210,11 @@ Every scan chain of the base outline shifted, the spare flops on it included
 What is left
 ------------
 
-Release 1.1 is not yet released. The release runs (``signoff run ...
---release`` for both configurations) are to run on these databases with the
-views now committed, and the RTL freeze, the release commit and the
-releases row follow them.
+Both release runs pass on run 30's databases. ``make signoff`` itself failed
+``rebuilt`` on both outlines, because the views were committed after it, so
+a ``make signoff`` of both outlines from a clean clone of the release commit,
+with the views in place, is still to give SIGNOFF PASS in one piece, as run
+26 did for release 1.0.
 
 The reduced outline's make signoff stopped once on a full disk, in the
 extraction after its second round. It was run again in the same clone, and

@@ -24,28 +24,29 @@ signoff OUTLINE=reduced` built in one piece from a clean clone of commit
 cc14682 (run 26): six ECO rounds on the base outline and five on the reduced
 one. The figures below are those of release 1.0.**
 
-**Release 1.1 is in work on this branch and is not yet released.** Its RTL,
-frozen at commit adb4c5f, pipelines the DFE tap update and the error
-generator's last stage (design review P18, P19), so that no register is
-clocked late to close setup, fixes the quiet edge and the tap window found in
-its review (S1, S2), and splits the add of the lanes' tap update over its two
-stages (P30). The freeze of release 1.0 (commit c1374e1) was opened by P18
-and P19, and P30 moved it to commit adb4c5f. The flow adds spare cells and
-decap, builds a buffer tree on `test_mode`, holds nets to 0.4 ns of slew,
-repairs timing at global route (P29) and uses two ECO rounds in place of six.
-Run 30 took commit adb4c5f through both outlines from a clean clone with
-`make signoff`. Setup and hold are met on both: base +0.108 and +0.047 ns,
-reduced +0.085 and +0.009 ns. Every sign-off item passes but the comparison
-with the committed views, which were still release 1.0's. The views that
-run 30 wrote are now committed, and the release runs on its databases are
-still to run, so release 1.1 is not signed off.
+**Release 1.1 is commit 318d0ed.** Its RTL, frozen at commit adb4c5f,
+pipelines the DFE tap update and the error generator's last stage (design
+review P18, P19), so that no register is clocked late to close setup, fixes
+the quiet edge and the tap window found in its review (S1, S2), and splits
+the add of the lanes' tap update over its two stages (P30). The freeze of
+release 1.0 (commit c1374e1) was opened by P18 and P19, and P30 moved it to
+commit adb4c5f. The flow adds spare cells and decap, builds a buffer tree on
+`test_mode`, holds nets to 0.4 ns of slew, repairs timing at global route
+(P29) and uses two ECO rounds in place of six. Run 30 took commit adb4c5f
+through both outlines from a clean clone with `make signoff`: setup and hold
+are met on both (base +0.108 and +0.047 ns, reduced +0.085 and +0.009 ns),
+and every sign-off item and project check passed but the comparison with the
+committed views, which were still release 1.0's. With run 30's views
+committed, `signoff run --release` gives SIGNOFF PASS for both
+configurations on its databases. A `make signoff` that passes in one piece
+from a clean clone of commit 318d0ed has not been run yet.
 
 ## Releases
 
 | Release | Commit | Run | Change from the previous release |
 |---|---|---|---|
 | 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
-| 1.1 | not yet released | 30 (`make signoff` passes on both outlines but for the views of release 1.0; release runs still to run) | in work: spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds, a reduced outline of 236 rows, and the metal-only change procedure |
+| 1.1 | 318d0ed | 30 | spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds in place of six, a reduced outline of 236 rows, and the metal-only change procedure |
 
 ## Targets and results
 
@@ -97,7 +98,7 @@ In release 1.1, as this branch stands:
 | Class | State |
 |---|---|
 | paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27 to 29) |
-| closure | reached in `make signoff` on both outlines from a clean clone of commit adb4c5f (run 30): base setup +0.108 ns and hold +0.047 ns, reduced setup +0.085 ns and hold +0.009 ns, below release 1.0's +0.145 and +0.058 ns (causes in run 30's record); the whole sign-off runs failed only on the comparison with the committed views, which were release 1.0's and are now renewed; the release runs are still to run |
+| closure | reached in `make signoff` on both outlines from a clean clone of commit adb4c5f (run 30): base setup +0.108 ns and hold +0.047 ns, reduced setup +0.085 ns and hold +0.009 ns, below release 1.0's +0.145 and +0.058 ns (causes in run 30's record); the whole sign-off runs failed only on the comparison with the committed views, which were release 1.0's; with run 30's views committed, both release runs pass |
 | repair at global route | global-route parasitics read the extraction far closer than the clock tree step's placement parasitics (design review P29), so the flow repairs there; with it and the split add of P30, the routed designs met setup before any ECO round (+0.003 and +0.117 ns, run 30) |
 | SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (runs 29 and 30); SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off in run 29 |
