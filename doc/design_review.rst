@@ -810,24 +810,25 @@ the testbench (``+test=NAME``) unless stated otherwise.
        detailed routing took twice the CPU time.
      - low
      - The physical design document (Decap) bounds the amount from run
-       29's power. The decap gives 4.46 nF (base) and 3.71 nF (reduced),
+       30's power. The decap gives 4.48 nF (base) and 3.73 nF (reduced),
        about half of what the usual rule of ten times the switched
-       capacitance asks (7.93 and 7.76 nF), all estimates. It already fills
+       capacitance asks (7.86 and 7.68 nF), all estimates. It already fills
        nearly every free site, so the flow keeps filling every free gap.
        The tap bank rows hold none. Whether the amount holds the supply
        needs a dynamic analysis with the top level's grid and package,
        which the project does not run, and the decap's share of the routing
        time is not measured.
-     - run 29's ``base_eco2`` and ``reduced_eco2``
+     - run 29's ``base_eco2`` and ``reduced_eco2``, again on run 30's
        (``scripts/decap_estimate.py``); dynamic droop and routing share
        open
    * - T11
      - The run 27 record named only the DRC deck as not run.
      - low
      - The record lists LVS, equivalence, static IR, sign-off timing and DRC
-       as not run on a database with spares or decap. A whole sign-off run
-       on the finished base variant is open.
-     - open
+       as not run on a database with spares or decap. Run 30's whole
+       sign-off runs on the finished variants of both outlines, with spares
+       and decap, passed all five.
+     - run 30 (``make signoff`` on both outlines)
    * - T12
      - The scan table gave run 05's chain lengths, and the group size was
        given as height by width.

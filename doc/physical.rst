@@ -788,9 +788,8 @@ Before the ECO rounds, detailed routing saw 135,574 and 113,992 decap cells.
 Each round removes decap and places it again around its changes.
 
 The amount of decap is bounded from the charge that the block draws in one
-clock. The bound below was worked on run 29's databases and was not run again
-on run 30's, whose decap differs by less than 0.5%. Sign-off's power item on run 29's ``base_eco2`` and ``reduced_eco2``
-gives 163.1 mW and 159.7 mW at the typical corner, an estimate from the
+clock. The bound below was worked on run 30's databases. Sign-off's power item on run 30's ``base_eco2`` and ``reduced_eco2``
+gives 161.8 mW and 158.1 mW at the typical corner, an estimate from the
 workload's activity without cell delays. Divided by the typical 1.2 V supply
 and the 142.857 MHz clock of the specification's targets, this is the charge
 per clock, and divided by the supply once more, the switched capacitance.
@@ -801,8 +800,8 @@ shared with the top level (integration notes, Supplies). At both limits, 4%
 is left for the regulator and the droop together. A droop of 5% (60 mV)
 within one clock is assumed, as is usual, and the rule of ten times the
 switched capacitance, which is the same bound at 10%, is shown beside it.
-Run 29's static drop inside the block was at most 0.11% on either rail
-(base).
+Run 30's static drop inside the block was at most 0.10% on either rail
+on the base outline and 0.16% on the reduced one.
 
 The kit's standard-cell netlist gives ``sg13g2_decap_4`` an NMOS of 0.42 by
 1.0 um and a PMOS of 1.0 by 1.0 um, each wired as a gate capacitor between
@@ -817,62 +816,62 @@ capacitance of ``sg13g2_inv_1`` in the kit's typical Liberty, 11.9 fF per
 um2 of gate against 12.6 fF for the decap.
 
 Logic that does not switch in a clock also holds the supply. Its quiet nets
-carry the rest of the 644 pF of wire (sign-off's typical parasitics, base)
-and 639 pF of cell and macro inputs (the kit's typical Liberty files) after
-the 387 pF that the switching power of 39.8 mW toggles in each clock. A
+carry the rest of the 648 pF of wire (sign-off's typical parasitics, base)
+and 636 pF of cell and macro inputs (the kit's typical Liberty files) after
+the 386 pF that the switching power of 39.7 mW toggles in each clock. A
 quiet net held high couples to ``VSS`` through the NMOS gates that it drives
 and not through the PMOS gates, and the other way round. Half of its
 capacitance is therefore counted, a rule of thumb. Cell internal nodes, the
 N-well junctions and the SRAMs' own capacitance are left out, since neither
 Liberty nor LEF gives them.
 
-.. list-table:: Decap against one clock's charge, run 29 (estimates)
+.. list-table:: Decap against one clock's charge, run 30 (estimates)
    :header-rows: 1
 
    * - Figure
      - Base
      - Reduced
    * - charge per clock (nC)
-     - 0.952
-     - 0.931
+     - 0.944
+     - 0.922
    * - switched capacitance (pF)
-     - 793
-     - 776
+     - 786
+     - 768
    * - needed for 10% droop, the rule of ten (nF)
-     - 7.93
-     - 7.76
+     - 7.86
+     - 7.68
    * - needed for 5% droop (nF)
-     - 15.9
-     - 15.5
+     - 15.7
+     - 15.4
    * - ``sg13g2_decap_8``, ``sg13g2_decap_4`` cells
-     - 116,190, 18,980
-     - 95,586, 17,845
+     - 116,695, 18,865
+     - 96,168, 17,819
    * - decap area (um2) and share of the free sites
-     - 1,613,455, 90.7%
-     - 1,343,531, 89.3%
+     - 1,619,034, 90.8%
+     - 1,350,734, 89.3%
    * - decap capacitance, typical and slow (nF)
-     - 4.46, 4.25
-     - 3.71, 3.53
+     - 4.48, 4.26
+     - 3.73, 3.55
    * - intrinsic capacitance of quiet logic (nF)
      - 0.45
-     - 0.42
+     - 0.43
    * - decap and intrinsic over switched capacitance
-     - 6.2
-     - 5.3
+     - 6.3
+     - 5.4
    * - droop if they alone supply one clock's charge
      - 16%
-     - 19%
+     - 18%
 
-The switching is concentrated in the clock tree (45.5 mW, base), the flops
-(43.8 mW) and the six SRAMs (38.0 mW), which together draw 78% of the power
+The switching is concentrated in the clock tree (44.6 mW, base), the flops
+(43.3 mW) and the six SRAMs (38.0 mW), which together draw 78% of the power
 within a few nanoseconds of each clock edge. The lanes' multipliers and the
-rest of the combinational logic and buffers draw 35.7 mW. The SRAMs' typical
+rest of the combinational logic and buffers draw 35.8 mW. The SRAMs' typical
 Liberty gives 26.0 pJ per read and 33.4 pJ per write at each port's clock.
 Each tap bank draws 59.0 pJ a clock, one read and one write in every clock
 as the specification describes (Feed-forward section, Tap update), and each
 history bank 29.6 pJ.
 
-.. list-table:: Power and decap by region, run 29 base (estimates)
+.. list-table:: Power and decap by region, run 30 base (estimates)
    :header-rows: 1
 
    * - Region
@@ -888,11 +887,11 @@ history bank 29.6 pJ.
      - 0
      - 0
    * - lane band
-     - 71.3
-     - 48.1
+     - 69.6
+     - 46.1
      - 0
-     - 2.14
-     - 6.2
+     - 2.18
+     - 6.5
    * - history bank row
      - 12.7
      - 0
@@ -900,18 +899,18 @@ history bank 29.6 pJ.
      - 0
      - 0
    * - east of the lanes
-     - 53.7
-     - 41.2
+     - 54.1
+     - 41.8
      - 0
-     - 2.32
-     - 8.9
+     - 2.30
+     - 8.7
 
 The decap is not where the SRAM current is. The macros cover their rows and
 the gaps between the banks hold no cells. A tap bank's 49 pC a clock
 therefore reaches decap only through its Metal4 supply pins, the Metal5
 straps and the TopMetal1 stripes. Within 50.4 um of a tap bank the decap is
 1.1 to 1.5 times the switched capacitance of the bank and the logic beside
-it (0.7 to 1.2 in the reduced outline), against 5.6 for the whole block.
+it (0.8 to 1.2 in the reduced outline), against 5.7 for the whole block.
 Where more decap is needed, it is needed first along the tap banks' pin
 edges.
 
@@ -925,7 +924,7 @@ rate set by their inductance, which no document gives. Only a dynamic
 analysis with the current's time profile and a model of the top level's
 supply can settle it, and the project runs none (sign-off's IR item is
 static). The flow keeps filling every free gap. Its cost is detailed routing
-time (57 and 55 minutes on seven threads in run 29, which does not separate
+time (49 and 47 minutes on seven threads in run 30, which does not separate
 the decap's share from that of the spares), 0.10 mW of gate leakage (base)
 and the time that each ECO round spends removing and placing decap again.
 Sizing is not limited, since each round removes the decap before its edits.

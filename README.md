@@ -104,7 +104,7 @@ In release 1.1, as this branch stands:
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (runs 29 and 30); SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off in run 29 |
 | spare cells | 223 groups on the base outline and 233 on the reduced one, every flop within 150 um of a whole group on its own clock on the final DEF, every spare flop on a chain (run 30) |
 | metal-only change | `make metal_eco` with a change folder, the spare check with the spent roles and a comparison of the base layers; tried on a copy of run 28's reduced outline with a change that keeps the logic; no jumper repair of antennas in the installed OpenROAD, so an antenna violation after routing rules a change out (design review T6, T7) |
-| decap | 135,560 and 113,987 cells in every free gap of four sites or more before detailed routing (run 30); an estimate on run 29 bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
+| decap | 135,560 and 113,987 cells in every free gap of four sites or more before detailed routing (run 30); an estimate on run 30 bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
 | utilization | the frozen base outline reads 51.70% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline, derived again for the 1.1 netlist at 236 rows (die 3,886.08 x 899.64 um), reads 55.86% with the split add, about one row below its 56% and within its floorplan check's tolerance, so it was not derived again (run 30) |
 | global placement | the first placement stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
 | release views | written by `make handoff` in run 30 and committed |
