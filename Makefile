@@ -104,12 +104,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 # timing repair on the routed database, as a variant of its own that the finishing steps complete
 # Each round repairs on sign-off's parasitics of its start, the second on those of the first
-# round's result.
+# round's result. The defaults are the folders that make signoff extracts them to, so that every
+# make that reads this file stamps the rounds with the same names: with the whole run's folder as
+# the default, each new make signoff stamped them anew and ran both rounds again (run 31).
+# sign-off's parasitics before the rounds, after the first and after the second (make signoff)
+PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
+ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
+FINAL_OUT = build/signoff/final_$(FLOW_VARIANT)
 ECO_VARIANT = $(FLOW_VARIANT)_eco
-ECO_PARASITICS = $(SIGNOFF_OUT)/parasitics
+ECO_PARASITICS = $(PRE_ECO_OUT)/parasitics
 ECO_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO_VARIANT)
 ECO2_VARIANT = $(FLOW_VARIANT)_eco2
-ECO2_PARASITICS = $(SIGNOFF_OUT)/parasitics
+ECO2_PARASITICS = $(ECO_OUT)/parasitics
 ECO2_RESULTS = build/flow/results/ihp-sg13g2/rudbeckia_eq/$(ECO2_VARIANT)
 .PHONY: eco eco2
 eco: $(ECO_RESULTS)/6_final.gds
@@ -290,16 +296,13 @@ clock_report:
 # sign-off's parasitics of its start. The hand-off views of the last round's variant are written
 # before the whole run, so that it compares the committed views with them, and the whole run and
 # the project's own checks then judge that variant.
-PRE_ECO_OUT = build/signoff/pre_eco_$(FLOW_VARIANT)
-ECO_OUT = build/signoff/eco_$(FLOW_VARIANT)
-FINAL_OUT = build/signoff/final_$(FLOW_VARIANT)
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS =
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(PRE_ECO_OUT)
-	$(MAKE) --no-print-directory eco ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics
+	$(MAKE) --no-print-directory eco
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(ECO_VARIANT) --out $(ECO_OUT)
-	$(MAKE) --no-print-directory eco2 ECO_PARASITICS=$(PRE_ECO_OUT)/parasitics ECO2_PARASITICS=$(ECO_OUT)/parasitics
+	$(MAKE) --no-print-directory eco2
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FINAL_VARIANT) --out $(FINAL_OUT)
 	$(MAKE) --no-print-directory handoff HANDOFF_PARASITICS=$(FINAL_OUT)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
