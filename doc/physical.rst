@@ -945,7 +945,9 @@ so did the base outline's strict antenna check and both spare checks. Detailed
 routing took 49 and 47 minutes on seven threads (run 29: 57 and 55). Run 29
 failed setup on both outlines for reasons that the spares and decap do not
 enter (design review P29, P30). Run 27, the first placement with spares, and
-run 28, the first whole run, are recorded in the runs folder.
+run 28, the first whole run, are recorded in the runs folder. Run 31 built the release
+commit 318d0ed again from a clean clone, and its databases equal run 30's
+byte for byte.
 
 
 Constraints

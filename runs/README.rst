@@ -422,3 +422,21 @@ core.
      - 0
      - 0
      - 1,927,339 (56.0%)
+   * - :doc:`run-31` (``base_eco2``)
+     - 3
+     - clean clone of the release commit 318d0ed, databases byte for byte run 30's; base outline, whole sign-off run OOM-killed and run again on its own, SIGNOFF PASS, release run passed
+     - +0.108
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 1,933,456 (52.0%)
+   * - :doc:`run-31` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline; ``make signoff`` in one piece, SIGNOFF PASS, release run passed
+     - +0.085
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 1,927,339 (56.0%)

@@ -16,15 +16,7 @@ west, east and south pin and the x positions of the north pins.
 
 ![routed layout of the base outline, run 26](runs/layout.png)
 
-**Status: release 1.0 is commit cc14682. The RTL of commit
-c1374e1 (frozen with the level phase and the qualified lock entry) passes
-`signoff run --release` with SIGNOFF PASS in both revisions, and the
-project's own checks pass, on the databases that `make signoff` and `make
-signoff OUTLINE=reduced` built in one piece from a clean clone of commit
-cc14682 (run 26): six ECO rounds on the base outline and five on the reduced
-one. The figures below are those of release 1.0.**
-
-**Release 1.1 is commit 318d0ed.** Its RTL, frozen at commit adb4c5f,
+**Status: release 1.1 is commit 318d0ed.** Its RTL, frozen at commit adb4c5f,
 pipelines the DFE tap update and the error generator's last stage (design
 review P18, P19), so that no register is clocked late to close setup, fixes
 the quiet edge and the tap window found in its review (S1, S2), and splits
@@ -32,44 +24,51 @@ the add of the lanes' tap update over its two stages (P30). The freeze of
 release 1.0 (commit c1374e1) was opened by P18 and P19, and P30 moved it to
 commit adb4c5f. The flow adds spare cells and decap, builds a buffer tree on
 `test_mode`, holds nets to 0.4 ns of slew, repairs timing at global route
-(P29) and uses two ECO rounds in place of six. Run 30 took commit adb4c5f
-through both outlines from a clean clone with `make signoff`: setup and hold
-are met on both (base +0.108 and +0.047 ns, reduced +0.085 and +0.009 ns),
-and every sign-off item and project check passed but the comparison with the
-committed views, which were still release 1.0's. With run 30's views
-committed, `signoff run --release` gives SIGNOFF PASS for both
-configurations on its databases. A `make signoff` that passes in one piece
-from a clean clone of commit 318d0ed has not been run yet.
+(P29) and uses two ECO rounds in place of six. Run 31 took commit 318d0ed
+through both outlines from a clean clone with an empty build folder. `make
+signoff OUTLINE=reduced` passed in one piece, with SIGNOFF PASS and every
+project check. `make signoff` on the base outline built every stage, both
+ECO rounds and the views in one piece; its whole sign-off run was ended by
+the out-of-memory killer while a release run ran beside it, and run again
+on its own on the same databases it gave SIGNOFF PASS, with every project
+check. The databases are byte for byte those of run 30, the views that the
+run wrote equal the committed ones, and `signoff run --release` gives
+SIGNOFF PASS for both configurations. Setup and hold are met on both
+outlines (base +0.108 and +0.047 ns, reduced +0.085 and +0.009 ns). The
+figures below are those of release 1.1; release 1.0's are in run 26's
+record.
 
 ## Releases
 
 | Release | Commit | Run | Change from the previous release |
 |---|---|---|---|
 | 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
-| 1.1 | 318d0ed | 30 | spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds in place of six, a reduced outline of 236 rows, and the metal-only change procedure |
+| 1.1 | 318d0ed | 30, 31 | spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds in place of six, a reduced outline of 236 rows, and the metal-only change procedure |
 
 ## Targets and results
 
-The figures are those of run 26, from a clean clone of commit cc14682 with
+The figures are those of run 31, from a clean clone of commit 318d0ed with
 an empty build folder: the flow, the ECO rounds and the whole sign-off run
-on `base_eco6` and `reduced_eco5`, and the release runs on them.
+on `base_eco2` and `reduced_eco2`, and the release runs on them. Run 31's
+databases are byte for byte run 30's, whose record gives the figures of the
+stages before sign-off.
 
 | Target | Requirement | Base outline | Reduced outline | Run |
 |---|---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.120 ns | WNS +0.145 ns | 26 |
-| hold | fast corner, 0.05 ns uncertainty | +0.042 ns | +0.058 ns | 26 |
-| placement timing | within 5% of the period at the slow corner (-0.35 ns) | -0.26 ns, TNS -2.24 ns | -0.05 ns, TNS -0.05 ns | 26 |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 26 |
-| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 906 to 2,130 symbols, settled MSE 6 to 8 over the bench runs; no LOCK on an MSE dip of 28 symbols | the same netlist | bench, 26 |
-| cells | about 33,000 placed | 91,911 placed standard cells (1,266,455 um2) with tree, repair and antenna diodes, fill left out; 63,328 logic cells synthesized, 6,287 of them flip-flops, `LANES` = 3 | 92,223 placed standard cells (1,270,466 um2) | 26 |
-| utilization | the frozen base outline reads 51.70% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline, derived again for the 1.1 netlist at 236 rows (die 3,886.08 x 899.64 um), reads 55.86% with the split add, about one row below its 56% and within its floorplan check's tolerance, so it was not derived again (run 30) |
-| outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 884.52 um (3,437,315 um2) | 26 |
-| pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 26, `make compare_pins` |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.108 ns | WNS +0.085 ns | 31 |
+| hold | fast corner, 0.05 ns uncertainty | +0.047 ns | +0.009 ns | 31 |
+| placement timing | within 5% of the period at the slow corner (-0.35 ns) | 0.00 ns after placement repair | 0.00 ns | 30 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 31 |
+| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 906 to 2,166 symbols, settled MSE 6 to 8 over the bench runs; no LOCK on an MSE dip of 28 symbols | the same netlist | bench, 31 |
+| cells | about 33,000 placed | 99,116 placed standard cells (1,355,856 um2), 7,136 of them spare, with tree, repair and antenna diodes, fill and decap left out; 63,980 logic cells synthesized, 6,575 of them flip-flops, `LANES` = 3 | 98,535 placed standard cells (1,349,739 um2), 7,456 of them spare | 31 |
+| utilization | 50% base, 56% reduced, by the starting definition | 51.70% without spares, 53.71% with them (52.0% placed): a listed miss (`signoff/pending`), since the frozen die is not grown | 55.86% without spares, 58.13% with them (56.0% placed), about one row below 56%, within its floorplan check's tolerance | 30, 31 |
+| outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 899.64 um (3,496,073 um2), 236 rows | 31 |
+| pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 31, `make compare_pins` |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.018 ns at slow, -0.004 ns at fast | +0.033 ns at slow, -0.001 ns at fast | 26, `scripts/clock_report.tcl` |
-| power | reported | 156.3 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 153.8 mW, an estimate as for the base outline | 26 |
-| IR drop | 3% per rail | 0.090% on VDD, 0.100% on VSS, static, fed at the assumed TopMetal2 crossings | 0.099% on VDD, 0.105% on VSS | 26 |
-| scan | eight chains that shift | all eight shift | all eight shift | 26, `scripts/scan_shift_sim.py` |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.033 ns at slow, -0.038 ns at fast | +0.023 ns at slow, -0.011 ns at fast | 31, `scripts/clock_report.tcl` |
+| power | reported | 161.8 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 158.1 mW, an estimate as for the base outline | 31 |
+| IR drop | 3% per rail | 0.099% on VDD, 0.098% on VSS, static, fed at the assumed TopMetal2 crossings | 0.157% on VDD, 0.098% on VSS | 31 |
+| scan | eight chains that shift | all eight shift | all eight shift | 31, `scripts/scan_shift_sim.py` |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
 both far above the estimate of 33,000, so three lanes were chosen as the
@@ -93,12 +92,14 @@ In release 1.0:
 | listed weaknesses | the lower end of the input range leaves 0.24% of headroom on the tap word (design review L11); one mutant of the mutant check, an inverted `force_copy`, survives, since no input sequence can show it (verification plan, Mutants) |
 | `test_mode` | unbuffered from its port in the flow, since it is held by case analysis; the fifth ECO round buffers it only where it reaches the SRAM enables |
 
-In release 1.1, as this branch stands:
+In release 1.1:
 
 | Class | State |
 |---|---|
 | paths closed by skew | gone: the DFE tap update, the feedback sum, the error generator's last stage and its MSE sample are pipelined or regrouped in the RTL, within the 18 clocks allowed, and no register is clocked late (runs 27 to 29) |
-| closure | reached in `make signoff` on both outlines from a clean clone of commit adb4c5f (run 30): base setup +0.108 ns and hold +0.047 ns, reduced setup +0.085 ns and hold +0.009 ns, below release 1.0's +0.145 and +0.058 ns (causes in run 30's record); the whole sign-off runs failed only on the comparison with the committed views, which were release 1.0's; with run 30's views committed, both release runs pass |
+| closure | reached in `make signoff` on both outlines from clean clones of commit adb4c5f (run 30) and of the release commit 318d0ed (run 31): base setup +0.108 ns and hold +0.047 ns, reduced setup +0.085 ns and hold +0.009 ns; the base setup and both reduced figures lie below release 1.0's +0.120, +0.145 and +0.058 ns (causes in run 30's record); in run 31 the reduced outline passed in one piece, and the base outline's whole sign-off run passed when run again on its own after an out-of-memory kill; both release runs pass |
+| ECO rounds | two on each outline, sizing and pin swaps only, each on sign-off's parasitics of its start; the base outline needs them (+0.003 ns before, +0.108 ns after), the reduced outline does not (+0.117 ns before, +0.141 after the first round, +0.085 after the second, run 30's timing runs), and a round that runs only on a report's miss is not written |
+| restarting `make signoff` | up to commit 318d0ed a second `make signoff` ran both ECO rounds again on unchanged databases, since the rounds' stamps named another parasitics folder at the top level than in the round; commit 2c06103 makes the names agree and changes no database (run 31's record) |
 | repair at global route | global-route parasitics read the extraction far closer than the clock tree step's placement parasitics (design review P29), so the flow repairs there; with it and the split add of P30, the routed designs met setup before any ECO round (+0.003 and +0.117 ns, run 30) |
 | SRAM clock pins | still moved ahead of the registers by the clock tree step's own script, not by the tree builder's settings |
 | `test_mode`, shared SRAM enable, P20 | buffer trees built by the flow's repair; nets held to 0.4 ns of slew; no ECO round for them (runs 29 and 30); SRAM outputs at most 46.4 fF of their 64 fF limit at sign-off in run 29 |
@@ -107,7 +108,7 @@ In release 1.1, as this branch stands:
 | decap | 135,560 and 113,987 cells in every free gap of four sites or more before detailed routing (run 30); an estimate on run 30 bounds the amount at about half of the usual rule of ten times the switched capacitance, and a dynamic analysis is not run (T10) |
 | utilization | the frozen base outline reads 51.70% by the starting definition against the 50% it was sized for: a listed miss (`signoff/pending`), since the die is not grown; the reduced outline, derived again for the 1.1 netlist at 236 rows (die 3,886.08 x 899.64 um), reads 55.86% with the split add, about one row below its 56% and within its floorplan check's tolerance, so it was not derived again (run 30) |
 | global placement | the first placement stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
-| release views | written by `make handoff` in run 30 and committed |
+| release views | written by `make handoff` in run 30 and committed; run 31's equal them byte for byte |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
