@@ -130,14 +130,15 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - The scale is nominal over measured power, clipped to 0.5 to 2.0, so
        unit gain is the only stable point.
      - ``acquire_low``, ``acquire_high``, which lock within the
-       specification's 4,000 symbols at 6 dB below and 3 dB above nominal
+       specification's 10,000 symbols at 6 dB below and 3 dB above nominal
        with the level phase of P23
    * - S2
      - A spike in lane 0 leaves about two symbols of pre-cursor span. A
        half-amplitude echo one symbol early leaves a residue of 0.125 of a
        future symbol, 3.9 on an outer level, and the eye stays closed.
      - high
-     - The initial spike is at tap ``3 * LANES``, the middle of the span,
+     - The initial spike is at tap ``2 * floor(3 * LANES / 2)`` (tap 8 of
+       18, row P4), the middle of the span,
        and the acquisition runs include a pre-cursor echo.
      - ``workload``, ``acquire_low``
    * - S3

@@ -217,7 +217,8 @@ transfers.
    * - tap window while not quiet, or during core reset
      - SLVERR, no effect, read data 0
    * - tap window write with ``wstrb`` other than ``4'hF``
-     - SLVERR, no effect
+     - SLVERR, no effect, answered at ``r + 1``, without waiting for another
+       window access
    * - unmapped address
      - DECERR, no effect, read data 0
 
@@ -350,9 +351,14 @@ Registers
      -
      - snapshot of ``b_k``
 
+Bits not listed read 0 and ignore writes.
+
 A status register is read as the level held in the ``clk`` domain just
 before the ``clk_reg`` edge that executes the read. The mode, MSE, scale,
-dispersion and power of symbol ``n`` are held from edge ``E_n + 6``.
+dispersion and power of symbol ``n`` are held from edge ``E_n + 6``, as are
+the snapshot valid bit, ``restore_rejected`` and the loss counter.
+``SYMBOLS`` counts symbol ``n`` at ``E_n + 1``, and a sample captured at
+edge ``c`` that is dropped sets the overflow bit and is counted at ``c + 2``.
 
 
 Where requests meet
@@ -381,8 +387,8 @@ Where requests meet
      - the phase starts again with an INIT on release, so taps loaded
        through the window during the phase are replaced by the measurement
        spike
-   * - ``CMD.restore`` or ``CTRL.force`` taken by the symbol whose decision
-       would end a level phase
+   * - a forced restore that is taken, or ``CTRL.force``, at the symbol
+       whose decision would end a level phase
      - the restore or the force decides, the phase ends, and ``g`` keeps its
        value
    * - ``CTRL.force`` released in BLIND
@@ -396,6 +402,9 @@ Where requests meet
    * - any access while ``rst_n`` alone is asserted
      - ordinary registers complete normally, the tap window returns SLVERR,
        status reads give reset values with core ready low
+   * - tap window access not yet answered when ``rst_n`` takes effect
+     - SLVERR, read data 0, and a write may already have been made. A
+       snapshot word keeps such a write through the reset.
    * - ``reg_rst_n`` alone while the core runs
      - configuration returns to its reset values, which the core uses from
        the next ``clk`` edge; taps, mode and statistics are kept

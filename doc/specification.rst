@@ -67,7 +67,8 @@ numbers count from it. The same holds for the register bank with
      - 3 ``clk_reg`` cycles
      - every configuration register returns to its reset value, the AXI
        interface returns to idle and any transfer in progress is dropped
-       without a response
+       without a response, and a tap window access already passed to the
+       core is completed there without a response
      - the core keeps running and adapts under the reset values from the
        first ``clk`` edge at which they appear
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low,
@@ -114,7 +115,7 @@ widths for I and Q.
      - 14
      - soft-symbol units
    * - power ``q``, modulus, radii
-     - 16 unsigned
+     - 16 unsigned, ``R_cma`` 17
      - ``q = (yi^2 + yq^2) >> 8``, so level ``a`` gives ``4|a|^2``
 
 The 1024-QAM levels have ``E|a|^2 = 682`` and ``E|a|^4 = 650628``. The CMA
@@ -196,8 +197,8 @@ The feedback sum uses the decisions of the eight previous symbols:
    d(n) = 2h + 1
 
 ``d(m) = 0`` for ``m < 0``. ``b_k(n)`` is the value of DFE tap ``k`` held in
-its register after edge ``E_n - 5``. ``symbol_hard_i`` and ``symbol_hard_q``
-carry ``h``.
+its register after edge ``E_n - 5``. ``G(n)`` uses the DFE taps in every
+mode. ``symbol_hard_i`` and ``symbol_hard_q`` carry ``h``.
 
 Error
 ~~~~~
@@ -263,8 +264,8 @@ gain back to unity. Symbols are counted from 0 after reset.
    scale    = min(max(floor(256 * p_nom / max(P, 1)), 128), 512)
 
 The scale is reset to 256. It is recomputed from ``P`` after each symbol
-``n`` with ``n mod 64 = 63`` and applies to the errors of symbols
-``n + 16`` onwards. It is updated in every mode and during freeze.
+``n`` with ``n mod 64 = 63`` and applies to ``R_cma`` and ``R_rde`` of
+symbols ``n + 16`` onwards. It is updated in every mode and during freeze.
 
 Input level
 ~~~~~~~~~~~
@@ -370,11 +371,11 @@ Modes and adaptation
    * - 0
      - BLIND
      - CMA
-     - taps held at zero
+     - not adapted (zero after INIT)
    * - 1
      - RDE
      - RDE
-     - taps held at zero
+     - not adapted (zero after INIT)
    * - 2
      - LOCK
      - DD
@@ -437,8 +438,8 @@ interface specification).
    for restart.
 2. Forced restore pending (``CMD.restore`` since the previous decision):
    with force clear and the snapshot valid, RESTORE and enter TRIAL with the
-   trial counter at zero. Otherwise the command is rejected, and the sticky
-   ``restore_rejected`` bit is set.
+   trial counter at zero. Otherwise the command is rejected, the sticky
+   ``restore_rejected`` bit is set, and the rules below decide.
 3. Force set: the mode becomes ``CTRL.force_mode``, the error of that mode is
    admitted, and the unlock, trial, RDE, entry and snapshot counters are
    cleared. A level phase ends. No action is taken.

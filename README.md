@@ -64,7 +64,7 @@ stages before sign-off.
 | utilization | 50% base, 56% reduced, by the starting definition | 51.70% without spares, 53.71% with them (52.0% placed): a listed miss (`signoff/pending`), since the frozen die is not grown | 55.86% without spares, 58.13% with them (56.0% placed), about one row below 56%, within its floorplan check's tolerance | 30, 31 |
 | outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 899.64 um (3,496,073 um2), 236 rows | 31 |
 | pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 31, `make compare_pins` |
-| latencies | every tap updated within 18 clocks, DFE loop within 6 | 16 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
+| latencies | every tap updated within 18 clocks, DFE loop within 6 | 17 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
 | clock pair | clk and clk_reg means within 0.2 ns at both corners | -0.033 ns at slow, -0.038 ns at fast | +0.023 ns at slow, -0.011 ns at fast | 31, `scripts/clock_report.tcl` |
 | power | reported | 161.8 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 158.1 mW, an estimate as for the base outline | 31 |
 | IR drop | 3% per rail | 0.099% on VDD, 0.098% on VSS, static, fed at the assumed TopMetal2 crossings | 0.157% on VDD, 0.098% on VSS | 31 |
