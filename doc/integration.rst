@@ -56,8 +56,9 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The views of release 1.0 (commit cc14682)
-are those of run 26, whose record gives each file's size.
+SPEF are only built. The committed views are those of release 1.1 (commit
+318d0ed), written in run 30. Release 1.0's (commit cc14682) are those of run
+26, whose record gives each file's size.
 
 Each timing model is written in an OpenROAD session of its own with only
 that corner's Liberty and SPEF loaded, because with several corners loaded
@@ -81,10 +82,10 @@ Outline and pins
    * - base
      - 3,886.08 x 971.46
      - 3,855.36 x 963.90 at (15.36, 3.78)
-   * - reduced, release 1.0 (the committed views)
+   * - reduced, release 1.0
      - 3,886.08 x 884.52
      - 3,855.36 x 876.96 at (15.36, 3.78)
-   * - reduced, release 1.1
+   * - reduced, release 1.1 (the committed views)
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
 
@@ -149,7 +150,7 @@ stripes (``signoff/rudbeckia_eq.power.toml`` and
 power_sources``). The specification's limit of 3% a rail is shared with the
 top level, whose own drop adds to the block's.
 
-.. list-table:: Static drop inside the block, at those feed points (run 26)
+.. list-table:: Static drop inside the block, at those feed points (release 1.1, run 31)
    :header-rows: 1
 
    * - Revision
@@ -157,13 +158,13 @@ top level, whose own drop adds to the block's.
      - ``VSS``
      - Left to the top level
    * - base
-     - 0.090%
-     - 0.100%
+     - 0.099%
+     - 0.098%
      - 2.90%
    * - reduced
-     - 0.099%
-     - 0.105%
-     - 2.89%
+     - 0.157%
+     - 0.098%
+     - 2.84%
 
 The drop rests on the power estimate below and on the SRAMs' abstracts,
 whose internal grid is not modelled, so it is an estimate.
@@ -181,24 +182,19 @@ block the ``clk_reg`` tree is built to the insertion delay of the ``clk``
 tree, so that the mean arrivals at the registers differ by at most 0.2 ns.
 The top level must therefore deliver the two pins with the same arrival.
 
-.. list-table:: Mean clock insertion delay at the registers, extracted (run 26)
+.. list-table:: Mean clock arrival at the registers, extracted (release 1.1, run 31)
    :header-rows: 1
 
-   * - Clock
+   * - Figure
      - Base, slow (ns)
      - Base, fast (ns)
      - Reduced, slow (ns)
      - Reduced, fast (ns)
-   * - ``clk``
-     - 2.648
-     - 1.167
-     - 2.789
-     - 1.231
-   * - ``clk_reg``
-     - 2.665
-     - 1.164
-     - 2.822
-     - 1.230
+   * - ``clk_reg`` mean minus ``clk`` mean
+     - -0.033
+     - -0.038
+     - +0.023
+     - -0.011
 
 ``rst_n`` and ``reg_rst_n`` are synchronized inside the block by two flops
 of their own clock, and every flop is reset through its D input. A reset
@@ -259,9 +255,10 @@ the mean arrival of the port's clock at the block's registers.
      - 7.0
 
 Inputs are closed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
-load. ``test_mode`` is held static in both modes and presents about 0.9 pF
-at the slow corner (in the timing model), because it reaches the reset
-synchronizers and the clock gates across the whole block.
+load. ``test_mode`` is held static in both modes. It drives the root buffer
+of its tree inside the block, and the committed timing models of release 1.1
+(run 30) give it 0.0114 pF (base) and 0.0093 pF (reduced) at the slow corner,
+and 0.0119 pF and 0.0102 pF at the fast corner.
 
 Test
 ----

@@ -959,9 +959,11 @@ Each mode has its own SDC: ``constraints/func.sdc`` and
 like any other net and the shift paths between flops get hold repair.
 ``test_mode`` stays at 0 there. Left free, it put the reset pins on every
 flop's path through the reset bypass, and repair after the clock tree chased
-those paths (run 09). The flow's SDC also bounds slew at 0.6 ns, since repair
+those paths (run 09). The flow's SDC also bounds slew at 0.4 ns, since repair
 otherwise sees only the cells' own limit of 2.5 ns and leaves long nets on
-small drivers (run 11). Port budgets count from the
+small drivers (run 11). Repair after placement and after global route keeps
+a margin of 20% below it (``SLEW_MARGIN``), so it works to 0.32 ns, and the
+ECO rounds keep 10% (0.36 ns). Port budgets count from the
 mean clock arrival at the registers (``at_mean_arrival``), so they follow the
 clock tree once it is built.
 
