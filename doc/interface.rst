@@ -254,7 +254,7 @@ Registers
      - RW
      - [4:0] ``mu_cma``, [12:8] ``mu_rde``, [20:16] ``mu_dd``,
        [28:24] ``mu_dfe``
-     - 0x080B0E10
+     - 0x080B0C10
      - step-size shifts
    * - 0x00C
      - ``DISP``
@@ -266,7 +266,7 @@ Registers
      - ``MSE_LEVELS``
      - RW
      - [11:0] ``lock_enter``, [15:12] ``lock_hold``, [27:16] ``unlock_level``
-     - 0x0030_4024
+     - 0x0022_4022
      - MSE thresholds: lock below ``lock_enter`` for ``16 * lock_hold``
        symbols in a row, count towards loss above ``unlock_level``
    * - 0x014

@@ -337,7 +337,7 @@ and ``rde_limit`` at its reset value, the block must reach LOCK within
 10,000 symbols of reset at nominal and at both ends, and the MSE must be
 below 16 after a further 1,000 symbols. RDE takes longest at 3 dB above
 nominal, where the clipped samples add to the noise, so that end sets the
-limit. A shorter ``rde_limit`` makes RDE fall back before it has converged
+limit and the reset value of ``mu_rde``. A shorter ``rde_limit`` makes RDE fall back before it has converged
 on some noise sequences.
 
 Statistics
@@ -410,12 +410,14 @@ actions.
 
 Each action occupies exactly the six port B writes that ``e(n)`` would have
 used, in every lane and in the DFE, so it is the same whatever ``LANES`` is.
-The initial taps are a spike at tap ``2 * floor(3 * LANES / 2)`` (tap 8,
-lane 1, for three lanes) and zero elsewhere. The spike is 16384 + 0j, the
-measurement spike, except for the INIT that ends a level phase, which writes
-``min(64 * g, 32767) + 0j`` (see Input level). The spike sits in
-the middle of the span, so CMA has room for pre-cursor and post-cursor taps,
-and on an even tap, which multiplies the on-time sample of each pair.
+The initial taps are a spike at tap ``4 * LANES`` (tap 12, lane 2, for
+three lanes) and zero elsewhere. The spike is 16384 + 0j, the measurement
+spike, except for the INIT that ends a level phase, which writes
+``min(64 * g, 32767) + 0j`` (see Input level). The spike leaves
+``2 * LANES`` symbols of the span ahead of it, because only the FFE can
+cancel a pre-cursor echo, while the DFE takes the post-cursor echoes after
+lock. It sits on an even tap, which multiplies the on-time sample of each
+pair.
 
 After RESTORE or INIT in place of ``e(m)``, the error of a later symbol
 ``n`` is not admitted when ``P_n + 1 < E_m + 15``, because that symbol was
@@ -497,6 +499,14 @@ around ``lock_enter`` for hundreds of symbols before DD can take over. The
 entry counter keeps a dip of the noise from entering LOCK: at the reset
 value of ``lock_hold`` (4) the MSE must stay below ``lock_enter`` for 64
 symbols in a row, one time constant of the average.
+
+While ``y`` lies inside the constellation, each axis of ``e_dd`` is at most
+32, so ``m`` is at most 128 and averages about 43 when the decisions are
+wrong. A loss of lock that keeps the output on the grid, such as a step in
+the input level, therefore holds the MSE at about 40 to 48, and
+``unlock_level`` must lie well below that. Its reset value equals
+``lock_enter`` (34), so LOCK is entered with the unlock counter at zero, and
+the MSE of about 7 in LOCK at the nominal noise leaves a wide margin.
 
 Loss of lock therefore restores the last-locked taps, or falls back to blind
 acquisition with a new measurement of the input level. RDE falls back to

@@ -19,9 +19,9 @@ TAP_BASE, SNAP_BASE, DFE_BASE, DFE_SNAP_BASE = 0x400, 0x500, 0x600, 0x640
 
 REG_RESET = {
     CTRL: 0x0000_0010,
-    STEP: 0x080B_0E10,
+    STEP: 0x080B_0C10,
     DISP: 0x1000_07D0,
-    MSE_LEVELS: 0x0030_4024,
+    MSE_LEVELS: 0x0022_4022,
     COUNTS: 0x0200_0100,
     LIMITS: 0x1000_4000,
     MODULUS: 0x0AA8_0EE8,
@@ -177,7 +177,7 @@ class Core:
         self.reset_state(None)
 
     def initial_tap(self, k):
-        return (self.init_spike, 0) if k == 2 * ((3 * self.lanes) // 2) else (0, 0)
+        return (self.init_spike, 0) if k == 4 * self.lanes else (0, 0)
 
     # clears everything that rst_n clears; SRAM contents stay
     def reset_state(self, regs):

@@ -299,7 +299,7 @@ def test_level_init_followed_by_init(monkeypatch):
     recorder = Recorder(monkeypatch)
     config = dict(ACQUIRE)
     config[LIMITS] = 0x0400_0001
-    case = Case("level", seed=3, level_db=-4.0)
+    case = Case("level", seed=3, level_db=-3.0)
     case.release_resets(config)
     case.run_symbols(100)
 
@@ -307,7 +307,7 @@ def test_level_init_followed_by_init(monkeypatch):
     actions = {n: action for n, (E, action) in recorder.decisions.items()}
     assert actions[79].kind == INIT and actions[80].kind == INIT and actions[81] is None
     gain = case.core.gain
-    assert 380 < gain < 430
+    assert 320 < gain < 410
 
     # the measurement spike of the second reaches the spike write of the first, and g is loaded
     spike = {action.m: written for c, lane, j, value, action, written in recorder.reads
@@ -318,7 +318,7 @@ def test_level_init_followed_by_init(monkeypatch):
     # at rde_limit 2 the level INIT writes 64 g
     recorder.reads.clear()
     config[LIMITS] = 0x0400_0002
-    case = Case("level", seed=3, level_db=-4.0)
+    case = Case("level", seed=3, level_db=-3.0)
     case.release_resets(config)
     case.run_symbols(100)
     spike = {action.m: written for c, lane, j, value, action, written in recorder.reads
@@ -401,7 +401,8 @@ def test_snapshot_restore_init_and_skip(monkeypatch):
     spike = [(eq_model.SPIKE_RESET, 0) if k == SPIKE_TAP else (0, 0) for k in range(TAPS)]
     assert [case.core.live[k // 6][k % 6] for k in range(TAPS)] == spike
     assert case.core.b == [(0, 0)] * 8
-    init = [r for r in recorder.reads if r[4] is not None and r[4].kind == INIT and r[4].m is not None]
+    init = [r for r in recorder.reads if r[4] is not None and r[4].kind == INIT and r[4].m is not None
+            and r[4].m > restored]
     assert init and all(written == spike[6 * lane + j] for c, lane, j, value, action, written in init)
 
 
@@ -418,7 +419,7 @@ def test_level_phase_sets_the_spike(monkeypatch):
         decide(core, symbol)
 
     monkeypatch.setattr(eq_model.Core, "decide", traced)
-    case = Case("level", seed=3, level_db=-4.0)
+    case = Case("level", seed=3, level_db=-3.0)
     case.release_resets(ACQUIRE)
     case.run_symbols(120)
 

@@ -52,8 +52,8 @@ module eq_lane #(
   // index of the newest sample in the window before the first slot
   localparam logic [8:0] NEWEST_RESET = 9'(-1 - 6 * LANE);
 
-  // even tap nearest the middle of the span, on an on-time sample
-  localparam int SPIKE_TAP = 2 * ((3 * LANES) / 2) - 6 * LANE;
+  // even tap two thirds along the span, on an on-time sample
+  localparam int SPIKE_TAP = 4 * LANES - 6 * LANE;
   localparam bit HAS_SPIKE = SPIKE_TAP >= 0 && SPIKE_TAP < 6;
 
   // read phase
@@ -615,7 +615,7 @@ module eq_lane #(
       new_q = updated_q[15:0];
   end
 
-  // centre spike, set by the level phase
+  // initial spike, set by the level phase
   logic [14:0] spike_copy;
 
   always_ff @(posedge clk) begin

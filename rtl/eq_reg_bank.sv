@@ -94,9 +94,9 @@ module eq_reg_bank #(
   localparam logic [31:0] LEVELS_BITS = 32'h0FFF_FFFF;
 
   localparam logic [31:0] CTRL_RESET = 32'h0000_0010;
-  localparam logic [31:0] STEP_RESET = 32'h080B_0E10;
+  localparam logic [31:0] STEP_RESET = 32'h080B_0C10;
   localparam logic [31:0] DISP_RESET = 32'h1000_07D0;
-  localparam logic [31:0] LEVELS_RESET = 32'h0030_4024;
+  localparam logic [31:0] LEVELS_RESET = 32'h0022_4022;
   localparam logic [31:0] COUNTS_RESET = 32'h0200_0100;
   localparam logic [31:0] LIMITS_RESET = 32'h1000_4000;
   localparam logic [31:0] MODULUS_RESET = 32'h0AA8_0EE8;

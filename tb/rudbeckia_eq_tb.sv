@@ -21,7 +21,7 @@ module rudbeckia_eq_tb;
   localparam int LOCK_WITHIN = 10000;
   localparam int SETTLE_SYMBOLS = 1000;
   localparam int SETTLED_MSE = 16;
-  localparam int LOCK_ENTER = 36;
+  localparam int LOCK_ENTER = 34;
   localparam int LOCK_RUN = 64;
   localparam int DIP_SHORTEST = 8;
   localparam logic [1:0] MODE_RDE = 2'd1;
