@@ -14,7 +14,10 @@ The bench is built by Verilator (``--binary --timing``) and runs from the
 project root, once for each ``+test=NAME`` entry of the design description,
 with ``+period_ns`` giving the ``clk`` period (7.0 ns by default). Its last
 line is ``BENCH PASS``, or it prints ``BENCH FAIL`` with the first mismatch
-(cycle, field, expected value, value seen) and stops.
+(cycle, field, expected value, value seen) and stops. The acquisition limits
+are judged at the end of each segment of a run (see Acquisition and lock
+entry). A segment that misses one prints a ``LIMIT`` line, the run goes on,
+and it fails at its end with the number of misses and the first of them.
 
 
 Clocks and timing
@@ -321,12 +324,17 @@ bench, from the outputs alone, besides the comparison with the model. The
 generator asserts the same limits on the model, so a case that misses them
 is not written.
 
-The bench numbers the symbols from 0 after the core reset. ``lock_symbols``
-is the number of symbols from reset up to and including the first with
+A segment runs from a release of ``rst_n`` to the next core reset or the
+end of the run, and every segment of these runs is judged. The bench
+numbers the symbols from 0 after each core reset. ``lock_symbols`` is the
+number of symbols from reset up to and including the first with
 ``symbol_lock`` high, and must not exceed 10,000. ``settled_mse`` is
 ``status_mse`` on the symbol that comes 1,001 symbols after that one, the
-MSE after the 1,000th further decision, and must be below 16. Both are
-printed as ``FIGURE`` lines, and sign-off records those of ``workload`` as
+MSE after the 1,000th further decision, and must be below 16. A segment
+without a symbol in LOCK, or that ends before the settled symbol, fails.
+The figures of a run's first segment are printed as ``FIGURE`` lines,
+those of later segments as plain lines, and sign-off records those of
+``workload`` as
 ``bench_lock_symbols`` and ``bench_settled_mse``. The figures below are
 the model's for the cases of run 27 (``make cases``), and the bench printed
 the same in run 27 (``signoff run signoff/rudbeckia_eq.toml --only

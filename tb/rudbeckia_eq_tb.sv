@@ -232,8 +232,9 @@ module rudbeckia_eq_tb;
              expected_count, operation_count);
   endtask
 
-  // limits of the specification that some runs check without the model
-  bit check_acquisition = 1'b0;
+  // limits of the specification that some runs check without the model, in the segments (stretches
+  // from one release of rst_n to the next core reset) from the one given on
+  int acquisition_from = NEVER;
   bit check_entry = 1'b0;
   int dip_first = -1;
   int dip_last = -1;
@@ -241,7 +242,7 @@ module rudbeckia_eq_tb;
   task automatic select_limits;
     case (test_name)
       "workload", "acquire_low", "acquire_high": begin
-        check_acquisition = 1'b1;
+        acquisition_from = 0;
         check_entry = 1'b1;
       end
       "loss_restore", "loss_blind", "rde_fade", "jitter":
@@ -286,6 +287,11 @@ module rudbeckia_eq_tb;
   int settled_mse = -1;
   int dip_run = 0;
   int dip_longest = 0;
+
+  // the segment, and the limits it has missed
+  int segment = -1;
+  int limit_failures = 0;
+  string first_limit_failure = "";
 
   task automatic compare_field(string field, int expected_value, int seen_value);
     if (expected_value != seen_value)
@@ -354,6 +360,47 @@ module rudbeckia_eq_tb;
     symbol_number++;
   endtask
 
+  task automatic note_limit(string text);
+    $display("LIMIT segment %0d: %s", segment, text);
+    if (limit_failures == 0)
+      first_limit_failure = $sformatf("segment %0d: %s", segment, text);
+    limit_failures++;
+  endtask
+
+  // a segment's limits are judged when it ends, and the run goes on to the next segment
+  task automatic judge_segment;
+    if (segment >= acquisition_from)
+      judge_acquisition();
+  endtask
+
+  task automatic judge_acquisition;
+    if (first_lock_symbol < 0) begin
+      note_limit($sformatf("no symbol in LOCK after %0d symbols", symbol_number));
+      return;
+    end
+    if (segment == 0)
+      $display("FIGURE lock_symbols %0d", first_lock_symbol + 1);
+    else
+      $display("segment %0d: lock_symbols %0d", segment, first_lock_symbol + 1);
+    if (first_lock_symbol + 1 > LOCK_WITHIN) begin
+      note_limit($sformatf("first symbol in LOCK is symbol %0d, not within %0d symbols of reset", first_lock_symbol,
+                           LOCK_WITHIN));
+      return;
+    end
+    if (settled_mse < 0) begin
+      note_limit($sformatf("%0d symbols after LOCK, too few to judge the MSE %0d symbols on",
+                           symbol_number - first_lock_symbol, SETTLE_SYMBOLS));
+      return;
+    end
+    if (segment == 0)
+      $display("FIGURE settled_mse %0d", settled_mse);
+    else
+      $display("segment %0d: settled_mse %0d", segment, settled_mse);
+    if (settled_mse >= SETTLED_MSE)
+      note_limit($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
+                           first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
+  endtask
+
   task automatic check_core;
     bit acting;
     logic [36:0] symbol_now;
@@ -362,6 +409,8 @@ module rudbeckia_eq_tb;
     core_samples = {core_samples[1:0], rst_n};
     acting = cycle >= 2 && !core_samples[2];
     if (acting) begin
+      if (core_released)
+        judge_segment();
       core_known = 1'b1;
       core_released = 1'b0;
       last_symbol_cycle = FAR_PAST;
@@ -373,6 +422,7 @@ module rudbeckia_eq_tb;
     end else if (core_known && !core_released) begin
       core_released = 1'b1;
       core_edge_zero = cycle;
+      segment++;
     end
     if (!core_known)
       return;
@@ -783,29 +833,8 @@ module rudbeckia_eq_tb;
       clocks_per_symbol = real'(figure_last_cycle - steady_start_cycle) / real'(symbols_seen - 1 - STEADY_FROM);
       $display("FIGURE clocks_per_symbol %0.3f", clocks_per_symbol);
     end
-    if (check_acquisition) begin
-      if (first_lock_symbol < 0) begin
-        fail_now($sformatf("no symbol in LOCK after %0d symbols", symbol_number));
-        return;
-      end
-      $display("FIGURE lock_symbols %0d", first_lock_symbol + 1);
-      if (first_lock_symbol + 1 > LOCK_WITHIN) begin
-        fail_now($sformatf("first symbol in LOCK is symbol %0d, not within %0d symbols of reset", first_lock_symbol,
-                           LOCK_WITHIN));
-        return;
-      end
-      if (settled_mse < 0) begin
-        fail_now($sformatf("%0d symbols after LOCK, too few to judge the MSE %0d symbols on",
-                           symbol_number - first_lock_symbol, SETTLE_SYMBOLS));
-        return;
-      end
-      $display("FIGURE settled_mse %0d", settled_mse);
-      if (settled_mse >= SETTLED_MSE) begin
-        fail_now($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
-                           first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
-        return;
-      end
-    end
+    if (core_released)
+      judge_segment();
     if (dip_first >= 0) begin
       $display("FIGURE dip_symbols %0d", dip_longest);
       if (dip_longest < DIP_SHORTEST || dip_longest >= LOCK_RUN) begin
@@ -817,6 +846,10 @@ module rudbeckia_eq_tb;
         fail_now($sformatf("no LOCK after the dip (first symbol in LOCK %0d)", first_lock_symbol));
         return;
       end
+    end
+    if (limit_failures > 0) begin
+      fail_now($sformatf("%0d limit checks failed, the first: %s", limit_failures, first_limit_failure));
+      return;
     end
     if (mismatches > 0) begin
       fail_now($sformatf("%0d AXI mismatches, the first: %s", mismatches, first_mismatch));
