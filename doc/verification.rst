@@ -14,10 +14,11 @@ The bench is built by Verilator (``--binary --timing``) and runs from the
 project root, once for each ``+test=NAME`` entry of the design description,
 with ``+period_ns`` giving the ``clk`` period (7.0 ns by default). Its last
 line is ``BENCH PASS``, or it prints ``BENCH FAIL`` with the first mismatch
-(cycle, field, expected value, value seen) and stops. The acquisition limits
-are judged at the end of each segment of a run (see Acquisition and lock
-entry). A segment that misses one prints a ``LIMIT`` line, the run goes on,
-and it fails at its end with the number of misses and the first of them.
+(cycle, field, expected value, value seen) and stops. The limits of
+acquisition and of the return to LOCK are judged at the end of each
+segment of a run (see Acquisition and lock entry). A segment that misses
+one prints a ``LIMIT`` line, the run goes on, and it fails at its end with
+the number of misses and the first of them.
 
 
 Clocks and timing
@@ -164,7 +165,8 @@ did so, and a copy that takes the spike at the decision of its INIT failed
 it.
 
 The checks below need no model and run in every run. The acquisition
-runs add checks of their own (see Acquisition and lock entry).
+runs and the runs with a loss of lock add checks of their own (see
+Acquisition and lock entry, and Return to LOCK after a change of level).
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,11 @@ Register outcomes are checked by the read and poll operations of each case.
 The sign-off command allows twelve runs, so the edges of quiet and of the
 tap window (see the specification, Freeze and the tap window) are checked by
 stretches added at the end of ``registers`` and ``resets``, and the INITs one
-symbol apart at the end of ``forced``. Their accesses are strict operations
+symbol apart at the end of ``forced``. For the same reason the acquisitions
+of the early ray channel and of a slow noise sequence at 3 dB above nominal
+are segments after a core reset at the end of ``acquire_low`` and
+``acquire_high``, and the changes of level in LOCK are segments at the end
+of ``loss_restore`` and ``loss_blind``. Their accesses are strict operations
 at exact edges, answered as the model answers them there. On the RTL of
 commit 08e0875, before quiet and the window were fixed, ``registers``
 failed at the ``STATUS`` read executed at ``E_m + 17`` (0x8E against 0x86)
@@ -235,11 +241,14 @@ out, in ``registers`` at the first symbol after a window write in traffic.
      - every symbol, and the throughput figure, and gives the activity for
        power
    * - ``acquire_low``
-     - input 6 dB below nominal, the largest gain of the level phase
-     - every symbol, the acquisition limits
+     - input 6 dB below nominal, the largest gain of the level phase, then
+       the early ray channel at nominal level
+     - every symbol, the acquisition limits in both segments
    * - ``acquire_high``
-     - input 3 dB above nominal, with idle slots
-     - every symbol, the acquisition limits with jittered input
+     - input 3 dB above nominal, with idle slots, then at full rate on a
+       noise sequence on which RDE converges slowly
+     - every symbol, the acquisition limits with jittered input and at full
+       rate
    * - ``lock_dip``
      - an MSE dip below ``lock_enter`` of fewer than 64 symbols in RDE on an
        unequalized channel, then clean input held until LOCK
@@ -247,12 +256,16 @@ out, in ``registers`` at the first symbol after a window write in traffic.
        ``lock_enter``
    * - ``loss_restore``
      - loss of lock in a fade, restore of the snapshot, return to LOCK, a
-       fade across a snapshot refresh interval
-     - every symbol, no refresh during the unlock count
+       fade across a snapshot refresh interval, then a step of the input
+       level 3 dB down in LOCK and the deep fade in LOCK
+     - every symbol, no refresh during the unlock count, loss of lock and
+       return to LOCK after each change of level
    * - ``loss_blind``
      - loss of lock with ``CTRL.restore`` = 0, and a restore trial that
-       reaches ``trial_limit``
-     - every symbol, fall back to BLIND with the initial taps
+       reaches ``trial_limit``, then the deep fade in LOCK with
+       ``CTRL.restore`` = 0
+     - every symbol, fall back to BLIND with the initial taps, loss of lock
+       and return to LOCK after the deep fade
    * - ``rde_fade``
      - a fade during RDE, before lock
      - every symbol, return to BLIND and a second acquisition
@@ -320,21 +333,26 @@ of reset at nominal level and at 6 dB below and 3 dB above it, and an MSE
 below 16 a further 1,000 symbols on.
 ``workload`` (nominal, full rate), ``acquire_low`` (6 dB below, full rate)
 and ``acquire_high`` (3 dB above, with idle slots) check both limits in the
-bench, from the outputs alone, besides the comparison with the model. The
-generator asserts the same limits on the model, so a case that misses them
-is not written.
+bench, from the outputs alone, besides the comparison with the model. So do
+the second segments of ``acquire_low`` (the early ray channel at nominal
+level) and ``acquire_high`` (3 dB above at full rate, seed 507), and the
+segments of ``loss_restore`` and ``loss_blind`` that change the level in
+LOCK, up to their change. The generator asserts the same limits on the
+model in the first segment of a case, so a case whose first acquisition
+misses them is not written. In the later segments it asserts nothing, and
+a miss shows in the bench run and in the model tests below (see Test
+cases).
 
 A segment runs from a release of ``rst_n`` to the next core reset or the
-end of the run, and every segment of these runs is judged. The bench
-numbers the symbols from 0 after each core reset. ``lock_symbols`` is the
-number of symbols from reset up to and including the first with
-``symbol_lock`` high, and must not exceed 10,000. ``settled_mse`` is
-``status_mse`` on the symbol that comes 1,001 symbols after that one, the
-MSE after the 1,000th further decision, and must be below 16. A segment
-without a symbol in LOCK, or that ends before the settled symbol, fails.
-The figures of a run's first segment are printed as ``FIGURE`` lines,
-those of later segments as plain lines, and sign-off records those of
-``workload`` as
+end of the run. The bench numbers the symbols from 0 after each core reset.
+``lock_symbols`` is the number of symbols from reset up to and including
+the first with ``symbol_lock`` high, and must not exceed 10,000.
+``settled_mse`` is ``status_mse`` on the symbol that comes 1,001 symbols
+after that one, the MSE after the 1,000th further decision, and must be
+below 16. A segment without a symbol in LOCK, or that ends before the
+settled symbol, fails. The figures of a run's first segment are printed as
+``FIGURE`` lines, those of later segments as plain lines, and sign-off
+records those of ``workload`` as
 ``bench_lock_symbols`` and ``bench_settled_mse``. The figures below are
 the model's for the cases of run 27 (``make cases``), and the bench printed
 the same in run 27 (``signoff run signoff/rudbeckia_eq.toml --only
@@ -377,7 +395,7 @@ mode at RDE, and a run of 8 to 63 symbols with ``status_mse`` below
 the longest run in the window (28). The window is held in the bench and in
 the generator, which asserts that the case keeps to it.
 
-Each bench run takes one seed of the source. The model test
+Each bench acquisition takes one seed of the source. The model test
 ``test_acquisition_by_input_level`` gives the spread: it runs 16 seeds at
 each of the three levels, the odd seeds with the idle slots of
 ``acquire_high``, and asserts both limits on each. With ``rde_limit`` at
@@ -389,6 +407,29 @@ most 8,604 at 3 dB above, 5,636 at nominal and 5,206 at 6 dB below. The
 model of release 1.0, whose lanes took each update one clock earlier, gave
 8,121, 5,915 and 5,190 on the same seeds, and the mean moved by less than
 2% at each level.
+
+RDE takes longest at 3 dB above nominal, and the slowest noise sequences
+there are rare, so ``test_acquisition_at_three_db_above_nominal`` runs
+seeds 0 to 699 at that level and full rate, on six worker processes, and
+lists every seed that misses either limit. A seed stops after 10,000
+symbols without LOCK. ``acquire_high`` replays seed 507, one of these
+sequences, on the RTL. ``test_acquisition_with_an_early_ray`` holds the
+limits on the early ray channel at nominal level for seeds 0 to 5, and
+``acquire_low`` replays seed 4 of it on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model test
+     - Acquisitions
+     - Time on six processes
+   * - ``test_acquisition_at_three_db_above_nominal``
+     - 700
+     - 95 s
+   * - ``test_acquisition_with_an_early_ray``
+     - 6
+     - 2 s
+
 
 The model tests also hold the level phase and the lock entry to the
 specification directly: the sum, the gain and the spike of one phase and
@@ -402,6 +443,71 @@ model with one rule broken: the level INIT not loading the gain failed the
 first and most acquisition tests, an entry counter that always qualifies
 failed the lock entry test, and a force that marks no restart or a BLIND
 without ``rde_limit`` failed the restart test.
+
+
+Return to LOCK after a change of level
+--------------------------------------
+
+Loss of lock restores the last-locked taps or falls back to blind
+acquisition with a new measurement of the input level (see the
+specification, Transitions). A change of input level in LOCK within the
+level range must therefore end in LOCK at the new level, with the
+acquisition limits of the specification (see Input level) applied from the
+change. The segments that check it start from reset on the nominal channel
+with the acquisition configuration, and change the level
+``CHANGE_AFTER_LOCK`` (1,500) symbols after their first symbol in LOCK,
+when the settled MSE has been judged and a snapshot has been taken. The level
+then steps 3 dB down for good, or the deep fade (8 dB down) lasts 400
+symbols and the nominal channel returns.
+
+The return to LOCK is counted from the last change, and its limit
+(``RELOCK_WITHIN`` in the generator, derived there from ``LEVEL_RANGE``) is
+the sum below. The settled MSE is then judged 1,000 symbols later, as after
+an acquisition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Symbols
+   * - the change reaches the block one source block late
+     - 16
+   * - the MSE average rises in four of its time constants
+     - 256
+   * - ``unlock_count``
+     - 64
+   * - a restore trial that runs out (``trial_limit``)
+     - 512
+   * - a new acquisition
+     - 10,000
+   * - ``RELOCK_WITHIN``
+     - 10,848
+
+In each segment after the change the bench requires:
+
+- every symbol in LOCK from the first up to the change,
+- a symbol not in LOCK after the change (a loss of lock),
+- a later symbol in LOCK, and 1,001 symbols after it a symbol in LOCK with
+  ``status_mse`` below 16.
+
+The generator ends the segment once that settled symbol has been produced,
+or ``RELOCK_WITHIN`` symbols after the last change when no loss or no
+return has come by then, so the bench holds the limit by requiring the
+settled symbol inside the segment. ``CHANGE_AFTER_LOCK`` is held in the
+bench and in the generator. The ``STATUS`` and ``EVENTS`` reads at the end
+of each segment compare the loss count with the model.
+
+``test_return_to_lock_after_a_change_of_level`` asserts the same rules on
+the model, with ``RELOCK_WITHIN`` explicit, and also the loss count in
+``EVENTS`` and the action of the decision that leaves LOCK (RESTORE with
+``CTRL.restore`` set, INIT with it clear). It runs the 3 dB step with
+seeds 0, 1 and 3 and ``CTRL.restore`` = 1 and with seed 1 and
+``CTRL.restore`` = 0, and the deep fade with seed 3 and ``CTRL.restore`` =
+1 and with seed 1 and ``CTRL.restore`` = 0, together in about 14 s. The RTL
+segments are the 3 dB step with seed 1 and the deep fade with seed 3 in
+``loss_restore`` (``CTRL.restore`` = 1), and the deep fade with seed 1 in
+``loss_blind`` (``CTRL.restore`` = 0).
+
 
 Scan shift simulation
 ---------------------
@@ -659,9 +765,12 @@ Not checked
 - Symbols in stretches of a case whose exact cycles the model cannot know
   (after polling, for example). The generator restarts the comparison after
   a reset there, or checks only the register outcome.
-- The acquisition limits on more than one seed of the source per input
-  level, and at input levels between the three that are run (see
-  Acquisition and lock entry).
+- The acquisition limits on the RTL with more than one seed of the source
+  per input level (two at 3 dB above), in the model with more than 16 seeds
+  at nominal and 6 dB below, and at input levels between the three that are
+  run (see Acquisition and lock entry).
+- The return to LOCK after changes of level other than a 3 dB step down
+  and the deep fade, and after a change in any mode but LOCK.
 - The lock entry rule without the model in runs that freeze, force a mode
   or write ``MSE_LEVELS``, and ``lock_hold`` at values other than 4. There
   the model comparison alone checks it.

@@ -4,8 +4,8 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 303,189 ``clk`` cycles. Every random source has a fixed seed, so the
-files are the same on every run of the generator, which takes about 7 s.
+run for 671,593 ``clk`` cycles. Every random source has a fixed seed, so the
+files are the same on every run of the generator, which takes about 20 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
 start of every update or action).
@@ -17,8 +17,10 @@ nominal channel has a pre-cursor echo one symbol early (0.020, 0.9 rad) and
 post-cursor echoes at 1.5 and 3.5 symbols (0.036, -2.1 rad and 0.014,
 0.4 rad). The echo fade has echoes of 0.10, 0.30 and 0.20 at -1, +1 and
 +2.5 symbols, the deep fade lowers the level by 8 dB, and the clean channel
-has the main path alone. A change of channel reaches the block up to 16
-symbols late, because the source generates its samples in blocks.
+has the main path alone. The early ray channel (``EARLY_RAY``) has the main
+path and a real echo of 0.5 one symbol early. A change of channel reaches
+the block up to 16 symbols late, because the source generates its samples in
+blocks.
 
 Unless the table says otherwise, every case writes the acquisition settings
 before ``rst_n`` is released and then sends samples at the full rate. They
@@ -41,6 +43,28 @@ symbols. Symbols are numbered from 0 after each core reset. An event "at
 symbol ``n``" is the decision of symbol ``n``, so "LOCK at 2164" makes symbol
 2165 the first in LOCK. The generator asserts each event that the table
 names, and a case that misses one is not written.
+
+Four cases go on after their first part with further segments. A segment
+starts with an ``rst_n`` pulse while the input is stopped. The acquisition
+configuration (``LEVEL_RANGE``, with ``CTRL`` where the table gives it) is
+written while the core is in reset, and a new source then sends samples at
+the full rate, as at the start of a case. The generator asserts nothing
+about lock in these segments. It runs the model until the segment has
+shown what the testbench judges, or until the limit has passed, and then
+ends the segment, so that a design that misses a limit still gets its
+stimulus and expected symbols, and the miss shows in the bench run and in
+the model tests. A segment that acquires ends ``SETTLE_SYMBOLS`` + 1
+symbols after its first symbol in LOCK, or after ``LOCK_WITHIN`` symbols
+without LOCK. A segment with a change of level (``level_change`` in the
+generator) runs on the nominal channel until ``CHANGE_AFTER_LOCK`` (1,500)
+symbols after its first symbol in LOCK. The input level then steps down by
+3 dB for good, or the deep fade follows for 400 symbols and then the
+nominal channel again. The segment ends ``SETTLE_SYMBOLS`` + 1 symbols
+after the first symbol in LOCK that follows a loss of lock, or
+``RELOCK_WITHIN`` symbols after the last change without a loss or a
+return (see the verification document, Return to LOCK after a change of
+level). Each segment ends with a read of ``STATUS`` and ``MSE``, or
+``STATUS`` and ``EVENTS``, with the input stopped.
 
 An AXI operation whose response the specification leaves open, a tap window
 access that meets an ``rst_n`` pulse or a register write that meets a
@@ -71,17 +95,20 @@ so that every edge of a range can be reached.
    * - ``acquire_low``
      - input 6 dB below nominal. The level phase measures a power of 623,
        which sets ``g`` to its limit of 512, the spike to 32767 and the step
-       offset to -2. RDE at symbol 326, LOCK at 1827
-     - every symbol, the acquisition limits, ``STATUS`` and ``MSE`` with
-       the input stopped
-     - 17,498
+       offset to -2. RDE at symbol 326, LOCK at 1827. Then a segment on the
+       early ray channel at nominal level (seed 4)
+     - every symbol, the acquisition limits in both segments, ``STATUS``
+       and ``MSE`` with the input stopped
+     - 77,864
    * - ``acquire_high``
      - input 3 dB above nominal, jittered input with idle slots. The level
        phase measures a power of 4960 (``g`` = 189, spike 12096, step offset
-       +1). RDE at symbol 314, LOCK at 904
-     - every symbol, the acquisition limits, ``STATUS`` and ``MSE`` with
-       the input stopped
-     - 14,990
+       +1). RDE at symbol 314, LOCK at 904. Then a segment at 3 dB above
+       nominal at the full rate with seed 507, one of the noise sequences on
+       which RDE converges slowest
+     - every symbol, the acquisition limits in both segments, ``STATUS``
+       and ``MSE`` with the input stopped
+     - 75,356
    * - ``lock_dip``
      - RDE at symbol 334 on the nominal channel, then 60 symbols of the echo
        fade, which take the MSE to about 200. Clean input from symbol 395
@@ -100,10 +127,14 @@ so that every edge of a range can be reached.
        count covers it, RESTORE at symbol 1541, TRIAL, LOCK at 1738,
        refreshes at 1739 and 2251, and a second fade of 70 symbols restored
        from the second refresh (RESTORE at 2517, LOCK at 2728). The next
-       refresh, at 2975, counts on from the snapshot count held at the loss
+       refresh, at 2975, counts on from the snapshot count held at the loss.
+       Then two segments with ``CTRL.restore`` = 1: the input level 3 dB
+       down for good (seed 1), and the deep fade (seed 3)
      - every symbol, no refresh between the start of the fade and the
-       restore, ``STATUS`` and ``EVENTS``
-     - 18,879
+       restore, ``STATUS`` and ``EVENTS``. In each segment the acquisition
+       limits, LOCK held until the change, a loss of lock after it, and
+       LOCK again with the MSE below 16
+     - 183,504
    * - ``loss_blind``
      - ``CTRL.restore`` = 0, ``trial_limit`` = 256: an echo fade of 70
        symbols, over before the level phase measures, loss of lock to BLIND
@@ -111,9 +142,12 @@ so that every edge of a range can be reached.
        and ``rde_limit`` = 512: an echo fade of 250 symbols whose trial runs
        out (RESTORE at 5773, INIT at 6029), an RDE from 6110 that runs out
        (INIT at 6622), ``rde_limit`` back to its reset value during the
-       level phase, LOCK again at 8558
-     - every symbol, ``STATUS`` and ``EVENTS``
-     - 52,389
+       level phase, LOCK again at 8558. Then a segment with
+       ``CTRL.restore`` = 0 and the deep fade (seed 1)
+     - every symbol, ``STATUS`` and ``EVENTS``. In the segment the
+       acquisition limits, LOCK held until the change, a loss of lock after
+       it, and LOCK again with the MSE below 16
+     - 135,436
    * - ``rde_fade``
      - ``rde_exit`` = 3072, the deep fade for 130 symbols, 40 symbols after
        RDE is entered at symbol 373, back to BLIND by ``rde_exit`` at 535.

@@ -40,6 +40,9 @@ NOMINAL = Channel([(-2, 0.020 * np.exp(0.9j)), (3, 0.036 * np.exp(-2.1j)), (7, 0
 FADE = Channel([(-2, 0.10 * np.exp(0.9j)), (2, 0.30 * np.exp(2.6j)), (5, 0.20 * np.exp(-1.3j))])
 DEEP_FADE = Channel([], gain_db=-8.0)
 
+# a ray of half the main ray's amplitude one symbol ahead of it
+EARLY_RAY = Channel([(-2, 0.5)])
+
 
 class Stream:
     """Random 1024-QAM symbols through a channel that can change between blocks, as 10-bit samples."""

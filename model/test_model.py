@@ -1,3 +1,4 @@
+import multiprocessing
 import os
 import sys
 
@@ -10,9 +11,11 @@ import eq_model
 from eq_model import (CMD, COUNTS, CTRL, DFE_SNAP_BASE, INIT, LOCK, MSE_LEVELS, RESTORE, SNAP_BASE, SNAPSHOT, TAP_BASE,
                       TRIAL, UPDATE)
 from eq_model import DISP, LIMITS, STEP
-from eq_model import OKAY, SLVERR, STATUS
-from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, SETTLE_SYMBOLS, SETTLED_MSE,
-                       SPIKE_TAP, TAPS, Case, admitted_ahead)
+from eq_model import EVENTS, OKAY, SLVERR, STATUS
+from channels import EARLY_RAY, NOMINAL
+from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, RELOCK_WITHIN,
+                       SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition, admitted_ahead, in_lock,
+                       level_change)
 
 
 class Recorder:
@@ -489,6 +492,66 @@ def test_acquisition_by_input_level(level_db, seed):
     case.run_symbols(SETTLE_SYMBOLS)
     assert case.core.mode == LOCK
     assert case.core.mse_acc >> 6 < SETTLED_MSE
+
+
+WORKERS = 6
+
+
+def acquisition_figures(job):
+    seed, level_db, channel = job
+    case = Case("level", seed=seed, level_db=level_db, channel=channel)
+    case.release_resets(LEVEL_RANGE)
+    locked, settled = acquisition(case, 0)
+    return seed, locked, None if settled is None else settled["status_mse"]
+
+
+def missed_limits(jobs):
+    """Seed, symbols to LOCK and settled MSE of each acquisition that misses a limit."""
+    with multiprocessing.Pool(WORKERS) as pool:
+        figures = pool.map(acquisition_figures, jobs, chunksize=1)
+    return [(seed, locked, mse) for seed, locked, mse in figures if locked is None or mse >= SETTLED_MSE]
+
+
+# RDE converges slowest at the top of the level range, so that end takes many noise sequences
+def test_acquisition_at_three_db_above_nominal():
+    missed = missed_limits([(seed, 3.0, NOMINAL) for seed in range(700)])
+    assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
+
+
+def test_acquisition_with_an_early_ray():
+    missed = missed_limits([(seed, 0.0, EARLY_RAY) for seed in range(WORKERS)])
+    assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
+
+
+@pytest.mark.parametrize("seed, deep_fade, restore", [(0, False, 1), (1, False, 1), (3, False, 1), (1, False, 0),
+                                                      (3, True, 1), (1, True, 0)])
+def test_return_to_lock_after_a_change_of_level(seed, deep_fade, restore):
+    config = dict(LEVEL_RANGE)
+    config[CTRL] = restore << 4
+    case = Case("change", seed=seed)
+    case.release_resets(config)
+    locked, change, last, loss, returned, settled = level_change(case, 0, deep_fade)
+    outputs = case.model.outputs
+    notes = case.core.notes
+    assert locked is not None and locked < LOCK_WITHIN, case.summary()
+
+    # LOCK held until the change, with the MSE settled and a snapshot taken
+    assert all(in_lock(out) for out in outputs[locked:change]), case.summary()
+    assert outputs[locked + SETTLE_SYMBOLS + 1]["status_mse"] < SETTLED_MSE
+    assert any(text == "SNAPSHOT" for n, text in notes if n < change)
+
+    # the loss is counted, and RESTORE into TRIAL or INIT into BLIND takes its decision
+    assert loss is not None, "no loss of lock after the change at symbol %d (%s)" % (change, case.summary())
+    assert case.model.read_register(EVENTS)[1] & 0xFFFF >= 1
+    if restore:
+        assert (loss - 1, "RESTORE") in notes and (loss - 1, "LOCK>TRIAL") in notes, case.summary()
+    else:
+        assert (loss - 1, "INIT") in notes and (loss - 1, "LOCK>BLIND") in notes, case.summary()
+
+    # LOCK at the new level
+    assert returned is not None and returned - last < RELOCK_WITHIN, (
+        "no return to LOCK within %d symbols of symbol %d (%s)" % (RELOCK_WITHIN, last, case.summary()))
+    assert in_lock(settled) and settled["status_mse"] < SETTLED_MSE, (settled, case.summary())
 
 
 def test_level_phase_restarts():

@@ -24,6 +24,7 @@ module rudbeckia_eq_tb;
   localparam int LOCK_ENTER = 36;
   localparam int LOCK_RUN = 64;
   localparam int DIP_SHORTEST = 8;
+  localparam int CHANGE_AFTER_LOCK = 1500;
   localparam logic [1:0] MODE_RDE = 2'd1;
   localparam logic [1:0] MODE_LOCK = 2'd2;
   localparam logic [1:0] MODE_TRIAL = 2'd3;
@@ -235,6 +236,7 @@ module rudbeckia_eq_tb;
   // limits of the specification that some runs check without the model, in the segments (stretches
   // from one release of rst_n to the next core reset) from the one given on
   int acquisition_from = NEVER;
+  int return_from = NEVER;
   bit check_entry = 1'b0;
   int dip_first = -1;
   int dip_last = -1;
@@ -245,7 +247,13 @@ module rudbeckia_eq_tb;
         acquisition_from = 0;
         check_entry = 1'b1;
       end
-      "loss_restore", "loss_blind", "rde_fade", "jitter":
+      // the generator changes the input level CHANGE_AFTER_LOCK symbols after the first in LOCK
+      "loss_restore", "loss_blind": begin
+        acquisition_from = 1;
+        return_from = 1;
+        check_entry = 1'b1;
+      end
+      "rde_fade", "jitter":
         check_entry = 1'b1;
       // the generator holds the same window
       "lock_dip": begin
@@ -288,8 +296,13 @@ module rudbeckia_eq_tb;
   int dip_run = 0;
   int dip_longest = 0;
 
-  // the segment, and the limits it has missed
+  // the segment, and the loss of lock and return to LOCK after a change of level
   int segment = -1;
+  int early_loss_symbol = -1;
+  int loss_symbol = -1;
+  int return_symbol = -1;
+  int returned_mse = -1;
+  bit returned_lock = 1'b0;
   int limit_failures = 0;
   string first_limit_failure = "";
 
@@ -344,6 +357,21 @@ module rudbeckia_eq_tb;
     if (first_lock_symbol >= 0 && symbol_number == first_lock_symbol + SETTLE_SYMBOLS + 1)
       settled_mse = int'(status_mse);
 
+    if (first_lock_symbol >= 0 && !symbol_lock) begin
+      if (symbol_number < first_lock_symbol + CHANGE_AFTER_LOCK) begin
+        if (early_loss_symbol < 0)
+          early_loss_symbol = symbol_number;
+      end else if (loss_symbol < 0) begin
+        loss_symbol = symbol_number;
+      end
+    end
+    if (loss_symbol >= 0 && symbol_lock && return_symbol < 0)
+      return_symbol = symbol_number;
+    if (return_symbol >= 0 && symbol_number == return_symbol + SETTLE_SYMBOLS + 1) begin
+      returned_mse = int'(status_mse);
+      returned_lock = symbol_lock;
+    end
+
     if (symbol_number >= dip_first && symbol_number <= dip_last) begin
       if (symbol_lock)
         fail_now($sformatf("cycle %0d symbol %0d field symbol_lock expected 0 seen 1 (inside the dip, symbols %0d to %0d)",
@@ -371,6 +399,8 @@ module rudbeckia_eq_tb;
   task automatic judge_segment;
     if (segment >= acquisition_from)
       judge_acquisition();
+    if (segment >= return_from)
+      judge_return();
   endtask
 
   task automatic judge_acquisition;
@@ -401,6 +431,34 @@ module rudbeckia_eq_tb;
                            first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
   endtask
 
+  // the generator ends the segment once the return has settled, or when the return limit has passed
+  task automatic judge_return;
+    int change;
+
+    if (first_lock_symbol < 0)
+      return;
+    change = first_lock_symbol + CHANGE_AFTER_LOCK;
+    if (early_loss_symbol >= 0)
+      note_limit($sformatf("symbol %0d not in LOCK, before the change of level at symbol %0d", early_loss_symbol,
+                           change));
+    else if (loss_symbol < 0)
+      note_limit($sformatf("no loss of lock in symbols %0d to %0d, after the change of level", change,
+                           symbol_number - 1));
+    else if (return_symbol < 0)
+      note_limit($sformatf("loss of lock at symbol %0d, and no symbol in LOCK up to symbol %0d", loss_symbol,
+                           symbol_number - 1));
+    else if (returned_mse < 0)
+      note_limit($sformatf("LOCK again at symbol %0d, too late to judge the MSE %0d symbols on", return_symbol,
+                           SETTLE_SYMBOLS));
+    else if (!returned_lock || returned_mse >= SETTLED_MSE)
+      note_limit($sformatf("symbol_lock %0d and MSE %0d at symbol %0d, %0d symbols after LOCK again, not 1 and below %0d",
+                           returned_lock, returned_mse, return_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS,
+                           SETTLED_MSE));
+    else
+      $display("segment %0d: change of level at symbol %0d, loss of lock at %0d, LOCK again at %0d, MSE %0d %0d symbols on",
+               segment, change, loss_symbol, return_symbol, returned_mse, SETTLE_SYMBOLS);
+  endtask
+
   task automatic check_core;
     bit acting;
     logic [36:0] symbol_now;
@@ -419,6 +477,11 @@ module rudbeckia_eq_tb;
       below_run = 0;
       first_lock_symbol = -1;
       settled_mse = -1;
+      early_loss_symbol = -1;
+      loss_symbol = -1;
+      return_symbol = -1;
+      returned_mse = -1;
+      returned_lock = 1'b0;
     end else if (core_known && !core_released) begin
       core_released = 1'b1;
       core_edge_zero = cycle;
