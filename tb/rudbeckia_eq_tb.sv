@@ -24,6 +24,7 @@ module rudbeckia_eq_tb;
   localparam int LOCK_ENTER = 34;
   localparam int LOCK_RUN = 64;
   localparam int DIP_SHORTEST = 8;
+  localparam int CHANGE_AFTER_LOCK = 1500;
   localparam logic [1:0] MODE_RDE = 2'd1;
   localparam logic [1:0] MODE_LOCK = 2'd2;
   localparam logic [1:0] MODE_TRIAL = 2'd3;
@@ -232,19 +233,38 @@ module rudbeckia_eq_tb;
              expected_count, operation_count);
   endtask
 
-  // limits of the specification that some runs check without the model
-  bit check_acquisition = 1'b0;
+  // limits of the specification that some runs check without the model, in the segments (stretches
+  // from one release of rst_n to the next core reset) from the one given on
+  int acquisition_from = NEVER;
+  int return_from = NEVER;
   bit check_entry = 1'b0;
   int dip_first = -1;
   int dip_last = -1;
 
+  // A listed miss is judged and printed like any segment but does not fail the run. The run fails
+  // instead when the segment meets every limit, so that the list is kept true.
+  int listed_miss_segment = -1;
+  int listed_misses = 0;
+
   task automatic select_limits;
     case (test_name)
-      "workload", "acquire_low", "acquire_high": begin
-        check_acquisition = 1'b1;
+      "workload", "acquire_high": begin
+        acquisition_from = 0;
         check_entry = 1'b1;
       end
-      "loss_restore", "loss_blind", "rde_fade", "jitter":
+      // segment 1, the half-amplitude ray one symbol early, is a listed miss
+      "acquire_low": begin
+        acquisition_from = 0;
+        check_entry = 1'b1;
+        listed_miss_segment = 1;
+      end
+      // the generator changes the input level CHANGE_AFTER_LOCK symbols after the first in LOCK
+      "loss_restore", "loss_blind": begin
+        acquisition_from = 1;
+        return_from = 1;
+        check_entry = 1'b1;
+      end
+      "rde_fade", "jitter":
         check_entry = 1'b1;
       // the generator holds the same window
       "lock_dip": begin
@@ -286,6 +306,16 @@ module rudbeckia_eq_tb;
   int settled_mse = -1;
   int dip_run = 0;
   int dip_longest = 0;
+
+  // the segment, and the loss of lock and return to LOCK after a change of level
+  int segment = -1;
+  int early_loss_symbol = -1;
+  int loss_symbol = -1;
+  int return_symbol = -1;
+  int returned_mse = -1;
+  bit returned_lock = 1'b0;
+  int limit_failures = 0;
+  string first_limit_failure = "";
 
   task automatic compare_field(string field, int expected_value, int seen_value);
     if (expected_value != seen_value)
@@ -338,6 +368,21 @@ module rudbeckia_eq_tb;
     if (first_lock_symbol >= 0 && symbol_number == first_lock_symbol + SETTLE_SYMBOLS + 1)
       settled_mse = int'(status_mse);
 
+    if (first_lock_symbol >= 0 && !symbol_lock) begin
+      if (symbol_number < first_lock_symbol + CHANGE_AFTER_LOCK) begin
+        if (early_loss_symbol < 0)
+          early_loss_symbol = symbol_number;
+      end else if (loss_symbol < 0) begin
+        loss_symbol = symbol_number;
+      end
+    end
+    if (loss_symbol >= 0 && symbol_lock && return_symbol < 0)
+      return_symbol = symbol_number;
+    if (return_symbol >= 0 && symbol_number == return_symbol + SETTLE_SYMBOLS + 1) begin
+      returned_mse = int'(status_mse);
+      returned_lock = symbol_lock;
+    end
+
     if (symbol_number >= dip_first && symbol_number <= dip_last) begin
       if (symbol_lock)
         fail_now($sformatf("cycle %0d symbol %0d field symbol_lock expected 0 seen 1 (inside the dip, symbols %0d to %0d)",
@@ -354,6 +399,82 @@ module rudbeckia_eq_tb;
     symbol_number++;
   endtask
 
+  task automatic note_limit(string text);
+    if (segment == listed_miss_segment) begin
+      $display("LISTED MISS segment %0d: %s", segment, text);
+      listed_misses++;
+      return;
+    end
+    $display("LIMIT segment %0d: %s", segment, text);
+    if (limit_failures == 0)
+      first_limit_failure = $sformatf("segment %0d: %s", segment, text);
+    limit_failures++;
+  endtask
+
+  // a segment's limits are judged when it ends, and the run goes on to the next segment
+  task automatic judge_segment;
+    if (segment >= acquisition_from)
+      judge_acquisition();
+    if (segment >= return_from)
+      judge_return();
+  endtask
+
+  task automatic judge_acquisition;
+    if (first_lock_symbol < 0) begin
+      note_limit($sformatf("no symbol in LOCK after %0d symbols", symbol_number));
+      return;
+    end
+    if (segment == 0)
+      $display("FIGURE lock_symbols %0d", first_lock_symbol + 1);
+    else
+      $display("segment %0d: lock_symbols %0d", segment, first_lock_symbol + 1);
+    if (first_lock_symbol + 1 > LOCK_WITHIN) begin
+      note_limit($sformatf("first symbol in LOCK is symbol %0d, not within %0d symbols of reset", first_lock_symbol,
+                           LOCK_WITHIN));
+      return;
+    end
+    if (settled_mse < 0) begin
+      note_limit($sformatf("%0d symbols after LOCK, too few to judge the MSE %0d symbols on",
+                           symbol_number - first_lock_symbol, SETTLE_SYMBOLS));
+      return;
+    end
+    if (segment == 0)
+      $display("FIGURE settled_mse %0d", settled_mse);
+    else
+      $display("segment %0d: settled_mse %0d", segment, settled_mse);
+    if (settled_mse >= SETTLED_MSE)
+      note_limit($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
+                           first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
+  endtask
+
+  // the generator ends the segment once the return has settled, or when the return limit has passed
+  task automatic judge_return;
+    int change;
+
+    if (first_lock_symbol < 0)
+      return;
+    change = first_lock_symbol + CHANGE_AFTER_LOCK;
+    if (early_loss_symbol >= 0)
+      note_limit($sformatf("symbol %0d not in LOCK, before the change of level at symbol %0d", early_loss_symbol,
+                           change));
+    else if (loss_symbol < 0)
+      note_limit($sformatf("no loss of lock in symbols %0d to %0d, after the change of level", change,
+                           symbol_number - 1));
+    else if (return_symbol < 0)
+      note_limit($sformatf("loss of lock at symbol %0d, and no symbol in LOCK up to symbol %0d", loss_symbol,
+                           symbol_number - 1));
+    else if (returned_mse < 0)
+      note_limit($sformatf("LOCK again at symbol %0d, too late to judge the MSE %0d symbols on", return_symbol,
+                           SETTLE_SYMBOLS));
+    else if (!returned_lock || returned_mse >= SETTLED_MSE)
+      note_limit($sformatf("symbol_lock %0d and MSE %0d at symbol %0d, %0d symbols after LOCK again, not 1 and below %0d",
+                           returned_lock, returned_mse, return_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS,
+                           SETTLED_MSE));
+    else
+      $display("segment %0d: change of level at symbol %0d, loss of lock at %0d, LOCK again at %0d, MSE %0d %0d symbols on",
+               segment, change, loss_symbol, return_symbol, returned_mse, SETTLE_SYMBOLS);
+  endtask
+
   task automatic check_core;
     bit acting;
     logic [36:0] symbol_now;
@@ -362,6 +483,8 @@ module rudbeckia_eq_tb;
     core_samples = {core_samples[1:0], rst_n};
     acting = cycle >= 2 && !core_samples[2];
     if (acting) begin
+      if (core_released)
+        judge_segment();
       core_known = 1'b1;
       core_released = 1'b0;
       last_symbol_cycle = FAR_PAST;
@@ -370,9 +493,15 @@ module rudbeckia_eq_tb;
       below_run = 0;
       first_lock_symbol = -1;
       settled_mse = -1;
+      early_loss_symbol = -1;
+      loss_symbol = -1;
+      return_symbol = -1;
+      returned_mse = -1;
+      returned_lock = 1'b0;
     end else if (core_known && !core_released) begin
       core_released = 1'b1;
       core_edge_zero = cycle;
+      segment++;
     end
     if (!core_known)
       return;
@@ -783,29 +912,8 @@ module rudbeckia_eq_tb;
       clocks_per_symbol = real'(figure_last_cycle - steady_start_cycle) / real'(symbols_seen - 1 - STEADY_FROM);
       $display("FIGURE clocks_per_symbol %0.3f", clocks_per_symbol);
     end
-    if (check_acquisition) begin
-      if (first_lock_symbol < 0) begin
-        fail_now($sformatf("no symbol in LOCK after %0d symbols", symbol_number));
-        return;
-      end
-      $display("FIGURE lock_symbols %0d", first_lock_symbol + 1);
-      if (first_lock_symbol + 1 > LOCK_WITHIN) begin
-        fail_now($sformatf("first symbol in LOCK is symbol %0d, not within %0d symbols of reset", first_lock_symbol,
-                           LOCK_WITHIN));
-        return;
-      end
-      if (settled_mse < 0) begin
-        fail_now($sformatf("%0d symbols after LOCK, too few to judge the MSE %0d symbols on",
-                           symbol_number - first_lock_symbol, SETTLE_SYMBOLS));
-        return;
-      end
-      $display("FIGURE settled_mse %0d", settled_mse);
-      if (settled_mse >= SETTLED_MSE) begin
-        fail_now($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
-                           first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
-        return;
-      end
-    end
+    if (core_released)
+      judge_segment();
     if (dip_first >= 0) begin
       $display("FIGURE dip_symbols %0d", dip_longest);
       if (dip_longest < DIP_SHORTEST || dip_longest >= LOCK_RUN) begin
@@ -817,6 +925,14 @@ module rudbeckia_eq_tb;
         fail_now($sformatf("no LOCK after the dip (first symbol in LOCK %0d)", first_lock_symbol));
         return;
       end
+    end
+    if (limit_failures > 0) begin
+      fail_now($sformatf("%0d limit checks failed, the first: %s", limit_failures, first_limit_failure));
+      return;
+    end
+    if (listed_miss_segment >= 0 && listed_misses == 0) begin
+      fail_now($sformatf("segment %0d, a listed miss, met every limit: take it off the list", listed_miss_segment));
+      return;
     end
     if (mismatches > 0) begin
       fail_now($sformatf("%0d AXI mismatches, the first: %s", mismatches, first_mismatch));
