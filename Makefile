@@ -284,6 +284,7 @@ clock_report:
 	mkdir -p build/clock_report
 	for corner in slow fast; do \
 	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  [ -n "$$spef" ] || { echo "clock report: FAIL, no $$corner SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; }; \
 	  DB=$(CLOCK_DB) SDC=constraints/func.sdc CORNER=$$corner SPEF=$$spef \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl \
 	    > build/clock_report/$(FLOW_VARIANT)_$$corner.log 2>&1; status=$$?; \

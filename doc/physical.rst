@@ -367,7 +367,8 @@ instead, and the tree builder's own balancing is left as it is.
      - 0.28 to 0.32
 
 ``scripts/clock_report.tcl`` gives these figures for a database at one
-corner. It fails when the two means are more than 0.2 ns apart, and, at the
+corner, with sign-off's extracted parasitics. It fails when that corner's
+SPEF is missing, when the two means are more than 0.2 ns apart, and, at the
 slow corner, when an SRAM clock pin is less than 0.3 or more than 0.8 ns
 ahead of the registers' mean.
 

@@ -1,6 +1,19 @@
 # clock tree figures at one corner: insertion delay and skew of each clock at its registers,
 # the sram clock pins against the core clock, and the offset between clk and clk_reg
 set corner $::env(CORNER)
+
+# sign-off's extracted parasitics only
+# Placement estimates put clk's mean about 0.25 ns later than extraction does, which is more
+# than the offset limit below, so a missing SPEF fails the report.
+if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+  puts "clock report: FAIL, no SPEF given for the $corner corner"
+  exit 1
+}
+if {![file readable $::env(SPEF)]} {
+  puts "clock report: FAIL, SPEF $::env(SPEF) can't be read"
+  exit 1
+}
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -14,15 +27,8 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted, $::env(SPEF)"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-puts "corner $corner, parasitics $parasitics"
+read_spef $::env(SPEF)
+puts "corner $corner, parasitics $::env(SPEF)"
 report_worst_slack -max
 
 proc latency {pin} {
