@@ -292,6 +292,22 @@ clock_report:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# worst register paths between clk and clk_reg at both corners, with the sign-off run's parasitics,
+# and how late or early clk_reg can reach its pin against clk
+CROSSING_DB = $(RESULTS)/6_final.odb
+.PHONY: crossing_report
+crossing_report:
+	mkdir -p build/crossing_report
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	  [ -n "$$spef" ] || { echo "crossing report: FAIL, no $$corner SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; }; \
+	  DB=$(CROSSING_DB) SDC=constraints/func.sdc CORNER=$$corner SPEF=$$spef \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/crossing_report.tcl \
+	    > build/crossing_report/$(FLOW_VARIANT)_$$corner.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components" build/crossing_report/$(FLOW_VARIANT)_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
 # the whole sign-off from a clean checkout
 # The routed design is extracted by the sign-off command, and two ECO rounds repair it, each on
 # sign-off's parasitics of its start. The hand-off views of the last round's variant are written
@@ -311,6 +327,7 @@ signoff: finish
 	  $(MAKE) --no-print-directory xcheck || status=1; \
 	  $(MAKE) --no-print-directory antenna_strict FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory clock_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory crossing_report FLOW_VARIANT=$(FINAL_VARIANT) || status=1; \
 	  $(MAKE) --no-print-directory spare_check || status=1; \
 	  $(if $(filter reduced,$(OUTLINE)),$(MAKE) --no-print-directory floorplan_check || status=1; $(MAKE) --no-print-directory compare_pins || status=1;) \
 	  exit $$status

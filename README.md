@@ -129,7 +129,7 @@ flow and is not committed.
 | Command | Does |
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants, the model's tests and the tests of the project's scripts, beside the flow through global placement with its checks, the early sign-off run and the floorplan check |
-| `make signoff` | synthesis, the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check, the clock report and the spare check |
+| `make signoff` | synthesis, the flow to GDS, two ECO rounds (`make eco`, `make eco2`), each on sign-off's parasitics of its start, the hand-off views, the whole sign-off run, then the scan shift simulation, the reset X check, the strict antenna check, the clock report, the crossing report and the spare check |
 | `make signoff OUTLINE=reduced` | the same for the reduced outline from the base outline's netlist, with the same two ECO rounds, and the floorplan check and the pin comparison at the end |
 | `make spare_check` | every flip-flop of the signed-off variant within 150 um of a whole spare group on its own clock (`scripts/spare_distance.py`) |
 | `make unit_cells` | logic cells, flip-flops and area by unit (`doc/unit_cells.rst`) |
@@ -138,6 +138,7 @@ flow and is not committed.
 | `make finish` | the flow from synthesis to GDS (`make place_repair`, `cts`, `global_route` and `route` stop earlier) |
 | `make floorplan_check`, `make compare_pins` | the floorplan targets of either outline on its global placement, and the pins of the reduced outline against the base outline's |
 | `make scan_sim`, `make xcheck`, `make clock_report`, `make antenna_strict` | the project's own checks on their own |
+| `make crossing_report` | worst setup and hold slack of the register paths from `clk` to `clk_reg` and back at both corners, on sign-off's parasitics, and how late or early `clk_reg` can reach its pin against `clk` (`scripts/crossing_report.tcl`) |
 | `make timing` | slack of a placed database (`TIMING_STAGE`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make power_sources` | regenerates the IR feed points from the floorplan |
