@@ -131,16 +131,23 @@ the testbench (``+test=NAME``) unless stated otherwise.
        unit gain is the only stable point.
      - ``acquire_low``, ``acquire_high``, which lock within the
        specification's 10,000 symbols at 6 dB below and 3 dB above nominal
-       with the level phase of P23
+       with the level phase of P23, model test
+       ``test_acquisition_at_three_db_above_nominal`` (seeds 0 to 699), and
+       ``model/acquisition_spread.py`` over seeds 0 to 2,999 at each level
    * - S2
      - A spike in lane 0 leaves about two symbols of pre-cursor span. A
        half-amplitude echo one symbol early leaves a residue of 0.125 of a
        future symbol, 3.9 on an outer level, and the eye stays closed.
      - high
-     - The initial spike is at tap ``2 * floor(3 * LANES / 2)`` (tap 8 of
-       18, row P4), the middle of the span,
-       and the acquisition runs include a pre-cursor echo.
-     - ``workload``, ``acquire_low``
+     - The initial spike is at tap ``4 * LANES`` (tap 12 of 18), which
+       leaves six symbols of pre-cursor span and a residue of 0.5^7 of a
+       future symbol (0.24 on an outer level). The acquisition runs include
+       a pre-cursor echo of 0.020.
+     - ``workload``, ``acquire_low``. The case itself is segment 1 of
+       ``acquire_low`` and model test
+       ``test_acquisition_with_an_early_ray``, both a listed miss: on seeds
+       0 to 5 the blind stage does not open the eye within the 10,000
+       symbols of the acquisition limit (``signoff/pending``)
    * - S3
      - RDE had no way out. A fade before lock leaves the block in RDE with
        wrong radii indefinitely.
@@ -202,8 +209,13 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - medium
      - LOCK is entered only after ``16 * lock_hold`` symbols in a row below
        ``lock_enter``, 64 at the reset value, one time constant of the MSE
-       average.
-     - ``lock_dip``, model test ``test_lock_entry_needs_a_run_of_symbols``
+       average. ``unlock_level`` resets to 34, equal to ``lock_enter`` and
+       below the MSE of an output on the grid with wrong decisions, so a
+       loss of lock that keeps the output on the grid counts.
+     - ``lock_dip``, model test ``test_lock_entry_needs_a_run_of_symbols``;
+       the 3 dB step and the deep fade in LOCK in ``loss_restore`` and
+       ``loss_blind``, model test
+       ``test_return_to_lock_after_a_change_of_level``
    * - P6
      - With only the decision units' flops in an inclusive region, the
        placer kept every other cell out of it, so their logic was packed
