@@ -337,8 +337,8 @@ and ``rde_limit`` at its reset value, the block must reach LOCK within
 10,000 symbols of reset at nominal and at both ends, and the MSE must be
 below 16 after a further 1,000 symbols. RDE takes longest at 3 dB above
 nominal, where the clipped samples add to the noise, so that end sets the
-limit and the reset value of ``mu_rde``. A shorter ``rde_limit`` makes RDE fall back before it has converged
-on some noise sequences.
+limit and the reset value of ``mu_rde``. A shorter ``rde_limit`` makes RDE
+fall back before it has converged on some noise sequences.
 
 Statistics
 ~~~~~~~~~~
