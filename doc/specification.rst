@@ -506,7 +506,10 @@ wrong. A loss of lock that keeps the output on the grid, such as a step in
 the input level, therefore holds the MSE at about 40 to 48, and
 ``unlock_level`` must lie well below that. Its reset value equals
 ``lock_enter`` (34), so LOCK is entered with the unlock counter at zero, and
-the MSE of about 7 in LOCK at the nominal noise leaves a wide margin.
+the MSE of about 7 in LOCK at the nominal noise leaves a wide margin. After a
+step of the input level inside the acquisition range, or a deep fade, in
+LOCK, the loss must be declared, and the block must return to LOCK at the new
+level with the MSE below 16 a further 1,000 symbols on.
 
 Loss of lock therefore restores the last-locked taps, or falls back to blind
 acquisition with a new measurement of the input level. RDE falls back to
