@@ -550,9 +550,10 @@ The return to LOCK is counted from the last change, the step or the end
 of the fade, and its limit is the sum below (``RELOCK_WITHIN`` and
 ``RELOCK_AFTER_FADE`` in the generator, derived there from
 ``LEVEL_RANGE``). A loss inside the fade starts a level phase that
-measures the faded input, and the level is measured again only when
-``rde_limit`` runs out, so the limit after the fade adds a level phase and
-``rde_limit``. The settled MSE is then judged 1,000 symbols later, as
+measures the faded input. BLIND can then run until ``rde_limit`` runs out,
+and an RDE entered with the faded level until its own ``rde_limit`` runs
+out, before the level is measured again, so the limit after the fade adds
+a level phase and twice ``rde_limit``. The settled MSE is then judged 1,000 symbols later, as
 after an acquisition.
 
 .. list-table::
@@ -576,7 +577,10 @@ after an acquisition.
    * - a level phase that measures the faded input
      - 0
      - 80
-   * - ``rde_limit``, until the level is measured again
+   * - BLIND with the faded level, until ``rde_limit`` runs out
+     - 0
+     - 16,384
+   * - RDE with the faded level, until ``rde_limit`` runs out
      - 0
      - 16,384
    * - a new acquisition
@@ -584,7 +588,7 @@ after an acquisition.
      - 10,000
    * - limit
      - 10,848 (``RELOCK_WITHIN``)
-     - 27,312 (``RELOCK_AFTER_FADE``)
+     - 43,696 (``RELOCK_AFTER_FADE``)
 
 In each segment after the change the bench requires:
 
@@ -625,14 +629,14 @@ the first in LOCK again. The fade ends 400 symbols after it starts.
      - 4247
      - 4593
      - 105
-     - 27,312
+     - 43,696
      - 7
    * - ``loss_blind``, 1 (deep fade, ``CTRL.restore`` = 0)
      - 4528 to 4928
      - 4689
      - 22611
      - 17,683
-     - 27,312
+     - 43,696
      - 7
 
 ``test_return_to_lock_after_a_change_of_level`` asserts the same rules on

@@ -68,10 +68,11 @@ MSE_TIME_CONSTANT = 64
 def relock_within(config, fade=False):
     """Symbols from the last change of level to the return to LOCK: the source's block delay, four time
     constants of the MSE average, the unlock count, a restore trial that runs out and an acquisition
-    within its limit. A loss inside a fade starts a level phase that measures the faded input, and BLIND
-    then measures again only when rde_limit runs out, so a fade adds a level phase and rde_limit."""
+    within its limit. A loss inside a fade starts a level phase that measures the faded input. BLIND can
+    then run until rde_limit runs out, and an RDE entered with the faded level until its own rde_limit
+    runs out, before the level is measured again, so a fade adds a level phase and twice rde_limit."""
     copy = Config({**REG_RESET, **config})
-    extra = LEVEL_INIT + 1 + copy.rde_limit if fade else 0
+    extra = LEVEL_INIT + 1 + 2 * copy.rde_limit if fade else 0
     return BLOCK + 4 * MSE_TIME_CONSTANT + copy.unlock_count + copy.trial_limit + extra + LOCK_WITHIN
 
 
