@@ -813,8 +813,8 @@ Coverage
 Sign-off measures the line and branch coverage of the RTL over all runs
 together, and counts each module once, however many instances it has. It
 requires 90% of the lines and 90% of the branches. The figures below are
-those of run 27 (``signoff run signoff/rudbeckia_eq.toml --only
-lock,design,bench,coverage,mutants``).
+those of run 32, from the CI run of commit d078cbf (``signoff run
+signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -823,10 +823,10 @@ lock,design,bench,coverage,mutants``).
      - Covered
      - Figure
    * - lines
-     - 1275 of 1279
+     - 1285 of 1289
      - 99.7%
    * - branches
-     - 514 of 521
+     - 518 of 525
      - 98.7%
 
 Two places are excluded in the sign-off configuration, because only
@@ -856,7 +856,9 @@ show only after 65,536 symbols.
 Mutants
 -------
 
-The one survivor of the mutant check inverts ``force_copy`` in
+In run 32 (the CI run of commit d078cbf) the mutant check caught 29 of 30
+mutants, two more being proved equivalent, and all 20 control mutants. The
+one survivor of the mutant check inverts ``force_copy`` in
 ``eq_mode_ctrl``, and no input sequence can show it. Yosys reads the
 register as a flop whose hold path is a multiplexer fed from its own output.
 The mutant inverts that output for every reader, the hold path included, so
