@@ -56,9 +56,11 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The committed views are those of release 1.1 (commit
-318d0ed), written in run 30. Release 1.0's (commit cc14682) are those of run
-26, whose record gives each file's size.
+SPEF are only built. The committed views are those of run 32, on the RTL
+of commit 2d9cd6e, which is not yet a release. Its abstracts equal release
+1.1's (commit 318d0ed), and its timing models replace them. Release 1.0's
+views (commit cc14682) are those of run 26, whose record gives each file's
+size.
 
 Each timing model is written in an OpenROAD session of its own with only
 that corner's Liberty and SPEF loaded, because with several corners loaded
@@ -85,7 +87,7 @@ Outline and pins
    * - reduced, release 1.0
      - 3,886.08 x 884.52
      - 3,855.36 x 876.96 at (15.36, 3.78)
-   * - reduced, release 1.1 (the committed views)
+   * - reduced, release 1.1 and run 32 (the committed views)
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
 
@@ -150,7 +152,7 @@ stripes (``signoff/rudbeckia_eq.power.toml`` and
 power_sources``). The specification's limit of 3% a rail is shared with the
 top level, whose own drop adds to the block's.
 
-.. list-table:: Static drop inside the block, at those feed points (release 1.1, run 31)
+.. list-table:: Static drop inside the block, at those feed points (run 32)
    :header-rows: 1
 
    * - Revision
@@ -158,13 +160,13 @@ top level, whose own drop adds to the block's.
      - ``VSS``
      - Left to the top level
    * - base
-     - 0.099%
-     - 0.098%
-     - 2.90%
+     - 0.15%
+     - 0.10%
+     - 2.85%
    * - reduced
-     - 0.157%
-     - 0.098%
-     - 2.84%
+     - 0.21%
+     - 0.12%
+     - 2.79%
 
 The drop rests on the power estimate below and on the SRAMs' abstracts,
 whose internal grid is not modelled, so it is an estimate.
@@ -180,9 +182,20 @@ pair. Taken from a divider's register, ``clk_reg`` rises on a rising edge of
 against the transfers between the two clocks in either direction. Inside the
 block the ``clk_reg`` tree is built to the insertion delay of the ``clk``
 tree, so that the mean arrivals at the registers differ by at most 0.2 ns.
-The top level must therefore deliver the two pins with the same arrival.
 
-.. list-table:: Mean clock arrival at the registers, extracted (release 1.1, run 31)
+A lag of ``clk_reg`` at its pin against ``clk`` is taken from the hold slack
+of the paths from ``clk`` registers to ``clk_reg`` registers and from the
+setup slack of the paths back, and a lead from the other two. The paths
+share no clock path, so a skew at the pins moves each of them by its full
+amount. The block tolerates the lag and lead below at both corners, and the
+top level must keep the skew between the two pins within the smaller of
+them. They are the worst slacks of these paths on sign-off's parasitics
+(``make crossing_report``, run 32), with the clock uncertainty and the 5%
+OCV derates of ``constraints/func.sdc`` in. At the fast corner the block
+tolerates 0.28 ns either way on the base outline, and a lag of 0.31 ns and
+a lead of 0.37 ns on the reduced one.
+
+.. list-table:: Clock arrival and skew tolerance, extracted (run 32)
    :header-rows: 1
 
    * - Figure
@@ -190,11 +203,56 @@ The top level must therefore deliver the two pins with the same arrival.
      - Base, fast (ns)
      - Reduced, slow (ns)
      - Reduced, fast (ns)
+   * - ``clk`` mean insertion delay
+     - 2.932
+     - 1.304
+     - 2.770
+     - 1.223
+   * - ``clk_reg`` mean insertion delay
+     - 2.971
+     - 1.296
+     - 2.813
+     - 1.225
    * - ``clk_reg`` mean minus ``clk`` mean
-     - -0.033
-     - -0.038
-     - +0.023
-     - -0.011
+     - +0.038
+     - -0.009
+     - +0.043
+     - +0.002
+   * - hold slack, ``clk`` to ``clk_reg``
+     - 0.803
+     - 0.283
+     - 0.773
+     - 0.311
+   * - setup slack, ``clk_reg`` to ``clk``
+     - 1.021
+     - 4.514
+     - 1.040
+     - 4.566
+   * - setup slack, ``clk`` to ``clk_reg``
+     - 3.409
+     - 5.439
+     - 2.741
+     - 5.191
+   * - hold slack, ``clk_reg`` to ``clk``
+     - 0.973
+     - 0.279
+     - 1.041
+     - 0.373
+   * - lag of ``clk_reg`` tolerated
+     - 0.803
+     - 0.283
+     - 0.773
+     - 0.311
+   * - lead of ``clk_reg`` tolerated
+     - 0.973
+     - 0.279
+     - 1.041
+     - 0.373
+
+The worst paths are the read data of the status registers and the
+window acknowledge into ``s_axi_rdata`` (``clk`` to ``clk_reg``), and the
+configuration and window request registers into the core's copies and the
+command registers (``clk_reg`` to ``clk``).
 
 ``rst_n`` and ``reg_rst_n`` are synchronized inside the block by two flops
 of their own clock, and every flop is reset through its D input. A reset
@@ -256,9 +314,9 @@ the mean arrival of the port's clock at the block's registers.
 
 Inputs are closed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
 load. ``test_mode`` is held static in both modes. It drives the root buffer
-of its tree inside the block, and the committed timing models of release 1.1
-(run 30) give it 0.0114 pF (base) and 0.0093 pF (reduced) at the slow corner,
-and 0.0119 pF and 0.0102 pF at the fast corner.
+of its tree inside the block, and the committed timing models of run 32 give
+it 0.0108 pF (base) and 0.0117 pF (reduced) at the slow corner, and
+0.0115 pF and 0.0121 pF at the fast corner.
 
 Test
 ----
@@ -281,18 +339,18 @@ chains like any other flop. The Rudbeckia-EQ physical design document,
 section Spare cells and decap, gives the content of a group, the rules and
 the procedure of a metal-only change.
 
-.. list-table:: Spares and decap (run 30)
+.. list-table:: Spares and decap, as the flow placed them (run 32)
    :header-rows: 1
 
    * - Figure
      - Base
      - Reduced
    * - spare groups, cells, area (um2)
-     - 223, 7,136, 74,853
+     - 219, 7,008, 73,510
      - 233, 7,456, 78,210
    * - decap cells, area (um2)
-     - 135,560, 1,619,034
-     - 113,987, 1,350,734
+     - 135,328, 1,615,190
+     - 113,886, 1,350,491
 
 A metal-only change keeps the pins and the abstract. It rewires inside the
 outline on Metal1 to Metal5 and their vias, and no pin, supply stripe or

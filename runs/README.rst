@@ -440,3 +440,21 @@ core.
      - 0
      - 0
      - 1,927,339 (56.0%)
+   * - :doc:`run-32` (``base_eco2``)
+     - 3
+     - clean clone of commit 3f794f0, RTL of commit 2d9cd6e (unlock level, ``mu_rde``, spike at tap 12); base outline, whole sign-off run failed only ``rebuilt`` on release 1.1's timing models
+     - +0.179
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,934,807 (52.1%)
+   * - :doc:`run-32` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline
+     - +0.165
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,928,421 (56.1%)
