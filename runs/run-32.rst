@@ -199,9 +199,24 @@ fast corner.
 .. image:: layout-run-32.png
    :alt: routed base outline of run 32, base_eco2, with fill and decap in every free site
 
+Project checks
+--------------
+
+.. code-block:: none
+
+   base:    SCAN SHIFT PASS in 100 s, RESET XCHECK PASS
+   reduced: SCAN SHIFT PASS in 112 s, RESET XCHECK PASS, ANTENNA STRICT PASS (0 items in 31 rules)
+
 Not checked
 -----------
 
+- The base outline's strict antenna check was still running when the work
+  stopped, and the checks after it in ``make signoff`` (the clock and
+  crossing reports within the run, the spare check, and on the reduced
+  outline the floorplan check and the pin comparison) had not been reached.
+  Neither ``make signoff`` finished, so neither passed in one piece. The
+  clock and crossing reports above were run on the same databases from the
+  working checkout.
 - The release runs (``signoff run --release``) on run 32's databases.
 - A ``make signoff`` in one piece from a clean clone of the commit that
   carries run 32's timing models.

@@ -118,7 +118,7 @@ For the RTL of commit 2d9cd6e (run 32):
 | loss of lock | declared with the output on the grid: a 3 dB step and a deep fade in LOCK are lost within 148 to 227 symbols in the model on 16 seeds, and the bench and model tests of the change of level pass |
 | acquisition | every one of seeds 0 to 2,999 at -6, 0 and +3 dB locks within 10,000 symbols with the settled MSE below 16 (`model/acquisition_spread.py`) |
 | early ray | the channel of design review S2, a half-amplitude echo one symbol early, does not lock within the acquisition limit on any seed tried: a listed miss (`signoff/pending`), judged by a bench segment and a strict xfail of the model tests |
-| sign-off | both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; run 32's models are committed, and the release runs and a `make signoff` in one piece from a clean clone are still to run |
+| sign-off | both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; run 32's models are committed. Scan shift and the reset X check passed on both outlines and the strict antenna check on the reduced one; the base outline's strict antenna check, the spare, floorplan and pin checks were not reached before the work stopped. The release runs and a `make signoff` in one piece from a clean clone are still to run |
 | ECO rounds | both outlines need them now: the reduced outline missed setup by 0.12 ns before them and the base outline met it by 0.04 ns |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
