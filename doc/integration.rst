@@ -56,9 +56,11 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The committed views are those of run 32, on the RTL
-of commit 2d9cd6e, which is not yet a release. Its abstracts equal release
-1.1's (commit 318d0ed), and its timing models replace them. Release 1.0's
+SPEF are only built. The committed views are release 1.2's (commit bb23ee2),
+on the RTL of commit 2d9cd6e: written in run 32, and equal to those that run
+33 built from a clean clone of the release commit, as its sign-off runs'
+``rebuilt`` check found. Their abstracts equal release 1.1's (commit
+318d0ed), and their timing models replace release 1.1's. Release 1.0's
 views (commit cc14682) are those of run 26, whose record gives each file's
 size.
 
@@ -87,7 +89,7 @@ Outline and pins
    * - reduced, release 1.0
      - 3,886.08 x 884.52
      - 3,855.36 x 876.96 at (15.36, 3.78)
-   * - reduced, release 1.1 and run 32 (the committed views)
+   * - reduced, releases 1.1 and 1.2 (the committed views)
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
 
@@ -152,7 +154,7 @@ stripes (``signoff/rudbeckia_eq.power.toml`` and
 power_sources``). The specification's limit of 3% a rail is shared with the
 top level, whose own drop adds to the block's.
 
-.. list-table:: Static drop inside the block, at those feed points (run 32)
+.. list-table:: Static drop inside the block, at those feed points (release 1.2, runs 32 and 33)
    :header-rows: 1
 
    * - Revision
@@ -190,12 +192,13 @@ share no clock path, so a skew at the pins moves each of them by its full
 amount. The block tolerates the lag and lead below at both corners, and the
 top level must keep the skew between the two pins within the smaller of
 them. They are the worst slacks of these paths on sign-off's parasitics
-(``make crossing_report``, run 32), with the clock uncertainty and the 5%
+(``make crossing_report``, release 1.2: run 32, and within run 33's
+``make signoff`` with the same figures), with the clock uncertainty and the 5%
 OCV derates of ``constraints/func.sdc`` in. At the fast corner the block
 tolerates 0.28 ns either way on the base outline, and a lag of 0.31 ns and
 a lead of 0.37 ns on the reduced one.
 
-.. list-table:: Clock arrival and skew tolerance, extracted (run 32)
+.. list-table:: Clock arrival and skew tolerance, extracted (release 1.2, runs 32 and 33)
    :header-rows: 1
 
    * - Figure
@@ -314,7 +317,7 @@ the mean arrival of the port's clock at the block's registers.
 
 Inputs are closed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
 load. ``test_mode`` is held static in both modes. It drives the root buffer
-of its tree inside the block, and the committed timing models of run 32 give
+of its tree inside the block, and the committed timing models of release 1.2 give
 it 0.0108 pF (base) and 0.0117 pF (reduced) at the slow corner, and
 0.0115 pF and 0.0121 pF at the fast corner.
 
@@ -339,7 +342,7 @@ chains like any other flop. The Rudbeckia-EQ physical design document,
 section Spare cells and decap, gives the content of a group, the rules and
 the procedure of a metal-only change.
 
-.. list-table:: Spares and decap, as the flow placed them (run 32)
+.. list-table:: Spares and decap, as the flow placed them (release 1.2, runs 32 and 33)
    :header-rows: 1
 
    * - Figure

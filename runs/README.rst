@@ -458,3 +458,21 @@ core.
      - 0
      - 0
      - 1,928,421 (56.1%)
+   * - :doc:`run-33` (``base_eco2``)
+     - 3
+     - release 1.2: clean clone of commit bb23ee2, databases byte for byte run 32's; base outline, ``make signoff`` in one piece, SIGNOFF PASS; release run OOM-killed beside the reduced one, run again on its own, passed
+     - +0.179
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,934,807 (52.1%)
+   * - :doc:`run-33` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline; ``make signoff`` in one piece, SIGNOFF PASS, release run passed
+     - +0.165
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,928,421 (56.1%)

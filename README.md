@@ -16,28 +16,24 @@ west, east and south pin and the x positions of the north pins.
 
 ![routed layout of the base outline, run 26](runs/layout.png)
 
-**Status: release 1.1 (commit 318d0ed) is the signed-off release. The RTL
-of the next release is frozen at commit 2d9cd6e and laid out in run 32, but
-not yet signed off.** That RTL declares a loss of lock that keeps the output
-on the grid, which release 1.1 never did: `MSE_LEVELS` resets to
-`lock_enter` and `unlock_level` 34 (were 36 and 48), since an output with
-wrong decisions on the grid averages an MSE of about 43. `mu_rde` resets to
-12 (was 14), so that every acquisition of seeds 0 to 2,999 at 3 dB above
-nominal locks within the 10,000 symbols of the specification, and the
-initial spike moves to tap `4 * LANES` (tap 12 of 18), which leaves six
-symbols of span for a pre-cursor echo. The channel of design review S2, a
-half-amplitude echo one symbol early, still does not lock within that limit:
-a listed miss (`signoff/pending`). The clock report now fails without
-extracted parasitics, and a crossing report gives the skew between `clk` and
-`clk_reg` that the block tolerates. Run 32 took commit 3f794f0, whose flow
-is release 1.1's, through `make signoff` on both outlines in a clean clone.
-Setup and hold are met on both (base +0.179 and +0.058 ns, reduced +0.165
-and +0.027 ns). Each whole sign-off run failed only `rebuilt`, because the
-committed timing models were release 1.1's. Run 32's models are now
-committed (commit 2239e90). A release run on these databases and a `make
-signoff` in one piece from a clean clone of the commit that carries the
-models have not been run. The figures below are those of run 32 where it
-is named; release 1.1's are in runs 30 and 31.
+**Status: release 1.2 (commit bb23ee2) is the signed-off release.** Run 33
+took it through `make signoff` on both outlines in a clean clone with an
+empty build folder: both passed in one piece (SIGNOFF PASS and every project
+check), and `signoff run --release` passed for both configurations on their
+databases. Release 1.2 has the RTL of commit 2d9cd6e, which declares a loss
+of lock that keeps the output on the grid, which release 1.1 never did:
+`MSE_LEVELS` resets to `lock_enter` and `unlock_level` 34 (were 36 and 48),
+since an output with wrong decisions on the grid averages an MSE of about
+43. `mu_rde` resets to 12 (was 14), so that every acquisition of seeds 0 to
+2,999 at 3 dB above nominal locks within the 10,000 symbols of the
+specification, and the initial spike moves to tap `4 * LANES` (tap 12 of
+18), which leaves six symbols of span for a pre-cursor echo. The channel of
+design review S2, a half-amplitude echo one symbol early, still does not
+lock within that limit: a listed miss (`signoff/pending`). The clock report
+fails without extracted parasitics, and a crossing report gives the skew
+between `clk` and `clk_reg` that the block tolerates. Run 33's databases are
+byte for byte those of run 32, which first laid this RTL out, so the
+figures below name both runs where they are release 1.2's.
 
 ## Releases
 
@@ -45,31 +41,33 @@ is named; release 1.1's are in runs 30 and 31.
 |---|---|---|---|
 | 1.0 | cc14682 | 26 | first release: RTL of commit c1374e1, six ECO rounds on the base outline and five on the reduced one |
 | 1.1 | 318d0ed | 30, 31 | spare cells and decap in both outlines, a buffer tree on `test_mode`, the DFE tap update and the error generator's last stage pipelined (design review P18, P19), the lanes' update add split over two stages (P30), repair at global route (P29), two ECO rounds in place of six, a reduced outline of 236 rows, and the metal-only change procedure |
+| 1.2 | bb23ee2 | 32, 33 | RTL of commit 2d9cd6e: loss of lock declared with the output on the grid (`lock_enter` and `unlock_level` 34), `mu_rde` 12 for acquisition at 3 dB above nominal, the initial spike at tap 12 of 18; the clock report without a fallback to placement estimates and the crossing report of the skew between `clk` and `clk_reg`; both outlines need both ECO rounds |
 
 ## Targets and results
 
-The figures are those of run 32 where the last column names it, from a clean
-clone of commit 3f794f0 with an empty build folder: the flow, the ECO rounds
-and the whole sign-off run on `base_eco2` and `reduced_eco2`. The other
-figures are release 1.1's (runs 30 and 31).
+The figures are release 1.2's where the last column names runs 32 and 33:
+run 32 built them from a clean clone of commit 3f794f0, and run 33 built the
+same databases, byte for byte, from a clean clone of the release commit
+bb23ee2 (the flow, the ECO rounds and the whole sign-off run on `base_eco2`
+and `reduced_eco2`). The other figures are release 1.1's (runs 30 and 31).
 
 | Target | Requirement | Base outline | Reduced outline | Run |
 |---|---|---|---|---|
-| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.179 ns | WNS +0.165 ns | 32 |
-| hold | fast corner, 0.05 ns uncertainty | +0.058 ns | +0.027 ns | 32 |
-| placement timing | within 5% of the period at the slow corner (-0.35 ns) | 0.00 ns after placement repair | 0.00 ns | 30 |
-| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 32 |
-| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 565 to 9,101 symbols over seeds 0 to 2,999 at each of -6, 0 and +3 dB, settled MSE at most 11 (`model/acquisition_spread.py`); in the bench, LOCK at 1,132 to 3,349 symbols and settled MSE 7 to 8; a half-amplitude echo one symbol early is a listed miss | the same netlist | model, bench, 32 |
-| cells | about 33,000 placed | 99,369 placed standard cells (1,357,207 um2), 7,008 of them spare, with tree, repair and antenna diodes, fill and decap left out; 64,095 logic cells synthesized, 6,575 of them flip-flops, `LANES` = 3 | 98,681 placed standard cells (1,350,821 um2), 7,456 of them spare | 32 |
-| utilization | 50% base, 56% reduced, by the starting definition | release 1.1: 51.70% without spares, 53.71% with them: a listed miss (`signoff/pending`), since the frozen die is not grown; 52.1% placed in run 32 | release 1.1: 55.86% without spares, 58.13% with them, about one row below 56%; 56.1% placed in run 32 | 30, 32 |
+| core clock, setup | 7.0 ns at slow, 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty, extracted parasitics | WNS +0.179 ns | WNS +0.165 ns | 32, 33 |
+| hold | fast corner, 0.05 ns uncertainty | +0.058 ns | +0.027 ns | 32, 33 |
+| placement timing | within 5% of the period at the slow corner (-0.35 ns) | 0.00 ns after placement repair | -0.01 ns | 33 |
+| throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 32, 33 |
+| acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 565 to 9,101 symbols over seeds 0 to 2,999 at each of -6, 0 and +3 dB, settled MSE at most 11 (`model/acquisition_spread.py`); in the bench, LOCK at 1,132 to 3,349 symbols and settled MSE 7 to 8; a half-amplitude echo one symbol early is a listed miss | the same netlist | model, bench, 32, 33 |
+| cells | about 33,000 placed | 99,369 placed standard cells (1,357,207 um2), 7,008 of them spare, with tree, repair and antenna diodes, fill and decap left out; 64,095 logic cells synthesized, 6,575 of them flip-flops, `LANES` = 3 | 98,681 placed standard cells (1,350,821 um2), 7,456 of them spare | 32, 33 |
+| utilization | 50% base, 56% reduced, by the starting definition | 51.77% without spares: a listed miss (`signoff/pending`), since the frozen die is not grown (release 1.1: 51.70%); 52.1% placed | 55.94% without spares, within the floorplan check's tolerance of 56% (release 1.1: 55.86%); 56.1% placed | 33, `make floorplan_check` |
 | outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 899.64 um (3,496,073 um2), 236 rows | 31 |
 | pins | reduced: west, east and south kept exactly, north in order at their x | the reference | all 202 signal pins as required | 31, `make compare_pins` |
 | latencies | every tap updated within 18 clocks, DFE loop within 6 | 17 and 6 clocks by construction, checked against the model in every bench run | the same netlist | bench |
-| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.038 ns at slow, -0.009 ns at fast | +0.043 ns at slow, +0.002 ns at fast | 32, `scripts/clock_report.tcl` |
-| power | reported | 163.6 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 159.7 mW, an estimate as for the base outline | 32 |
-| IR drop | 3% per rail | 0.15% on VDD, 0.10% on VSS, static, fed at the assumed TopMetal2 crossings | 0.21% on VDD, 0.12% on VSS | 32 |
-| scan | eight chains that shift | all eight shift | all eight shift | 32, `scripts/scan_shift_sim.py` |
-| clock skew at the pins | tolerated lag and lead of `clk_reg` against `clk`, given to the top level | 0.28 ns either way, at the fast corner | a lag of 0.31 ns and a lead of 0.37 ns, at the fast corner | 32, `make crossing_report` |
+| clock pair | clk and clk_reg means within 0.2 ns at both corners | +0.038 ns at slow, -0.009 ns at fast | +0.043 ns at slow, +0.002 ns at fast | 32, 33, `scripts/clock_report.tcl` |
+| power | reported | 163.6 mW, an estimate: typical corner, activity of the `workload` bench run without cell delays | 159.7 mW, an estimate as for the base outline | 32, 33 |
+| IR drop | 3% per rail | 0.15% on VDD, 0.10% on VSS, static, fed at the assumed TopMetal2 crossings | 0.21% on VDD, 0.12% on VSS | 32, 33 |
+| scan | eight chains that shift | all eight shift | all eight shift | 32, 33, `scripts/scan_shift_sim.py` |
+| clock skew at the pins | tolerated lag and lead of `clk_reg` against `clk`, given to the top level | 0.28 ns either way, at the fast corner | a lag of 0.31 ns and a lead of 0.37 ns, at the fast corner | 32, 33, `make crossing_report` |
 
 Synthesis gave 68,093 logic cells at four lanes and 58,191 at three (run 02),
 both far above the estimate of 33,000, so three lanes were chosen as the
@@ -111,14 +109,14 @@ In release 1.1:
 | global placement | the first placement stops at an overflow of 0.2, after it failed to go back to its snapshot on one netlist of release 1.1 |
 | release views | written by `make handoff` in run 30 and committed; run 31's equal them byte for byte |
 
-For the RTL of commit 2d9cd6e (run 32):
+In release 1.2 (RTL of commit 2d9cd6e, runs 32 and 33):
 
 | Class | State |
 |---|---|
 | loss of lock | declared with the output on the grid: a 3 dB step and a deep fade in LOCK are lost within 148 to 227 symbols in the model on 16 seeds, and the bench and model tests of the change of level pass |
 | acquisition | every one of seeds 0 to 2,999 at -6, 0 and +3 dB locks within 10,000 symbols with the settled MSE below 16 (`model/acquisition_spread.py`) |
 | early ray | the channel of design review S2, a half-amplitude echo one symbol early, does not lock within the acquisition limit on any seed tried: a listed miss (`signoff/pending`), judged by a bench segment and a strict xfail of the model tests |
-| sign-off | both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; run 32's models are committed. Scan shift and the reset X check passed on both outlines and the strict antenna check on the reduced one; the base outline's strict antenna check, the spare, floorplan and pin checks were not reached before the work stopped. The release runs and a `make signoff` in one piece from a clean clone are still to run |
+| sign-off | in run 32 both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; with run 32's models committed, run 33's `make signoff` passed in one piece on both outlines from a clean clone of the release commit, every project check included, and both release runs passed; the base outline's release run passed when run again on its own after an out-of-memory kill beside the reduced one |
 | ECO rounds | both outlines need them now: the reduced outline missed setup by 0.12 ns before them and the base outline met it by 0.04 ns |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
@@ -168,7 +166,8 @@ decap, global placement took 10 minutes, electrical repair after it 14,
 detailed routing 57, each ECO round about 22 with 7 more for its finishing
 steps, and `make signoff OUTLINE=reduced` 3 h 34 min. In run 30, with
 repair at global route, global routing took 8 minutes and detailed routing
-49, and `make signoff` took 3 h 38 min on the base outline.
+49, and `make signoff` took 3 h 38 min on the base outline. In run 33, side by side again, it took 3 h 37 min on the base outline
+and 3 h 22 min on the reduced one, with two ECO rounds on each.
 
 ## Repository
 
