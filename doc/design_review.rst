@@ -147,7 +147,11 @@ the testbench (``+test=NAME``) unless stated otherwise.
        ``acquire_low`` and model test
        ``test_acquisition_with_an_early_ray``, both a listed miss: on seeds
        0 to 5 the blind stage does not open the eye within the 10,000
-       symbols of the acquisition limit (``signoff/pending``)
+       symbols of the acquisition limit (``signoff/pending``). The
+       Wiener solution of the span with its largest tap at the spike
+       leaves an MSE of 7.45 at three lanes, against a ``lock_enter`` of
+       34 (``test_the_span_can_equalize_the_early_ray``), so the blind
+       stage's speed is what misses
    * - S3
      - RDE had no way out. A fade before lock leaves the block in RDE with
        wrong radii indefinitely.

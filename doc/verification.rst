@@ -500,8 +500,16 @@ falls only to about 50 to 70 by symbol 10,000 and never below
 and is marked as a strict expected failure (``xfail``). It therefore
 passes while any seed misses a limit, and fails the model tests once
 every seed meets both. ``acquire_low`` replays seed 4 on the RTL, where
-the bench prints the miss as ``LISTED MISS``. Processor time in the table
-below is the sum over the worker processes.
+the bench prints the miss as ``LISTED MISS``. The span is not the cause:
+``test_the_span_can_equalize_the_early_ray`` computes the Wiener solution
+of the feed-forward taps on this channel with the source's noise
+(``model/mmse_bound.py``), and with its largest tap at the spike it leaves a
+``STATUS.mse`` of 7.45 at three lanes and 6.75 at four, against a
+``lock_enter`` of 34; the test fails when that bound is not below a quarter
+of ``lock_enter``, as it did on a copy with an echo of 0.95 in place of
+0.5. The miss therefore lies in how fast BLIND and RDE reach that
+solution. Processor time in the table below is the sum over the worker
+processes.
 
 .. list-table::
    :header-rows: 1

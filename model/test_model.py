@@ -13,7 +13,8 @@ from eq_model import (CMD, COUNTS, CTRL, DFE_SNAP_BASE, INIT, LOCK, MSE_LEVELS, 
 from eq_model import DISP, LIMITS, STEP
 from eq_model import EVENTS, OKAY, SLVERR, STATUS
 from channels import EARLY_RAY, NOMINAL
-from gen_cases import (ACQUIRE, LANES, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, RELOCK_AFTER_FADE, RELOCK_WITHIN,
+from mmse_bound import bound
+from gen_cases import (ACQUIRE, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, RELOCK_AFTER_FADE, RELOCK_WITHIN,
                        SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition, admitted_ahead, in_lock,
                        level_change)
 
@@ -525,6 +526,15 @@ def test_acquisition_at_three_db_above_nominal():
 def test_acquisition_with_an_early_ray():
     missed = missed_limits([(seed, 0.0, EARLY_RAY) for seed in range(WORKERS)])
     assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
+
+
+# the early ray's miss lies in the blind stage's speed, not in the span: the Wiener solution of the
+# feed-forward taps, with its largest tap at the spike, leaves an MSE far below lock_enter
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_the_span_can_equalize_the_early_ray(lanes):
+    best, at_spike = bound(EARLY_RAY, lanes)
+    assert at_spike is not None and at_spike[0] < LOCK_ENTER / 4, (best, at_spike)
+    assert best[0] <= at_spike[0]
 
 
 @pytest.mark.parametrize("seed, deep_fade, restore", [(0, False, 1), (1, False, 1), (3, False, 1), (1, False, 0),
