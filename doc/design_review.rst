@@ -13,8 +13,10 @@ backs, force and freeze inside a level phase, register writes and a reset in
 a phase. The changes of release 1.1, the pipelined error generator and DFE
 update and the spare cells and decap, were reviewed from the requirements
 and the changed documents by working concrete cases through them, before the
-layout. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. Test names are runs of
+layout. Rows L12 and L13 are faults of release 1.2 that the deep fade and
+the early ray channel showed on the model and the RTL. Each row gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Test names are runs of
 the testbench (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
@@ -141,24 +143,30 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - high
      - The initial spike is at tap ``4 * LANES`` (tap 12 of 18), which
        leaves six symbols of pre-cursor span and a residue of 0.5^7 of a
-       future symbol (0.24 on an outer level). The acquisition runs include
-       a pre-cursor echo of 0.020.
+       future symbol (0.24 on an outer level). An RDE that runs out of
+       ``rde_limit`` keeps its taps (row L13), so that the blind stage can
+       take the time this channel needs. The acquisition runs include a
+       pre-cursor echo of 0.020.
      - ``workload``, ``acquire_low``. The case itself is segment 1 of
-       ``acquire_low`` and model test
-       ``test_acquisition_with_an_early_ray``, both a listed miss: on seeds
-       0 to 5 the blind stage does not open the eye within the 10,000
-       symbols of the acquisition limit (``signoff/pending``). The
-       Wiener solution of the span with its largest tap at the spike
-       leaves an MSE of 7.45 at three lanes, against a ``lock_enter`` of
-       34 (``test_the_span_can_equalize_the_early_ray``), so the blind
-       stage's speed is what misses
+       ``acquire_low`` and model test ``test_early_ray_locks_within_its_limit``
+       (seeds 0 to 23 at three and four lanes), held to the limit that the
+       specification gives this channel: a symbol in LOCK with the MSE below
+       16 within 300,000 symbols of reset, which the RDE of row L13 meets.
+       The nominal channel's 10,000 symbols stay a listed miss on it
+       (segment 1 of ``acquire_low`` and model test
+       ``test_acquisition_with_an_early_ray``). The Wiener solution of the
+       span with its largest tap at the spike leaves an MSE of 7.45 at
+       three lanes, against a ``lock_enter`` of 34
+       (``test_the_span_can_equalize_the_early_ray``), so the blind stage's
+       speed is what sets the time
    * - S3
      - RDE had no way out. A fade before lock leaves the block in RDE with
        wrong radii indefinitely.
      - high
      - RDE returns to BLIND with the initial taps when the dispersion rises
-       above ``rde_exit`` or lock is not reached within ``rde_limit``
-       symbols.
+       above ``rde_exit``, and measures the level again when the level watch
+       sees it move (row L12). When lock is not reached within
+       ``rde_limit`` symbols RDE returns to BLIND with its taps (row L13).
      - ``rde_fade``
    * - S4
      - With resets on asynchronous clear pins, the clear-to-output arcs of
@@ -590,8 +598,10 @@ the testbench (``+test=NAME``) unless stated otherwise.
        BLIND had no route to a new measurement after the fade ended.
      - medium
      - ``rde_limit`` also bounds BLIND after a level phase, which then takes
-       INIT and measures again.
-     - model test ``test_level_phase_restarts``
+       INIT and measures again, and the level watch measures again once the
+       input departs from the measured level by more than 3 dB (row L12).
+     - model tests ``test_level_phase_restarts``,
+       ``test_level_watch_and_rde_run_out``
    * - L6
      - The acquisition target named no channel or configuration.
      - medium
@@ -638,6 +648,34 @@ the testbench (``+test=NAME``) unless stated otherwise.
        margin for a main cursor below 1, and the range is 6 dB below to
        3 dB above as required.
      - ``acquire_low``
+   * - L12
+     - Release 1.2: a loss of lock declared inside a deep fade starts a
+       level phase that measures the fade and sets ``g`` to 512, 6 dB high
+       once the fade ends. On some noise sequences RDE then reaches LOCK at
+       that gain, with an MSE of 15 to 27 that stays below
+       ``unlock_level``, so no rule leaves it.
+     - high
+     - The level watch compares the input level of each block of 256
+       symbols with the level of the last level phase, and a move of more
+       than 3 dB measures again, in BLIND and RDE with an INIT and in LOCK
+       as a loss of lock.
+     - ``loss_blind`` (the deep fade with ``CTRL.restore`` = 0 on seeds 1,
+       4 and 267), ``rde_fade`` (the watch in RDE and in LOCK), model tests
+       ``test_first_lock_after_a_deep_fade_with_restore_clear`` (seeds 0 to
+       299 at three and four lanes) and ``test_level_watch_and_rde_run_out``
+   * - L13
+     - Release 1.2: an RDE that ran out of ``rde_limit`` started again from
+       the spike, so a channel on which RDE needs longer than
+       ``rde_limit``, such as the early ray of row S2, never locked.
+     - high
+     - An RDE that runs out returns to BLIND with its taps, and BLIND
+       starts again from the spike only when it runs out of ``rde_limit``
+       itself. The level watch of row L12 takes over the new measurement
+       after a fade that the run out used to give.
+     - segment 1 of ``acquire_low``, ``loss_blind`` (an RDE at
+       ``rde_limit`` 512), model tests
+       ``test_early_ray_locks_within_its_limit`` and
+       ``test_level_watch_and_rde_run_out``
    * - S1
      - ``rst_n`` released with ``CTRL.freeze`` held. Quiet rose at edge 5
        while the initial taps were written at edges 4 to 9, so a ``STATUS``

@@ -57,7 +57,8 @@ numbers count from it. The same holds for the register bank with
      - input FIFO, delay line, sample counts, pipelines, DFE taps and their
        snapshot, decision history, statistics, mode controller, snapshot
        valid bit, sticky bits and event counters, the level state (``g``
-       back to 256, a new level phase after the initial taps)
+       back to 256, the level watch's sum and ``L_ref`` cleared, a new
+       level phase after the initial taps)
      - configuration registers, SRAM contents (the live taps are written
        again after release)
      - samples are dropped, ``symbol_valid`` is low, status outputs hold
@@ -305,6 +306,28 @@ of ``min(64 * g, 32767)``. ``g`` is loaded all the same, and the second INIT
 writes every live tap again, so the taps are those of the second INIT
 either way.
 
+The block watches the input level after each level phase, so that it
+never stays with a gain measured on another level, such as that of a deep
+fade. The on-time sample ``x[2n + 1]`` of each symbol gives
+``qx(n) = (xi^2 + xq^2) >> 4``, which is the ``q`` that the measurement
+spike gives for symbol ``n + 6``. Symbols are counted from 0 after reset, and
+the ``qx`` of the 256 symbols of each block, ``256b`` to ``256b + 255``, are
+summed. After symbol ``256b + 255``:
+
+.. code-block:: none
+
+   watch_acc  = sum of qx over the block                 24 bits
+   W          = watch_acc >> 8                           16 bits
+   moved      = W > 2 * L_ref  or  2 * W < L_ref
+
+``L_ref`` is the ``L`` of the last level phase that ended with the INIT of
+symbol 79, loaded with ``g``. A phase that ends in any other way leaves it
+as it was. The decision for symbol ``256b + 255`` sees ``moved``, no other
+decision does, and it is never seen before a level phase has ended in that
+way since reset (see Transitions, rules 6 to 8). A factor of two is 3 dB, far
+beyond the spread of a 64-symbol and a 256-symbol mean of the signal, so a
+steady input never reports a move.
+
 The tap update is proportional to the input power, so ``g`` also sets the
 FFE's step size. The step offset ``o`` below is added to ``mu_cma``,
 ``mu_rde`` and ``mu_dd`` of every admitted error, and the sum is clipped to
@@ -337,8 +360,18 @@ and ``rde_limit`` at its reset value, the block must reach LOCK within
 10,000 symbols of reset at nominal and at both ends, and the MSE must be
 below 16 after a further 1,000 symbols. RDE takes longest at 3 dB above
 nominal, where the clipped samples add to the noise, so that end sets the
-limit and the reset value of ``mu_rde``. A shorter ``rde_limit`` makes RDE
-fall back before it has converged on some noise sequences.
+limit and the reset value of ``mu_rde``. An RDE that runs out of
+``rde_limit`` returns to BLIND with its taps and enters RDE again as soon as
+the dispersion allows, so ``rde_limit`` does not end an RDE that is still
+converging.
+
+On the early ray channel, a main ray and a ray of half its amplitude one
+symbol earlier, CMA and RDE reduce the pre-cursor interference far more
+slowly than on the nominal channel, although the span can equalize it (see
+the verification document, Acquisition and lock entry), and the limits above
+are not met. With the same configuration the block must give a symbol in
+LOCK with the MSE below 16 within 300,000 symbols of reset on that channel
+at nominal level, at both lane counts.
 
 Statistics
 ~~~~~~~~~~
@@ -452,22 +485,26 @@ interface specification).
 5. BLIND in a level phase: the level counter counts, and nothing is
    admitted. At symbol 79 of the phase, INIT with the spike of ``g``, and the
    phase ends.
-6. BLIND: the RDE counter counts. When ``disp < rde_enter`` the error is
-   admitted and the mode becomes RDE with the RDE counter at zero.
+6. BLIND: when the level watch reports ``moved``, INIT and start a level
+   phase. Otherwise the RDE counter counts. When ``disp < rde_enter`` the
+   error is admitted and the mode becomes RDE with the RDE counter at zero.
    Otherwise, when the RDE counter reaches ``rde_limit``, INIT and start a
    level phase. Otherwise the error is admitted.
-7. RDE: the RDE counter counts. The entry counter counts symbols with
-   ``mse < lock_enter`` and returns to zero on any other. When ``mse <
-   lock_enter`` and the entry counter has reached ``16 * lock_hold``, the
-   error is admitted and the mode becomes LOCK, with a snapshot pending.
-   Otherwise, when ``disp > rde_exit`` or the RDE counter reaches
-   ``rde_limit``, INIT and enter BLIND with a level phase. Otherwise the
-   error is admitted.
+7. RDE: when the level watch reports ``moved``, INIT and enter BLIND with a
+   level phase. Otherwise the RDE counter counts. The entry counter counts
+   symbols with ``mse < lock_enter`` and returns to zero on any other. When
+   ``mse < lock_enter`` and the entry counter has reached ``16 *
+   lock_hold``, the error is admitted and the mode becomes LOCK, with a
+   snapshot pending. Otherwise, when ``disp > rde_exit``, INIT and enter
+   BLIND with a level phase. Otherwise, when the RDE counter reaches
+   ``rde_limit``, the error is admitted and the mode becomes BLIND with the
+   RDE counter at zero, without a tap action. Otherwise the error is
+   admitted.
 8. LOCK: the unlock counter counts symbols with ``mse > unlock_level`` and
-   returns to zero on any other. When it reaches ``unlock_count`` the loss
-   counter counts, and with ``CTRL.restore`` set and the snapshot valid,
-   RESTORE and enter TRIAL. Otherwise INIT and enter BLIND with a level
-   phase. When lock holds,
+   returns to zero on any other. When it reaches ``unlock_count``, or the
+   level watch reports ``moved``, the loss counter counts, and with
+   ``CTRL.restore`` set and the snapshot valid, RESTORE and enter TRIAL.
+   Otherwise INIT and enter BLIND with a level phase. When lock holds,
    a pending snapshot is taken (SNAPSHOT). Otherwise the snapshot counter
    counts, and when it has reached ``snap_interval`` while ``mse <
    lock_enter`` and the unlock counter is zero, SNAPSHOT and restart it.
@@ -477,7 +514,8 @@ interface specification).
    lock_hold``, the error is admitted and the mode becomes LOCK. Otherwise,
    when the trial counter reaches ``trial_limit``, INIT and enter BLIND with
    a level phase. Otherwise the error is admitted. No snapshot is taken in
-   TRIAL.
+   TRIAL, and the level watch is not judged there: a restore that does not
+   fit the input ends at ``trial_limit``.
 
 A counter "reaches" its limit when it is equal to it or above it. Counters
 saturate at 65535. The unlock counter and a pending snapshot are cleared
@@ -508,15 +546,19 @@ the input level, therefore holds the MSE at about 40 to 48, and
 ``lock_enter`` (34), so LOCK is entered with the unlock counter at zero, and
 the MSE of about 7 in LOCK at the nominal noise leaves a wide margin. After a
 step of the input level inside the acquisition range, or a deep fade, in
-LOCK, the loss must be declared, and the block must return to LOCK at the new
-level with the MSE below 16 a further 1,000 symbols on.
+LOCK, the loss must be declared unless DD follows the step in LOCK, and the
+block must return to LOCK at the new level with the MSE below 16 a further
+1,000 symbols on.
 
 Loss of lock therefore restores the last-locked taps, or falls back to blind
-acquisition with a new measurement of the input level. RDE falls back to
-blind when its dispersion grows or lock is not reached in time, and BLIND
-measures the level again when RDE is not reached in time, so a fade during
-acquisition does not leave the block stranded with the level measured in
-the fade.
+acquisition with a new measurement of the input level. A loss declared
+inside a fade measures the faded level, and the level watch measures again
+once the fade ends, in BLIND, RDE or LOCK, so the block does not stay with
+a gain measured on another level. RDE falls back to blind with an INIT when
+its dispersion grows. When lock is not reached within ``rde_limit``, RDE
+returns to BLIND with its taps, so that a slowly converging channel keeps
+what RDE has gained, and BLIND starts again from a new measurement when RDE
+is not reached within ``rde_limit``.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,7 +722,8 @@ One module per file in ``rtl/``. Wrappers hide every kit cell and macro.
    * - ``eq_error_gen``
      - errors, statistics, broadcast launch
    * - ``eq_modulus``
-     - power average, scale divider, level sum, level gain and step offset
+     - power average, scale divider, level sum, level gain and step offset,
+       level watch
    * - ``eq_mode_ctrl``
      - mode state machine, counters, actions, error admission, quiet
    * - ``eq_events``
@@ -700,7 +743,8 @@ next update.
 ``eq_input_fifo`` to lane 0: ``slot_start`` (high after ``P_n`` for one
 clock, for an active slot) with ``slot_x0`` (older, ``x[2n]``) and
 ``slot_x1`` (newer, ``x[2n + 1]``), each 20 bits (I in the low 10), all
-registered at ``P_n``. Also ``ev_overflow`` (one clock).
+registered at ``P_n``. Also ``ev_overflow`` (one clock). ``eq_modulus`` takes
+``slot_start`` and ``slot_x1`` as well, for the level watch.
 
 Lane ``l`` shifts its window at ``P_n + 1 + l`` and registers the two
 samples that leave it (taps 4 and 5 before the shift) as ``shift_out`` at the
@@ -760,3 +804,10 @@ next INIT can follow one symbol later, and its value, registered at
 ``E_n + 12``, reaches the spike write of the first (see Input level).
 It sends ``step_offset[2:0]`` to ``eq_error_gen``, which adds it to the step
 of the broadcast.
+It registers ``slot_x1`` at ``P_n + 1``, adds its ``qx`` to the watch sum
+at ``P_n + 2``, and registers ``level_moved`` to ``eq_mode_ctrl`` at
+``E_n + 1``. It is high for symbol ``n = 255 mod 256`` when that symbol's
+block has moved, and low for every other symbol, and it holds until
+``E_(n+1) + 1``, past the decision for symbol ``n`` at ``E_n + 5``. ``L_ref``
+is taken at ``E_m + 6`` of the INIT that ends a phase, so the judgement at
+``E_n + 1`` sees it as the decisions before symbol ``n`` left it.

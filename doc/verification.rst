@@ -19,9 +19,11 @@ acquisition and of the return to LOCK are judged at the end of each
 segment of a run (see Acquisition and lock entry). A segment that misses
 one prints a ``LIMIT`` line, the run goes on, and it fails at its end with
 the number of misses and the first of them. The early ray segment of
-``acquire_low`` is a listed miss. Its misses are printed as ``LISTED MISS``
-lines and do not fail the run, but the run fails if that segment meets
-every limit, so that the list cannot go stale.
+``acquire_low`` is a listed miss against the nominal channel's acquisition
+limits. Those misses are printed as ``LISTED MISS`` lines and do not fail
+the run, but the run fails if that segment meets every one of them, so that
+the list cannot go stale. The same segment is held to the early ray
+channel's own limit, whose miss fails the run like any other.
 
 
 Clocks and timing
@@ -247,7 +249,7 @@ out, in ``registers`` at the first symbol after a window write in traffic.
      - input 6 dB below nominal, the largest gain of the level phase, then
        the early ray channel at nominal level
      - every symbol, the acquisition limits, with the early ray segment
-       judged as a listed miss
+       judged as a listed miss against them and held to its own limit
    * - ``acquire_high``
      - input 3 dB above nominal, with idle slots, then at full rate with
        another noise sequence
@@ -265,11 +267,12 @@ out, in ``registers`` at the first symbol after a window write in traffic.
      - every symbol, no refresh during the unlock count, loss of lock and
        return to LOCK after each change of level
    * - ``loss_blind``
-     - loss of lock with ``CTRL.restore`` = 0, and a restore trial that
-       reaches ``trial_limit``, then the deep fade in LOCK with
-       ``CTRL.restore`` = 0
-     - every symbol, fall back to BLIND with the initial taps, loss of lock
-       and return to LOCK after the deep fade
+     - loss of lock with ``CTRL.restore`` = 0, a restore trial that reaches
+       ``trial_limit`` and an RDE that reaches ``rde_limit``, then the deep
+       fade in LOCK with ``CTRL.restore`` = 0 on three noise sequences
+     - every symbol, fall back to BLIND with the initial taps, RDE back to
+       BLIND with its taps, loss of lock and return to LOCK after each deep
+       fade
    * - ``rde_fade``
      - a fade during RDE, before lock
      - every symbol, return to BLIND and a second acquisition
@@ -343,7 +346,10 @@ and the segments of ``loss_restore`` and ``loss_blind`` that change the
 level in LOCK, up to their change. The second segment of ``acquire_low``
 (the early ray channel at nominal level) is judged in the same way as a
 listed miss, because the block does not acquire on that channel within the
-limits. The generator asserts the same limits on the model in the first
+nominal channel's limits, and is held to that channel's own limit: a symbol
+in LOCK with ``status_mse`` below 16 within 300,000 symbols of reset
+(``EARLY_RAY_WITHIN`` in the bench and the generator, which ends the
+segment 200 symbols after that symbol). The generator asserts the same limits on the model in the first
 segment of a case, so a case whose first acquisition misses them is not
 written. In the later segments it asserts nothing, and a miss shows in
 the bench run and in the model tests below (see Test cases).
@@ -384,8 +390,9 @@ where all twelve runs passed.
    * - ``acquire_low``
      - 1
      - early ray channel, nominal, seed 4
-     - no LOCK in 10,022 symbols (listed miss)
-     - none
+     - 70,648 (listed miss); LOCK with the MSE below 16 after 75,360
+       symbols, within 300,000
+     - not judged (listed miss)
    * - ``acquire_high``
      - 0
      - 3 dB above with idle slots, seed 3
@@ -411,6 +418,16 @@ where all twelve runs passed.
      - nominal, seed 1
      - 3,029
      - 7
+   * - ``loss_blind``
+     - 2
+     - nominal, seed 4
+     - 2,376
+     - 7
+   * - ``loss_blind``
+     - 3
+     - nominal, seed 267
+     - 1,215
+     - 9
 
 In ``workload``, ``acquire_low``, ``acquire_high``, ``lock_dip``,
 ``loss_restore``, ``loss_blind``, ``rde_fade`` and ``jitter``,
@@ -478,11 +495,6 @@ percentile is taken by nearest rank.
      - 11
      - 0
 
-With ``rde_limit`` at 3,072, as most other cases have it, RDE ran out and
-fell back before it had converged on 9 of seeds 0 to 31 at 3 dB above
-nominal and full rate, and seed 4 did not lock within 12,000 symbols
-(model runs, not kept).
-
 RDE takes longest at 3 dB above nominal, and the slowest noise sequences
 there are rare, so ``test_acquisition_at_three_db_above_nominal`` runs
 seeds 0 to 699 at that level and full rate, on six worker processes, and
@@ -492,23 +504,38 @@ symbols without LOCK. All 700 meet both limits, with a ``lock_symbols`` of
 507 on the RTL. Its ``lock_symbols`` of 3,349 lies a little above the
 median at that level.
 
-The early ray channel is a listed miss. At nominal level none of seeds 0
-to 5 reaches LOCK within 10,000 symbols on it. With seed 4 the level phase
-sets ``g`` to 239 and RDE is entered at symbol 429, but the MSE average
-falls only to about 50 to 70 by symbol 10,000 and never below
-``lock_enter``. ``test_acquisition_with_an_early_ray`` runs these seeds
-and is marked as a strict expected failure (``xfail``). It therefore
-passes while any seed misses a limit, and fails the model tests once
-every seed meets both. ``acquire_low`` replays seed 4 on the RTL, where
-the bench prints the miss as ``LISTED MISS``. The span is not the cause:
+The early ray channel is a listed miss against the nominal channel's
+limits. At nominal level none of seeds 0 to 5 reaches LOCK within 10,000
+symbols on it. ``test_acquisition_with_an_early_ray`` runs these seeds and
+is marked as a strict expected failure (``xfail``). It therefore passes
+while any seed misses a limit, and fails the model tests once every seed
+meets both. The span is not the cause:
 ``test_the_span_can_equalize_the_early_ray`` computes the Wiener solution
 of the feed-forward taps on this channel with the source's noise
 (``model/mmse_bound.py``), and with its largest tap at the spike it leaves a
 ``STATUS.mse`` of 7.45 at three lanes and 6.75 at four, against a
 ``lock_enter`` of 34; the test fails when that bound is not below a quarter
 of ``lock_enter``, as it did on a copy with an echo of 0.95 in place of
-0.5. The miss therefore lies in how fast BLIND and RDE reach that
-solution. Processor time in the table below is the sum over the worker
+0.5. BLIND and RDE reach that solution slowly: on this channel the
+pre-cursor taps grow over tens of thousands of symbols, whatever step the
+configuration gives.
+
+The specification therefore gives this channel its own limit, a symbol in
+LOCK with the MSE below 16 within 300,000 symbols of reset, which an RDE
+that keeps its taps when ``rde_limit`` runs out meets.
+``test_early_ray_locks_within_its_limit`` runs seeds 0 to 23 at three and at
+four lanes and asserts it on each. The symbols to that first settled symbol
+were 58,511 to 200,614 at three lanes (median 75,360) and 40,673 to 97,283
+at four (median 48,105), from ``model/test_model.py``'s own
+``early_ray_figures`` on those seeds. The slowest, seed 0 at three lanes,
+lost two LOCKs entered with the MSE just below ``lock_enter`` and acquired
+again from the spike each time. On the model of release 1.2, whose RDE
+started again from the spike whenever ``rde_limit`` ran out, no seed
+reached LOCK within the limit. ``acquire_low`` replays seed 4 on the RTL,
+where the bench prints the nominal limit's miss as ``LISTED MISS`` and
+holds the segment to the channel's own limit; with that limit lowered to
+70,000 on a copy of the bench, the run failed with ``first symbol in LOCK
+with the MSE below 16 is symbol 75359, not within 70000 symbols of reset``. Processor time in the table below is the sum over the worker
 processes.
 
 .. list-table::
@@ -523,6 +550,12 @@ processes.
    * - ``test_acquisition_with_an_early_ray``
      - 6
      - 9 s
+   * - ``test_early_ray_locks_within_its_limit``
+     - 48
+     - EARLY_TIME
+   * - ``test_first_lock_after_a_deep_fade_with_restore_clear``
+     - 600
+     - FADE_TIME
 
 
 The model tests also hold the level phase and the lock entry to the
@@ -558,11 +591,11 @@ The return to LOCK is counted from the last change, the step or the end
 of the fade, and its limit is the sum below (``RELOCK_WITHIN`` and
 ``RELOCK_AFTER_FADE`` in the generator, derived there from
 ``LEVEL_RANGE``). A loss inside the fade starts a level phase that
-measures the faded input. BLIND can then run until ``rde_limit`` runs out,
-and an RDE entered with the faded level until its own ``rde_limit`` runs
-out, before the level is measured again, so the limit after the fade adds
-a level phase and twice ``rde_limit``. The settled MSE is then judged 1,000 symbols later, as
-after an acquisition.
+measures the faded input. The fade can end while that phase runs, and the
+level watch sees the new level at the latest in the second of its blocks
+that end after the fade, when a new level phase measures it, so the limit
+after the fade adds two level phases and two watch blocks. The settled MSE
+is then judged 1,000 symbols later, as after an acquisition.
 
 .. list-table::
    :header-rows: 1
@@ -585,18 +618,18 @@ after an acquisition.
    * - a level phase that measures the faded input
      - 0
      - 80
-   * - BLIND with the faded level, until ``rde_limit`` runs out
+   * - the level watch, until the second of its blocks after the fade
      - 0
-     - 16,384
-   * - RDE with the faded level, until ``rde_limit`` runs out
+     - 512
+   * - a level phase that measures the input after the fade
      - 0
-     - 16,384
+     - 80
    * - a new acquisition
      - 10,000
      - 10,000
    * - limit
      - 10,848 (``RELOCK_WITHIN``)
-     - 43,696 (``RELOCK_AFTER_FADE``)
+     - 11,520 (``RELOCK_AFTER_FADE``)
 
 In each segment after the change the bench requires:
 
@@ -637,15 +670,39 @@ the first in LOCK again. The fade ends 400 symbols after it starts.
      - 4247
      - 4593
      - 105
-     - 43,696
+     - 11,520
      - 7
-   * - ``loss_blind``, 1 (deep fade, ``CTRL.restore`` = 0)
+   * - ``loss_blind``, 1 (deep fade, ``CTRL.restore`` = 0, seed 1)
      - 4528 to 4928
      - 4689
-     - 22611
-     - 17,683
-     - 43,696
+     - 9885
+     - 4,957
+     - 11,520
+     - 6
+   * - ``loss_blind``, 2 (deep fade, ``CTRL.restore`` = 0, seed 4)
+     - 3875 to 4275
+     - 4073
+     - 7946
+     - 3,671
+     - 11,520
      - 7
+   * - ``loss_blind``, 3 (deep fade, ``CTRL.restore`` = 0, seed 267)
+     - 2714 to 3114
+     - 2909
+     - 7327
+     - 4,213
+     - 11,520
+     - 7
+
+In each ``loss_blind`` segment the loss falls inside the fade, so its level
+phase measures the faded input and sets ``g`` to 512. The level watch then
+sees the input after the fade and a second level phase measures it, before
+RDE is entered. The model of release 1.2 reached LOCK on seeds 4 and 267
+with ``g`` at 512, with an MSE that stayed above 16. On the RTL of release
+1.2, with cases written by its own model, the bench failed all three
+segments (``loss of lock at symbol 4689, and no symbol in LOCK up to symbol
+16450`` in segment 1, and likewise in segments 2 and 3), because that design
+measured again only once ``rde_limit`` had run out.
 
 ``test_return_to_lock_after_a_change_of_level`` asserts the same rules on
 the model, with ``RELOCK_WITHIN`` and ``RELOCK_AFTER_FADE`` explicit, and
@@ -656,7 +713,19 @@ seed 1 and ``CTRL.restore`` = 0, and the deep fade with seed 3 and
 ``CTRL.restore`` = 1 and with seed 1 and ``CTRL.restore`` = 0, together in
 about 11 s. The RTL segments are the 3 dB step with seed 1 and the deep
 fade with seed 3 in ``loss_restore`` (``CTRL.restore`` = 1), and the deep
-fade with seed 1 in ``loss_blind`` (``CTRL.restore`` = 0).
+fade with seeds 1, 4 and 267 in ``loss_blind`` (``CTRL.restore`` = 0).
+
+``test_first_lock_after_a_deep_fade_with_restore_clear`` runs the deep fade
+with ``CTRL.restore`` = 0 on seeds 0 to 299, at three and at four lanes, and
+asserts on each the loss, a return within ``RELOCK_AFTER_FADE`` and, 1,000
+symbols after the first symbol in LOCK again, LOCK with an MSE below 16. At
+three lanes every seed passes. At four lanes seed 207 fails, a listed miss
+of another cause (strict ``xfail``): its level phases set ``g`` right, but
+the LOCK entered at symbol 10313 of its segment, with the MSE just below
+``lock_enter``, is lost 112 symbols later, and the block acquires again
+from the spike. Acquisitions from reset show the same at four lanes with
+``CTRL.restore`` = 0 on seeds 62 and 202 of 0 to 299 (model runs, not
+kept). On the model of release 1.2 the test failed at both lane counts.
 
 
 Scan shift simulation
@@ -821,8 +890,9 @@ Coverage
 Sign-off measures the line and branch coverage of the RTL over all runs
 together, and counts each module once, however many instances it has. It
 requires 90% of the lines and 90% of the branches. The figures below are
-those of run 32, from the CI run of commit d078cbf (``signoff run
-signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``).
+those of the RTL with the level watch, from ``make bench`` (``signoff run
+signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``) on
+the working tree before run 34.
 
 .. list-table::
    :header-rows: 1
@@ -831,10 +901,10 @@ signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``).
      - Covered
      - Figure
    * - lines
-     - 1285 of 1289
+     - 1333 of 1337
      - 99.7%
    * - branches
-     - 518 of 525
+     - 539 of 546
      - 98.7%
 
 Two places are excluded in the sign-off configuration, because only
@@ -849,23 +919,23 @@ snapshot counters at 65535 and of the entry counter at 255, and the two
 clips of the step shift with the level's offset (below 0 and above 31),
 whose lines are the four lines left uncovered. A counter at 65535 needs
 65,535 symbols in one mode, about 393,000 ``clk`` cycles, and the longest
-stay in one mode in any run is an RDE of ``loss_blind`` that ends at
-``rde_limit`` after 16,384 symbols. The entry counter cannot reach 255,
+stays in one mode in any run are the RDEs of the early ray segment of
+``acquire_low``, which return to BLIND at ``rde_limit`` after 16,384
+symbols. The entry counter cannot reach 255,
 because LOCK follows at ``16 * lock_hold``, 240 at most. The step clips are
 held by the model's tests only. The INIT that ends a BLIND which has run
 out of ``rde_limit`` is reached by the ``rde_limit`` 1 stretch of
-``forced``. No run carries the symbol count (register ``SYMBOLS``) into its
-upper half either, because the longest, ``loss_blind``, has 30,503 symbols.
-The upper half takes its carry from the register ``symbols_low_full`` in
-``eq_events``. Line coverage reaches that register, but a fault in it would
-show only after 65,536 symbols.
+``forced``. The early ray segment of ``acquire_low`` carries the symbol
+count (register ``SYMBOLS``) into its upper half, from the register
+``symbols_low_full`` in ``eq_events``, and reads ``SYMBOLS`` at its end:
+0x0001_273E (75,582) in the model, which the bench compares.
 
 
 Mutants
 -------
 
-In run 32 (the CI run of commit d078cbf) the mutant check caught 29 of 30
-mutants, two more being proved equivalent, and all 20 control mutants. The
+In the same ``make bench`` run the mutant check caught 29 of 30 mutants,
+two more being proved equivalent, and all 20 control mutants. The
 one survivor of the mutant check inverts ``force_copy`` in
 ``eq_mode_ctrl``, and no input sequence can show it. Yosys reads the
 register as a flop whose hold path is a multiplexer fed from its own output.

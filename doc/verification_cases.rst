@@ -4,8 +4,8 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 634,387 ``clk`` cycles. Every random source has a fixed seed, so the
-files are the same on every run of the generator, which takes about 20 s.
+run for 1,127,721 ``clk`` cycles. Every random source has a fixed seed, so the
+files are the same on every run of the generator, which takes about 25 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
 start of every update or action).
@@ -99,15 +99,19 @@ so that every edge of a range can be reached.
      - input 6 dB below nominal. The level phase measures a power of 605,
        which sets ``g`` to its limit of 512, the spike to 32767 and the step
        offset to -2. RDE at symbol 328, LOCK at 1220. Then a segment on the
-       early ray channel at nominal level (seed 4), which is a listed miss.
-       Its level phase sets ``g`` to 239 and RDE follows at symbol 429, but
-       the MSE never falls below ``lock_enter``, and the segment ends in RDE
-       after 10,000 symbols without LOCK
+       early ray channel at nominal level (seed 4). Its level phase sets
+       ``g`` to 239 and RDE follows at symbol 429. RDE runs out of
+       ``rde_limit`` at 16813, 33198, 49583 and 65968, each time returning
+       to BLIND with its taps and to RDE on the next symbol, and LOCK
+       follows at 70646. That LOCK is lost at 70807 and restored, the trial
+       reaches LOCK at 71276, and symbol 75359 is the first in LOCK with
+       the MSE below 16. The segment ends 200 symbols later
      - every symbol, the acquisition limits in the first segment,
        ``STATUS`` and ``MSE`` with the input stopped. The second segment is
-       judged and printed as ``LISTED MISS`` and fails the run only if it
-       meets every limit
-     - 74,222
+       judged against the nominal limits and printed as ``LISTED MISS``,
+       which fails the run only if it meets every one, and is held to the
+       early ray channel's own limit of 300,000 symbols
+     - 467,610
    * - ``acquire_high``
      - input 3 dB above nominal, jittered input with idle slots. The level
        phase measures a power of 4818 (``g`` = 192, spike 12288, step offset
@@ -153,26 +157,37 @@ so that every edge of a range can be reached.
        (INIT) at symbol 1326, new lock at 4789. Then ``CTRL.restore`` = 1
        and ``rde_limit`` = 512: an echo fade of 250 symbols whose trial runs
        out (RESTORE at 5035, INIT at 5291), an RDE from 5372 that runs out
-       (INIT at 5884), ``rde_limit`` back to its reset value during the
-       level phase, LOCK again at 6763. Then a segment with
-       ``CTRL.restore`` = 0 and the deep fade (seed 1, LOCK at 3027, fade
-       from 4528). The loss at 4688 falls inside the fade, so its level
-       phase measures the faded input. The RDE from 5401 runs out of
-       ``rde_limit`` at 21785, and after a new level phase LOCK follows at
-       22610
-     - every symbol, ``STATUS`` and ``EVENTS``. In the segment the
+       at 5884 and returns to BLIND with its taps, RDE again at 5885 with
+       ``rde_limit`` back to its reset value, LOCK again at 6396. Then three
+       segments with ``CTRL.restore`` = 0 and the deep fade: seed 1 (LOCK
+       at 3027, fade from 4528, loss at 4688), seed 4 (LOCK at 2374, fade
+       from 3875, loss at 4072) and seed 267 (LOCK at 1213, fade from 2714,
+       loss at 2908). Each loss falls inside the fade, so its level phase
+       measures the faded input. The level watch measures again after the
+       fade (INIT at 5119, 4351 and 3327), and LOCK follows at 9884, 7945
+       and 7326
+     - every symbol, ``STATUS`` and ``EVENTS``. In each segment the
        acquisition limits, LOCK held until the change, a loss of lock after
        it, and LOCK again with the MSE below 16
-     - 183,556
+     - 209,180
    * - ``rde_fade``
      - ``rde_exit`` = 3072, the deep fade for 130 symbols, 40 symbols after
        RDE is entered at symbol 375, back to BLIND by ``rde_exit`` at 540.
        The level phase to 620 sees the last faded samples in its first
        symbols and sets ``g`` to 274. RDE at 720, LOCK at 3017. The fade does
        not reach the reset value of ``rde_exit`` (4096), because the scale
-       follows the power average too slowly
-     - every symbol
-     - 19,611
+       follows the power average too slowly. Then a segment (seed 12,
+       ``CTRL.restore`` = 0, ``unlock_count`` = 1024) with the deep fade for
+       600 symbols in RDE, entered at 375: the level watch ends the RDE with
+       an INIT at 767, the level phase measures the fade, and the watch
+       measures again after it (INIT at 1279). RDE at 1405 runs out of
+       ``rde_limit`` at 4477 and goes on from 4478 with its taps, LOCK at
+       5233. Then the deep fade for 600 symbols in LOCK: the watch declares
+       the loss (INIT at 7167) before the unlock count can, measures again
+       after the fade (INIT at 7423), and LOCK follows at 10859
+     - every symbol. The generator asserts that each watch action falls on
+       a symbol 255 mod 256 within two blocks of the fade's start
+     - 93,933
    * - ``jitter``
      - jittered input at the limit of two samples in six clocks with late
        pairs, then seven samples on consecutive clocks (two dropped, at

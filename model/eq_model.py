@@ -47,6 +47,9 @@ DFE_TAPS = 8
 # level phase, counted in symbols of BLIND after the INIT that starts it
 LEVEL_FIRST, LEVEL_LAST, LEVEL_INIT = 8, 71, 79
 
+# level watch: blocks of 256 symbols, judged against the level of the last level phase
+WATCH_BLOCK, WATCH_SHIFT = 256, 8
+
 
 def isqrt(value):
     root = 0
@@ -73,6 +76,11 @@ def step_offset(gain):
 def level_gain(power, p_nom):
     ratio = min(max((256 * p_nom) // max(power, 1), 64), 1024)
     return isqrt(256 * ratio)
+
+
+def level_moved(level, reference):
+    """A watch block's level more than twice or less than half the level of the last level phase."""
+    return level > 2 * reference or 2 * level < reference
 
 
 def level_spike(gain):
@@ -203,6 +211,10 @@ class Core:
         self.level_acc = 0
         self.gain = GAIN_RESET
         self.gain_next = GAIN_RESET
+        self.level_next = 0
+        self.level_ref = 0
+        self.level_armed = False
+        self.watch_acc = 0
         self.init_spike = SPIKE_RESET
         self.restart = False
         self.unlock_count = 0
@@ -472,7 +484,15 @@ class Core:
             scale = min(max((256 * cfg.p_nom) // max(power, 1), 128), 512)
             self.scale_next = (scale, n + 16)
 
-        kind, err_mode = self.transition(symbol, cfg, mse, disp, q)
+        # level watch on the on-time input sample of the symbol
+        xi, xq = self.sample(2 * n + 1)
+        self.watch_acc += (xi * xi + xq * xq) >> 4
+        moved = False
+        if n % WATCH_BLOCK == WATCH_BLOCK - 1:
+            moved = self.level_armed and level_moved(self.watch_acc >> WATCH_SHIFT, self.level_ref)
+            self.watch_acc = 0
+
+        kind, err_mode = self.transition(symbol, cfg, mse, disp, q, moved)
 
         # skip rule after RESTORE or INIT
         if kind == UPDATE and self.skip_until is not None and symbol.P + 1 < self.skip_until:
@@ -502,7 +522,7 @@ class Core:
             n, "skip" if kind is None else ACTION_NAMES[kind], MODE_NAMES[self.mode], mse, disp,
             " e = %d %+dj mu %d" % (action.err + (action.mu,)) if kind == UPDATE else ""))
 
-    def transition(self, symbol, cfg, mse, disp, q):
+    def transition(self, symbol, cfg, mse, disp, q, moved=False):
         """Mode rules in order. Returns (action or None, mode of the admitted error)."""
         mode = self.mode
         restore = self.restore_pending is not None and self.restore_pending + 1 <= symbol.E
@@ -547,13 +567,26 @@ class Core:
             if LEVEL_FIRST <= count <= LEVEL_LAST:
                 self.level_acc += q
             if count == LEVEL_LAST:
-                self.gain_next = level_gain(self.level_acc >> 6, cfg.p_nom)
+                self.level_next = self.level_acc >> 6
+                self.gain_next = level_gain(self.level_next, cfg.p_nom)
             if count == LEVEL_INIT:
                 self.gain = self.gain_next
+                self.level_ref = self.level_next
+                self.level_armed = True
                 self.init_spike = level_spike(self.gain)
                 self.level_count = None
                 return INIT, mode
             return None, mode
+
+        if moved and mode != TRIAL:
+            if mode == LOCK:
+                self.losses = min(self.losses + 1, 0xFFFF)
+                if cfg.restore and self.snap_valid:
+                    self.enter(TRIAL)
+                    self.trial_count = 0
+                    return RESTORE, mode
+            self.fall_back()
+            return INIT, mode
 
         if mode == BLIND:
             self.rde_count = min(self.rde_count + 1, 0xFFFF)
@@ -571,9 +604,12 @@ class Core:
                 self.enter(LOCK)
                 self.snap_pending = True
                 return UPDATE, mode
-            if disp > cfg.rde_exit or self.rde_count >= cfg.rde_limit:
+            if disp > cfg.rde_exit:
                 self.fall_back()
                 return INIT, mode
+            if self.rde_count >= cfg.rde_limit:
+                self.enter(BLIND)
+                self.rde_count = 0
             return UPDATE, mode
 
         if mode == LOCK:

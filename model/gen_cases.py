@@ -14,6 +14,7 @@ import numpy as np
 
 from channels import BLOCK, DEEP_FADE, EARLY_RAY, FADE, NOMINAL, Channel, Stream
 from eq_model import (BLIND, CMD, COUNTS, CTRL, DFE_BASE, DFE_SNAP_BASE, DISP, EVENTS, LEVEL_INIT, LIMITS, LOCK,
+                      WATCH_BLOCK,
                       MEASURE, MODE_NAMES, MODULUS, MSE, MSE_LEVELS, OKAY, PARAM, RDE, REG_RESET, SLVERR, SNAP_BASE,
                       SNAPSHOT, STATUS, STEP, SYMBOLS, TAP_BASE, TRIAL, Config, EqModel, pack_complex)
 
@@ -32,6 +33,10 @@ QUIET = 1 << 3
 LOCK_WITHIN = 10000
 SETTLE_SYMBOLS = 1000
 SETTLED_MSE = 16
+
+# the specification's limit on the early ray channel, also held by the testbench: a symbol in LOCK with
+# the MSE below 16 within this many symbols of reset
+EARLY_RAY_WITHIN = 300000
 
 # lock entry qualification at the reset values of MSE_LEVELS
 LOCK_ENTER = 34
@@ -68,11 +73,12 @@ MSE_TIME_CONSTANT = 64
 def relock_within(config, fade=False):
     """Symbols from the last change of level to the return to LOCK: the source's block delay, four time
     constants of the MSE average, the unlock count, a restore trial that runs out and an acquisition
-    within its limit. A loss inside a fade starts a level phase that measures the faded input. BLIND can
-    then run until rde_limit runs out, and an RDE entered with the faded level until its own rde_limit
-    runs out, before the level is measured again, so a fade adds a level phase and twice rde_limit."""
+    within its limit. A loss inside a fade starts a level phase that measures the faded input. The fade
+    can end while that phase runs, and the level watch then sees the new level in the second of its
+    blocks that end after the fade, before a new level phase measures it, so a fade adds two level
+    phases and two watch blocks."""
     copy = Config({**REG_RESET, **config})
-    extra = LEVEL_INIT + 1 + 2 * copy.rde_limit if fade else 0
+    extra = 2 * (LEVEL_INIT + 1) + 2 * WATCH_BLOCK if fade else 0
     return BLOCK + 4 * MSE_TIME_CONSTANT + copy.unlock_count + copy.trial_limit + extra + LOCK_WITHIN
 
 
@@ -109,9 +115,9 @@ class Operation:
 class Case:
     """Drives the model one clk cycle at a time and records stimulus, AXI operations and symbols."""
 
-    def __init__(self, name, seed, level_db=0.0, channel=NOMINAL):
+    def __init__(self, name, seed, level_db=0.0, channel=NOMINAL, lanes=LANES):
         self.name = name
-        self.model = EqModel(LANES)
+        self.model = EqModel(lanes)
         self.core = self.model.core
         self.stream = Stream(seed, channel, level_db)
         self.stim = []
@@ -443,11 +449,28 @@ def acquire_low():
     acquisition_limits(case)
     settled_registers(case)
 
-    # early ray channel at nominal level
+    # early ray channel at nominal level, to the first symbol in LOCK with the MSE below 16
     start = new_segment(case, LEVEL_RANGE, Stream(4, EARLY_RAY))
-    acquisition(case, start)
+    early_ray_acquisition(case, start)
+    case.run_symbols(200)
     settled_registers(case)
+
+    # the segment's symbol count has carried into the upper half of SYMBOLS
+    case.read(SYMBOLS)
+    case.tick_to(case.axi_free + 8)
     return case
+
+
+def settled_in_lock(out):
+    return out["mode"] == LOCK and out["status_mse"] < SETTLED_MSE
+
+
+def early_ray_acquisition(case, start):
+    """Symbols from the segment's start to the first in LOCK with the MSE below 16, or None where
+    EARLY_RAY_WITHIN symbols pass without one. Nothing is asserted, because the testbench and the model
+    tests judge the limit."""
+    settled = run_to(case, start, EARLY_RAY_WITHIN, settled_in_lock)
+    return None if settled is None else settled + 1 - start
 
 
 def acquire_high():
@@ -713,13 +736,20 @@ def loss_blind():
     case.read(EVENTS)
     case.run_symbols(20)
 
-    # the deep fade in LOCK with CTRL.restore clear, from a new acquisition
+    # the deep fade in LOCK with CTRL.restore clear, from a new acquisition, on noise sequences whose
+    # loss falls early enough in the fade that its level phase measures the faded input (source seeds 1,
+    # 4 and 267)
     config = dict(LEVEL_RANGE)
     config[CTRL] = 0x00
-    start = new_segment(case, config, Stream(1))
-    level_change(case, start, deep_fade=True)
-    loss_registers(case)
+    for seed in DEEP_FADE_SEEDS:
+        start = new_segment(case, config, Stream(seed))
+        level_change(case, start, deep_fade=True)
+        loss_registers(case)
     return case
+
+
+# loss_blind's deep fade segments
+DEEP_FADE_SEEDS = (1, 4, 267)
 
 
 def rde_fade():
@@ -740,6 +770,26 @@ def rde_fade():
     assert not note_symbols(case, first, "RDE>LOCK")
     case.wait_mode(LOCK, 4000, "lock after the fade")
     case.run_symbols(200)
+
+    # The level watch in RDE and in LOCK: the deep fade during RDE, with rde_exit at its reset value,
+    # which the fade does not reach, then the deep fade in LOCK with an unlock count too long for the
+    # MSE to declare the loss first, each until the watch has acted and for 600 symbols in all
+    config = dict(ACQUIRE)
+    config[CTRL] = 0x00
+    config[COUNTS] = 0x0200_0400
+    start = new_segment(case, config, Stream(12))
+    case.wait_mode(RDE, 2000)
+    case.run_symbols(40)
+    for mode, change in ((RDE, "RDE>BLIND"), (LOCK, "LOCK>BLIND")):
+        first = len(case.core.notes)
+        faded = case.core.next_n
+        fade(case, DEEP_FADE, 600)
+        moved = note_symbols(case, first, change)
+        assert moved and moved[0] % WATCH_BLOCK == WATCH_BLOCK - 1 and moved[0] - faded < 2 * WATCH_BLOCK, (
+            change, faded, moved)
+        assert (moved[0], "INIT") in case.core.notes[first:], moved
+        case.wait_mode(LOCK, 8000, "lock after the fade")
+        case.run_symbols(CHANGE_AFTER_LOCK)
     return case
 
 

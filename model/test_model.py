@@ -14,9 +14,9 @@ from eq_model import DISP, LIMITS, STEP
 from eq_model import EVENTS, OKAY, SLVERR, STATUS
 from channels import EARLY_RAY, NOMINAL
 from mmse_bound import bound
-from gen_cases import (ACQUIRE, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE, RELOCK_AFTER_FADE, RELOCK_WITHIN,
-                       SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition, admitted_ahead, in_lock,
-                       level_change)
+from gen_cases import (ACQUIRE, EARLY_RAY_WITHIN, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE,
+                       RELOCK_AFTER_FADE, RELOCK_WITHIN, SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition,
+                       admitted_ahead, early_ray_acquisition, in_lock, level_change)
 
 
 class Recorder:
@@ -520,12 +520,32 @@ def test_acquisition_at_three_db_above_nominal():
     assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
 
 
-# listed miss: the blind stage takes far longer than the limit to open the eye on this channel
+# listed miss: the blind stage takes far longer than the nominal channel's limit to open the eye on this
+# channel, whose own limit the next test holds
 @pytest.mark.xfail(strict=True, reason="listed miss: a half-amplitude ray one symbol early does not lock "
-                   "within the acquisition limit")
+                   "within the nominal channel's acquisition limit")
 def test_acquisition_with_an_early_ray():
     missed = missed_limits([(seed, 0.0, EARLY_RAY) for seed in range(WORKERS)])
     assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
+
+
+EARLY_RAY_SEEDS = 24
+
+
+def early_ray_figures(job):
+    seed, lanes = job
+    case = Case("early_ray", seed=seed, channel=EARLY_RAY, lanes=lanes)
+    case.release_resets(LEVEL_RANGE)
+    return seed, early_ray_acquisition(case, 0), case.core.losses
+
+
+# the early ray channel's limit: a symbol in LOCK with the MSE below 16 within EARLY_RAY_WITHIN symbols
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_early_ray_locks_within_its_limit(lanes):
+    with multiprocessing.Pool(WORKERS) as pool:
+        figures = pool.map(early_ray_figures, [(seed, lanes) for seed in range(EARLY_RAY_SEEDS)], chunksize=1)
+    missed = [row for row in figures if row[1] is None]
+    assert not missed, "seed, symbols to LOCK with the MSE below 16 (None where not reached), losses: %s" % figures
 
 
 # the early ray's miss lies in the blind stage's speed, not in the span: the Wiener solution of the
@@ -569,6 +589,36 @@ def test_return_to_lock_after_a_change_of_level(seed, deep_fade, restore):
     assert in_lock(settled) and settled["status_mse"] < SETTLED_MSE, (settled, case.summary())
 
 
+DEEP_FADE_SEEDS = 300
+
+
+def deep_fade_return(job):
+    """Loss, return and settled output of the deep fade in LOCK with CTRL.restore clear."""
+    seed, lanes = job
+    config = dict(LEVEL_RANGE)
+    config[CTRL] = 0x00
+    case = Case("change", seed=seed, lanes=lanes)
+    case.release_resets(config)
+    locked, change, last, loss, returned, settled = level_change(case, 0, True)
+    ok = (locked is not None and loss is not None and returned is not None and returned - last < RELOCK_AFTER_FADE
+          and in_lock(settled) and settled["status_mse"] < SETTLED_MSE)
+    return seed, ok, loss, returned and returned - last, settled and settled["status_mse"], case.core.gain
+
+
+# A loss inside the deep fade starts a level phase that measures the faded input; the level watch must
+# measure again once the fade ends, so that the first LOCK after it is at the input's gain, on every
+# noise sequence. At four lanes, seed 207 is a listed miss of another cause: a LOCK entered at the edge
+# of lock_enter is lost within a few hundred symbols, as on seeds 62 and 202 of an acquisition from reset.
+@pytest.mark.parametrize("lanes", [3, pytest.param(4, marks=pytest.mark.xfail(
+    strict=True, reason="listed miss: at four lanes with CTRL.restore clear, a LOCK entered at the edge of "
+    "lock_enter can be lost within a few hundred symbols (seed 207)"))])
+def test_first_lock_after_a_deep_fade_with_restore_clear(lanes):
+    with multiprocessing.Pool(WORKERS) as pool:
+        figures = pool.map(deep_fade_return, [(seed, lanes) for seed in range(DEEP_FADE_SEEDS)], chunksize=4)
+    missed = [row for row in figures if not row[1]]
+    assert not missed, "seed, judged, loss, return after the fade, settled MSE, g: %s" % missed
+
+
 def test_level_phase_restarts():
     regs = dict(eq_model.REG_RESET)
     core = eq_model.Core(LANES)
@@ -606,3 +656,59 @@ def test_level_phase_restarts():
     assert core.entry_count == 40
     decide(ctrl=0x11, mse=30, disp=100)
     assert core.entry_count == 0 and core.mode == eq_model.RDE
+
+
+def test_level_watch_and_rde_run_out():
+    regs = dict(eq_model.REG_RESET)
+    regs[CTRL] = 0x00
+    core = eq_model.Core(LANES)
+    symbol = eq_model.Symbol(0, 6, LANES)
+    symbol.E = 10 ** 6
+
+    def decide(moved=False, mse=4095, disp=9000):
+        return core.transition(symbol, eq_model.Config(regs), mse, disp, 0, moved)[0]
+
+    # the threshold: more than twice or less than half the level of the last phase
+    assert not eq_model.level_moved(2000, 1000) and eq_model.level_moved(2001, 1000)
+    assert not eq_model.level_moved(500, 1000) and eq_model.level_moved(499, 1000)
+    assert eq_model.level_moved(1, 0) and not eq_model.level_moved(0, 0)
+
+    # inside the level phase a moved level is not judged
+    assert [decide(moved=True) for _ in range(79)] == [None] * 79
+    assert decide(moved=True) == INIT and core.level_count is None
+
+    # BLIND outside a phase measures again
+    assert decide(moved=True) == INIT and core.level_count == 0 and core.rde_count == 0
+    for _ in range(80):
+        decide()
+
+    # RDE measures again, and an RDE that runs out returns to BLIND with its taps
+    assert decide(disp=100) == UPDATE and core.mode == eq_model.RDE
+    assert decide(moved=True, disp=100) == INIT and core.mode == eq_model.BLIND and core.level_count == 0
+    for _ in range(80):
+        decide()
+    regs[LIMITS] = 0x1000_0010
+    assert decide(disp=100) == UPDATE and core.mode == eq_model.RDE
+    assert [decide(disp=1000) for _ in range(15)] == [UPDATE] * 15 and core.mode == eq_model.RDE
+    assert decide(disp=1000) == UPDATE and core.mode == eq_model.BLIND and core.rde_count == 0
+    assert core.level_count is None
+    assert decide(disp=100) == UPDATE and core.mode == eq_model.RDE
+
+    # RDE whose dispersion grows still falls back with INIT
+    assert decide(disp=5000) == INIT and core.mode == eq_model.BLIND and core.level_count == 0
+    for _ in range(80):
+        decide()
+
+    # LOCK: a moved level is a loss, restored when CTRL.restore is set and a snapshot is valid
+    core.enter(LOCK)
+    losses = core.losses
+    assert decide(moved=True, mse=5) == INIT and core.mode == eq_model.BLIND and core.losses == losses + 1
+    for _ in range(80):
+        decide()
+    core.enter(LOCK)
+    core.snap_valid = True
+    regs[CTRL] = 0x10
+    assert decide(moved=True, mse=5) == RESTORE and core.mode == TRIAL and core.losses == losses + 2
+
+    # TRIAL does not judge the level
+    assert decide(moved=True, mse=5) == UPDATE and core.mode == TRIAL

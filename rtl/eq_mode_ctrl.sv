@@ -25,6 +25,7 @@ module eq_mode_ctrl #(
   input  logic        stat_valid,
   input  logic [11:0] mse,
   input  logic [15:0] disp,
+  input  logic        level_moved,
 
   output logic [1:0]  mode,
 
@@ -276,6 +277,11 @@ module eq_mode_ctrl #(
                 spike_load = 1'b1;
                 next_level_phase = 1'b0;
               end
+            end else if (level_moved) begin
+              action = ACTION_INIT;
+              next_level_phase = 1'b1;
+              next_level = 7'd0;
+              next_rde = 16'd0;
             end else if (disp < rde_enter_copy) begin
               admit = 1'b1;
               next_mode = MODE_RDE;
@@ -293,25 +299,38 @@ module eq_mode_ctrl #(
           end
 
           MODE_RDE: begin
-            next_rde = rde_step;
-            next_entry = entry_step;
-            if (qualified) begin
-              admit = 1'b1;
-              next_mode = MODE_LOCK;
-              next_snap_pending = 1'b1;
-            end else if (disp > rde_exit_copy || rde_reach) begin
+            if (level_moved) begin
               action = ACTION_INIT;
               next_mode = MODE_BLIND;
               next_level_phase = 1'b1;
               next_level = 7'd0;
               next_rde = 16'd0;
             end else begin
-              admit = 1'b1;
+              next_rde = rde_step;
+              next_entry = entry_step;
+              if (qualified) begin
+                admit = 1'b1;
+                next_mode = MODE_LOCK;
+                next_snap_pending = 1'b1;
+              end else if (disp > rde_exit_copy) begin
+                action = ACTION_INIT;
+                next_mode = MODE_BLIND;
+                next_level_phase = 1'b1;
+                next_level = 7'd0;
+                next_rde = 16'd0;
+              end else if (rde_reach) begin
+                // RDE that runs out returns to BLIND with its taps, and BLIND's own limit decides
+                admit = 1'b1;
+                next_mode = MODE_BLIND;
+                next_rde = 16'd0;
+              end else begin
+                admit = 1'b1;
+              end
             end
           end
 
           MODE_LOCK: begin
-            if (loss_reach) begin
+            if (loss_reach || level_moved) begin
               loss = 1'b1;
               if (restore_copy && snap_valid) begin
                 action = ACTION_RESTORE;

@@ -5,6 +5,9 @@ module eq_modulus (
   input  logic        symbol_valid,
   input  logic [15:0] cfg_p_nom,
 
+  input  logic        slot_start,
+  input  logic [19:0] slot_x1,
+
   input  logic        q_valid,
   input  logic [15:0] q,
   input  logic        dec_valid,
@@ -17,18 +20,22 @@ module eq_modulus (
   output logic [9:0]  scale,
   output logic [14:0] init_spike,
   output logic [2:0]  step_offset,
-  output logic [15:0] st_power
+  output logic [15:0] st_power,
+  output logic        level_moved
 );
 
-  // symbol index n mod 64, of the symbol in the output register
+  // symbol index n mod 256, of the symbol in the output register; the scale uses n mod 64
+  logic [7:0] symbol_index;
   logic [5:0] index;
 
   always_ff @(posedge clk) begin
     if (reset)
-      index <= 6'd0;
+      symbol_index <= 8'd0;
     else if (symbol_valid)
-      index <= index + 6'd1;
+      symbol_index <= symbol_index + 8'd1;
   end
+
+  assign index = symbol_index[5:0];
 
   // power average, updated with q(n) at E_n + 3
   logic [25:0] pwr_acc;
@@ -234,6 +241,85 @@ module eq_modulus (
         init_spike <= 15'd16384;
       end
     end
+  end
+
+  // level watch: the power of the on-time sample x[2n + 1] of each slot, (xi^2 + xq^2) >> 4, which
+  // is q(n + 6) under the measurement spike, summed over blocks of 256 slots from reset. The
+  // sample is registered at the unit's edge first and squared a clock later, so the block of
+  // slots n - 255 to n is complete by P_n + 3, well before its judgement at E_n.
+  logic        watch_valid;
+  logic [19:0] watch_x;
+  logic [7:0]  watch_index;
+  logic [23:0] watch_acc;
+  logic [23:0] watch_sum;
+  logic [16:0] watch_power;
+  logic [15:0] watch_level;
+  logic [15:0] level_value;
+  logic [15:0] level_ref;
+  logic        level_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      watch_valid <= 1'b0;
+    else
+      watch_valid <= slot_start;
+    if (slot_start)
+      watch_x <= slot_x1;
+  end
+
+  // each square is at most 512^2, so the sum fits 20 bits and the power 16 bits plus one
+  logic signed [9:0]  watch_xi;
+  logic signed [9:0]  watch_xq;
+  logic signed [19:0] watch_xi_sq;
+  logic signed [19:0] watch_xq_sq;
+  logic        [19:0] watch_sq_sum;
+
+  assign watch_xi = watch_x[9:0];
+  assign watch_xq = watch_x[19:10];
+  assign watch_xi_sq = watch_xi * watch_xi;
+  assign watch_xq_sq = watch_xq * watch_xq;
+  assign watch_sq_sum = watch_xi_sq + watch_xq_sq;
+  assign watch_power = 17'(watch_sq_sum >> 4);
+  assign watch_sum = (watch_index == 8'd0 ? 24'd0 : watch_acc) + 24'(watch_power);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      watch_index <= 8'd0;
+      watch_acc <= 24'd0;
+      watch_level <= 16'd0;
+    end else if (watch_valid) begin
+      watch_index <= watch_index + 8'd1;
+      watch_acc <= watch_sum;
+      if (watch_index == 8'd255)
+        watch_level <= watch_sum[23:8];
+    end
+  end
+
+  // L of the last level phase, taken with g by the INIT that ends the phase; the watch judges
+  // only after such a phase since reset
+  always_ff @(posedge clk) begin
+    if (level_start)
+      level_value <= level_sum[21:6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_ref <= 16'd0;
+      level_armed <= 1'b0;
+    end else if (dec_valid && dec_action == ACTION_INIT && dec_spike_load) begin
+      level_ref <= level_value;
+      level_armed <= 1'b1;
+    end
+  end
+
+  // judged when symbol n = 255 mod 256 reaches the output register, after every earlier
+  // decision, and held until the next symbol, past the decision of n at E_n + 5
+  always_ff @(posedge clk) begin
+    if (reset)
+      level_moved <= 1'b0;
+    else if (symbol_valid)
+      level_moved <= symbol_index == 8'd255 && level_armed
+                     && (17'(watch_level) > {level_ref, 1'b0} || {watch_level, 1'b0} < 17'(level_ref));
   end
 
   // step shift for the level, 2 log2(256 / g) rounded

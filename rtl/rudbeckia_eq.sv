@@ -110,6 +110,7 @@ module rudbeckia_eq #(
   logic [9:0]  st_scale;
   logic [15:0] st_disp;
   logic [15:0] st_power;
+  logic        level_moved;
   logic [31:0] st_symbols;
   logic [15:0] st_losses;
   logic [15:0] st_dropped;
@@ -442,6 +443,8 @@ module rudbeckia_eq #(
     .reset(reset),
     .symbol_valid(symbol_valid),
     .cfg_p_nom(cfg_p_nom),
+    .slot_start(slot_start),
+    .slot_x1(slot_x1),
     .q_valid(q_valid),
     .q(q),
     .dec_valid(dec_valid),
@@ -453,7 +456,8 @@ module rudbeckia_eq #(
     .scale(scale),
     .init_spike(init_spike),
     .step_offset(step_offset),
-    .st_power(st_power)
+    .st_power(st_power),
+    .level_moved(level_moved)
   );
 
   eq_mode_ctrl #(
@@ -479,6 +483,7 @@ module rudbeckia_eq #(
     .stat_valid(stat_valid),
     .mse(mse),
     .disp(disp),
+    .level_moved(level_moved),
     .mode(mode),
     .dec_valid(dec_valid),
     .dec_admit(dec_admit),

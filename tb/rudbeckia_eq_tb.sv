@@ -19,6 +19,7 @@ module rudbeckia_eq_tb;
   localparam int FAR_PAST = -1000000;
   localparam logic [11:0] MSE_RESET = 12'hfff;
   localparam int LOCK_WITHIN = 10000;
+  localparam int EARLY_RAY_WITHIN = 300000;
   localparam int SETTLE_SYMBOLS = 1000;
   localparam int SETTLED_MSE = 16;
   localparam int LOCK_ENTER = 34;
@@ -246,17 +247,23 @@ module rudbeckia_eq_tb;
   int listed_miss_segment = -1;
   int listed_misses = 0;
 
+  // the early ray channel's own limit: a symbol in LOCK with the MSE below 16 within
+  // EARLY_RAY_WITHIN symbols of reset, judged in this segment as well as the nominal limits
+  int early_ray_segment = -1;
+
   task automatic select_limits;
     case (test_name)
       "workload", "acquire_high": begin
         acquisition_from = 0;
         check_entry = 1'b1;
       end
-      // segment 1, the half-amplitude ray one symbol early, is a listed miss
+      // segment 1, the half-amplitude ray one symbol early, is a listed miss against the nominal
+      // channel's limits and is held to its own
       "acquire_low": begin
         acquisition_from = 0;
         check_entry = 1'b1;
         listed_miss_segment = 1;
+        early_ray_segment = 1;
       end
       // the generator changes the input level CHANGE_AFTER_LOCK symbols after the first in LOCK
       "loss_restore", "loss_blind": begin
@@ -304,6 +311,7 @@ module rudbeckia_eq_tb;
   int below_run = 0;
   int first_lock_symbol = -1;
   int settled_mse = -1;
+  int settled_lock_symbol = -1;
   int dip_run = 0;
   int dip_longest = 0;
 
@@ -365,6 +373,8 @@ module rudbeckia_eq_tb;
 
     if (symbol_lock && first_lock_symbol < 0)
       first_lock_symbol = symbol_number;
+    if (symbol_lock && int'(status_mse) < SETTLED_MSE && settled_lock_symbol < 0)
+      settled_lock_symbol = symbol_number;
     if (first_lock_symbol >= 0 && symbol_number == first_lock_symbol + SETTLE_SYMBOLS + 1)
       settled_mse = int'(status_mse);
 
@@ -399,8 +409,8 @@ module rudbeckia_eq_tb;
     symbol_number++;
   endtask
 
-  task automatic note_limit(string text);
-    if (segment == listed_miss_segment) begin
+  task automatic note_limit(string text, bit listed = 1'b1);
+    if (listed && segment == listed_miss_segment) begin
       $display("LISTED MISS segment %0d: %s", segment, text);
       listed_misses++;
       return;
@@ -415,6 +425,8 @@ module rudbeckia_eq_tb;
   task automatic judge_segment;
     if (segment >= acquisition_from)
       judge_acquisition();
+    if (segment == early_ray_segment)
+      judge_early_ray();
     if (segment >= return_from)
       judge_return();
   endtask
@@ -445,6 +457,20 @@ module rudbeckia_eq_tb;
     if (settled_mse >= SETTLED_MSE)
       note_limit($sformatf("MSE %0d at symbol %0d, %0d symbols after LOCK, not below %0d", settled_mse,
                            first_lock_symbol + SETTLE_SYMBOLS + 1, SETTLE_SYMBOLS, SETTLED_MSE));
+  endtask
+
+  // the generator ends this segment 200 symbols after the first symbol in LOCK with the MSE below 16
+  task automatic judge_early_ray;
+    if (settled_lock_symbol < 0) begin
+      note_limit($sformatf("no symbol in LOCK with the MSE below %0d after %0d symbols", SETTLED_MSE, symbol_number),
+                 1'b0);
+      return;
+    end
+    $display("segment %0d: early ray, first symbol in LOCK with the MSE below %0d after %0d symbols", segment,
+             SETTLED_MSE, settled_lock_symbol + 1);
+    if (settled_lock_symbol + 1 > EARLY_RAY_WITHIN)
+      note_limit($sformatf("first symbol in LOCK with the MSE below %0d is symbol %0d, not within %0d symbols of reset",
+                           SETTLED_MSE, settled_lock_symbol, EARLY_RAY_WITHIN), 1'b0);
   endtask
 
   // the generator ends the segment once the return has settled, or when the return limit has passed
@@ -493,6 +519,7 @@ module rudbeckia_eq_tb;
       below_run = 0;
       first_lock_symbol = -1;
       settled_mse = -1;
+      settled_lock_symbol = -1;
       early_loss_symbol = -1;
       loss_symbol = -1;
       return_symbol = -1;

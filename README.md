@@ -16,10 +16,15 @@ west, east and south pin and the x positions of the north pins.
 
 ![routed layout of the base outline, run 26](runs/layout.png)
 
-**Status: release 1.2 (commit bb23ee2) is the signed-off release.** Run 33
-took it through `make signoff` on both outlines in a clean clone with an
-empty build folder: both passed in one piece (SIGNOFF PASS and every project
-check), and `signoff run --release` passed for both configurations on their
+**Status: release 1.2 (commit bb23ee2) passed `make signoff` with SIGNOFF
+PASS and every project check on both outlines, and is not signed off while
+two of its targets stay listed as missed in `signoff/pending`:
+`start_utilization_50` (the frozen base die reads 51.77% by the starting
+definition against the 50% it was sized for) and `acquisition_early_ray`
+(the channel of design review S2, a half-amplitude echo one symbol early,
+never locked).** Run 33 took release 1.2 through `make signoff` on both
+outlines in a clean clone with an empty build folder: both passed in one
+piece, and `signoff run --release` passed for both configurations on their
 databases. Release 1.2 has the RTL of commit 2d9cd6e, which declares a loss
 of lock that keeps the output on the grid, which release 1.1 never did:
 `MSE_LEVELS` resets to `lock_enter` and `unlock_level` 34 (were 36 and 48),
@@ -27,13 +32,25 @@ since an output with wrong decisions on the grid averages an MSE of about
 43. `mu_rde` resets to 12 (was 14), so that every acquisition of seeds 0 to
 2,999 at 3 dB above nominal locks within the 10,000 symbols of the
 specification, and the initial spike moves to tap `4 * LANES` (tap 12 of
-18), which leaves six symbols of span for a pre-cursor echo. The channel of
-design review S2, a half-amplitude echo one symbol early, still does not
-lock within that limit: a listed miss (`signoff/pending`). The clock report
-fails without extracted parasitics, and a crossing report gives the skew
-between `clk` and `clk_reg` that the block tolerates. Run 33's databases are
-byte for byte those of run 32, which first laid this RTL out, so the
-figures below name both runs where they are release 1.2's.
+18), which leaves six symbols of span for a pre-cursor echo. The clock
+report fails without extracted parasitics, and a crossing report gives the
+skew between `clk` and `clk_reg` that the block tolerates. Run 33's
+databases are byte for byte those of run 32, which first laid this RTL out,
+so the figures below name both runs where they are release 1.2's.
+
+The RTL in the tree is newer than release 1.2 and has not been laid out or
+signed off: release 1.2's databases, views and figures are those of commit
+2d9cd6e. Its level watch measures the input level again when it departs by
+more than 3 dB from the level of the last level phase, in BLIND, RDE and
+LOCK, so that a loss declared inside a deep fade no longer leads to a LOCK
+at the gain measured in the fade, and an RDE that runs out of `rde_limit`
+returns to BLIND with its taps. The early ray channel then locks within the
+limit that the specification now gives it (a symbol in LOCK with the MSE
+below 16 within 300,000 symbols of reset), so `acquisition_early_ray` is off
+`signoff/pending` for this RTL; it still misses the nominal channel's
+10,000 symbols, a listed miss of the bench and the model tests. The bench,
+coverage, mutant and model runs of this RTL are described in the
+verification document.
 
 ## Releases
 
@@ -58,6 +75,7 @@ and `reduced_eco2`). The other figures are release 1.1's (runs 30 and 31).
 | placement timing | within 5% of the period at the slow corner (-0.35 ns) | 0.00 ns after placement repair | -0.01 ns | 33 |
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 32, 33 |
 | acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 565 to 9,101 symbols over seeds 0 to 2,999 at each of -6, 0 and +3 dB, settled MSE at most 11 (`model/acquisition_spread.py`); in the bench, LOCK at 1,132 to 3,349 symbols and settled MSE 7 to 8; a half-amplitude echo one symbol early is a listed miss | the same netlist | model, bench, 32, 33 |
+| early ray acquisition | the specification's limit for that channel: a symbol in LOCK with the MSE below 16 within 300,000 symbols | the RTL after release 1.2: 58,511 to 200,614 symbols at three lanes and 40,673 to 97,283 at four over seeds 0 to 23 (model test `test_early_ray_locks_within_its_limit`), 75,360 in the bench; release 1.2 never locked on it | not laid out | model, bench |
 | cells | about 33,000 placed | 99,369 placed standard cells (1,357,207 um2), 7,008 of them spare, with tree, repair and antenna diodes, fill and decap left out; 64,095 logic cells synthesized, 6,575 of them flip-flops, `LANES` = 3 | 98,681 placed standard cells (1,350,821 um2), 7,456 of them spare | 32, 33 |
 | utilization | 50% base, 56% reduced, by the starting definition | 51.77% without spares: a listed miss (`signoff/pending`), since the frozen die is not grown (release 1.1: 51.70%); 52.1% placed | 55.94% without spares, within the floorplan check's tolerance of 56% (release 1.1: 55.86%); 56.1% placed | 33, `make floorplan_check` |
 | outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 899.64 um (3,496,073 um2), 236 rows | 31 |
@@ -118,6 +136,16 @@ In release 1.2 (RTL of commit 2d9cd6e, runs 32 and 33):
 | early ray | the channel of design review S2, a half-amplitude echo one symbol early, does not lock within the acquisition limit on any seed tried: a listed miss (`signoff/pending`), judged by a bench segment and a strict xfail of the model tests |
 | sign-off | in run 32 both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; with run 32's models committed, run 33's `make signoff` passed in one piece on both outlines from a clean clone of the release commit, every project check included, and both release runs passed; the base outline's release run passed when run again on its own after an out-of-memory kill beside the reduced one |
 | ECO rounds | both outlines need them now: the reduced outline missed setup by 0.12 ns before them and the base outline met it by 0.04 ns |
+
+After release 1.2 (the RTL in the tree, not laid out):
+
+| Class | State |
+|---|---|
+| level watch | a block of 256 symbols whose input level lies more than 3 dB from the last level phase's measures again, in BLIND and RDE with an INIT and in LOCK as a loss of lock; the deep fade with `CTRL.restore` clear returns to LOCK at the input's gain on every one of seeds 0 to 299 at three lanes, within the return limit of 11,520 symbols after the fade (model), and on seeds 1, 4 and 267 in the bench |
+| RDE run out | an RDE that reaches `rde_limit` returns to BLIND with its taps; only BLIND that runs out starts again from the spike |
+| early ray | locks within the specification's 300,000 symbols on seeds 0 to 23 at both lane counts; the nominal channel's 10,000 symbols remain a listed miss on it |
+| four lanes, `CTRL.restore` clear | a listed miss: a LOCK entered with the MSE just below `lock_enter` can be lost within a few hundred symbols and the block acquires again from the spike, as on seed 207 of the deep fade test and seeds 62 and 202 of 0 to 299 of an acquisition from reset (model) |
+| layout | not done: the changed netlist needs both outlines laid out and signed off again |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
