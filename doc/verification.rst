@@ -456,7 +456,9 @@ the full rate on the nominal channel, and prints the symbols to LOCK and
 the worst settled MSE at each input level. It exits 1 and names the seeds
 when an acquisition misses a limit. The figures below are from its run
 with the defaults (``python3 model/acquisition_spread.py``, seeds 0 to
-2,999 at 6 dB below, nominal and 3 dB above), which exited 0. The 99th
+2,999 at 6 dB below, nominal and 3 dB above), which exited 0. Its run on
+the model with the level watch gave the same figures, since no acquisition
+from reset reaches a watch move or ``rde_limit`` in RDE. The 99th
 percentile is taken by nearest rank.
 
 .. list-table::
@@ -552,10 +554,10 @@ processes.
      - 9 s
    * - ``test_early_ray_locks_within_its_limit``
      - 48
-     - EARLY_TIME
+     - 446 s
    * - ``test_first_lock_after_a_deep_fade_with_restore_clear``
      - 600
-     - FADE_TIME
+     - 612 s
 
 
 The model tests also hold the level phase and the lock entry to the
@@ -697,8 +699,9 @@ the first in LOCK again. The fade ends 400 symbols after it starts.
 In each ``loss_blind`` segment the loss falls inside the fade, so its level
 phase measures the faded input and sets ``g`` to 512. The level watch then
 sees the input after the fade and a second level phase measures it, before
-RDE is entered. The model of release 1.2 reached LOCK on seeds 4 and 267
-with ``g`` at 512, with an MSE that stayed above 16. On the RTL of release
+RDE is entered. On the model of release 1.2, seed 4 reached LOCK 15,950
+symbols after the fade with ``g`` at 512 and an MSE of 23 1,000 symbols on
+(model run, not kept). On the RTL of release
 1.2, with cases written by its own model, the bench failed all three
 segments (``loss of lock at symbol 4689, and no symbol in LOCK up to symbol
 16450`` in segment 1, and likewise in segments 2 and 3), because that design
@@ -725,7 +728,10 @@ the LOCK entered at symbol 10313 of its segment, with the MSE just below
 ``lock_enter``, is lost 112 symbols later, and the block acquires again
 from the spike. Acquisitions from reset show the same at four lanes with
 ``CTRL.restore`` = 0 on seeds 62 and 202 of 0 to 299 (model runs, not
-kept). On the model of release 1.2 the test failed at both lane counts.
+kept). On the model of release 1.2 the test failed at both lane counts and
+on every seed: no return came within 11,520 symbols of the end of the fade,
+because that design measured the level again only when ``rde_limit`` ran
+out.
 
 
 Scan shift simulation
