@@ -804,9 +804,9 @@ next INIT can follow one symbol later, and its value, registered at
 ``E_n + 12``, reaches the spike write of the first (see Input level).
 It sends ``step_offset[2:0]`` to ``eq_error_gen``, which adds it to the step
 of the broadcast.
-It registers ``slot_x1`` at ``P_n + 1``, adds its ``qx`` to the watch sum
-at ``P_n + 2``, and registers ``level_moved`` to ``eq_mode_ctrl`` at
-``E_n + 1``. It is high for symbol ``n = 255 mod 256`` when that symbol's
+It registers ``slot_x1`` at ``P_n + 1``, its two squares at ``P_n + 2`` and
+``qx`` at ``P_n + 3``, adds ``qx`` to the watch sum at ``P_n + 4``, and
+registers ``level_moved`` to ``eq_mode_ctrl`` at ``E_n + 1``. It is high for symbol ``n = 255 mod 256`` when that symbol's
 block has moved, and low for every other symbol, and it holds until
 ``E_(n+1) + 1``, past the decision for symbol ``n`` at ``E_n + 5``. ``L_ref``
 is taken at ``E_m + 6`` of the INIT that ends a phase, so the judgement at

@@ -244,10 +244,13 @@ module eq_modulus (
   end
 
   // level watch: the power of the on-time sample x[2n + 1] of each slot, (xi^2 + xq^2) >> 4, which
-  // is q(n + 6) under the measurement spike, summed over blocks of 256 slots from reset. The
-  // sample is registered at the unit's edge first and squared a clock later, so the block of
-  // slots n - 255 to n is complete by P_n + 3, well before its judgement at E_n.
+  // is q(n + 6) under the measurement spike, summed over blocks of 256 slots from reset. The sample
+  // is registered at the unit's edge, its squares a clock later and their sum a clock after that,
+  // because the sample comes from the input FIFO at the west end of the lanes. The block of slots
+  // n - 255 to n is complete by P_n + 4, well before its judgement at E_n + 1.
   logic        watch_valid;
+  logic        square_valid;
+  logic        power_valid;
   logic [19:0] watch_x;
   logic [7:0]  watch_index;
   logic [23:0] watch_acc;
@@ -258,28 +261,41 @@ module eq_modulus (
   logic [15:0] level_ref;
   logic        level_armed;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      watch_valid <= 1'b0;
-    else
-      watch_valid <= slot_start;
-    if (slot_start)
-      watch_x <= slot_x1;
-  end
-
   // each square is at most 512^2, so the sum fits 20 bits and the power 16 bits plus one
   logic signed [9:0]  watch_xi;
   logic signed [9:0]  watch_xq;
   logic signed [19:0] watch_xi_sq;
   logic signed [19:0] watch_xq_sq;
-  logic        [19:0] watch_sq_sum;
+  logic        [19:0] square_i;
+  logic        [19:0] square_q;
+  logic        [19:0] square_sum;
 
   assign watch_xi = watch_x[9:0];
   assign watch_xq = watch_x[19:10];
   assign watch_xi_sq = watch_xi * watch_xi;
   assign watch_xq_sq = watch_xq * watch_xq;
-  assign watch_sq_sum = watch_xi_sq + watch_xq_sq;
-  assign watch_power = 17'(watch_sq_sum >> 4);
+  assign square_sum = square_i + square_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      watch_valid <= 1'b0;
+      square_valid <= 1'b0;
+      power_valid <= 1'b0;
+    end else begin
+      watch_valid <= slot_start;
+      square_valid <= watch_valid;
+      power_valid <= square_valid;
+    end
+    if (slot_start)
+      watch_x <= slot_x1;
+    if (watch_valid) begin
+      square_i <= watch_xi_sq;
+      square_q <= watch_xq_sq;
+    end
+    if (square_valid)
+      watch_power <= 17'(square_sum >> 4);
+  end
+
   assign watch_sum = (watch_index == 8'd0 ? 24'd0 : watch_acc) + 24'(watch_power);
 
   always_ff @(posedge clk) begin
@@ -287,7 +303,7 @@ module eq_modulus (
       watch_index <= 8'd0;
       watch_acc <= 24'd0;
       watch_level <= 16'd0;
-    end else if (watch_valid) begin
+    end else if (power_valid) begin
       watch_index <= watch_index + 8'd1;
       watch_acc <= watch_sum;
       if (watch_index == 8'd255)
