@@ -907,10 +907,10 @@ the working tree before run 34.
      - Covered
      - Figure
    * - lines
-     - 1333 of 1337
+     - 1343 of 1347
      - 99.7%
    * - branches
-     - 539 of 546
+     - 543 of 550
      - 98.7%
 
 Two places are excluded in the sign-off configuration, because only
