@@ -208,7 +208,9 @@ that its output registers drive. Spread over the whole east region, it put
 0.15 pF on single gates inside the DFE and left the symbol registers about
 1.5 mm from their pins (run 06). The long transfers are then the running sum
 from the last lane and the error broadcast, each a whole clock between two
-registers.
+registers, and the on-time sample that the input FIFO sends to the level
+watch in the modulus estimator, about 1.9 mm, into a register of its own
+there, with the squares and their sum registered in the clocks after it.
 
 
 Pins
