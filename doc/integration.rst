@@ -56,11 +56,13 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The committed views are release 1.2's (commit bb23ee2),
-on the RTL of commit 2d9cd6e: written in run 32, and equal to those that run
-33 built from a clean clone of the release commit, as its sign-off runs'
-``rebuilt`` check found. Their abstracts equal release 1.1's (commit
-318d0ed), and their timing models replace release 1.1's. Release 1.0's
+SPEF are only built. The committed timing models are run 34's, on the RTL
+of commit 8a21930 with the level watch, which is not signed off: the next
+clean-clone run compares its own with them. The abstracts are unchanged
+from release 1.2. Release 1.2's views (commit bb23ee2), on the RTL of commit
+2d9cd6e, were written in run 32 and equal those that run 33 built from a
+clean clone of the release commit, as its sign-off runs' ``rebuilt`` check
+found, and every figure below is release 1.2's. Release 1.0's
 views (commit cc14682) are those of run 26, whose record gives each file's
 size.
 

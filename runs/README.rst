@@ -476,3 +476,21 @@ core.
      - 0
      - 0
      - 1,928,421 (56.1%)
+   * - :doc:`run-34` (``base_eco2``)
+     - 3
+     - clean clone of commit 8a21930, RTL with the level watch and the RDE that keeps its taps; base outline, setup and hold met after both ECO rounds, views written, whole sign-off run stopped before its verdict at the end of the session
+     - +0.123
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,965,350 (52.9%)
+   * - :doc:`run-34` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline; whole sign-off run failed only ``rebuilt`` on release 1.2's timing models, and the floorplan check failed at 57.04% against 56%
+     - +0.213
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,955,530 (56.9%)

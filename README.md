@@ -50,7 +50,15 @@ below 16 within 300,000 symbols of reset), so `acquisition_early_ray` is off
 `signoff/pending` for this RTL; it still misses the nominal channel's
 10,000 symbols, a listed miss of the bench and the model tests. The bench,
 coverage, mutant and model runs of this RTL are described in the
-verification document.
+verification document. Run 34 laid it out on both outlines from a clean
+clone: the reduced outline's whole sign-off run failed only `rebuilt`, on
+release 1.2's timing models (setup +0.213 ns, hold +0.055 ns), and the base
+outline closed setup +0.123 ns and hold +0.034 ns after its two ECO rounds,
+but its whole sign-off run was not reached in that session. The timing
+models that run 34 wrote are committed. This netlist fills the reduced
+outline of 236 rows to 57.04% by the starting definition, over its 56%, so
+that outline must be derived again for it before the next layout, and the
+base outline reads 52.79%.
 
 ## Releases
 
@@ -145,7 +153,8 @@ After release 1.2 (the RTL in the tree, not laid out):
 | RDE run out | an RDE that reaches `rde_limit` returns to BLIND with its taps; only BLIND that runs out starts again from the spike |
 | early ray | locks within the specification's 300,000 symbols on seeds 0 to 23 at both lane counts; the nominal channel's 10,000 symbols remain a listed miss on it |
 | four lanes, `CTRL.restore` clear | a listed miss: a LOCK entered with the MSE just below `lock_enter` can be lost within a few hundred symbols and the block acquires again from the spike, as on seed 207 of the deep fade test and seeds 62 and 202 of 0 to 299 of an acquisition from reset (model) |
-| layout | not done: the changed netlist needs both outlines laid out and signed off again |
+| layout | run 34 (commit 8a21930): the reduced outline passed its whole sign-off run but for `rebuilt`, on release 1.2's timing models, and every project check but the floorplan check; the base outline met setup and hold after its ECO rounds and did not reach its whole sign-off run; run 34's timing models are committed |
+| reduced outline | this netlist reads 57.04% by the starting definition at 236 rows against 56% (floorplan check FAIL in run 34), so the north edge must be derived again (about 241 rows) before the next layout |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
