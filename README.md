@@ -38,9 +38,9 @@ skew between `clk` and `clk_reg` that the block tolerates. Run 33's
 databases are byte for byte those of run 32, which first laid this RTL out,
 so the figures below name both runs where they are release 1.2's.
 
-The RTL in the tree is newer than release 1.2 and has not been laid out or
-signed off: release 1.2's databases, views and figures are those of commit
-2d9cd6e. Its level watch measures the input level again when it departs by
+The RTL in the tree is newer than release 1.2 and is not signed off:
+release 1.2's databases and figures are those of the RTL of commit 2d9cd6e,
+and its views are those at commit bb23ee2. Its level watch measures the input level again when it departs by
 more than 3 dB from the level of the last level phase, in BLIND, RDE and
 LOCK, so that a loss declared inside a deep fade no longer leads to a LOCK
 at the gain measured in the fade, and an RDE that runs out of `rde_limit`
