@@ -118,12 +118,16 @@ outline's floorplan check, run by hand on this run's base placement, read
 Not reached
 -----------
 
-- The base outline's whole sign-off run started at the end of the session,
-  after its views had been written, and was stopped before its verdict, as
-  were its project checks, so the base outline has no sign-off figure of
-  this run beyond the timing above (static drop, power, clock report,
-  crossing report, spare check, scan shift and reset X check are not
-  reached).
+- The base outline's whole sign-off run was stopped at the end of the
+  session before its verdict, with ``routing`` still running. Every check
+  it had reported passed except ``rebuilt``, which failed as on the reduced
+  outline (release 1.2's timing models): ``placement``, ``size``,
+  ``structure``, ``antenna``, ``equiv``, ``crossings``, ``electrical``,
+  ``slack``, ``corners``, ``grid``, ``clocks``, ``exceptions``,
+  ``constrained``, ``sdc``, ``macros``, ``gatesim``, ``power``, ``rtl``,
+  ``lvs``, ``drc`` and ``ir``, with the function checks. Its project checks
+  (scan shift, reset X check, strict antenna, clock and crossing reports,
+  spare check) were not reached, and its figures are not read here.
 - ``make signoff`` of the reduced outline ended with exit status 1, from
   ``rebuilt`` and the floorplan check.
 - ``runs/signoff.csv`` keeps release 1.2's figures: this run's recorded
