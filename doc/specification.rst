@@ -310,7 +310,7 @@ The block watches the input level after each level phase, so that it
 never stays with a gain measured on another level, such as that of a deep
 fade. The on-time sample ``x[2n + 1]`` of each symbol gives
 ``qx(n) = (xi^2 + xq^2) >> 4``, which is the ``q`` that the measurement
-spike gives for symbol ``n + 6``. Symbols are counted from 0 after reset, and
+spike gives for symbol ``n + 2 * LANES``. Symbols are counted from 0 after reset, and
 the ``qx`` of the 256 symbols of each block, ``256b`` to ``256b + 255``, are
 summed. After symbol ``256b + 255``:
 

@@ -244,7 +244,7 @@ module eq_modulus (
   end
 
   // level watch: the power of the on-time sample x[2n + 1] of each slot, (xi^2 + xq^2) >> 4, which
-  // is q(n + 6) under the measurement spike, summed over blocks of 256 slots from reset. The sample
+  // is q(n + 2 LANES) under the measurement spike, summed over blocks of 256 slots from reset. The sample
   // is registered at the unit's edge, its squares a clock later and their sum a clock after that,
   // because the sample comes from the input FIFO at the west end of the lanes. The block of slots
   // n - 255 to n is complete by P_n + 4, well before its judgement at E_n + 1.
