@@ -267,15 +267,17 @@ Registers
      - RW
      - [11:0] ``lock_enter``, [15:12] ``lock_hold``, [27:16] ``unlock_level``
      - 0x0022_4022
-     - MSE thresholds: lock below ``lock_enter`` for ``16 * lock_hold``
-       symbols in a row, count towards loss above ``unlock_level``
+     - MSE thresholds: an entry trial of DD below ``lock_enter`` for
+       ``16 * lock_hold`` symbols in a row, count towards loss above
+       ``unlock_level``
    * - 0x014
      - ``COUNTS``
      - RW
      - [15:0] ``unlock_count``, [31:16] ``trial_limit``
      - 0x0200_0100
-     - symbols above ``unlock_level`` before loss of lock, symbols allowed
-       for a restore trial
+     - symbols above ``unlock_level`` before loss of lock or the end of an
+       entry trial, symbols of an entry trial before LOCK and allowed for a
+       restore trial
    * - 0x018
      - ``LIMITS``
      - RW

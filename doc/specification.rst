@@ -321,12 +321,23 @@ summed. After symbol ``256b + 255``:
    moved      = W > 2 * L_ref  or  2 * W < L_ref
 
 ``L_ref`` is the ``L`` of the last level phase that ended with the INIT of
-symbol 79, loaded with ``g``. A phase that ends in any other way leaves it
-as it was. The decision for symbol ``256b + 255`` sees ``moved``, no other
-decision does, and it is never seen before a level phase has ended in that
-way since reset (see Transitions, rules 6 to 8). A factor of two is 3 dB, far
-beyond the spread of a 64-symbol and a 256-symbol mean of the signal, so a
-steady input never reports a move.
+symbol 79, loaded with ``g``, or the ``W`` of the last block that LOCK
+followed (below), whichever came last. A phase that ends in any other way
+leaves it as it was. The decision for symbol ``256b + 255`` sees ``moved``,
+no other decision does, and it is never seen before a level phase has ended
+with its INIT since reset (see Transitions, rules 6 to 8). A factor of two is
+3 dB, far beyond the spread of a 64-symbol and a 256-symbol mean of the
+signal, so a steady input never reports a move.
+
+In LOCK, DD follows a change of level with the taps, and the watch follows
+it too. The decision for symbol ``256b + 255`` in LOCK that declares no loss
+and sees ``mse < lock_enter`` follows the block: it takes ``W`` as ``L_ref``,
+and ``g`` is computed from ``W`` as a level phase computes it from ``L``, with
+``p_nom`` from the copy of symbol ``256b + 255``. The decisions from symbol
+``256b + 263`` on use the new ``g``. It sets the step offset below; the spike
+is written only by the INIT that ends a level phase. A slow change of level
+in LOCK therefore never reports ``moved``, and the step size follows the
+input power.
 
 The tap update is proportional to the input power, so ``g`` also sets the
 FFE's step size. The step offset ``o`` below is added to ``mu_cma``,
@@ -388,7 +399,14 @@ Statistics
 ``e_dd`` is computed for every symbol, whatever the mode. The statistics of
 symbol ``n`` include symbol ``n``. The averages run on through freeze, so
 that after a long enough freeze they already describe the taps that the
-block continues with.
+block continues with. Every INIT that starts a level phase (every INIT but
+the one that ends a phase, see Transitions) sets ``mse_acc`` and
+``disp_acc`` back to their reset values after its own decision, so that the
+statistics of the next symbol start from there. No decision of a new
+acquisition then judges the taps from before the INIT: BLIND enters RDE
+only once the dispersion of the new taps is below ``rde_enter``, as after
+reset. The status outputs and registers of the INIT's own symbol show the
+averages before they are set back.
 
 
 Modes and adaptation
@@ -416,7 +434,8 @@ Modes and adaptation
    * - 3
      - TRIAL
      - DD
-     - engaged and adapting, after a restore
+     - engaged and adapting, on trial before LOCK: from RDE, or after a
+       restore
 
 After reset the mode is BLIND. The mode controller acts once per symbol,
 after the statistics of that symbol are updated. Its decision for symbol
@@ -472,8 +491,8 @@ interface specification).
    cleared. A pending forced restore is rejected. A level phase is marked
    for restart.
 2. Forced restore pending (``CMD.restore`` since the previous decision):
-   with force clear and the snapshot valid, RESTORE and enter TRIAL with the
-   trial counter at zero. Otherwise the command is rejected, the sticky
+   with force clear and the snapshot valid, RESTORE and enter TRIAL for a
+   restore trial with the trial counter at zero. Otherwise the command is rejected, the sticky
    ``restore_rejected`` bit is set, and the rules below decide.
 3. Force set: the mode becomes ``CTRL.force_mode``, the error of that mode is
    admitted, and the unlock, trial, RDE, entry and snapshot counters are
@@ -494,38 +513,48 @@ interface specification).
    level phase. Otherwise the RDE counter counts. The entry counter counts
    symbols with ``mse < lock_enter`` and returns to zero on any other. When
    ``mse < lock_enter`` and the entry counter has reached ``16 *
-   lock_hold``, the error is admitted and the mode becomes LOCK, with a
-   snapshot pending. Otherwise, when ``disp > rde_exit``, INIT and enter
+   lock_hold``, SNAPSHOT, and the mode becomes TRIAL for an entry trial with
+   the trial counter at zero. Otherwise, when ``disp > rde_exit``, INIT and enter
    BLIND with a level phase. Otherwise, when the RDE counter reaches
    ``rde_limit``, the error is admitted and the mode becomes BLIND with the
    RDE counter at zero, without a tap action. Otherwise the error is
    admitted.
 8. LOCK: the unlock counter counts symbols with ``mse > unlock_level`` and
    returns to zero on any other. When it reaches ``unlock_count``, or the
-   level watch reports ``moved``, the loss counter counts, and with
-   ``CTRL.restore`` set and the snapshot valid, RESTORE and enter TRIAL.
-   Otherwise INIT and enter BLIND with a level phase. When lock holds,
+   level watch reports ``moved`` with ``mse >= lock_enter``, the loss counter
+   counts, and with ``CTRL.restore`` set and the snapshot valid, RESTORE and
+   enter TRIAL for a restore trial. Otherwise INIT and enter BLIND with a
+   level phase. When lock holds, the decision for the last symbol of a watch
+   block follows the level when ``mse < lock_enter`` (see Input level), and
    a pending snapshot is taken (SNAPSHOT). Otherwise the snapshot counter
    counts, and when it has reached ``snap_interval`` while ``mse <
    lock_enter`` and the unlock counter is zero, SNAPSHOT and restart it.
    Otherwise the error is admitted.
-9. TRIAL: the trial counter counts, and the entry counter as in RDE. When
-   ``mse < lock_enter`` and the entry counter has reached ``16 *
-   lock_hold``, the error is admitted and the mode becomes LOCK. Otherwise,
-   when the trial counter reaches ``trial_limit``, INIT and enter BLIND with
-   a level phase. Otherwise the error is admitted. No snapshot is taken in
-   TRIAL, and the level watch is not judged there: a restore that does not
-   fit the input ends at ``trial_limit``.
+9. TRIAL: the trial counter counts. In an entry trial the unlock counter
+   counts as in LOCK. When it reaches ``unlock_count``, RESTORE and enter
+   RDE, so that RDE goes on from its own taps, and the loss counter does not
+   count. Otherwise, when the trial counter reaches ``trial_limit``, the
+   error is admitted and the mode becomes LOCK, with a snapshot pending.
+   Otherwise the error is admitted. In a restore trial the entry counter
+   counts as in RDE. When ``mse < lock_enter`` and the entry counter has
+   reached ``16 * lock_hold``, the error is admitted and the mode becomes
+   LOCK. Otherwise, when the trial counter reaches ``trial_limit``, INIT and
+   enter BLIND with a level phase. Otherwise the error is admitted. No
+   snapshot is taken in TRIAL, and the level watch is not judged there: an
+   entry trial that does not fit the input ends on the unlock count, and a
+   restore that does not fit it ends at ``trial_limit``.
 
 A counter "reaches" its limit when it is equal to it or above it. Counters
-saturate at 65535. The unlock counter and a pending snapshot are cleared
-whenever the mode leaves LOCK, taking a snapshot restarts the snapshot
-counter, the trial counter is zero on every entry to TRIAL, and the entry
-counter is zero on every entry to RDE or TRIAL. A counter counts before it is
-compared, so with ``lock_hold`` at 0 LOCK is entered on the first symbol
-below ``lock_enter``, and with ``lock_hold`` at 4 on the 64th in a row. The
-entry counter saturates at 255, and ``rde_limit`` and ``trial_limit`` below
-``16 * lock_hold`` leave no time to reach LOCK. The level counter (7 bits)
+saturate at 65535. The unlock counter is cleared whenever the mode leaves
+LOCK or an entry trial, and a pending snapshot whenever the mode leaves
+LOCK. Taking a snapshot restarts the snapshot counter, the trial counter is
+zero on every entry to TRIAL, and the entry counter is zero on every entry
+to RDE or TRIAL and stays zero in an entry trial. A counter counts before it
+is compared, so with ``lock_hold`` at 0 an entry trial starts on the first
+symbol below ``lock_enter``, and with ``lock_hold`` at 4 on the 64th in a
+row. The entry counter saturates at 255. ``rde_limit`` below ``16 *
+lock_hold`` leaves no time to start an entry trial, and ``trial_limit``
+below it no time for a restore trial to reach LOCK. The level counter (7 bits)
 and ``level_acc`` are zero at the start of every level phase, the RDE
 counter is zero at the start of every level phase and holds during it, and a
 level phase ends whenever the mode leaves BLIND. A sample dropped by the
@@ -534,27 +563,51 @@ of errors, never an action.
 
 The MSE average has a time constant of 64 symbols, and in RDE it wanders
 around ``lock_enter`` for hundreds of symbols before DD can take over. The
-entry counter keeps a dip of the noise from entering LOCK: at the reset
-value of ``lock_hold`` (4) the MSE must stay below ``lock_enter`` for 64
-symbols in a row, one time constant of the average.
+entry counter keeps a dip of the noise from starting DD: at the reset value
+of ``lock_hold`` (4) the MSE must stay below ``lock_enter`` for 64 symbols in
+a row, one time constant of the average. From such taps DD either pulls the
+MSE down, or, where too many decisions are wrong, raises it above
+``unlock_level`` within a few hundred symbols, and the MSE at the start does
+not tell which. The entry trial lets DD show it before the block reports
+LOCK: a trial that fails returns to RDE with the taps that RDE had, and LOCK
+is reported only after ``trial_limit`` symbols of DD without a loss, 512 at
+the reset value, which every acquisition takes in addition.
 
 While ``y`` lies inside the constellation, each axis of ``e_dd`` is at most
 32, so ``m`` is at most 128 and averages about 43 when the decisions are
 wrong. A loss of lock that keeps the output on the grid, such as a step in
 the input level, therefore holds the MSE at about 40 to 48, and
 ``unlock_level`` must lie well below that. Its reset value equals
-``lock_enter`` (34), so LOCK is entered with the unlock counter at zero, and
-the MSE of about 7 in LOCK at the nominal noise leaves a wide margin. After a
+``lock_enter`` (34), so an entry trial starts with the unlock counter at
+zero, and the MSE of about 7 in LOCK at the nominal noise leaves a wide
+margin. After a
 step of the input level inside the acquisition range, or a deep fade, in
 LOCK, the loss must be declared unless DD follows the step in LOCK, and the
 block must return to LOCK at the new level with the MSE below 16 a further
 1,000 symbols on.
 
+A change of level that DD follows keeps LOCK: no loss is declared while
+``mse`` stays below ``lock_enter``, and the watch follows the level (see
+Input level). DD follows a change at up to about 1 dB per 1,000 symbols
+with the step sizes of the test cases. The FFE's response above the signal
+band keeps the gain of the spike that started the acquisition, since DD
+adapts it only at the rate the noise there drives it, so a rise of the
+level in LOCK passes more of the noise above the band, and a fall less. On
+the nominal channel, with the acquisition configuration of the test cases
+and inside the acquisition range, a change of level in LOCK at up to 0.5 dB
+per 1,000 symbols must keep every symbol in LOCK with no loss declared,
+and 1,000 symbols after it ends the MSE must be below 16 after a fall, or a
+rise of up to 3 dB, and below 24 after a rise of up to 6 dB that ends at
+most 1 dB above nominal. A larger rise, or a faster change, can raise the
+MSE to ``lock_enter``, and the loss is then declared and the block returns
+to LOCK as after a step.
+
 Loss of lock therefore restores the last-locked taps, or falls back to blind
 acquisition with a new measurement of the input level. A loss declared
 inside a fade measures the faded level, and the level watch measures again
-once the fade ends, in BLIND, RDE or LOCK, so the block does not stay with
-a gain measured on another level. RDE falls back to blind with an INIT when
+once the fade ends, in BLIND or RDE, so the block does not reach LOCK with a
+gain measured on another level. In LOCK the watch declares a loss only with
+the MSE at or above ``lock_enter``, and otherwise follows the level. RDE falls back to blind with an INIT when
 its dispersion grows. When lock is not reached within ``rde_limit``, RDE
 returns to BLIND with its taps, so that a slowly converging channel keeps
 what RDE has gained, and BLIND starts again from a new measurement when RDE
@@ -788,13 +841,18 @@ symbol, and ``loss_event`` and ``restore_rejected_event`` to
 the edges of Freeze and the tap window, and falls in the clock after freeze
 is cleared. With each decision, registered at ``E_n + 5``, it tells
 ``eq_modulus`` whether ``q(n)`` enters the level sum, whether it is the first
-or the last of the phase (symbols 8 and 71), and whether the decision is the
-INIT that ends a phase.
+or the last of the phase (symbols 8 and 71), whether the decision is the
+INIT that ends a phase, and whether it follows the level (``dec_follow``).
+``eq_error_gen`` takes the action and whether an INIT ends a phase, and sets
+the averages back at ``E_n + 6`` after every other INIT.
 
 ``eq_modulus`` holds ``q(n)`` from ``E_n + 3`` for the decision. It takes the
 level division with a divider of its own, so it never waits for the scale
 divider, and the square root one bit a clock, in 21 clocks from the decision
-of symbol 71. It sends ``init_spike[14:0]`` to the lane that holds the spike
+of symbol 71 of a phase or from a decision that follows the level. After a
+decision that follows the level for symbol ``n``, ``g`` is loaded at
+``E_(n+8)``, and the step offset registered a clock later is that of the
+decision for symbol ``n + 8``. It sends ``init_spike[14:0]`` to the lane that holds the spike
 tap, registered at ``E_n + 6`` of every INIT and held between them, and the
 lane registers it again. With ``rde_limit`` at 2 or more, two INITs are at
 least two symbols apart, so the value holds through each one's port B
@@ -806,8 +864,11 @@ It sends ``step_offset[2:0]`` to ``eq_error_gen``, which adds it to the step
 of the broadcast.
 It registers ``slot_x1`` at ``P_n + 1``, its two squares at ``P_n + 2`` and
 ``qx`` at ``P_n + 3``, adds ``qx`` to the watch sum at ``P_n + 4``, and
-registers ``level_moved`` to ``eq_mode_ctrl`` at ``E_n + 1``. It is high for symbol ``n = 255 mod 256`` when that symbol's
-block has moved, and low for every other symbol, and it holds until
-``E_(n+1) + 1``, past the decision for symbol ``n`` at ``E_n + 5``. ``L_ref``
-is taken at ``E_m + 6`` of the INIT that ends a phase, so the judgement at
-``E_n + 1`` sees it as the decisions before symbol ``n`` left it.
+registers ``level_moved`` and ``level_judged`` to ``eq_mode_ctrl`` at
+``E_n + 1``. ``level_judged`` is high for symbol ``n = 255 mod 256`` once a
+level phase has ended with its INIT since reset, ``level_moved`` when that
+symbol's block has moved as well, and both are low for every other symbol
+and hold until ``E_(n+1) + 1``, past the decision for symbol ``n`` at
+``E_n + 5``. ``L_ref`` is taken at ``E_m + 6`` of the INIT that ends a phase
+or of a decision that follows the level, so the judgement at ``E_n + 1``
+sees it as the decisions before symbol ``n`` left it.

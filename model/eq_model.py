@@ -47,8 +47,9 @@ DFE_TAPS = 8
 # level phase, counted in symbols of BLIND after the INIT that starts it
 LEVEL_FIRST, LEVEL_LAST, LEVEL_INIT = 8, 71, 79
 
-# level watch: blocks of 256 symbols, judged against the level of the last level phase
-WATCH_BLOCK, WATCH_SHIFT = 256, 8
+# level watch: blocks of 256 symbols, judged against the level of the last level phase or of the last
+# block that LOCK followed; g follows from the decision FOLLOW_DELAY symbols after that block's last
+WATCH_BLOCK, WATCH_SHIFT, FOLLOW_DELAY = 256, 8, 8
 
 
 def isqrt(value):
@@ -211,6 +212,7 @@ class Core:
         self.level_acc = 0
         self.gain = GAIN_RESET
         self.gain_next = GAIN_RESET
+        self.gain_follow = None
         self.level_next = 0
         self.level_ref = 0
         self.level_armed = False
@@ -219,6 +221,7 @@ class Core:
         self.restart = False
         self.unlock_count = 0
         self.trial_count = 0
+        self.entry_trial = False
         self.snap_count = 0
         self.snap_pending = False
         self.snap_valid = False
@@ -466,6 +469,9 @@ class Core:
         if self.scale_next is not None and n >= self.scale_next[1]:
             self.scale = self.scale_next[0]
             self.scale_next = None
+        if self.gain_follow is not None and n >= self.gain_follow[1]:
+            self.gain = self.gain_follow[0]
+            self.gain_follow = None
         q, r_cma, errs = self.errors(symbol, cfg)
 
         # statistics
@@ -488,11 +494,14 @@ class Core:
         xi, xq = self.sample(2 * n + 1)
         self.watch_acc += (xi * xi + xq * xq) >> 4
         moved = False
+        level = None
         if n % WATCH_BLOCK == WATCH_BLOCK - 1:
-            moved = self.level_armed and level_moved(self.watch_acc >> WATCH_SHIFT, self.level_ref)
+            if self.level_armed:
+                level = self.watch_acc >> WATCH_SHIFT
+                moved = level_moved(level, self.level_ref)
             self.watch_acc = 0
 
-        kind, err_mode = self.transition(symbol, cfg, mse, disp, q, moved)
+        kind, err_mode = self.transition(symbol, cfg, mse, disp, q, moved, level)
 
         # skip rule after RESTORE or INIT
         if kind == UPDATE and self.skip_until is not None and symbol.P + 1 < self.skip_until:
@@ -522,8 +531,9 @@ class Core:
             n, "skip" if kind is None else ACTION_NAMES[kind], MODE_NAMES[self.mode], mse, disp,
             " e = %d %+dj mu %d" % (action.err + (action.mu,)) if kind == UPDATE else ""))
 
-    def transition(self, symbol, cfg, mse, disp, q, moved=False):
-        """Mode rules in order. Returns (action or None, mode of the admitted error)."""
+    def transition(self, symbol, cfg, mse, disp, q, moved=False, level=None):
+        """Mode rules in order. Returns (action or None, mode of the admitted error). level is the watch
+        block's W at a judged block end, else None."""
         mode = self.mode
         restore = self.restore_pending is not None and self.restore_pending + 1 <= symbol.E
         if cfg.freeze:
@@ -540,6 +550,7 @@ class Core:
             if not cfg.force and self.snap_valid:
                 self.enter(TRIAL)
                 self.trial_count = 0
+                self.entry_trial = False
                 self.restart = False
                 return RESTORE, mode
             self.restore_rejected = True
@@ -551,6 +562,7 @@ class Core:
             self.entry_count = 0
             self.unlock_count = 0
             self.trial_count = 0
+            self.entry_trial = False
             self.rde_count = 0
             self.snap_count = 0
             return UPDATE, cfg.force_mode
@@ -578,13 +590,7 @@ class Core:
                 return INIT, mode
             return None, mode
 
-        if moved and mode != TRIAL:
-            if mode == LOCK:
-                self.losses = min(self.losses + 1, 0xFFFF)
-                if cfg.restore and self.snap_valid:
-                    self.enter(TRIAL)
-                    self.trial_count = 0
-                    return RESTORE, mode
+        if moved and mode in (BLIND, RDE):
             self.fall_back()
             return INIT, mode
 
@@ -601,9 +607,12 @@ class Core:
         if mode == RDE:
             self.rde_count = min(self.rde_count + 1, 0xFFFF)
             if self.qualified(cfg, mse):
-                self.enter(LOCK)
-                self.snap_pending = True
-                return UPDATE, mode
+                # DD on trial from the taps of RDE, kept in the snapshot
+                self.enter(TRIAL)
+                self.trial_count = 0
+                self.entry_trial = True
+                self.snap_valid = True
+                return SNAPSHOT, mode
             if disp > cfg.rde_exit:
                 self.fall_back()
                 return INIT, mode
@@ -617,14 +626,19 @@ class Core:
                 self.unlock_count = min(self.unlock_count + 1, 0xFFFF)
             else:
                 self.unlock_count = 0
-            if self.unlock_count >= cfg.unlock_count:
+            if self.unlock_count >= cfg.unlock_count or (moved and mse >= cfg.lock_enter):
                 self.losses = min(self.losses + 1, 0xFFFF)
                 if cfg.restore and self.snap_valid:
                     self.enter(TRIAL)
                     self.trial_count = 0
+                    self.entry_trial = False
                     return RESTORE, mode
                 self.fall_back()
                 return INIT, mode
+            if level is not None and mse < cfg.lock_enter:
+                # DD follows the level: the watch takes this block's level, and g follows it
+                self.level_ref = level
+                self.gain_follow = (level_gain(level, cfg.p_nom), symbol.n + FOLLOW_DELAY)
             if self.snap_pending:
                 self.snap_pending = False
                 self.snap_count = 0
@@ -637,6 +651,20 @@ class Core:
             return UPDATE, mode
 
         self.trial_count = min(self.trial_count + 1, 0xFFFF)
+        if self.entry_trial:
+            # an entry trial fails on the loss rule of LOCK and holds LOCK after trial_limit symbols
+            if mse > cfg.unlock_level:
+                self.unlock_count = min(self.unlock_count + 1, 0xFFFF)
+            else:
+                self.unlock_count = 0
+            if self.unlock_count >= cfg.unlock_count:
+                self.enter(RDE)
+                return RESTORE, mode
+            if self.trial_count >= cfg.trial_limit:
+                self.enter(LOCK)
+                self.snap_pending = True
+                return UPDATE, mode
+            return UPDATE, mode
         if self.qualified(cfg, mse):
             self.enter(LOCK)
             return UPDATE, mode
@@ -653,6 +681,9 @@ class Core:
         return self.entry_count >= 16 * cfg.lock_hold
 
     def fall_back(self):
+        # a new acquisition: its decisions never judge the statistics of the taps before the INIT
+        self.mse_acc = MSE_RESET << 6
+        self.disp_acc = DISP_RESET << 6
         self.enter(BLIND)
         self.level_count = 0
         self.level_acc = 0
@@ -663,6 +694,8 @@ class Core:
         if mode != LOCK:
             self.unlock_count = 0
             self.snap_pending = False
+        if mode != TRIAL:
+            self.entry_trial = False
         if mode != BLIND:
             self.level_count = None
         if mode in (RDE, TRIAL):

@@ -85,6 +85,16 @@ def relock_within(config, fade=False):
 RELOCK_WITHIN = relock_within(LEVEL_RANGE)
 RELOCK_AFTER_FADE = relock_within(LEVEL_RANGE, fade=True)
 
+# a change of level in LOCK at up to FOLLOW_RATE_DB per 1,000 symbols, which DD follows: the MSE at the new
+# level, SETTLE_SYMBOLS after the change ends, lies below SETTLED_MSE after a fall or a rise of up to
+# FOLLOWED_RISE_DB, and below RISE_MSE after a rise of up to RISE_DB that ends at most RISE_TOP_DB above
+# nominal (the specification, Modes and adaptation)
+FOLLOW_RATE_DB = 0.5
+FOLLOWED_RISE_DB = 3.0
+RISE_DB = 6.0
+RISE_TOP_DB = 1.0
+RISE_MSE = 24
+
 
 class Operation:
     def __init__(self, cycle, op, addr, data=0, mask=0xFFFF_FFFF, wstrb=0xF, strict=True,
@@ -484,6 +494,17 @@ def acquire_high():
     start = new_segment(case, LEVEL_RANGE, Stream(507, NOMINAL, 3.0))
     acquisition(case, start)
     settled_registers(case)
+
+    # slow changes of level in LOCK that DD follows: a rise of 5.5 dB from 5 dB below nominal over 12,000
+    # symbols with CTRL.restore set, then with it clear a fall of 4.5 dB from nominal over 10,000
+    start = new_segment(case, LEVEL_RANGE, Stream(2, NOMINAL, -5.0))
+    level_ramp(case, start, 5.5, 12000)
+    settled_registers(case)
+    config = dict(LEVEL_RANGE)
+    config[CTRL] = 0x00
+    start = new_segment(case, config, Stream(5, NOMINAL, 0.0))
+    level_ramp(case, start, -4.5, 10000)
+    settled_registers(case)
     return case
 
 
@@ -572,6 +593,28 @@ def level_change(case, start, deep_fade):
     return locked, change, last, loss, returned, settled
 
 
+def level_ramp(case, start, delta_db, symbols):
+    """The stream's level until CHANGE_AFTER_LOCK symbols after the first in LOCK, then a change of delta_db
+    spread evenly over the given symbols in steps every BLOCK symbols, and the new level for good. Returns the
+    outputs' indices of the first symbol in LOCK, of the change's first and last symbols, and the output
+    SETTLE_SYMBOLS + 1 symbols after the change, or None for all where LOCK_WITHIN symbols pass without LOCK.
+    Nothing is asserted, because the testbench and the model tests judge the limits."""
+    outputs = case.model.outputs
+    locked = run_to(case, start, LOCK_WITHIN, in_lock)
+    if locked is None:
+        return (None,) * 4
+    change = locked + CHANGE_AFTER_LOCK
+    case.run_until(lambda: len(outputs) >= change, 12 * CHANGE_AFTER_LOCK, "change of level")
+    base = case.stream.level_db
+    steps = symbols // BLOCK
+    for step in range(1, steps + 1):
+        case.stream.set_channel(case.stream.channel, base + delta_db * step / steps)
+        target = change + BLOCK * step
+        case.run_until(lambda: len(outputs) >= target, 12 * BLOCK + 1000, "step of the change")
+    last = len(outputs) - 1
+    return locked, change, last, settle(case, last)
+
+
 def loss_registers(case):
     """STATUS and EVENTS read with the input stopped."""
     case.stop_samples()
@@ -630,11 +673,12 @@ def lock_dip():
     assert runs[-1][1] < DIP_WINDOW[1] - 20, runs
     assert all(outputs[n]["mode"] == RDE for n in window)
 
-    # clean input held, so that the MSE stays below lock_enter and LOCK follows
+    # clean input held, so that the MSE stays below lock_enter, and the entry trial and LOCK follow
     case.stream.set_channel(CLEAN)
-    case.run_until(lambda: first_lock(case) is not None, 6 * 2000, "lock on clean input")
-    locked = first_lock(case)
-    assert all(outputs[n]["status_mse"] < LOCK_ENTER for n in range(locked - LOCK_RUN + 1, locked + 1))
+    case.run_until(lambda: first_lock(case) is not None, 6 * 3000, "lock on clean input")
+    trial = next(n for n, out in enumerate(outputs) if out["mode"] == TRIAL)
+    assert all(outputs[n]["status_mse"] < LOCK_ENTER for n in range(trial - LOCK_RUN + 1, trial + 1))
+    assert all(out["mode"] == TRIAL for out in outputs[trial:first_lock(case)])
     case.run_symbols(100)
     case.read(STATUS)
     case.run_symbols(20)
@@ -652,7 +696,7 @@ def loss_restore():
     config[LIMITS] = 0x0200_0C00
     case = Case("loss_restore", seed=10)
     case.release_resets(config)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     locked = case.core.next_n
 
     # first fade: the refresh interval ends inside the unlock count
@@ -705,7 +749,7 @@ def loss_blind():
     config[COUNTS] = 0x0100_0040
     case = Case("loss_blind", seed=13)
     case.release_resets(config)
-    case.wait_mode(LOCK, 4000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     case.run_symbols(100)
 
     # loss with CTRL.restore clear; the fade is over before the level phase measures
@@ -713,7 +757,7 @@ def loss_blind():
     fade(case, FADE, 70)
     case.wait_mode(BLIND, 200, "loss of lock")
     assert note_symbols(case, first, "LOCK>BLIND")
-    case.wait_mode(LOCK, 4000, "second lock")
+    case.wait_mode(LOCK, LOCK_WITHIN, "second lock")
     case.run_symbols(100)
 
     # restore trial that runs out, then an RDE that runs out at a short rde_limit
@@ -730,7 +774,7 @@ def loss_blind():
     left = note_symbols(case, first, "RDE>BLIND")[-1]
     assert left - entered == 0x200, (entered, left)
     case.write(LIMITS, LEVEL_RANGE[LIMITS])
-    case.wait_mode(LOCK, 4000, "third lock")
+    case.wait_mode(LOCK, LOCK_WITHIN, "third lock")
     case.run_symbols(100)
     case.read(STATUS)
     case.read(EVENTS)
@@ -768,7 +812,7 @@ def rde_fade():
     left = note_symbols(case, first, "RDE>BLIND")
     assert left and left[0] - entered < ACQUIRE[LIMITS] & 0xFFFF, (entered, left)
     assert not note_symbols(case, first, "RDE>LOCK")
-    case.wait_mode(LOCK, 4000, "lock after the fade")
+    case.wait_mode(LOCK, LOCK_WITHIN, "lock after the fade")
     case.run_symbols(200)
 
     # The level watch in RDE and in LOCK: the deep fade during RDE, with rde_exit at its reset value,
@@ -788,7 +832,7 @@ def rde_fade():
         assert moved and moved[0] % WATCH_BLOCK == WATCH_BLOCK - 1 and moved[0] - faded < 2 * WATCH_BLOCK, (
             change, faded, moved)
         assert (moved[0], "INIT") in case.core.notes[first:], moved
-        case.wait_mode(LOCK, 8000, "lock after the fade")
+        case.wait_mode(LOCK, LOCK_WITHIN, "lock after the fade")
         case.run_symbols(CHANGE_AFTER_LOCK)
     return case
 
@@ -797,13 +841,18 @@ def jitter():
     case = Case("jitter", seed=10)
     case.release_resets(full=False)
     case.jittered(seed=7, late=0.03)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     case.run_symbols(300)
     case.read(STATUS)
     case.read(EVENTS)
 
-    # overflow: a burst beyond two samples in six clocks
+    # overflow: a burst beyond two samples in six clocks, into an empty FIFO at a fixed phase of the
+    # slot grid, so that the count of drops is the same whatever came before
     case.run_symbols(10)
+    case.stop_samples()
+    case.tick(12)
+    while (case.core.edge + 1) % 6 != 5:
+        case.tick()
     drops = case.core.drops
     start = case.line
     case.pattern = lambda line: start <= line < start + 7
@@ -967,10 +1016,13 @@ def shorten_lock_hold(case):
         assert symbol.cfg.lock_hold == 1, "%s: lock_hold not in the copy of symbol %d" % (case.name, n)
     case.check_at(edge + 1, copied)
 
-    # a run of 16 to 63 qualifies at lock_hold 1 and not at 4, so a copy taken before the write locks later
+    # a run of 16 to 63 qualifies at lock_hold 1 and not at 4, so a copy taken before the write starts the
+    # entry trial later
+    case.run_until(lambda: symbol.cfg is not None, 100, "copy of symbol %d" % n)
+    run = core.entry_count + 1
     case.run_until(lambda: n not in core.symbols, 100, "decision of symbol %d" % n)
-    assert core.mode == LOCK and (n, "RDE>LOCK") in core.notes, case.summary()
-    assert 16 <= core.entry_count < LOCK_RUN, core.entry_count
+    assert core.mode == TRIAL and (n, "RDE>TRIAL") in core.notes, case.summary()
+    assert 16 <= run < LOCK_RUN, run
 
 
 def reset_pulse(case, rst_n, reg_rst_n, length):
@@ -994,7 +1046,7 @@ def quiet_actions(case, edges):
 def resets():
     case = Case("resets", seed=10)
     case.release_resets(LEVEL_RANGE)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     case.run_symbols(300)
 
     # rst_n alone, 3 cycles, frozen so that the old snapshot words can be read afterwards
@@ -1024,7 +1076,7 @@ def resets():
     case.write(CTRL, 0x10, at=case.axi_free)
     case.tick_to(case.axi_free + 8)
     case.full_rate()
-    case.wait_mode(LOCK, 4000, "lock after rst_n")
+    case.wait_mode(LOCK, LOCK_WITHIN, "lock after rst_n")
     case.run_symbols(200)
 
     # reg_rst_n alone, 3 clk_reg cycles, a read in the first cycle after it
@@ -1200,7 +1252,7 @@ def window_in_traffic(case):
 def reset_crossing():
     case = Case("reset_crossing", seed=13)
     case.release_resets()
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     case.run_symbols(200)
 
     # reg_rst_n at each cycle of a register write
@@ -1242,7 +1294,7 @@ def reset_crossing():
     case.tick_to(case.axi_free + 8)
     case.stream.align()
     case.full_rate()
-    case.wait_mode(LOCK, 3000, "lock after the crossings")
+    case.wait_mode(LOCK, LOCK_WITHIN, "lock after the crossings")
     case.run_symbols(200)
     return case
 
@@ -1252,7 +1304,7 @@ def forced():
     config[STEP] = 0x070B_0C10
     case = Case("forced", seed=10)
     case.release_resets(config)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, LOCK_WITHIN)
     case.run_symbols(100)
 
     # each forced mode in turn, a forced restore rejected under force, release in TRIAL

@@ -14,9 +14,10 @@ from eq_model import DISP, LIMITS, STEP
 from eq_model import EVENTS, OKAY, SLVERR, STATUS
 from channels import EARLY_RAY, NOMINAL
 from mmse_bound import bound
-from gen_cases import (ACQUIRE, EARLY_RAY_WITHIN, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN, OP_READ, OP_WRITE,
-                       RELOCK_AFTER_FADE, RELOCK_WITHIN, SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition,
-                       admitted_ahead, early_ray_acquisition, in_lock, level_change)
+from gen_cases import (ACQUIRE, EARLY_RAY_WITHIN, FOLLOW_RATE_DB, FOLLOWED_RISE_DB, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN,
+                       OP_READ, OP_WRITE, RELOCK_AFTER_FADE, RELOCK_WITHIN, RISE_DB, RISE_MSE, RISE_TOP_DB,
+                       SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition, admitted_ahead,
+                       early_ray_acquisition, in_lock, level_change, level_ramp)
 
 
 class Recorder:
@@ -357,12 +358,14 @@ def test_snapshot_restore_init_and_skip(monkeypatch):
     config = dict(ACQUIRE)
     config[COUNTS] = 0x0040_0040
     case = started_case("actions", config)
-    case.wait_mode(LOCK, 3000)
+    case.wait_mode(LOCK, 4000)
     case.run_symbols(8)
 
-    # SNAPSHOT: each snapshot word takes the live value read in its window
+    # SNAPSHOT, at the start of the entry trial and on entry to LOCK: each snapshot word takes the
+    # live value read in its window
     snapshot = [r for r in recorder.reads if r[4] is not None and r[4].kind == SNAPSHOT]
-    assert len(snapshot) == 6 * LANES
+    taken = sorted(set(r[4].m for r in snapshot))
+    assert len(taken) == 2 and len(snapshot) == 2 * 6 * LANES
     for c, lane, j, value, action, written in snapshot:
         assert written == value
     assert case.core.snap_valid
@@ -464,21 +467,39 @@ def test_lock_entry_needs_a_run_of_symbols():
     symbol = eq_model.Symbol(0, 6, LANES)
     symbol.E = 10 ** 6
 
-    # 63 symbols below lock_enter, one above, then 64 below
-    trace = [30] * 63 + [40] + [30] * 64
-    modes = []
-    for mse in trace:
-        core.transition(symbol, cfg, mse, 1000, 0)
-        modes.append(core.mode)
-    assert modes[:127] == [eq_model.RDE] * 127
-    assert modes[127] == LOCK
+    def run(trace, config=cfg):
+        kinds, modes = [], []
+        for mse in trace:
+            kinds.append(core.transition(symbol, config, mse, 1000, 0)[0])
+            modes.append(core.mode)
+        return kinds, modes
 
-    # lock_hold = 0 enters on the first symbol below
+    # 63 symbols below lock_enter, one above, then 64 below start an entry trial with a snapshot
+    kinds, modes = run([30] * 63 + [40] + [30] * 64)
+    assert modes[:127] == [eq_model.RDE] * 127 and kinds[:127] == [UPDATE] * 127
+    assert modes[127] == TRIAL and kinds[127] == SNAPSHOT and core.entry_trial and core.snap_valid
+
+    # the trial fails once unlock_count symbols in a row lie above unlock_level: the taps of RDE
+    # come back and RDE goes on, with no loss counted; a symbol at unlock_level restarts the count
+    losses = core.losses
+    kinds, modes = run([35] * 100 + [cfg.unlock_level] + [35] * (cfg.unlock_count - 1))
+    assert modes == [TRIAL] * len(modes) and kinds == [UPDATE] * len(kinds)
+    kinds, modes = run([35])
+    assert kinds == [RESTORE] and modes == [eq_model.RDE] and core.losses == losses
+    assert not core.entry_trial and core.unlock_count == 0 and core.entry_count == 0
+
+    # a trial without a loss reports LOCK on its trial_limit-th symbol, with a snapshot pending
+    run([30] * 64)
+    assert core.mode == TRIAL and core.entry_trial
+    kinds, modes = run([30] * (cfg.trial_limit - 1) + [cfg.unlock_level] * 1)
+    assert modes[:-1] == [TRIAL] * (cfg.trial_limit - 1) and modes[-1] == LOCK
+    assert kinds == [UPDATE] * cfg.trial_limit and core.snap_pending and not core.entry_trial
+
+    # lock_hold = 0 starts the trial on the first symbol below
     regs[MSE_LEVELS] = 0x0030_0024
-    core.mode = eq_model.RDE
-    core.entry_count = 0
+    core.enter(eq_model.RDE)
     core.transition(symbol, eq_model.Config(regs), 35, 1000, 0)
-    assert core.mode == LOCK
+    assert core.mode == TRIAL
 
 
 # acquisition against the input level, with the limits of the specification
@@ -496,7 +517,7 @@ def test_acquisition_by_input_level(level_db, seed):
     assert case.core.mse_acc >> 6 < SETTLED_MSE
 
 
-WORKERS = 6
+WORKERS = min(12, os.cpu_count() or 1)
 
 
 def acquisition_figures(job):
@@ -529,7 +550,8 @@ def test_acquisition_with_an_early_ray():
     assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
 
 
-EARLY_RAY_SEEDS = 24
+# enough noise sequences to take in the slowest seen, seeds 42 and 52 at three lanes
+EARLY_RAY_SEEDS = {3: 120, 4: 48}
 
 
 def early_ray_figures(job):
@@ -543,7 +565,7 @@ def early_ray_figures(job):
 @pytest.mark.parametrize("lanes", [3, 4])
 def test_early_ray_locks_within_its_limit(lanes):
     with multiprocessing.Pool(WORKERS) as pool:
-        figures = pool.map(early_ray_figures, [(seed, lanes) for seed in range(EARLY_RAY_SEEDS)], chunksize=1)
+        figures = pool.map(early_ray_figures, [(seed, lanes) for seed in range(EARLY_RAY_SEEDS[lanes])], chunksize=1)
     missed = [row for row in figures if row[1] is None]
     assert not missed, "seed, symbols to LOCK with the MSE below 16 (None where not reached), losses: %s" % figures
 
@@ -600,23 +622,67 @@ def deep_fade_return(job):
     case = Case("change", seed=seed, lanes=lanes)
     case.release_resets(config)
     locked, change, last, loss, returned, settled = level_change(case, 0, True)
+    outputs = case.model.outputs
     ok = (locked is not None and loss is not None and returned is not None and returned - last < RELOCK_AFTER_FADE
-          and in_lock(settled) and settled["status_mse"] < SETTLED_MSE)
+          and all(in_lock(out) for out in outputs[returned:returned + SETTLE_SYMBOLS + 2])
+          and settled["status_mse"] < SETTLED_MSE)
     return seed, ok, loss, returned and returned - last, settled and settled["status_mse"], case.core.gain
 
 
 # A loss inside the deep fade starts a level phase that measures the faded input; the level watch must
-# measure again once the fade ends, so that the first LOCK after it is at the input's gain, on every
-# noise sequence. At four lanes, seed 207 is a listed miss of another cause: a LOCK entered at the edge
-# of lock_enter is lost within a few hundred symbols, as on seeds 62 and 202 of an acquisition from reset.
-@pytest.mark.parametrize("lanes", [3, pytest.param(4, marks=pytest.mark.xfail(
-    strict=True, reason="listed miss: at four lanes with CTRL.restore clear, a LOCK entered at the edge of "
-    "lock_enter can be lost within a few hundred symbols (seed 207)"))])
+# measure again once the fade ends, so that the first LOCK after it is at the input's gain, and that LOCK
+# must hold with the MSE below 16 a further 1,000 symbols on, on every noise sequence. The seeds take in
+# those on which DD from the taps of RDE raises the MSE (seed 207 at four lanes).
+@pytest.mark.parametrize("lanes", [3, 4])
 def test_first_lock_after_a_deep_fade_with_restore_clear(lanes):
     with multiprocessing.Pool(WORKERS) as pool:
         figures = pool.map(deep_fade_return, [(seed, lanes) for seed in range(DEEP_FADE_SEEDS)], chunksize=4)
     missed = [row for row in figures if not row[1]]
     assert not missed, "seed, judged, loss, return after the fade, settled MSE, g: %s" % missed
+
+
+# slow changes of level in LOCK (start, change in dB, symbols), which DD follows, the fastest at the
+# specification's rate
+FOLLOWED_CHANGES = [(0.0, -3.5, 7000), (0.0, -4.5, 20000), (0.0, -5.5, 40000), (3.0, -9.0, 18000),
+                    (-6.0, 3.0, 6000), (-5.0, 3.5, 7000), (-5.0, 4.5, 20000), (-5.0, 5.5, 11000),
+                    (-6.0, 6.0, 40000)]
+FOLLOWED_SEEDS = 4
+
+
+def followed_change(job):
+    """Symbols out of LOCK from the first LOCK to the settled output, losses, and the settled MSE."""
+    seed, (start, delta, symbols), lanes, restore = job
+    config = dict(LEVEL_RANGE)
+    config[CTRL] = restore << 4
+    case = Case("ramp", seed=seed, level_db=start, lanes=lanes)
+    case.release_resets(config)
+    locked, change, last, settled = level_ramp(case, 0, delta, symbols)
+    if locked is None:
+        return job, None, None, None
+    outputs = case.model.outputs
+    out_of_lock = sum(1 for out in outputs[locked:last + SETTLE_SYMBOLS + 2] if not in_lock(out))
+    return job, out_of_lock, case.core.losses, settled["status_mse"]
+
+
+def followed_limit(start, delta, symbols):
+    assert abs(delta) <= FOLLOW_RATE_DB * symbols / 1000
+    if delta <= FOLLOWED_RISE_DB:
+        return SETTLED_MSE
+    assert delta <= RISE_DB and start + delta <= RISE_TOP_DB
+    return RISE_MSE
+
+
+# DD follows these changes: no loss is declared and no symbol leaves LOCK, and the MSE at the new level
+# meets the specification's bound, with CTRL.restore set and clear
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_a_change_of_level_that_dd_follows_keeps_lock(lanes):
+    jobs = [(seed, change, lanes, restore) for change in FOLLOWED_CHANGES for seed in range(FOLLOWED_SEEDS)
+            for restore in (0, 1)]
+    with multiprocessing.Pool(WORKERS) as pool:
+        figures = pool.map(followed_change, jobs, chunksize=1)
+    missed = [row for row in figures if row[1] is None or row[1] or row[2]
+              or row[3] >= followed_limit(*row[0][1])]
+    assert not missed, "job, symbols out of LOCK, losses, settled MSE: %s" % missed
 
 
 def test_level_phase_restarts():
@@ -665,8 +731,8 @@ def test_level_watch_and_rde_run_out():
     symbol = eq_model.Symbol(0, 6, LANES)
     symbol.E = 10 ** 6
 
-    def decide(moved=False, mse=4095, disp=9000):
-        return core.transition(symbol, eq_model.Config(regs), mse, disp, 0, moved)[0]
+    def decide(moved=False, mse=4095, disp=9000, level=None):
+        return core.transition(symbol, eq_model.Config(regs), mse, disp, 0, moved, level)[0]
 
     # the threshold: more than twice or less than half the level of the last phase
     assert not eq_model.level_moved(2000, 1000) and eq_model.level_moved(2001, 1000)
@@ -699,16 +765,35 @@ def test_level_watch_and_rde_run_out():
     for _ in range(80):
         decide()
 
-    # LOCK: a moved level is a loss, restored when CTRL.restore is set and a snapshot is valid
+    # LOCK: a moved level with the MSE at lock_enter or above is a loss, restored when CTRL.restore is
+    # set and a snapshot is valid
+    cfg = eq_model.Config(regs)
     core.enter(LOCK)
     losses = core.losses
-    assert decide(moved=True, mse=5) == INIT and core.mode == eq_model.BLIND and core.losses == losses + 1
+    assert decide(moved=True, mse=cfg.lock_enter, level=100) == INIT and core.mode == eq_model.BLIND
+    assert core.losses == losses + 1
     for _ in range(80):
         decide()
+    reference = core.level_ref
     core.enter(LOCK)
     core.snap_valid = True
     regs[CTRL] = 0x10
-    assert decide(moved=True, mse=5) == RESTORE and core.mode == TRIAL and core.losses == losses + 2
+    assert decide(moved=True, mse=cfg.lock_enter, level=100) == RESTORE and core.mode == TRIAL
+    assert core.losses == losses + 2 and core.level_ref == reference
 
-    # TRIAL does not judge the level
-    assert decide(moved=True, mse=5) == UPDATE and core.mode == TRIAL
+    # TRIAL does not judge the level, nor follow it
+    assert decide(moved=True, mse=5, level=100) == UPDATE and core.mode == TRIAL and core.level_ref == reference
+
+    # LOCK below lock_enter follows the level of each block end, moved or not: L_ref at once, and g
+    # from the decision of the symbol eight on
+    core.enter(LOCK)
+    core.snap_pending = False
+    assert decide(moved=True, mse=cfg.lock_enter - 1, level=5000) == UPDATE and core.mode == LOCK
+    assert core.losses == losses + 2 and core.level_ref == 5000
+    assert core.gain_follow == (eq_model.level_gain(5000, cfg.p_nom), symbol.n + eq_model.FOLLOW_DELAY)
+    assert decide(mse=20, level=3000) == UPDATE and core.level_ref == 3000
+    assert core.gain_follow[0] == eq_model.level_gain(3000, cfg.p_nom)
+
+    # not at a block end, or at lock_enter, nothing is followed
+    assert decide(mse=20) == UPDATE and core.level_ref == 3000
+    assert decide(mse=cfg.lock_enter, level=4000) == UPDATE and core.level_ref == 3000

@@ -22,6 +22,7 @@ module eq_error_gen (
   input  logic        dec_valid,
   input  logic        dec_admit,
   input  logic [1:0]  dec_action,
+  input  logic        dec_spike_load,
 
   output logic        q_valid,
   output logic [15:0] q,
@@ -233,12 +234,14 @@ module eq_error_gen (
     part_high_q <= soft_copy_q * distance_high;
   end
 
-  // averages, E_n + 4, running through freeze
+  // averages, E_n + 4, running through freeze. An INIT that starts a level phase (every INIT
+  // but the one that ends a phase) sets them back to their reset values at E_n + 6, after the
+  // status has taken symbol n's and before symbol n + 1's come in at E_(n+1) + 4.
   logic [17:0] mse_acc;
   logic [21:0] disp_acc;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || (dec_valid && dec_action == 2'd3 && !dec_spike_load)) begin
       mse_acc <= {12'd4095, 6'd0};
       disp_acc <= {16'd65535, 6'd0};
     end else if (sample_valid) begin

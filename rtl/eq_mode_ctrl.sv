@@ -26,6 +26,7 @@ module eq_mode_ctrl #(
   input  logic [11:0] mse,
   input  logic [15:0] disp,
   input  logic        level_moved,
+  input  logic        level_judged,
 
   output logic [1:0]  mode,
 
@@ -36,6 +37,7 @@ module eq_mode_ctrl #(
   output logic        dec_level_first,
   output logic        dec_level_last,
   output logic        dec_spike_load,
+  output logic        dec_follow,
 
   output logic        ev_loss,
   output logic        ev_restore_rejected,
@@ -137,6 +139,7 @@ module eq_mode_ctrl #(
   logic        level_restart;
   logic        snap_pending;
   logic        snap_valid;
+  logic        entry_trial;
   logic [5:0]  skip_count;
 
   // counters saturate
@@ -206,6 +209,8 @@ module eq_mode_ctrl #(
   logic        level_first;
   logic        level_last;
   logic        spike_load;
+  logic        follow;
+  logic        next_entry_trial;
   logic        next_snap_pending;
   logic        next_snap_valid;
   logic        admit;
@@ -227,6 +232,8 @@ module eq_mode_ctrl #(
     level_first = 1'b0;
     level_last = 1'b0;
     spike_load = 1'b0;
+    follow = 1'b0;
+    next_entry_trial = entry_trial;
     next_snap_pending = snap_pending;
     next_snap_valid = snap_valid;
     admit = 1'b0;
@@ -244,6 +251,7 @@ module eq_mode_ctrl #(
       next_mode = MODE_TRIAL;
       next_trial = 16'd0;
       next_entry = 8'd0;
+      next_entry_trial = 1'b0;
       next_restart = 1'b0;
     end else begin
       rejected = restore_taken;
@@ -255,6 +263,7 @@ module eq_mode_ctrl #(
         next_rde = 16'd0;
         next_snap = 16'd0;
         next_entry = 8'd0;
+        next_entry_trial = 1'b0;
         next_level_phase = 1'b0;
         next_restart = 1'b1;
       end else if (level_restart && mode == MODE_BLIND) begin
@@ -309,9 +318,13 @@ module eq_mode_ctrl #(
               next_rde = rde_step;
               next_entry = entry_step;
               if (qualified) begin
-                admit = 1'b1;
-                next_mode = MODE_LOCK;
-                next_snap_pending = 1'b1;
+                // DD on trial from the taps of RDE, kept in the snapshot
+                action = ACTION_SNAPSHOT;
+                next_mode = MODE_TRIAL;
+                next_trial = 16'd0;
+                next_entry = 8'd0;
+                next_entry_trial = 1'b1;
+                next_snap_valid = 1'b1;
               end else if (disp > rde_exit_copy) begin
                 action = ACTION_INIT;
                 next_mode = MODE_BLIND;
@@ -330,7 +343,7 @@ module eq_mode_ctrl #(
           end
 
           MODE_LOCK: begin
-            if (loss_reach || level_moved) begin
+            if (loss_reach || (level_moved && !lock_below)) begin
               loss = 1'b1;
               if (restore_copy && snap_valid) begin
                 action = ACTION_RESTORE;
@@ -346,6 +359,8 @@ module eq_mode_ctrl #(
               end
             end else begin
               next_unlock = unlock_step;
+              // DD follows the level: the watch takes the block's level, and g follows it
+              follow = level_judged && lock_below;
               if (snap_pending) begin
                 action = ACTION_SNAPSHOT;
                 next_snap = 16'd0;
@@ -362,7 +377,21 @@ module eq_mode_ctrl #(
             end
           end
 
-          default: begin
+          default: if (entry_trial) begin
+            // an entry trial fails on the loss rule of LOCK and holds LOCK after trial_limit symbols
+            next_trial = trial_step;
+            next_unlock = unlock_step;
+            if (loss_reach) begin
+              action = ACTION_RESTORE;
+              next_mode = MODE_RDE;
+            end else if (trial_reach) begin
+              admit = 1'b1;
+              next_mode = MODE_LOCK;
+              next_snap_pending = 1'b1;
+            end else begin
+              admit = 1'b1;
+            end
+          end else begin
             next_trial = trial_step;
             next_entry = entry_step;
             if (qualified) begin
@@ -382,11 +411,14 @@ module eq_mode_ctrl #(
       end
     end
 
-    // the unlock count and a pending snapshot belong to LOCK, a level phase to BLIND
-    if (next_mode != MODE_LOCK) begin
+    // the unlock count belongs to LOCK and an entry trial, a pending snapshot to LOCK, a level
+    // phase to BLIND
+    if (next_mode != MODE_TRIAL)
+      next_entry_trial = 1'b0;
+    if (next_mode != MODE_LOCK && !next_entry_trial)
       next_unlock = 16'd0;
+    if (next_mode != MODE_LOCK)
       next_snap_pending = 1'b0;
-    end
     if (next_mode != MODE_BLIND)
       next_level_phase = 1'b0;
 
@@ -408,6 +440,7 @@ module eq_mode_ctrl #(
       level_restart <= 1'b0;
       snap_pending <= 1'b0;
       snap_valid <= 1'b0;
+      entry_trial <= 1'b0;
       dec_valid <= 1'b0;
       dec_admit <= 1'b0;
       dec_action <= ACTION_NONE;
@@ -415,6 +448,7 @@ module eq_mode_ctrl #(
       dec_level_first <= 1'b0;
       dec_level_last <= 1'b0;
       dec_spike_load <= 1'b0;
+      dec_follow <= 1'b0;
       ev_loss <= 1'b0;
       ev_restore_rejected <= 1'b0;
     end else begin
@@ -433,12 +467,14 @@ module eq_mode_ctrl #(
         level_restart <= next_restart;
         snap_pending <= next_snap_pending;
         snap_valid <= next_snap_valid;
+        entry_trial <= next_entry_trial;
         dec_admit <= admit;
         dec_action <= action;
         dec_level_add <= level_add;
         dec_level_first <= level_first;
         dec_level_last <= level_last;
         dec_spike_load <= spike_load;
+        dec_follow <= follow;
       end
     end
   end

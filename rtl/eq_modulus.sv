@@ -16,12 +16,14 @@ module eq_modulus (
   input  logic        dec_level_first,
   input  logic        dec_level_last,
   input  logic        dec_spike_load,
+  input  logic        dec_follow,
 
   output logic [9:0]  scale,
   output logic [14:0] init_spike,
   output logic [2:0]  step_offset,
   output logic [15:0] st_power,
-  output logic        level_moved
+  output logic        level_moved,
+  output logic        level_judged
 );
 
   // symbol index n mod 256, of the symbol in the output register; the scale uses n mod 64
@@ -150,14 +152,15 @@ module eq_modulus (
   end
 
   assign level_sum = (dec_level_first ? 22'd0 : level_acc) + 22'(q_held);
-  assign level_start = dec_valid && dec_level_last;
+  assign level_start = dec_valid && (dec_level_last || dec_follow);
 
   always_ff @(posedge clk) begin
     if (dec_valid && dec_level_add)
       level_acc <= level_sum;
   end
 
-  // level gain g = sqrt(256 r), r = 256 * p_nom / L clipped to 64..1024
+  // level gain g = sqrt(256 r), r = 256 * p_nom / L clipped to 64..1024, from L after symbol 71 of
+  // a level phase or from the watch's W after a block that LOCK follows
   // Steps 21 to 11 divide as the scale divider does, steps 10 to 1 take the root a bit at a
   // time into the divisor's register, where g stays until the next phase divides.
   logic [4:0]  level_steps;
@@ -169,10 +172,12 @@ module eq_modulus (
   logic [10:0] level_ratio;
   logic        level_dividing;
   logic [18:0] radicand;
+  logic [15:0] level_divisor;
   logic [18:0] root_bit;
   logic [19:0] root_trial;
   logic        root_fits;
 
+  assign level_divisor = dec_follow ? watch_level : level_sum[21:6];
   assign level_trial = 27'(rest) - 27'(operand);
   assign level_fits = level_trial[26:24] == 3'd0;
   assign level_ratio = {ratio_bits, level_fits};
@@ -203,7 +208,7 @@ module eq_modulus (
   always_ff @(posedge clk) begin
     if (level_start) begin
       rest <= {p_nom_symbol, 8'd0};
-      operand <= {(level_sum[21:6] == 16'd0 ? 16'd1 : level_sum[21:6]), 10'd0};
+      operand <= {(level_divisor == 16'd0 ? 16'd1 : level_divisor), 10'd0};
     end else if (level_steps == 5'd11) begin
       rest <= 24'(radicand);
       operand <= 26'd0;
@@ -226,19 +231,32 @@ module eq_modulus (
   // writes the measurement spike. With rde_limit of 2 or more INITs are at least two symbols
   // apart, so the value holds through each one's port B writes. Below 2 the next symbol's INIT
   // can overwrite the level spike, which that INIT then writes over anyway.
+  // A block that LOCK follows (symbol n = 255 mod 256) loads g when symbol n + 8 reaches the output
+  // register, at least 42 clocks after the 21-step division starts, so that the decision of n + 8
+  // is the first to use it. A level phase divides only 72 symbols after the INIT that starts it.
   localparam logic [1:0] ACTION_INIT = 2'd3;
   logic [9:0] gain;
+  logic       follow_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       gain <= 10'd256;
       init_spike <= 15'd16384;
-    end else if (dec_valid && dec_action == ACTION_INIT) begin
-      if (dec_spike_load) begin
+      follow_pending <= 1'b0;
+    end else begin
+      if (dec_valid && dec_follow)
+        follow_pending <= 1'b1;
+      else if (symbol_valid && symbol_index == 8'd7)
+        follow_pending <= 1'b0;
+      if (dec_valid && dec_action == ACTION_INIT) begin
+        if (dec_spike_load) begin
+          gain <= operand[9:0];
+          init_spike <= operand[9] ? 15'h7fff : {operand[8:0], 6'd0};
+        end else begin
+          init_spike <= 15'd16384;
+        end
+      end else if (symbol_valid && symbol_index == 8'd7 && follow_pending) begin
         gain <= operand[9:0];
-        init_spike <= operand[9] ? 15'h7fff : {operand[8:0], 6'd0};
-      end else begin
-        init_spike <= 15'd16384;
       end
     end
   end
@@ -311,8 +329,8 @@ module eq_modulus (
     end
   end
 
-  // L of the last level phase, taken with g by the INIT that ends the phase; the watch judges
-  // only after such a phase since reset
+  // L of the last level phase, taken with g by the INIT that ends the phase, or W of the last
+  // block that LOCK followed; the watch judges only after such a phase since reset
   always_ff @(posedge clk) begin
     if (level_start)
       level_value <= level_sum[21:6];
@@ -325,17 +343,22 @@ module eq_modulus (
     end else if (dec_valid && dec_action == ACTION_INIT && dec_spike_load) begin
       level_ref <= level_value;
       level_armed <= 1'b1;
+    end else if (dec_valid && dec_follow) begin
+      level_ref <= watch_level;
     end
   end
 
   // judged when symbol n = 255 mod 256 reaches the output register, after every earlier
   // decision, and held until the next symbol, past the decision of n at E_n + 5
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       level_moved <= 1'b0;
-    else if (symbol_valid)
+      level_judged <= 1'b0;
+    end else if (symbol_valid) begin
       level_moved <= symbol_index == 8'd255 && level_armed
                      && (17'(watch_level) > {level_ref, 1'b0} || {watch_level, 1'b0} < 17'(level_ref));
+      level_judged <= symbol_index == 8'd255 && level_armed;
+    end
   end
 
   // step shift for the level, 2 log2(256 / g) rounded

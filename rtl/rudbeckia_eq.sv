@@ -111,6 +111,7 @@ module rudbeckia_eq #(
   logic [15:0] st_disp;
   logic [15:0] st_power;
   logic        level_moved;
+  logic        level_judged;
   logic [31:0] st_symbols;
   logic [15:0] st_losses;
   logic [15:0] st_dropped;
@@ -400,6 +401,7 @@ module rudbeckia_eq #(
   logic        dec_level_first;
   logic        dec_level_last;
   logic        dec_spike_load;
+  logic        dec_follow;
 
   eq_error_gen error_gen (
     .clk(clk),
@@ -421,6 +423,7 @@ module rudbeckia_eq #(
     .dec_valid(dec_valid),
     .dec_admit(dec_admit),
     .dec_action(dec_action),
+    .dec_spike_load(dec_spike_load),
     .q_valid(q_valid),
     .q(q),
     .stat_valid(stat_valid),
@@ -453,11 +456,13 @@ module rudbeckia_eq #(
     .dec_level_first(dec_level_first),
     .dec_level_last(dec_level_last),
     .dec_spike_load(dec_spike_load),
+    .dec_follow(dec_follow),
     .scale(scale),
     .init_spike(init_spike),
     .step_offset(step_offset),
     .st_power(st_power),
-    .level_moved(level_moved)
+    .level_moved(level_moved),
+    .level_judged(level_judged)
   );
 
   eq_mode_ctrl #(
@@ -484,6 +489,7 @@ module rudbeckia_eq #(
     .mse(mse),
     .disp(disp),
     .level_moved(level_moved),
+    .level_judged(level_judged),
     .mode(mode),
     .dec_valid(dec_valid),
     .dec_admit(dec_admit),
@@ -492,6 +498,7 @@ module rudbeckia_eq #(
     .dec_level_first(dec_level_first),
     .dec_level_last(dec_level_last),
     .dec_spike_load(dec_spike_load),
+    .dec_follow(dec_follow),
     .ev_loss(ev_loss),
     .ev_restore_rejected(ev_restore_rejected),
     .status_lock(status_lock),

@@ -24,6 +24,11 @@ module rudbeckia_eq_tb;
   localparam int SETTLED_MSE = 16;
   localparam int LOCK_ENTER = 34;
   localparam int LOCK_RUN = 64;
+  // the entry trial at the acquisition configuration's unlock_level; its unlock_count and trial_limit
+  // are the case's (select_limits)
+  localparam int UNLOCK_LEVEL = 34;
+  // a slow change of level in LOCK that DD follows: the MSE bound after a rise of more than 3 dB
+  localparam int RISE_MSE = 24;
   localparam int DIP_SHORTEST = 8;
   localparam int CHANGE_AFTER_LOCK = 1500;
   localparam logic [1:0] MODE_RDE = 2'd1;
@@ -251,11 +256,27 @@ module rudbeckia_eq_tb;
   // EARLY_RAY_WITHIN symbols of reset, judged in this segment as well as the nominal limits
   int early_ray_segment = -1;
 
+  // segments with a slow change of level in LOCK that DD follows: no symbol leaves LOCK after the
+  // first, and the MSE at the segment's last symbol lies below the bound of segment follow_from, or
+  // of every later segment
+  int follow_from = NEVER;
+  // unlock_count and trial_limit of segment 0 and of every later segment
+  int unlock_counts[2] = '{64, 64};
+  int trial_limits[2] = '{512, 512};
+  int follow_bound[2] = '{SETTLED_MSE, SETTLED_MSE};
+
   task automatic select_limits;
     case (test_name)
-      "workload", "acquire_high": begin
+      "workload": begin
         acquisition_from = 0;
         check_entry = 1'b1;
+      end
+      // segment 2 rises by 5.5 dB from 5 dB below nominal and segment 3 falls by 4.5 dB in LOCK
+      "acquire_high": begin
+        acquisition_from = 0;
+        check_entry = 1'b1;
+        follow_from = 2;
+        follow_bound = '{RISE_MSE, SETTLED_MSE};
       end
       // segment 1, the half-amplitude ray one symbol early, is a listed miss against the nominal
       // channel's limits and is held to its own
@@ -266,12 +287,22 @@ module rudbeckia_eq_tb;
         early_ray_segment = 1;
       end
       // the generator changes the input level CHANGE_AFTER_LOCK symbols after the first in LOCK
-      "loss_restore", "loss_blind": begin
+      "loss_restore": begin
         acquisition_from = 1;
         return_from = 1;
         check_entry = 1'b1;
       end
-      "rde_fade", "jitter":
+      "loss_blind": begin
+        acquisition_from = 1;
+        return_from = 1;
+        check_entry = 1'b1;
+        trial_limits = '{256, 512};
+      end
+      "rde_fade": begin
+        check_entry = 1'b1;
+        unlock_counts = '{64, 1024};
+      end
+      "jitter":
         check_entry = 1'b1;
       // the generator holds the same window
       "lock_dip": begin
@@ -309,6 +340,9 @@ module rudbeckia_eq_tb;
   int symbol_number = 0;
   logic [1:0] previous_mode = '0;
   int below_run = 0;
+  bit entry_trial = 1'b0;
+  int trial_run = 0;
+  int above_run = 0;
   int first_lock_symbol = -1;
   int settled_mse = -1;
   int settled_lock_symbol = -1;
@@ -318,6 +352,8 @@ module rudbeckia_eq_tb;
   // the segment, and the loss of lock and return to LOCK after a change of level
   int segment = -1;
   int early_loss_symbol = -1;
+  int follow_loss_symbol = -1;
+  int segment_mse = -1;
   int loss_symbol = -1;
   int return_symbol = -1;
   int returned_mse = -1;
@@ -355,24 +391,56 @@ module rudbeckia_eq_tb;
     expected_index++;
   endtask
 
-  // below_run counts the decisions of RDE or TRIAL in a row with an MSE below lock_enter, as the
-  // entry counter does; status_mse and the previous symbol's mode belong to the same decision
+  // below_run counts the decisions of RDE or of a restore trial in a row with an MSE below
+  // lock_enter, as the entry counter does. An entry trial (TRIAL from RDE) counts its decisions in
+  // trial_run and those in a row above unlock_level in above_run. status_mse and the previous
+  // symbol's mode belong to the same decision.
   task automatic judge_symbol;
     bit counted;
-    bit adapting;
+    bit in_rde;
+    bit in_entry;
+    bit in_restore;
+    logic [1:0] wanted;
 
     if (stopped)
       return;
-    adapting = symbol_number > 0 && (previous_mode == MODE_RDE || previous_mode == MODE_TRIAL);
-    counted = adapting && int'(status_mse) < LOCK_ENTER;
+    in_rde = symbol_number > 0 && previous_mode == MODE_RDE;
+    in_entry = symbol_number > 0 && previous_mode == MODE_TRIAL && entry_trial;
+    in_restore = symbol_number > 0 && previous_mode == MODE_TRIAL && !entry_trial;
+    counted = (in_rde || in_restore) && int'(status_mse) < LOCK_ENTER;
     below_run = counted ? below_run + 1 : 0;
-    if (check_entry && adapting && (symbol_mode == MODE_LOCK) != (below_run >= LOCK_RUN))
-      fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %s seen %0d (%0d decisions in a row below lock_enter %0d)",
+    if (in_entry) begin
+      trial_run++;
+      above_run = int'(status_mse) > UNLOCK_LEVEL ? above_run + 1 : 0;
+    end
+    if (check_entry && in_rde && (symbol_mode == MODE_TRIAL) != (below_run >= LOCK_RUN))
+      fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %s seen %0d (%0d decisions of RDE in a row below lock_enter %0d)",
+                         cycle, symbol_number, below_run >= LOCK_RUN ? "3" : "other than 3", symbol_mode, below_run,
+                         LOCK_ENTER));
+    if (check_entry && in_restore && (symbol_mode == MODE_LOCK) != (below_run >= LOCK_RUN))
+      fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %s seen %0d (%0d decisions of a restore trial in a row below lock_enter %0d)",
                          cycle, symbol_number, below_run >= LOCK_RUN ? "2" : "other than 2", symbol_mode, below_run,
                          LOCK_ENTER));
+    if (in_entry) begin
+      wanted = above_run >= unlock_counts[segment < 1 ? 0 : 1] ? MODE_RDE
+               : trial_run >= trial_limits[segment < 1 ? 0 : 1] ? MODE_LOCK : MODE_TRIAL;
+      if (check_entry && symbol_mode != wanted)
+        fail_now($sformatf("cycle %0d symbol %0d field symbol_mode expected %0d seen %0d (entry trial: %0d decisions, %0d in a row above unlock_level %0d)",
+                           cycle, symbol_number, wanted, symbol_mode, trial_run, above_run, UNLOCK_LEVEL));
+    end
+    if (in_rde && symbol_mode == MODE_TRIAL) begin
+      entry_trial = 1'b1;
+      trial_run = 0;
+      above_run = 0;
+    end else if (symbol_mode != MODE_TRIAL) begin
+      entry_trial = 1'b0;
+    end
 
     if (symbol_lock && first_lock_symbol < 0)
       first_lock_symbol = symbol_number;
+    if (segment >= follow_from && first_lock_symbol >= 0 && !symbol_lock && follow_loss_symbol < 0)
+      follow_loss_symbol = symbol_number;
+    segment_mse = int'(status_mse);
     if (symbol_lock && int'(status_mse) < SETTLED_MSE && settled_lock_symbol < 0)
       settled_lock_symbol = symbol_number;
     if (first_lock_symbol >= 0 && symbol_number == first_lock_symbol + SETTLE_SYMBOLS + 1)
@@ -429,6 +497,26 @@ module rudbeckia_eq_tb;
       judge_early_ray();
     if (segment >= return_from)
       judge_return();
+    if (segment >= follow_from)
+      judge_follow();
+  endtask
+
+  // the generator ends the segment about 1,020 symbols after the change of level ends
+  task automatic judge_follow;
+    int bound;
+
+    if (first_lock_symbol < 0)
+      return;
+    bound = follow_bound[segment > follow_from ? 1 : 0];
+    if (follow_loss_symbol >= 0)
+      note_limit($sformatf("symbol %0d not in LOCK, after the first in LOCK at symbol %0d, in a change of level that DD follows",
+                           follow_loss_symbol, first_lock_symbol));
+    else if (segment_mse >= bound)
+      note_limit($sformatf("MSE %0d at symbol %0d, the segment's last, after a change of level that DD follows, not below %0d",
+                           segment_mse, symbol_number - 1, bound));
+    else
+      $display("segment %0d: change of level followed in LOCK from symbol %0d, MSE %0d at symbol %0d", segment,
+               first_lock_symbol, segment_mse, symbol_number - 1);
   endtask
 
   task automatic judge_acquisition;
@@ -517,6 +605,11 @@ module rudbeckia_eq_tb;
       earlier_symbol_cycle = FAR_PAST;
       symbol_number = 0;
       below_run = 0;
+      entry_trial = 1'b0;
+      trial_run = 0;
+      above_run = 0;
+      follow_loss_symbol = -1;
+      segment_mse = -1;
       first_lock_symbol = -1;
       settled_mse = -1;
       settled_lock_symbol = -1;
