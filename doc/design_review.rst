@@ -14,7 +14,10 @@ a phase. The changes of release 1.1, the pipelined error generator and DFE
 update and the spare cells and decap, were reviewed from the requirements
 and the changed documents by working concrete cases through them, before the
 layout. Rows L12 and L13 are faults of release 1.2 that the deep fade and
-the early ray channel showed on the model and the RTL. Each row gives the
+the early ray channel showed on the model and the RTL, and rows L14 to L17
+faults and a weakness of the RTL that mended them, shown by slow changes of
+level in LOCK, the deep fade at four lanes and the early ray channel on more
+noise sequences. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Test names are runs of
 the testbench (``+test=NAME``) unless stated otherwise.
@@ -149,7 +152,7 @@ the testbench (``+test=NAME``) unless stated otherwise.
        pre-cursor echo of 0.020.
      - ``workload``, ``acquire_low``. The case itself is segment 1 of
        ``acquire_low`` and model test ``test_early_ray_locks_within_its_limit``
-       (seeds 0 to 23 at three and four lanes), held to the limit that the
+       (seeds 0 to 119 at three lanes and 0 to 47 at four), held to the limit that the
        specification gives this channel: a symbol in LOCK with the MSE below
        16 within 300,000 symbols of reset, which the RDE of row L13 meets.
        The nominal channel's 10,000 symbols stay a listed miss on it
@@ -658,7 +661,8 @@ the testbench (``+test=NAME``) unless stated otherwise.
      - The level watch compares the input level of each block of 256
        symbols with the level of the last level phase, and a move of more
        than 3 dB measures again, in BLIND and RDE with an INIT and in LOCK
-       as a loss of lock.
+       as a loss of lock when the MSE is at ``lock_enter`` or above (row
+       L14).
      - ``loss_blind`` (the deep fade with ``CTRL.restore`` = 0 on seeds 1,
        4 and 267), ``rde_fade`` (the watch in RDE and in LOCK), model tests
        ``test_first_lock_after_a_deep_fade_with_restore_clear`` (seeds 0 to
@@ -676,6 +680,81 @@ the testbench (``+test=NAME``) unless stated otherwise.
        ``rde_limit`` 512), model tests
        ``test_early_ray_locks_within_its_limit`` and
        ``test_level_watch_and_rde_run_out``
+   * - L14
+     - The RTL after release 1.2: ``L_ref`` was the ``L`` of the last level
+       phase, and in LOCK and TRIAL no phase runs, so a change of level
+       that DD followed read as a fade. A fall of 3.6 dB over 38,000
+       symbols in LOCK declared a loss with the MSE at 5, and with
+       ``CTRL.restore`` set the restores, which measure nothing, left every
+       later block moved: 70 losses in 20,500 symbols. With it clear the
+       INIT started a level phase inside the change.
+     - high
+     - In LOCK the decision for the last symbol of each watch block with
+       ``mse < lock_enter`` follows the level: ``W`` becomes ``L_ref``, and
+       ``g``, and so the step offset, is computed from ``W``. A moved level
+       in LOCK is a loss only with ``mse`` at ``lock_enter`` or above.
+     - model tests ``test_a_change_of_level_that_dd_follows_keeps_lock``
+       (nine changes at up to 0.5 dB per 1,000 symbols, seeds 0 to 3, both
+       lane counts, ``CTRL.restore`` set and clear) and
+       ``test_level_watch_and_rde_run_out``; segments 2 and 3 of
+       ``acquire_high`` (a rise of 5.5 dB with ``CTRL.restore`` set and a
+       fall of 4.5 dB with it clear, judged by the testbench)
+   * - L15
+     - The RTL after release 1.2: LOCK was entered once the MSE had stayed
+       below ``lock_enter`` (34) for 64 symbols, and in RDE it hovers at 31
+       to 40, so LOCK could start on taps from which DD raises the MSE
+       above ``unlock_level`` (34) within about 200 symbols. With
+       ``CTRL.restore`` clear the block then started again from the spike;
+       with it set the snapshot taken at that entry failed its trial. Seen
+       after the deep fade (seed 207 at four lanes) and on the early ray
+       channel (seeds 42 and 52 at three lanes, no LOCK with the MSE below
+       16 within 300,000 symbols). The MSE at the entry does not tell these
+       entries from those that hold.
+     - high
+     - RDE that qualifies takes a snapshot and starts an entry trial: DD
+       runs in TRIAL on the loss rule of LOCK, a trial that fails restores
+       the taps of RDE and returns to RDE without a loss, and LOCK is
+       reported after ``trial_limit`` symbols of DD without a loss. Every
+       acquisition takes ``trial_limit`` symbols longer.
+     - model tests ``test_first_lock_after_a_deep_fade_with_restore_clear``
+       (seeds 0 to 299 at both lane counts, the first LOCK held with the MSE
+       below 16 a further 1,000 symbols on),
+       ``test_early_ray_locks_within_its_limit`` (seeds 0 to 119 at three
+       lanes, 0 to 47 at four), ``test_lock_entry_needs_a_run_of_symbols``,
+       and ``test_acquisition_at_three_db_above_nominal``; the testbench's
+       entry trial rule on every case with lock entry checks; segment 1 of
+       ``acquire_low`` (an entry trial that fails and returns to RDE)
+   * - L16
+     - The RTL after release 1.2: after an INIT that starts a level phase,
+       BLIND judged ``rde_enter`` on the dispersion average of the old
+       taps and entered RDE about 14 symbols after the INIT, before CMA had
+       adapted. At four lanes after the deep fade, RDE then stayed near an
+       MSE of 40 for over 10,000 symbols on seeds 88 and 150 (model with
+       the mends of rows L14 and L15, which move every noise sequence in
+       time).
+     - medium
+     - Every INIT that starts a level phase sets the MSE and dispersion
+       averages back to their reset values, so a new acquisition judges only
+       its own taps, as after reset.
+     - model test ``test_first_lock_after_a_deep_fade_with_restore_clear``
+       at four lanes; every case with a fall back (``loss_blind``,
+       ``rde_fade``, ``loss_restore``)
+   * - L17
+     - The FFE's response above the signal band keeps the gain of the spike
+       that started the acquisition, since DD adapts it only as fast as the
+       noise there drives it. After a rise of the level in LOCK it passes
+       more noise: 3.5 to 6 dB up from 5 or 6 dB below nominal leave an MSE
+       of 12 to 21 1,000 symbols on (model, seeds 0 to 3). DD follows a
+       change at up to about 1 dB per 1,000 symbols.
+     - medium
+     - None in the design: a new acquisition would lose data on a change
+       that DD follows. The specification gives the bounds that hold (MSE
+       below 16 after a fall or a rise of up to 3 dB, below 24 after a rise
+       of up to 6 dB ending at most 1 dB above nominal, at up to 0.5 dB per
+       1,000 symbols); a larger or faster change is a loss of lock that
+       returns as after a step.
+     - model test ``test_a_change_of_level_that_dd_follows_keeps_lock``;
+       segment 2 of ``acquire_high``
    * - S1
      - ``rst_n`` released with ``CTRL.freeze`` held. Quiet rose at edge 5
        while the initial taps were written at edges 4 to 9, so a ``STATUS``

@@ -60,17 +60,14 @@ east sides and 3.78 um on the north and south sides, so it is 3,886.08 x
 every x below is measured from the die's west edge and every y from its south
 edge.
 
-For the reduced outline the same total must come to 56%. Release 1.0's
-netlist (run 24) came to 55.94% with 232 rows (876.96 um of core, a north
-edge 86.94 um lower). Release 1.1's netlist (commit c8a701b: 866,104 um2 of
-logic without buffers and ties, 6,641 flops) reads 57.08% at 232 rows, more
-than a row off, so the reduced outline was derived again for it. At the same
-width 56% needs 893.84 um of core height. The reduced core has 236 rows
-(892.08 um), which puts the total at 56.11%, the nearest of any whole number
-of rows (235 rows give 56.35%, 237 rows 55.87%), as
-``scripts/check_floorplan.py`` read it with each height on that netlist. The
-north edge is therefore 71.82 um (19 rows) lower than the base outline's,
-and the reduced die is 3,886.08 x 899.64 um (3,496,073 um2). The tap row moves down with the north edge, and the history row, the
+For the reduced outline the same total must come to 56%. The netlist of
+commit 74a4911 (888,568 um2 of logic without buffers and ties, 6,743 flops)
+needs 909.63 um of core height at the same width. The reduced core has 241
+rows (910.98 um), which puts the total at 55.92%, the nearest of any whole
+number of rows (240 rows give 56.15%, 242 rows 55.69%), by the starting
+definition of ``scripts/check_floorplan.py`` on that netlist's synthesis
+report. The north edge is therefore 52.92 um (14 rows) lower than the base
+outline's, and the reduced die is 3,886.08 x 918.54 um (3,569,520 um2). The tap row moves down with the north edge, and the history row, the
 lanes' x positions, the keep-outs and the regions' x ranges stay as they are
 (``flow/reduced.mk``).
 

@@ -221,8 +221,9 @@ stretches added at the end of ``registers`` and ``resets``, and the INITs one
 symbol apart at the end of ``forced``. For the same reason the acquisitions
 of the early ray channel and of a second noise sequence at 3 dB above nominal
 are segments after a core reset at the end of ``acquire_low`` and
-``acquire_high``, and the changes of level in LOCK are segments at the end
-of ``loss_restore`` and ``loss_blind``. Their accesses are strict operations
+``acquire_high``, the changes of level in LOCK are segments at the end
+of ``loss_restore`` and ``loss_blind``, and the slow changes of level that DD
+follows are segments 2 and 3 of ``acquire_high``. Their accesses are strict operations
 at exact edges, answered as the model answers them there. On the RTL of
 commit 08e0875, before quiet and the window were fixed, ``registers``
 failed at the ``STATUS`` read executed at ``E_m + 17`` (0x8E against 0x86)
@@ -252,14 +253,17 @@ out, in ``registers`` at the first symbol after a window write in traffic.
        judged as a listed miss against them and held to its own limit
    * - ``acquire_high``
      - input 3 dB above nominal, with idle slots, then at full rate with
-       another noise sequence
+       another noise sequence; then in LOCK a rise of 5.5 dB from 5 dB below
+       nominal over 12,000 symbols (``CTRL.restore`` = 1) and a fall of
+       4.5 dB from nominal over 10,000 (``CTRL.restore`` = 0)
      - every symbol, the acquisition limits with jittered input and at full
-       rate
+       rate, and no symbol out of LOCK in the changes of level with the MSE
+       bound after each
    * - ``lock_dip``
      - an MSE dip below ``lock_enter`` of fewer than 64 symbols in RDE on an
        unequalized channel, then clean input held until LOCK
-     - every symbol, no LOCK in the dip, LOCK after 64 symbols below
-       ``lock_enter``
+     - every symbol, no LOCK in the dip, an entry trial after 64 symbols
+       below ``lock_enter`` and LOCK after ``trial_limit`` symbols of it
    * - ``loss_restore``
      - loss of lock in a fade, restore of the snapshot, return to LOCK, a
        fade across a snapshot refresh interval, then a step of the input
@@ -365,9 +369,11 @@ settled symbol, fails. The figures of a run's first segment are printed as
 ``FIGURE`` lines, those of later segments as plain lines, and sign-off
 records those of ``workload`` as
 ``bench_lock_symbols`` and ``bench_settled_mse``. The figures below are
-the model's for the committed cases (``make cases``), and the bench
-printed the same (``signoff run signoff/rudbeckia_eq.toml --only bench``),
-where all twelve runs passed.
+the model's for the committed cases of commit 74a4911 (``make cases``),
+and the bench printed the same (``signoff run signoff/rudbeckia_eq.toml
+--only lock,design,bench,coverage,mutants``, as ``make bench`` runs it),
+where all twelve runs passed. Every LOCK comes ``trial_limit`` (512)
+symbols after its entry trial starts.
 
 .. list-table::
    :header-rows: 1
@@ -380,69 +386,89 @@ where all twelve runs passed.
    * - ``workload``
      - 0
      - nominal, seed 13
-     - 1,132
-     - 7
+     - 1,644
+     - 8
    * - ``acquire_low``
      - 0
      - 6 dB below, seed 3
-     - 1,222
-     - 8
+     - 1,734
+     - 9
    * - ``acquire_low``
      - 1
      - early ray channel, nominal, seed 4
-     - 70,648 (listed miss); LOCK with the MSE below 16 after 75,360
+     - 78,851 (listed miss); LOCK with the MSE below 16 after 81,840
        symbols, within 300,000
      - not judged (listed miss)
    * - ``acquire_high``
      - 0
      - 3 dB above with idle slots, seed 3
-     - 2,668
-     - 8
+     - 3,180
+     - 7
    * - ``acquire_high``
      - 1
      - 3 dB above, seed 507
-     - 3,349
+     - 3,861
+     - 6
+   * - ``acquire_high``
+     - 2
+     - 5 dB below, seed 2
+     - 1,612
+     - 8
+   * - ``acquire_high``
+     - 3
+     - nominal, seed 5
+     - 3,570
      - 8
    * - ``loss_restore``
      - 1
      - nominal, seed 1
-     - 3,029
-     - 7
+     - 3,541
+     - 8
    * - ``loss_restore``
      - 2
      - nominal, seed 3
-     - 2,589
+     - 3,101
      - 8
    * - ``loss_blind``
      - 1
      - nominal, seed 1
-     - 3,029
-     - 7
+     - 3,541
+     - 8
    * - ``loss_blind``
      - 2
      - nominal, seed 4
-     - 2,376
+     - 2,888
      - 7
    * - ``loss_blind``
      - 3
      - nominal, seed 267
-     - 1,215
-     - 9
+     - 1,727
+     - 7
 
 In ``workload``, ``acquire_low``, ``acquire_high``, ``lock_dip``,
 ``loss_restore``, ``loss_blind``, ``rde_fade`` and ``jitter``,
 ``MSE_LEVELS`` keeps its reset value and neither freeze nor force is used.
-There the bench follows the entry counter from the outputs. It counts the
-symbols in a row whose ``status_mse`` is below ``lock_enter`` (34) and whose
-previous symbol was produced in RDE or TRIAL, because that ``status_mse``
-and that mode belong to the same decision. A symbol that follows one in RDE
-or TRIAL must be in LOCK exactly when the count has reached 64 (``16 *
-lock_hold``), so both an early and a late entry fail.
+There the bench follows the entry counter and the entry trial from the
+outputs, because a symbol's ``status_mse`` and its previous symbol's mode
+belong to the same decision. It counts the symbols in a row whose
+``status_mse`` is below ``lock_enter`` (34) and whose previous symbol was
+produced in RDE or in a restore trial. A symbol that follows one in RDE must
+be in TRIAL exactly when the count has reached 64 (``16 * lock_hold``), and
+one that follows a symbol of a restore trial must be in LOCK exactly then.
+TRIAL entered from RDE is an entry trial: the bench counts its decisions and
+those in a row with ``status_mse`` above ``unlock_level`` (34), and each
+symbol after one of the trial must be in RDE once that run has reached
+``unlock_count``, else in LOCK once the decisions have reached
+``trial_limit``, else in TRIAL. ``unlock_count`` and ``trial_limit`` are the
+case's (64 and 512, with 256 for ``trial_limit`` in segment 0 of
+``loss_blind`` and 1,024 for ``unlock_count`` in segment 1 of
+``rde_fade``). So an early and a late entry to the trial or to LOCK, and a
+trial that should have failed, all fail the run.
 
 ``lock_dip`` gives clean input in RDE between two stretches of the echo
 fade. In symbols 395 to 664 the bench requires ``symbol_lock`` low and the
 mode at RDE, and a run of 8 to 63 symbols with ``status_mse`` below
-``lock_enter``, and after them a LOCK. It prints ``FIGURE dip_symbols N``,
+``lock_enter``, and after them an entry trial and LOCK. It prints ``FIGURE dip_symbols N``,
 the longest run in the window (30). The window is held in the bench and in
 the generator, which asserts that the case keeps to it.
 
@@ -537,35 +563,35 @@ reached LOCK within the limit. ``acquire_low`` replays seed 4 on the RTL,
 where the bench prints the nominal limit's miss as ``LISTED MISS`` and
 holds the segment to the channel's own limit; with that limit lowered to
 70,000 on a copy of the bench, the run failed with ``first symbol in LOCK
-with the MSE below 16 is symbol 75359, not within 70000 symbols of reset``. Processor time in the table below is the sum over the worker
-processes.
+with the MSE below 16 is symbol 81839, not within 70000 symbols of reset``.
+The table below gives the runs of the model tests that run many.
 
 .. list-table::
    :header-rows: 1
 
    * - Model test
-     - Acquisitions
-     - Processor time
+     - Runs
    * - ``test_acquisition_at_three_db_above_nominal``
      - 700
-     - 510 s
    * - ``test_acquisition_with_an_early_ray``
      - 6
-     - 9 s
    * - ``test_early_ray_locks_within_its_limit``
-     - 48
-     - 446 s
+     - 168
    * - ``test_first_lock_after_a_deep_fade_with_restore_clear``
      - 600
-     - 612 s
+   * - ``test_a_change_of_level_that_dd_follows_keeps_lock``
+     - 144
 
 
 The model tests also hold the level phase and the lock entry to the
 specification directly: the sum, the gain and the spike of one phase and
 the step of every later update (``test_level_phase_sets_the_spike``), the
 clips of the gain and the step offset table (``test_level_gain_clips``), a
-run of 63 symbols below ``lock_enter`` that does not lock and one of 64 that
-does (``test_lock_entry_needs_a_run_of_symbols``), and the restarts of a
+run of 63 symbols below ``lock_enter`` that starts no entry trial and one of
+64 that does with a snapshot, the trial's failure on ``unlock_count``
+symbols above ``unlock_level`` back to RDE with a RESTORE and no loss
+counted, and LOCK with a snapshot pending on its ``trial_limit``-th symbol
+(``test_lock_entry_needs_a_run_of_symbols``), and the restarts of a
 phase by freeze, force and ``rde_limit`` in BLIND
 (``test_level_phase_restarts``). Each was seen to fail on a copy of the
 model with one rule broken: the level INIT not loading the gain failed the
@@ -661,40 +687,40 @@ the first in LOCK again. The fade ends 400 symbols after it starts.
      - Limit
      - MSE 1,000 symbols on
    * - ``loss_restore``, 1 (3 dB step, ``CTRL.restore`` = 1)
-     - 4528
-     - 4698
-     - 7917
-     - 3,389
+     - 5040
+     - 5227
+     - 10189
+     - 5,149
      - 10,848
-     - 8
+     - 7
    * - ``loss_restore``, 2 (deep fade, ``CTRL.restore`` = 1)
-     - 4088 to 4488
-     - 4247
-     - 4593
-     - 105
+     - 4600 to 5000
+     - 4831
+     - 5097
+     - 97
      - 11,520
      - 7
    * - ``loss_blind``, 1 (deep fade, ``CTRL.restore`` = 0, seed 1)
-     - 4528 to 4928
-     - 4689
-     - 9885
-     - 4,957
+     - 5040 to 5440
+     - 5210
+     - 8998
+     - 3,558
      - 11,520
-     - 6
+     - 9
    * - ``loss_blind``, 2 (deep fade, ``CTRL.restore`` = 0, seed 4)
-     - 3875 to 4275
-     - 4073
-     - 7946
-     - 3,671
+     - 4387 to 4787
+     - 4561
+     - 7940
+     - 3,153
      - 11,520
-     - 7
+     - 8
    * - ``loss_blind``, 3 (deep fade, ``CTRL.restore`` = 0, seed 267)
-     - 2714 to 3114
-     - 2909
-     - 7327
-     - 4,213
+     - 3226 to 3626
+     - 3368
+     - 10572
+     - 6,946
      - 11,520
-     - 7
+     - 8
 
 In each ``loss_blind`` segment the loss falls inside the fade, so its level
 phase measures the faded input and sets ``g`` to 512. The level watch then
@@ -720,18 +746,60 @@ fade with seeds 1, 4 and 267 in ``loss_blind`` (``CTRL.restore`` = 0).
 
 ``test_first_lock_after_a_deep_fade_with_restore_clear`` runs the deep fade
 with ``CTRL.restore`` = 0 on seeds 0 to 299, at three and at four lanes, and
-asserts on each the loss, a return within ``RELOCK_AFTER_FADE`` and, 1,000
-symbols after the first symbol in LOCK again, LOCK with an MSE below 16. At
-three lanes every seed passes. At four lanes seed 207 fails, a listed miss
-of another cause (strict ``xfail``): its level phases set ``g`` right, but
-the LOCK entered at symbol 10313 of its segment, with the MSE just below
-``lock_enter``, is lost 112 symbols later, and the block acquires again
-from the spike. Acquisitions from reset show the same at four lanes with
-``CTRL.restore`` = 0 on seeds 62 and 202 of 0 to 299 (model runs, not
-kept). On the model of release 1.2 the test failed at both lane counts and
-on every seed: no return came within 11,520 symbols of the end of the fade,
-because that design measured the level again only when ``rde_limit`` ran
-out.
+asserts on each the loss, a return within ``RELOCK_AFTER_FADE``, every
+symbol in LOCK from the first in LOCK again to the one 1,001 symbols later,
+and there an MSE below 16. Every seed passes at both lane counts, with no
+expected failure. On the model of commit 8a21930 seed 207 failed at four
+lanes: the LOCK entered at symbol 10313 of its segment, with the MSE just
+below ``lock_enter``, was lost 112 symbols later and the block acquired
+again from the spike (design review L15); on the model of commit 74a4911
+its loss comes at symbol 5120 and LOCK again 7,657 symbols after the fade,
+with an MSE of 8 1,000 symbols on (model run, not kept). With the level
+follow and the entry trial but without the averages set back at an INIT,
+seeds 88 and 150 failed at four lanes, RDE staying near an MSE of 40 for
+over 10,000 symbols (design review L16). On the model of release 1.2 the
+test failed at both lane counts and on every seed: no return came within
+11,520 symbols of the end of the fade, because that design measured the
+level again only when ``rde_limit`` ran out.
+
+
+Changes of level that DD follows
+--------------------------------
+
+A change of level in LOCK that DD follows must keep LOCK, and the MSE at the
+new level must meet the bounds of the specification (Modes and adaptation):
+at up to 0.5 dB per 1,000 symbols inside the acquisition range, no symbol
+leaves LOCK and no loss is declared, and 1,000 symbols after the change the
+MSE is below 16 after a fall or a rise of up to 3 dB, and below 24 after a
+rise of up to 6 dB that ends at most 1 dB above nominal (``FOLLOW_RATE_DB``,
+``FOLLOWED_RISE_DB``, ``RISE_DB``, ``RISE_TOP_DB`` and ``RISE_MSE`` in the
+generator). ``level_ramp`` in the generator changes the level
+``CHANGE_AFTER_LOCK`` symbols after the first in LOCK, in equal steps every
+source block of 16 symbols, and ends 1,001 symbols after the change.
+
+``test_a_change_of_level_that_dd_follows_keeps_lock`` runs nine changes,
+each at three and at four lanes, on seeds 0 to 3 and with ``CTRL.restore``
+set and clear: falls of 3.5 dB over 7,000 symbols, 4.5 dB over 20,000 and
+5.5 dB over 40,000 from nominal and of 9 dB over 18,000 from 3 dB above,
+and rises of 3 dB over 6,000 from 6 dB below, of 3.5 dB over 7,000, 4.5 dB
+over 20,000 and 5.5 dB over 11,000 from 5 dB below, and of 6 dB over 40,000
+from 6 dB below. It asserts that no symbol from the first in LOCK to the
+settled one leaves LOCK, that no loss is counted, and the bound on the
+settled MSE. All 144 runs pass. On the model of commit 8a21930 16 of the 18
+runs of seed 0 at three lanes failed it, with up to 70 losses in one run
+(proof run, not kept).
+
+In the bench, segments 2 and 3 of ``acquire_high`` replay a rise of 5.5 dB
+from 5 dB below nominal over 12,000 symbols with ``CTRL.restore`` set and a
+fall of 4.5 dB from nominal over 10,000 with it clear. The bench requires
+every symbol in LOCK from the segment's first in LOCK to its end, and the
+segment's last ``status_mse`` below 24 after the rise and 16 after the fall.
+It printed 17 and 5; with the bound after the rise lowered to 16 on a copy
+of the bench, the run failed with ``segment 2: MSE 17 at symbol 16133, the
+segment's last, after a change of level that DD follows, not below 16``.
+Faster changes are losses: at 1.1 dB per 1,000 symbols (5.5 dB over 5,000
+from 5 dB below) every one of seeds 0 to 5 lost lock at both lane counts
+(model run, not kept), and the block then returns to LOCK as after a step.
 
 
 Scan shift simulation
@@ -896,9 +964,9 @@ Coverage
 Sign-off measures the line and branch coverage of the RTL over all runs
 together, and counts each module once, however many instances it has. It
 requires 90% of the lines and 90% of the branches. The figures below are
-those of the RTL with the level watch, from ``make bench`` (``signoff run
+those of the RTL of commit 74a4911, from ``make bench`` (``signoff run
 signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``) on
-the working tree before run 34.
+that commit's tree.
 
 .. list-table::
    :header-rows: 1
@@ -907,11 +975,11 @@ the working tree before run 34.
      - Covered
      - Figure
    * - lines
-     - 1343 of 1347
+     - 1383 of 1387
      - 99.7%
    * - branches
-     - 543 of 550
-     - 98.7%
+     - 560 of 567
+     - 98.8%
 
 Two places are excluded in the sign-off configuration, because only
 ``test_mode`` high reaches them, and the interface specification requires it
@@ -928,20 +996,21 @@ whose lines are the four lines left uncovered. A counter at 65535 needs
 stays in one mode in any run are the RDEs of the early ray segment of
 ``acquire_low``, which return to BLIND at ``rde_limit`` after 16,384
 symbols. The entry counter cannot reach 255,
-because LOCK follows at ``16 * lock_hold``, 240 at most. The step clips are
+because the entry trial starts at ``16 * lock_hold``, 240 at most. The step clips are
 held by the model's tests only. The INIT that ends a BLIND which has run
 out of ``rde_limit`` is reached by the ``rde_limit`` 1 stretch of
 ``forced``. The early ray segment of ``acquire_low`` carries the symbol
 count (register ``SYMBOLS``) into its upper half, from the register
-``symbols_low_full`` in ``eq_events``, and reads ``SYMBOLS`` at its end:
-0x0001_273E (75,582) in the model, which the bench compares.
+``symbols_low_full`` in ``eq_events``, and reads ``SYMBOLS`` at its end,
+with its upper half set, which the bench compares with the model.
 
 
 Mutants
 -------
 
 In the same ``make bench`` run the mutant check caught 29 of 30 mutants,
-two more being proved equivalent, and all 20 control mutants. The
+three more being proved equivalent, and all 20 control mutants, four more
+being proved equivalent. The
 one survivor of the mutant check inverts ``force_copy`` in
 ``eq_mode_ctrl``, and no input sequence can show it. Yosys reads the
 register as a flop whose hold path is a multiplexer fed from its own output.
@@ -971,9 +1040,9 @@ A mutant that loads the copy of ``lock_hold`` at every edge but ``E_n + 1``
 gives symbol ``n`` the value from before edge ``E_n``, so it differs from
 the specified copy only when ``MSE_LEVELS`` is written at exactly ``E_n``.
 ``registers`` makes that write in RDE, 33 decisions into a run below
-``lock_enter``, and lowers ``lock_hold`` from 4 to 1. The model enters LOCK
-at symbol ``n``, and the mutant one symbol later, which the symbol
-comparison catches.
+``lock_enter``, and lowers ``lock_hold`` from 4 to 1. The model starts the
+entry trial at symbol ``n``, and the mutant one symbol later, which the
+symbol comparison catches.
 
 
 Not checked
@@ -1001,7 +1070,14 @@ Not checked
   entry). The spread script covers more seeds in the model, outside the
   tests.
 - The return to LOCK after changes of level other than a 3 dB step down
-  and the deep fade, and after a change in any mode but LOCK.
+  and the deep fade, and after a change in any mode but LOCK. Changes of
+  level that DD follows are run in LOCK only, on the nominal channel and at
+  up to 0.5 dB per 1,000 symbols; a change during an entry or a restore
+  trial is not run.
+- The MSE at the new level after a rise of more than 6 dB, or one that ends
+  more than 1 dB above nominal, which the specification does not bound.
+- The entry trial rule and the followed changes of level with other values
+  of ``trial_limit``, ``unlock_count`` and the step sizes than the cases'.
 - The lock entry rule without the model in runs that freeze, force a mode
   or write ``MSE_LEVELS``, and ``lock_hold`` at values other than 4. There
   the model comparison alone checks it.

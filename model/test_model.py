@@ -546,7 +546,7 @@ def test_acquisition_at_three_db_above_nominal():
 @pytest.mark.xfail(strict=True, reason="listed miss: a half-amplitude ray one symbol early does not lock "
                    "within the nominal channel's acquisition limit")
 def test_acquisition_with_an_early_ray():
-    missed = missed_limits([(seed, 0.0, EARLY_RAY) for seed in range(WORKERS)])
+    missed = missed_limits([(seed, 0.0, EARLY_RAY) for seed in range(6)])
     assert not missed, "seed, symbols to LOCK and MSE (None where not reached): %s" % missed
 
 
