@@ -715,7 +715,9 @@ the testbench (``+test=NAME``) unless stated otherwise.
        runs in TRIAL on the loss rule of LOCK, a trial that fails restores
        the taps of RDE and returns to RDE without a loss, and LOCK is
        reported after ``trial_limit`` symbols of DD without a loss. Every
-       acquisition takes ``trial_limit`` symbols longer.
+       acquisition takes ``trial_limit`` symbols longer: the slowest of
+       seeds 0 to 2,999 at 3 dB above nominal locks at 9,613 symbols, within
+       the 10,000 of the specification (``model/acquisition_spread.py``).
      - model tests ``test_first_lock_after_a_deep_fade_with_restore_clear``
        (seeds 0 to 299 at both lane counts, the first LOCK held with the MSE
        below 16 a further 1,000 symbols on),

@@ -91,9 +91,12 @@ Outline and pins
    * - reduced, release 1.0
      - 3,886.08 x 884.52
      - 3,855.36 x 876.96 at (15.36, 3.78)
-   * - reduced, releases 1.1 and 1.2 (the committed views)
+   * - reduced, releases 1.1 and 1.2
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
+   * - reduced, RTL freeze of commit 74a4911 (the committed views, run 35)
+     - 3,886.08 x 918.54
+     - 3,855.36 x 910.98 at (15.36, 3.78)
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -124,7 +127,8 @@ Their positions are tabulated in the section Pins of the Rudbeckia-EQ
 physical design document. The reduced outline keeps every west, east and
 south pin at the same position on the same layer, and its north pins keep
 their order and x positions and move down with the edge, by 86.94 um in
-release 1.0 and 71.82 um in release 1.1. West
+release 1.0, 71.82 um in releases 1.1 and 1.2, and 52.92 um from the RTL
+freeze of commit 74a4911 on. West
 and east pins lie in a band that both outlines share. The committed pin
 comparison (``views/rudbeckia_eq-reduced/pin_comparison.txt``) is the check
 of this for the signed-off databases.

@@ -481,11 +481,10 @@ configuration and ``rde_limit`` at its reset value (``LEVEL_RANGE``), at
 the full rate on the nominal channel, and prints the symbols to LOCK and
 the worst settled MSE at each input level. It exits 1 and names the seeds
 when an acquisition misses a limit. The figures below are from its run
-with the defaults (``python3 model/acquisition_spread.py``, seeds 0 to
-2,999 at 6 dB below, nominal and 3 dB above), which exited 0. Its run on
-the model with the level watch gave the same figures, since no acquisition
-from reset reaches a watch move or ``rde_limit`` in RDE. The 99th
-percentile is taken by nearest rank.
+on the model of commit 74a4911 (``python3 model/acquisition_spread.py
+--workers 2``, seeds 0 to 2,999 at 6 dB below, nominal and 3 dB above),
+which exited 0. Every figure includes the entry trial's 512 symbols. The
+99th percentile is taken by nearest rank.
 
 .. list-table::
    :header-rows: 1
@@ -500,37 +499,36 @@ percentile is taken by nearest rank.
      - Misses
    * - 6 dB below
      - 3,000
-     - 839
-     - 1,708
-     - 4,824
-     - 7,888
+     - 1,351
+     - 2,221
+     - 5,336
+     - 8,400
      - 10
      - 0
    * - nominal
      - 3,000
-     - 565
-     - 1,692
-     - 5,602
-     - 8,206
+     - 1,077
+     - 2,204
+     - 6,114
+     - 8,718
      - 11
      - 0
    * - 3 dB above
      - 3,000
-     - 867
-     - 3,062
-     - 6,793
-     - 9,101
+     - 1,379
+     - 3,574
+     - 7,346
+     - 9,613
      - 11
      - 0
 
 RDE takes longest at 3 dB above nominal, and the slowest noise sequences
 there are rare, so ``test_acquisition_at_three_db_above_nominal`` runs
-seeds 0 to 699 at that level and full rate, on six worker processes, and
-lists every seed that misses either limit. A seed stops after 10,000
-symbols without LOCK. All 700 meet both limits, with a ``lock_symbols`` of
-867 to 7,755 and a settled MSE of at most 10. ``acquire_high`` replays seed
-507 on the RTL. Its ``lock_symbols`` of 3,349 lies a little above the
-median at that level.
+seeds 0 to 699 at that level and full rate, on up to twelve worker
+processes, and lists every seed that misses either limit. A seed stops
+after 10,000 symbols without LOCK. All 700 meet both limits on the model of
+commit 74a4911. ``acquire_high`` replays seed 507 on the RTL, with a
+``lock_symbols`` of 3,861.
 
 The early ray channel is a listed miss against the nominal channel's
 limits. At nominal level none of seeds 0 to 5 reaches LOCK within 10,000
@@ -550,16 +548,20 @@ configuration gives.
 
 The specification therefore gives this channel its own limit, a symbol in
 LOCK with the MSE below 16 within 300,000 symbols of reset, which an RDE
-that keeps its taps when ``rde_limit`` runs out meets.
-``test_early_ray_locks_within_its_limit`` runs seeds 0 to 23 at three and at
-four lanes and asserts it on each. The symbols to that first settled symbol
-were 58,511 to 200,614 at three lanes (median 75,360) and 40,673 to 97,283
-at four (median 48,105), from ``model/test_model.py``'s own
-``early_ray_figures`` on those seeds. The slowest, seed 0 at three lanes,
-lost two LOCKs entered with the MSE just below ``lock_enter`` and acquired
-again from the spike each time. On the model of release 1.2, whose RDE
-started again from the spike whenever ``rde_limit`` ran out, no seed
-reached LOCK within the limit. ``acquire_low`` replays seed 4 on the RTL,
+that keeps its taps when ``rde_limit`` runs out meets, now that DD enters
+LOCK through an entry trial. ``test_early_ray_locks_within_its_limit`` runs
+seeds 0 to 119 at three lanes and 0 to 47 at four and asserts it on each;
+the seeds take in 42 and 52 at three lanes, which missed it on the model of
+commit 8a21930, each after LOCKs entered with the MSE just below
+``lock_enter`` were lost and the block acquired again from the spike. The
+symbols to that first settled symbol were 55,408 to 153,923 at three lanes
+(median 72,349; seed 42 73,786 and seed 52 146,126) and 40,730 to 61,731 at
+four (median 48,329), from ``model/test_model.py``'s own
+``early_ray_figures`` on those seeds (model run on commit 74a4911, not
+kept). At three lanes 10 of the 120 lost one LOCK before that symbol and
+reached it after a restore. On the model of release 1.2, whose RDE started
+again from the spike whenever ``rde_limit`` ran out, no seed reached LOCK
+within the limit. ``acquire_low`` replays seed 4 on the RTL,
 where the bench prints the nominal limit's miss as ``LISTED MISS`` and
 holds the segment to the channel's own limit; with that limit lowered to
 70,000 on a copy of the bench, the run failed with ``first symbol in LOCK
