@@ -335,9 +335,9 @@ and sees ``mse < lock_enter`` follows the block: it takes ``W`` as ``L_ref``,
 and ``g`` is computed from ``W`` as a level phase computes it from ``L``, with
 ``p_nom`` from the copy of symbol ``256b + 255``. The decisions from symbol
 ``256b + 263`` on use the new ``g``. It sets the step offset below; the spike
-is written only by the INIT that ends a level phase. A slow change of level
-in LOCK therefore never reports ``moved``, and the step size follows the
-input power.
+is written only by the INIT that ends a level phase. A change of level in
+LOCK of less than 3 dB from one block to the next therefore never reports
+``moved`` while DD follows it, and the step size follows the input power.
 
 The tap update is proportional to the input power, so ``g`` also sets the
 FFE's step size. The step offset ``o`` below is added to ``mu_cma``,
