@@ -173,6 +173,7 @@ module eq_modulus (
   logic        level_dividing;
   logic [18:0] radicand;
   logic [15:0] level_divisor;
+  logic [15:0] watch_level;
   logic [18:0] root_bit;
   logic [19:0] root_trial;
   logic        root_fits;
@@ -274,7 +275,6 @@ module eq_modulus (
   logic [23:0] watch_acc;
   logic [23:0] watch_sum;
   logic [16:0] watch_power;
-  logic [15:0] watch_level;
   logic [15:0] level_value;
   logic [15:0] level_ref;
   logic        level_armed;
