@@ -56,13 +56,15 @@ are also committed under ``views/``, as generated files that name their
 generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
-SPEF are only built. The committed timing models are run 34's, on the RTL
-of commit 8a21930 with the level watch, which is not signed off: the next
-clean-clone run compares its own with them. The abstracts are unchanged
-from release 1.2. Release 1.2's views (commit bb23ee2), on the RTL of commit
-2d9cd6e, were written in run 32 and equal those that run 33 built from a
-clean clone of the release commit, as its sign-off runs' ``rebuilt`` check
-found, and every figure below is release 1.2's. Release 1.0's
+SPEF are only built. The committed views are run 35's, on the RTL of
+commit 74a4911, whose logic the RTL freeze of commit adcdd9b keeps; neither
+is signed off, and the next clean-clone run compares
+its own with them. The base abstract is unchanged from release 1.2, and the
+reduced one has the outline of 241 rows. The figures below are run 35's
+where a table names it, and release 1.2's where it names runs 32 and 33.
+Release 1.2's views (commit bb23ee2), on the RTL of commit 2d9cd6e, were
+written in run 32 and equal those that run 33 built from a clean clone of
+the release commit, as its sign-off runs' ``rebuilt`` check found. Release 1.0's
 views (commit cc14682) are those of run 26, whose record gives each file's
 size.
 
@@ -94,7 +96,7 @@ Outline and pins
    * - reduced, releases 1.1 and 1.2
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
-   * - reduced, RTL freeze of commit 74a4911 (the committed views, run 35)
+   * - reduced, from commit 74a4911 (the committed views, run 35)
      - 3,886.08 x 918.54
      - 3,855.36 x 910.98 at (15.36, 3.78)
 
@@ -160,7 +162,7 @@ stripes (``signoff/rudbeckia_eq.power.toml`` and
 power_sources``). The specification's limit of 3% a rail is shared with the
 top level, whose own drop adds to the block's.
 
-.. list-table:: Static drop inside the block, at those feed points (release 1.2, runs 32 and 33)
+.. list-table:: Static drop inside the block, at those feed points (run 35)
    :header-rows: 1
 
    * - Revision
@@ -168,13 +170,13 @@ top level, whose own drop adds to the block's.
      - ``VSS``
      - Left to the top level
    * - base
-     - 0.15%
-     - 0.10%
-     - 2.85%
+     - 0.13%
+     - 0.09%
+     - 2.87%
    * - reduced
-     - 0.21%
-     - 0.12%
-     - 2.79%
+     - 0.13%
+     - 0.11%
+     - 2.87%
 
 The drop rests on the power estimate below and on the SRAMs' abstracts,
 whose internal grid is not modelled, so it is an estimate.
@@ -198,13 +200,15 @@ share no clock path, so a skew at the pins moves each of them by its full
 amount. The block tolerates the lag and lead below at both corners, and the
 top level must keep the skew between the two pins within the smaller of
 them. They are the worst slacks of these paths on sign-off's parasitics
-(``make crossing_report``, release 1.2: run 32, and within run 33's
-``make signoff`` with the same figures), with the clock uncertainty and the 5%
-OCV derates of ``constraints/func.sdc`` in. At the fast corner the block
-tolerates 0.28 ns either way on the base outline, and a lag of 0.31 ns and
-a lead of 0.37 ns on the reduced one.
+(``make crossing_report`` on run 35's ``base_eco2`` and ``reduced_eco2``),
+with the clock uncertainty and the 5% OCV derates of
+``constraints/func.sdc`` in. The block tolerates a lag of 0.277 ns and a
+lead of 0.272 ns on the base outline, both at the fast corner, and a lag of
+0.294 ns (slow corner) and a lead of 0.236 ns (fast corner) on the reduced
+one (release 1.2: 0.28 ns either way on the base outline, a lag of 0.31 ns
+and a lead of 0.37 ns on the reduced one).
 
-.. list-table:: Clock arrival and skew tolerance, extracted (release 1.2, runs 32 and 33)
+.. list-table:: Clock arrival and skew tolerance, extracted (run 35, ``make clock_report`` and ``make crossing_report``)
    :header-rows: 1
 
    * - Figure
@@ -213,50 +217,50 @@ a lead of 0.37 ns on the reduced one.
      - Reduced, slow (ns)
      - Reduced, fast (ns)
    * - ``clk`` mean insertion delay
-     - 2.932
-     - 1.304
-     - 2.770
-     - 1.223
+     - 2.925
+     - 1.291
+     - 2.917
+     - 1.294
    * - ``clk_reg`` mean insertion delay
-     - 2.971
-     - 1.296
-     - 2.813
-     - 1.225
+     - 2.888
+     - 1.258
+     - 2.913
+     - 1.271
    * - ``clk_reg`` mean minus ``clk`` mean
-     - +0.038
-     - -0.009
-     - +0.043
-     - +0.002
+     - -0.037
+     - -0.033
+     - -0.004
+     - -0.023
    * - hold slack, ``clk`` to ``clk_reg``
-     - 0.803
-     - 0.283
-     - 0.773
-     - 0.311
+     - 0.766
+     - 0.277
+     - 0.778
+     - 0.300
    * - setup slack, ``clk_reg`` to ``clk``
-     - 1.021
-     - 4.514
-     - 1.040
-     - 4.566
+     - 1.199
+     - 4.618
+     - 0.294
+     - 4.229
    * - setup slack, ``clk`` to ``clk_reg``
-     - 3.409
-     - 5.439
-     - 2.741
-     - 5.191
+     - 2.589
+     - 5.170
+     - 2.558
+     - 5.138
    * - hold slack, ``clk_reg`` to ``clk``
-     - 0.973
-     - 0.279
-     - 1.041
-     - 0.373
+     - 0.909
+     - 0.272
+     - 0.758
+     - 0.236
    * - lag of ``clk_reg`` tolerated
-     - 0.803
-     - 0.283
-     - 0.773
-     - 0.311
+     - 0.766
+     - 0.277
+     - 0.294
+     - 0.300
    * - lead of ``clk_reg`` tolerated
-     - 0.973
-     - 0.279
-     - 1.041
-     - 0.373
+     - 0.909
+     - 0.272
+     - 0.758
+     - 0.236
 
 The worst paths are the read data of the status registers and the
 window acknowledge into ``s_axi_rdata`` (``clk`` to ``clk_reg``), and the
@@ -323,9 +327,10 @@ the mean arrival of the port's clock at the block's registers.
 
 Inputs are closed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF
 load. ``test_mode`` is held static in both modes. It drives the root buffer
-of its tree inside the block, and the committed timing models of release 1.2 give
-it 0.0108 pF (base) and 0.0117 pF (reduced) at the slow corner, and
-0.0115 pF and 0.0121 pF at the fast corner.
+of its tree inside the block, and the committed timing models of run 35 give
+it 0.0103 pF (base) and 0.0100 pF (reduced) at the slow corner, and
+0.0110 pF and 0.0108 pF at the fast corner (release 1.2: 0.0108 pF and
+0.0117 pF at the slow corner, 0.0115 pF and 0.0121 pF at the fast one).
 
 Test
 ----

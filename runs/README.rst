@@ -494,3 +494,21 @@ core.
      - 0
      - 0
      - 1,955,530 (56.9%)
+   * - :doc:`run-35` (``base_eco2``)
+     - 3
+     - clean clone of commit 74a4911, RTL with the level follow, the entry trial and the averages set back at an INIT; base outline, whole sign-off run failed only ``rebuilt`` on run 34's timing models; reset X check failed on a forward reference (commit adcdd9b)
+     - +0.193
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,975,541 (53.2%)
+   * - :doc:`run-35` (``reduced_eco2``)
+     - 3
+     - the same, reduced outline derived again at 241 rows; whole sign-off run failed only ``rebuilt`` on run 34's timing models and abstract
+     - +0.294
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1,962,181 (55.9%)
