@@ -612,6 +612,7 @@ class Core:
                 self.trial_count = 0
                 self.entry_trial = True
                 self.snap_valid = True
+                self.snap_count = 0
                 return SNAPSHOT, mode
             if disp > cfg.rde_exit:
                 self.fall_back()

@@ -324,6 +324,7 @@ module eq_mode_ctrl #(
                 next_trial = 16'd0;
                 next_entry = 8'd0;
                 next_entry_trial = 1'b1;
+                next_snap = 16'd0;
                 next_snap_valid = 1'b1;
               end else if (disp > rde_exit_copy) begin
                 action = ACTION_INIT;
