@@ -496,7 +496,8 @@ interface specification).
    ``restore_rejected`` bit is set, and the rules below decide.
 3. Force set: the mode becomes ``CTRL.force_mode``, the error of that mode is
    admitted, and the unlock, trial, RDE, entry and snapshot counters are
-   cleared. A level phase ends. No action is taken.
+   cleared. A level phase ends. No action is taken. A forced TRIAL is a
+   restore trial.
 4. Restart: when the last decision that was not frozen was made under force
    (rule 3), or a level phase is marked for restart, the mark is cleared.
    In BLIND, INIT and start a level phase. In another mode the rules below
@@ -546,8 +547,8 @@ interface specification).
 
 A counter "reaches" its limit when it is equal to it or above it. Counters
 saturate at 65535. The unlock counter is cleared whenever the mode leaves
-LOCK or an entry trial, and a pending snapshot whenever the mode leaves
-LOCK. Taking a snapshot restarts the snapshot counter, the trial counter is
+LOCK, or leaves an entry trial for another mode than LOCK, and a pending
+snapshot whenever the mode leaves LOCK. Taking a snapshot restarts the snapshot counter, the trial counter is
 zero on every entry to TRIAL, and the entry counter is zero on every entry
 to RDE or TRIAL and stays zero in an entry trial. A counter counts before it
 is compared, so with ``lock_hold`` at 0 an entry trial starts on the first

@@ -315,7 +315,10 @@ out, in ``registers`` at the first symbol after a window write in traffic.
      - every symbol, the scale, dispersion, errors, outputs and FFE and DFE
        taps at their limits, saturated taps read through the window, level
        phases at the smallest gain and at a step offset of -1, the level
-       INIT followed by an INIT at ``rde_limit`` 1
+       INIT followed by an INIT at ``rde_limit`` 1, and the periodic
+       SNAPSHOT ``snap_interval`` decisions into a LOCK that a forced
+       restore out of an entry trial gave, with the snapshot words read
+       on either side of it
 
 
 Throughput figure
@@ -966,7 +969,7 @@ Coverage
 Sign-off measures the line and branch coverage of the RTL over all runs
 together, and counts each module once, however many instances it has. It
 requires 90% of the lines and 90% of the branches. The figures below are
-those of the RTL of commit 74a4911, from ``make bench`` (``signoff run
+those of the RTL freeze of commit fb8f47b on the committed cases, from ``make bench`` (``signoff run
 signoff/rudbeckia_eq.toml --only lock,design,bench,coverage,mutants``) on
 that commit's tree.
 
@@ -977,7 +980,7 @@ that commit's tree.
      - Covered
      - Figure
    * - lines
-     - 1383 of 1387
+     - 1384 of 1388
      - 99.7%
    * - branches
      - 560 of 567

@@ -4,7 +4,7 @@ Test cases
 The cases are written by ``model/gen_cases.py``, which drives the reference
 model one ``clk`` cycle at a time and records what it drove and what the
 model produced. The cases are written for ``LANES`` = 3, and together they
-run for 1,449,531 ``clk`` cycles. Every random source has a fixed seed, so the
+run for 1,455,310 ``clk`` cycles. Every random source has a fixed seed, so the
 files are the same on every run of the generator, which takes about 35 s.
 With ``--trace NAME`` it prints one case clock by clock instead (slot
 boundaries, lane 0's tap reads with their values, symbols, decisions and the
@@ -281,10 +281,21 @@ so that every edge of a range can be reached.
        at 4235 and a level phase that sets ``g`` to 375 (step offset -1).
        Then ``rde_limit`` = 1 and a core reset: every level phase ends with
        an INIT at its symbol 79 that loads ``g`` (348, then 374) and an INIT
-       of rule 6 on the next symbol (79 and 80, 160 and 161)
+       of rule 6 on the next symbol (79 and 80, 160 and 161). Then, on
+       samples with I and Q uniform in -60 to 60, ``DISP`` = 0xFFFF_FFFF,
+       ``MSE_LEVELS`` = 0x0FFF_0FFF, ``COUNTS`` = 0x0008_0100 and
+       ``LIMITS`` = 0x00EF_FFFF (``snap_interval`` 239) and a core reset:
+       entry trial at 81 and LOCK at 89 with its pending SNAPSHOT at 90.
+       ``CTRL.restore`` = 0, ``COUNTS`` = 0xFFFF_0001 and ``MSE_LEVELS`` =
+       0x0000_0FFF give the loss at 180 with the snapshot counter part way
+       (89), and ``MSE_LEVELS`` = 0x0FFF_1FFF in BLIND the entry trial at
+       277, which ``CMD.restore`` leaves by the RESTORE at 286: LOCK at
+       302, and the periodic SNAPSHOT at 541
      - every symbol, ``STATUS`` in each forced mode and with
        ``restore_rejected``, ``MSE`` and ``MEASURE`` at both limits of the
        scale, and every FFE tap and then every DFE tap read through the
        window while frozen, the symbol that reads the spike tap between the
-       two INITs (measurement spike, not ``64 * g``)
-     - 29,385
+       two INITs (measurement spike, not ``64 * g``), and every FFE and DFE
+       snapshot word read with the input stopped at symbol 520 and again
+       at 560, on either side of the periodic SNAPSHOT
+     - 35,164

@@ -1361,7 +1361,78 @@ def forced():
     case.read(STATUS)
     case.run_symbols(20)
     level_init_pairs(case)
+    snapshot_after_entry_trial(case)
     return case
+
+
+class UniformStream:
+    """Samples with I and Q uniform in -60 to 60, which no channel shapes."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+
+    def next(self):
+        return tuple(int(value) for value in self.rng.integers(-60, 61, 2))
+
+    def align(self):
+        pass
+
+
+# the periodic SNAPSHOT after a forced restore out of an entry trial: the SNAPSHOT that starts the
+# entry trial restarts the snapshot counter, so the next periodic one comes snap_interval decisions
+# into LOCK, and none comes at the count that the counter held from the LOCK before
+SNAP_INTERVAL = 239
+ENTRY_TRIAL_NOTES = [(180, "INIT"), (180, "LOCK>BLIND"), (260, "INIT"), (261, "BLIND>RDE"), (277, "SNAPSHOT"),
+                     (277, "RDE>TRIAL"), (286, "RESTORE"), (302, "TRIAL>LOCK"), (302 + SNAP_INTERVAL, "SNAPSHOT")]
+
+
+def snapshot_after_entry_trial(case):
+    """An entry trial started with the snapshot counter part way, left by a forced restore, then LOCK.
+
+    Every MSE lies below lock_enter and none above unlock_level, so each RDE qualifies after
+    16 * lock_hold decisions and no LOCK is lost until the levels change. The snapshot words are read
+    before and after the SNAPSHOT that the counter gives, with the input stopped.
+    """
+    case.stop_samples()
+    case.tick(60)
+    case.write(DISP, 0xFFFF_FFFF)
+    case.write(MSE_LEVELS, 0x0FFF_0FFF)
+    case.write(COUNTS, 0x0008_0100)
+    case.write(LIMITS, SNAP_INTERVAL << 16 | 0xFFFF)
+    case.write(CTRL, REG_RESET[CTRL])
+    case.stream = UniformStream(44)
+    case.restart_core(case.model.core_edge0 % 2)
+    first = len(case.core.notes)
+    case.run_until(lambda: case.core.next_n >= 178, 6 * 200, "symbol 178")
+    # the loss of the first LOCK, at its snapshot count of 89 (symbols 91 to 179)
+    case.write(CTRL, 0x00)
+    case.write(COUNTS, 0xFFFF_0001)
+    case.write(MSE_LEVELS, 0x0000_0FFF)
+    case.run_until(lambda: case.core.mode == BLIND, 6 * 20, "loss")
+    case.write(MSE_LEVELS, 0x0FFF_1FFF)
+    case.run_until(lambda: case.core.mode == TRIAL, 6 * 200, "entry trial")
+    case.run_symbols(7)
+    case.write(CMD, 0x2)
+    case.run_until(lambda: case.core.mode == LOCK, 6 * 100, "LOCK after the restore")
+    before = case.core.next_n
+    case.run_until(lambda: case.core.next_n >= 520, 6 * 300, "symbol 520")
+    snapshot_words(case)
+    case.full_rate()
+    case.run_until(lambda: case.core.next_n >= 560, 6 * 100, "symbol 560")
+    snapshot_words(case)
+    notes = [note for note in case.core.notes[first:]
+             if note[1] in ("INIT", "RESTORE", "SNAPSHOT") or ">" in note[1]]
+    wanted = [note for note in notes if note[0] >= ENTRY_TRIAL_NOTES[0][0]]
+    assert wanted == ENTRY_TRIAL_NOTES, (before, notes)
+
+
+def snapshot_words(case):
+    """The input stopped, every snapshot word of the feed-forward and the feedback taps."""
+    case.stop_samples()
+    case.tick(60)
+    for addr in [SNAP_BASE + 4 * k for k in range(6 * case.core.lanes)] + [DFE_SNAP_BASE + 4 * k for k in range(8)]:
+        case.window(addr)
+    case.tick_to(case.axi_free + 8)
 
 
 def level_init_pairs(case):

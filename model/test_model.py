@@ -17,7 +17,8 @@ from mmse_bound import bound
 from gen_cases import (ACQUIRE, EARLY_RAY_WITHIN, FOLLOW_RATE_DB, FOLLOWED_RISE_DB, LANES, LOCK_ENTER, LEVEL_RANGE, LOCK_WITHIN,
                        OP_READ, OP_WRITE, RELOCK_AFTER_FADE, RELOCK_WITHIN, RISE_DB, RISE_MSE, RISE_TOP_DB,
                        SETTLE_SYMBOLS, SETTLED_MSE, SPIKE_TAP, TAPS, Case, acquisition, admitted_ahead,
-                       early_ray_acquisition, in_lock, level_change, level_ramp)
+                       early_ray_acquisition, in_lock, level_change, level_ramp,
+                       snapshot_after_entry_trial)
 
 
 class Recorder:
@@ -500,6 +501,15 @@ def test_lock_entry_needs_a_run_of_symbols():
     core.enter(eq_model.RDE)
     core.transition(symbol, eq_model.Config(regs), 35, 1000, 0)
     assert core.mode == TRIAL
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_the_snapshot_that_starts_an_entry_trial_restarts_the_snapshot_counter(lanes):
+    # the periodic SNAPSHOT after a forced restore out of an entry trial comes snap_interval
+    # decisions into LOCK, as the testbench's case forced holds it at three lanes
+    case = Case("entry_snapshot", seed=13, lanes=lanes)
+    case.release_resets(ACQUIRE)
+    snapshot_after_entry_trial(case)
 
 
 # acquisition against the input level, with the limits of the specification
