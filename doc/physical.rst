@@ -61,13 +61,14 @@ every x below is measured from the die's west edge and every y from its south
 edge.
 
 For the reduced outline the same total must come to 56%. The netlist of
-commit 74a4911 (888,568 um2 of logic without buffers and ties, 6,743 flops)
-needs 909.63 um of core height at the same width. The reduced core has 241
-rows (910.98 um), which puts the total at 55.92%, the nearest of any whole
-number of rows (240 rows give 56.15%, 242 rows 55.69%), by the starting
-definition of ``scripts/check_floorplan.py`` on that netlist's synthesis
-report. The north edge is therefore 52.92 um (14 rows) lower than the base
-outline's, and the reduced die is 3,886.08 x 918.54 um (3,569,520 um2). The tap row moves down with the north edge, and the history row, the
+commit fb8f47b (885,754 um2 of logic without buffers and ties, 6,743 flops,
+run 36's synthesis) needs 907.74 um of core height at the same width. The
+reduced core has 240 rows (907.20 um), which puts the total at 56.03%, the
+nearest of any whole number of rows (239 rows give 56.27%, 241 rows 55.80%),
+by the starting definition of ``scripts/check_floorplan.py`` on that
+netlist's synthesis report. The north edge is therefore 56.70 um (15 rows)
+lower than the base outline's, and the reduced die is 3,886.08 x 914.76 um
+(3,554,831 um2). The tap row moves down with the north edge, and the history row, the
 lanes' x positions, the keep-outs and the regions' x ranges stay as they are
 (``flow/reduced.mk``).
 
