@@ -139,13 +139,14 @@ define eco_round
 endef
 
 # The first round repairs the setup and hold misses that sign-off's parasitics show on the routed
-# design (the pre-ECO parasitics run). It stopped in setup repair (RSZ-0074) on the reduced outline
+# design (the pre-ECO parasitics run), once the delay chains of setup repair at global route are
+# gone (flow/delay_chains.tcl). It stopped in setup repair (RSZ-0074) on the reduced outline
 # in run 21, with and without buffer insertion, and on the base outline in run 29: the global route
 # of a placement buffer's output net reached only some of its loads. The round sizes and swaps
 # pins only.
 ECO_SEQUENCE_base = sizeup$(comma)swap
 ECO_SEQUENCE_reduced = sizeup$(comma)swap
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl constraints/func.sdc \
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl flow/delay_chains.tcl constraints/func.sdc \
   $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(RESULTS)/5_route.odb,$(ECO_VARIANT),$(ECO_PARASITICS),$(ECO_SEQUENCE_$(OUTLINE)))
 
@@ -153,7 +154,7 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(call stamp,eco,flow/eco.tcl
 # round changes are timed on wire-load models there, which read 0.26 to 0.29 ns optimistic
 # (design review P16). It crashed in buffer insertion (RSZ-0074) and in buffer removal (a
 # segmentation fault in UnbufferMove) on a first round's result, so it sizes and swaps pins only.
-$(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,eco2,flow/eco.tcl constraints/func.sdc \
+$(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/6_final.gds $(call stamp,eco2,flow/eco.tcl flow/delay_chains.tcl constraints/func.sdc \
   $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef)
 	$(call eco_round,$(ECO_RESULTS)/5_route.odb,$(ECO2_VARIANT),$(ECO2_PARASITICS),sizeup$(comma)swap)
 

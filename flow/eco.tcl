@@ -58,6 +58,9 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+# delay chains that setup repair at global route left go first (flow/delay_chains.tcl)
+source [file join [file dirname [info script]] delay_chains.tcl]
+remove_delay_chains
 repair_design -slew_margin 10 -cap_margin 10
 # Nets that repair changes lose their parasitics and fall back to wire-load models (EST-0027),
 # which read 0.26 to 0.29 ns optimistic on the worst paths (runs 14 and 15), so setup repair keeps

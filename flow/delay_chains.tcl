@@ -1,0 +1,56 @@
+# delay chains
+# Setup repair at global route can string dozens of drive-1 rebuffer cells in series on one net,
+# each driving the next, in a box of a few tens of um: run 36 left three such chains of 25 to 46
+# buffers on the base outline and three of 11 to 25 on the reduced one, and the longest put
+# lane[0].unit.ffe_im[2] at -0.44 ns on global-route parasitics and -0.94 ns after antenna repair.
+# A chain that spans no wire repeats none, so only its delay is left. A chain of three or more
+# rebuffer cells that drives one load, and whose driver, cells and load lie in a box of less than
+# MAX_SPAN um of half-perimeter, goes but for its head, which keeps the load off the driver's
+# other loads as the repair meant.
+proc remove_delay_chains {{max_span 100.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set removed {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input_driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set input_driver [$iterm getInst] }
+    }
+    if {$input_driver eq "" || [string match rebuffer* [$input_driver getName]]} continue
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
+      set current [[lindex $loads 0] getInst]
+      lappend chain $current
+    }
+    if {[llength $chain] < 3 || [llength $loads] != 1} continue
+    set xs {}
+    set ys {}
+    foreach member [concat [list $input_driver] $chain [list [[lindex $loads 0] getInst]]] {
+      set box [$member getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    if {$span >= $max_span} continue
+    puts [format "delay chain: %d buffers in %.1f um from %s to %s/%s" [llength $chain] $span \
+      [$input_driver getName] [[[lindex $loads 0] getInst] getName] [[[lindex $loads 0] getMTerm] getName]]
+    foreach member [lrange $chain 1 end] { lappend removed [$member getName] }
+    incr chains
+  }
+  puts "delay chains: $chains chains, [llength $removed] buffers removed, the head of each kept"
+  # remove_buffers with no names strips every buffer, the clock tree included
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  return [llength $removed]
+}
