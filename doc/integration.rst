@@ -57,10 +57,13 @@ generator in their first line, so that the top level can run its flow from
 a checkout. The sign-off run compares each committed abstract and timing
 model with the one just built and fails where they differ. GDS, netlists and
 SPEF are only built. The committed views are run 35's, on the RTL of
-commit 74a4911, whose logic the RTL freeze of commit adcdd9b keeps; neither
-is signed off, and the next clean-clone run compares
-its own with them. The base abstract is unchanged from release 1.2, and the
-reduced one has the outline of 241 rows. The figures below are run 35's
+commit 74a4911, which is not signed off. They are not views of the RTL
+freeze of commit fb8f47b, which restarts the snapshot counter at the
+SNAPSHOT that starts an entry trial and synthesizes to another netlist, and
+whose reduced outline has 240 rows: a clean-clone run of that freeze
+compares its own views with them and fails ``rebuilt`` until its views are
+committed. The base abstract is unchanged from release 1.2, and the
+committed reduced one has the outline of 241 rows. The figures below are run 35's
 where a table names it, and release 1.2's where it names runs 32 and 33.
 Release 1.2's views (commit bb23ee2), on the RTL of commit 2d9cd6e, were
 written in run 32 and equal those that run 33 built from a clean clone of
@@ -96,9 +99,12 @@ Outline and pins
    * - reduced, releases 1.1 and 1.2
      - 3,886.08 x 899.64
      - 3,855.36 x 892.08 at (15.36, 3.78)
-   * - reduced, from commit 74a4911 (the committed views, run 35)
+   * - reduced, commit 74a4911 (the committed views, run 35)
      - 3,886.08 x 918.54
      - 3,855.36 x 910.98 at (15.36, 3.78)
+   * - reduced, the RTL freeze of commit fb8f47b (``flow/reduced.mk``)
+     - 3,886.08 x 914.76
+     - 3,855.36 x 907.20 at (15.36, 3.78)
 
 .. list-table:: Signal pins by edge
    :header-rows: 1
@@ -129,8 +135,9 @@ Their positions are tabulated in the section Pins of the Rudbeckia-EQ
 physical design document. The reduced outline keeps every west, east and
 south pin at the same position on the same layer, and its north pins keep
 their order and x positions and move down with the edge, by 86.94 um in
-release 1.0, 71.82 um in releases 1.1 and 1.2, and 52.92 um from the RTL
-freeze of commit 74a4911 on. West
+release 1.0, 71.82 um in releases 1.1 and 1.2, 52.92 um in the committed
+views of commit 74a4911, and 56.70 um for the RTL freeze of commit
+fb8f47b. West
 and east pins lie in a band that both outlines share. The committed pin
 comparison (``views/rudbeckia_eq-reduced/pin_comparison.txt``) is the check
 of this for the signed-off databases.

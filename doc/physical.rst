@@ -1095,14 +1095,17 @@ dates, through stamp files in ``build/stamps``.
      - metal fill, final database, netlist and GDS
      -
    * - ``make eco``
-     - electrical, setup and hold repair on the routed database with the
+     - removal of the delay chains that setup repair at global route
+       strings (chains of three or more ``rebuffer`` cells with one load,
+       in a box under 100 um, all but their head), then
+       electrical, setup and hold repair on the routed database with the
        ``func`` SDC and the sign-off run's parasitics (``ECO_PARASITICS``),
        only new and resized cells moved, changed nets and the SRAMs' nets
        routed again, decap placed again before routing, then the finishing
        steps, as a variant of its own (``base_eco``). It sizes and swaps
        pins only, since with buffer moves among its moves it stopped on
        both outlines (RSZ-0074, runs 21 and 29).
-     - ``flow/eco.tcl``
+     - ``flow/eco.tcl``, ``flow/delay_chains.tcl``
    * - ``make eco2``
      - a second round on the first one's result and sign-off's parasitics
        of it (``ECO2_PARASITICS``), sizing and pin swaps only, as the variant

@@ -512,3 +512,21 @@ core.
      - 0
      - 0
      - 1,962,181 (55.9%)
+   * - :doc:`run-36` (base)
+     - 3
+     - clean clone of the RTL freeze of commit fb8f47b (snapshot counter restarted at an entry trial); base outline, detailed routing not ended when recorded (repeated antenna passes); global route -0.94 ns on a chain of 46 delay buffers, which the first ECO round now removes
+     - -0.94 (global route)
+     - -1.39
+     - +0.05
+     - 0
+     - not ended
+     - not recorded
+   * - :doc:`run-36` (reduced)
+     - 3
+     - the same, reduced outline derived again at 240 rows; routed with no violation, sign-off extraction before the ECO rounds, first ECO round routing when recorded
+     - +0.19
+     - 0
+     - -0.03
+     - 0
+     - 0
+     - not recorded

@@ -39,8 +39,7 @@ databases are byte for byte those of run 32, which first laid this RTL out,
 so the figures below name both runs where they are release 1.2's.
 
 The RTL in the tree is newer than release 1.2 and is not signed off. Its
-RTL freeze is commit adcdd9b, whose logic is that of commit 74a4911. Its
-level watch measures the input level again
+RTL freeze is commit fb8f47b. Its level watch measures the input level again
 in BLIND and RDE when a block of 256 symbols departs by more than 3 dB from
 the level of the last level phase, so that a loss declared inside a deep
 fade no longer leads to a LOCK at the gain measured in the fade. In LOCK the
@@ -50,7 +49,10 @@ and a moved level is a loss only with the MSE at `lock_enter` or above. RDE
 that qualifies for LOCK starts an entry trial of DD, which returns to RDE
 with the taps of RDE when it meets the loss rule and reports LOCK after
 `trial_limit` symbols without a loss, so that a LOCK entered at the edge of
-`lock_enter` is no longer lost at once. An RDE that runs out of `rde_limit`
+`lock_enter` is no longer lost at once. The SNAPSHOT that starts an entry
+trial restarts the snapshot counter, as every SNAPSHOT does, so a forced
+restore out of an entry trial no longer brings the next periodic SNAPSHOT
+early. An RDE that runs out of `rde_limit`
 returns to BLIND with its taps, and every INIT that starts a level phase sets
 the MSE and dispersion averages back to their reset values. The early ray
 channel then meets the limit that the specification gives it, the first
@@ -63,20 +65,20 @@ L17), within bounds that the specification now gives. The bench, coverage,
 mutant and model runs of this RTL are described in the verification
 document.
 
-Run 35 laid commit 74a4911 out on both outlines from a clean clone, with
-the reduced outline derived again for its netlist (241 rows, 55.92% by the
-starting definition): after both ECO rounds, setup is +0.193 ns and hold
-+0.038 ns on the base outline and +0.294 ns and +0.026 ns on the reduced
-one, and each whole sign-off run failed only `rebuilt`, on run 34's timing
-models. The timing models and the reduced abstract that it wrote are
-committed. Of its project checks, the scan shift simulation passed and the
-reset X check failed: Icarus Verilog could not bind `watch_level`, which
-the level divider's divisor used before its declaration. Commit adcdd9b
-declares it first; the logic is the same, but synthesis gives another
-netlist (138,246 cells against 138,430), so commit adcdd9b is the RTL
-freeze, and its layout, a clean-clone `make signoff` of both outlines that
-compares with views built from that RTL, is still to be run. Release 1.3 is
-that RTL once both pass; this RTL is not released.
+No layout of this RTL freeze has finished, and it is not signed off. Run
+36 took it through both outlines from a clean clone, with the reduced
+outline derived again for its netlist (240 rows, 56.03% by the starting
+definition) and a first ECO round that removes the delay chains that
+setup repair at global route strings (`flow/delay_chains.tcl`); it had not
+finished when this was written, and its record gives where it stood. The
+last layout that finished is release 1.2's, commit bb23ee2. The committed
+views are run 35's, of the RTL of commit 74a4911, which is not signed off
+either. Release 1.3 is to be this RTL freeze once both `make signoff` runs
+pass from a clean clone with its views committed; this RTL is not released.
+The ECO rounds (`flow/eco.tcl` with `flow/delay_chains.tcl`) and the
+metal-only change procedure (`flow/metal_eco.tcl`) are stages that run at
+every commit; the tree holds no ECO patch or change folder tied to one
+layout.
 
 ## Releases
 
@@ -101,8 +103,8 @@ and `reduced_eco2`). The other figures are release 1.1's (runs 30 and 31).
 | placement timing | within 5% of the period at the slow corner (-0.35 ns) | 0.00 ns after placement repair | -0.01 ns | 33 |
 | throughput | one symbol every 6 clocks | 6.000 clocks per symbol | the same netlist | bench `workload`, 32, 33 |
 | acquisition | LOCK within 10,000 symbols and MSE below 16 after 1,000 more, 6 dB below to 3 dB above nominal | LOCK at 565 to 9,101 symbols over seeds 0 to 2,999 at each of -6, 0 and +3 dB, settled MSE at most 11 (`model/acquisition_spread.py`); in the bench, LOCK at 1,132 to 3,349 symbols and settled MSE 7 to 8; a half-amplitude echo one symbol early is a listed miss | the same netlist | model, bench, 32, 33 |
-| early ray acquisition | the specification's limit for that channel: a symbol in LOCK with the MSE below 16 within 300,000 symbols | the RTL freeze of commit 74a4911: 55,408 to 153,923 symbols at three lanes over seeds 0 to 119 and 40,730 to 61,731 at four over seeds 0 to 47 (model test `test_early_ray_locks_within_its_limit`), 81,840 in the bench; release 1.2 never locked on it | the same netlist | model, bench |
-| change of level in LOCK | the specification's: at up to 0.5 dB per 1,000 symbols every symbol stays in LOCK, and 1,000 symbols on the MSE is below 16 after a fall or a rise of up to 3 dB and below 24 after a rise of up to 6 dB | the RTL freeze of commit 74a4911: met in 144 model runs of nine changes at both lane counts (model test `test_a_change_of_level_that_dd_follows_keeps_lock`), and in the bench's rise of 5.5 dB (MSE 17) and fall of 4.5 dB (MSE 5); the model of commit 8a21930 missed 16 of the 18 runs of seed 0 at three lanes | the same netlist | model, bench |
+| early ray acquisition | the specification's limit for that channel: a symbol in LOCK with the MSE below 16 within 300,000 symbols | the model of commit 74a4911, whose logic the RTL freeze changes only after a forced restore out of an entry trial: 55,408 to 153,923 symbols at three lanes over seeds 0 to 119 and 40,730 to 61,731 at four over seeds 0 to 47 (model test `test_early_ray_locks_within_its_limit`), 81,840 in the bench; release 1.2 never locked on it | the same netlist | model, bench |
+| change of level in LOCK | the specification's: at up to 0.5 dB per 1,000 symbols every symbol stays in LOCK, and 1,000 symbols on the MSE is below 16 after a fall or a rise of up to 3 dB and below 24 after a rise of up to 6 dB | the model of commit 74a4911, as above: met in 144 model runs of nine changes at both lane counts (model test `test_a_change_of_level_that_dd_follows_keeps_lock`), and in the bench's rise of 5.5 dB (MSE 17) and fall of 4.5 dB (MSE 5); the model of commit 8a21930 missed 16 of the 18 runs of seed 0 at three lanes | the same netlist | model, bench |
 | cells | about 33,000 placed | 99,369 placed standard cells (1,357,207 um2), 7,008 of them spare, with tree, repair and antenna diodes, fill and decap left out; 64,095 logic cells synthesized, 6,575 of them flip-flops, `LANES` = 3 | 98,681 placed standard cells (1,350,821 um2), 7,456 of them spare | 32, 33 |
 | utilization | 50% base, 56% reduced, by the starting definition | 51.77% without spares: a listed miss (`signoff/pending`), since the frozen die is not grown (release 1.1: 51.70%); 52.1% placed | 55.94% without spares, within the floorplan check's tolerance of 56% (release 1.1: 55.86%); 56.1% placed | 33, `make floorplan_check` |
 | outline | 4:1, die at most 3,776,000 um2; reduced north edge moved down | die 3,886.08 x 971.46 um (3,775,171 um2) | die 3,886.08 x 899.64 um (3,496,073 um2), 236 rows | 31 |
@@ -164,7 +166,7 @@ In release 1.2 (RTL of commit 2d9cd6e, runs 32 and 33):
 | sign-off | in run 32 both whole runs of `make signoff` failed only `rebuilt`, on release 1.1's timing models; with run 32's models committed, run 33's `make signoff` passed in one piece on both outlines from a clean clone of the release commit, every project check included, and both release runs passed; the base outline's release run passed when run again on its own after an out-of-memory kill beside the reduced one |
 | ECO rounds | both outlines need them now: the reduced outline missed setup by 0.12 ns before them and the base outline met it by 0.04 ns |
 
-After release 1.2 (the logic of commits 74a4911 and adcdd9b, laid out in run 35 at 74a4911, not signed off):
+After release 1.2 (the RTL freeze of commit fb8f47b, not signed off; run 35 laid out the RTL of commit 74a4911, and run 36, unfinished, the freeze):
 
 | Class | State |
 |---|---|
@@ -173,11 +175,12 @@ After release 1.2 (the logic of commits 74a4911 and adcdd9b, laid out in run 35 
 | rise of level in LOCK | a listed weakness (design review L17): the FFE's response above the signal band keeps the gain of the acquisition's spike, so 1,000 symbols after a rise of more than 3 dB the MSE is 12 to 21 in the model, within the specification's bound of 24 for rises of up to 6 dB ending at most 1 dB above nominal; faster or larger changes are losses that return as after a step |
 | entry trial | RDE that qualifies takes a snapshot and runs DD in TRIAL; the trial fails back to RDE with those taps on the loss rule, or reports LOCK after `trial_limit` symbols, which every acquisition takes in addition (512 in the test cases) |
 | statistics after an INIT | every INIT that starts a level phase sets the MSE and dispersion averages back to their reset values, so that BLIND enters RDE on the new taps' dispersion, as after reset |
+| snapshot counter | restarted by every SNAPSHOT, the one that starts an entry trial included, so that after a forced restore out of an entry trial the next periodic SNAPSHOT comes `snap_interval` decisions into LOCK (bench case `forced`, model test at both lane counts) |
 | RDE run out | an RDE that reaches `rde_limit` returns to BLIND with its taps; only BLIND that runs out starts again from the spike |
 | early ray | locks within the specification's 300,000 symbols on seeds 0 to 119 at three lanes (55,408 to 153,923 symbols) and 0 to 47 at four (40,730 to 61,731); the nominal channel's 10,000 symbols remain a listed miss on it |
 | acquisition | every one of seeds 0 to 699 at 3 dB above nominal locks within 10,000 symbols with the settled MSE below 16 (model test), and every one of seeds 0 to 2,999 at -6, 0 and +3 dB, with LOCK at 1,077 to 9,613 symbols and a settled MSE of at most 11 (`model/acquisition_spread.py`) |
-| layout | run 35 (commit 74a4911, a clean clone): setup +0.193 ns and hold +0.038 ns on the base outline and +0.294 ns and +0.026 ns on the reduced one after both ECO rounds (the base outline missed setup by 0.37 ns before them); both whole sign-off runs failed only `rebuilt`, on run 34's timing models; scan shift passed, and the reset X check failed on the forward reference that commit adcdd9b removes; the strict antenna check, the clock and crossing reports and the spare, floorplan and pin checks of `make signoff` had not ended when this was written, and the figures of the integration notes marked run 35 come from the clock and crossing reports run by hand on the same databases |
-| reduced outline | derived again for this netlist: 241 rows (die 3,886.08 x 918.54 um), 55.92% by the starting definition, within the floorplan check's tolerance of 56% (240 rows give 56.15%) |
+| layout | run 35 (commit 74a4911, a clean clone): setup +0.193 ns and hold +0.038 ns on the base outline and +0.294 ns and +0.026 ns on the reduced one after both ECO rounds; both whole sign-off runs failed only `rebuilt`, on run 34's timing models, and the reset X check failed on a forward reference. Run 36 (the RTL freeze of commit fb8f47b): unfinished, see its record |
+| reduced outline | derived again for the netlist of the RTL freeze: 240 rows (die 3,886.08 x 914.76 um), 56.03% by the starting definition (241 rows give 55.80%), run 36's synthesis |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
 and one VSS strap in every 100 um of height. The IR analysis is fed where
