@@ -9,29 +9,15 @@
 # other loads as the repair meant. The cells are taken out and the load joined to the head's net
 # in the database, as a metal-only change joins spares, between the start and the end of an
 # incremental global route: remove_buffers stopped there with GRT-0703 (run 36).
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
 proc remove_delay_chains {{max_span 100.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set found {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set input_driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set input_driver [$iterm getInst] }
-    }
-    if {$input_driver eq "" || [string match rebuffer* [$input_driver getName]]} continue
-    set chain [list $inst]
-    set current $inst
-    while {1} {
-      set loads {}
-      foreach iterm [[[$current findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-      }
-      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
-      set current [[lindex $loads 0] getInst]
-      lappend chain $current
-    }
-    if {[llength $chain] < 3 || [llength $loads] != 1} continue
+  foreach entry [rebuffer_chains] {
+    lassign $entry input_driver chain loads
+    if {$input_driver eq "" || [llength $chain] < 3 || [llength $loads] != 1} continue
     set xs {}
     set ys {}
     foreach member [concat [list $input_driver] $chain [list [[lindex $loads 0] getInst]]] {

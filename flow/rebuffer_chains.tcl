@@ -1,11 +1,10 @@
 # rebuffer chains
-# Setup repair strings single-drive buffers in series and does not see their delay in its own
-# figures: one run reported -0.15 ns with a chain of 50 buffers on the DFE's next_q (-1.20 ns),
-# and at sign-off a chain of 15 cost 1.4 ns on the symbol counter (runs 11 and 13). Chains of
-# three or more go, and sizing alone finishes the repair.
-proc remove_rebuffer_chains {} {
+# Each chain of rebuffer cells in series that starts at a cell driven by no rebuffer cell, as a list
+# {driver cells loads}: the driving instance ("" for a port), the chain's instances in order, and
+# the input pins on the last cell's output net.
+proc rebuffer_chains {} {
   set block [ord::get_db_block]
-  set chained {}
+  set found {}
   foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
     set input_driver ""
@@ -13,18 +12,32 @@ proc remove_rebuffer_chains {} {
       if {[$iterm isOutputSignal]} { set input_driver [$iterm getInst] }
     }
     if {$input_driver ne "" && [string match rebuffer* [$input_driver getName]]} continue
-    set chain [list [$inst getName]]
+    set chain [list $inst]
     set current $inst
     while {1} {
       set loads {}
       foreach iterm [[[$current findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
       }
-      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
-      set current [lindex $loads 0]
-      lappend chain [$current getName]
+      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
+      set current [[lindex $loads 0] getInst]
+      lappend chain $current
     }
-    if {[llength $chain] >= 3} { lappend chained {*}$chain }
+    lappend found [list $input_driver $chain $loads]
+  }
+  return $found
+}
+
+# Setup repair strings single-drive buffers in series and does not see their delay in its own
+# figures: one run reported -0.15 ns with a chain of 50 buffers on the DFE's next_q (-1.20 ns),
+# and at sign-off a chain of 15 cost 1.4 ns on the symbol counter (runs 11 and 13). Chains of
+# three or more go, and sizing alone finishes the repair.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach found [rebuffer_chains] {
+    lassign $found input_driver chain loads
+    if {[llength $chain] < 3} continue
+    foreach inst $chain { lappend chained [$inst getName] }
   }
   puts "rebuffer chains: [llength $chained] buffers removed"
   if {[llength $chained] > 0} {
@@ -42,33 +55,16 @@ proc remove_rebuffer_chains {} {
 # incremental route's parasitics read -3.16 and -3.29 ns, and sizing did not move them (probes
 # g30, g30r).
 proc remove_scan_rebuffer_chains {} {
-  set block [ord::get_db_block]
   set chained {}
   set chains 0
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set input_driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set input_driver [$iterm getInst] }
-    }
-    if {$input_driver ne "" && [string match rebuffer* [$input_driver getName]]} continue
-    set chain [list [$inst getName]]
-    set current $inst
-    while {1} {
-      set loads {}
-      foreach iterm [[[$current findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-      }
-      if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} break
-      set current [[lindex $loads 0] getInst]
-      lappend chain [$current getName]
-    }
+  foreach found [rebuffer_chains] {
+    lassign $found input_driver chain loads
     set scan_only [expr {[llength $loads] > 0}]
     foreach load $loads {
       if {[[$load getMTerm] getName] ne "SCD"} { set scan_only 0 }
     }
     if {$scan_only && [llength $chain] >= 3} {
-      lappend chained {*}[lrange $chain 1 end]
+      foreach inst [lrange $chain 1 end] { lappend chained [$inst getName] }
       incr chains
     }
   }
