@@ -116,16 +116,17 @@ violation, whose repair routes again.
 Where the run stood
 -------------------
 
-The session ended the record at about 20:30, with both outlines still
-running:
+Where each outline stood when this record was written:
 
 - Base outline: still in detailed routing, 3 h 50 min after it started.
   Its first pass (53 minutes) ended with no routing violation and one
   antenna violation (``ANT-0002 Found 1 net violations``). The flow's
   antenna loop (``MAX_REPAIR_ANTENNAS_ITER_DRT``) repaired it and routed the
   whole design again (41 minutes), which left one violation again, and a
-  third pass was running. Each pass reroutes the whole design, not only
-  the repaired net. No sign-off extraction of the base outline exists.
+  third pass was running when the base outline's command was stopped, to
+  free its cores for the CI run of the last commit. Each pass reroutes the
+  whole design, not only the repaired net. No sign-off extraction of the
+  base outline exists.
 - Reduced outline: sign-off's extraction of the routed database read setup
   +0.19 ns at the slow corner and hold -0.03 ns at the fast one. The first
   ECO round (commit f36edff) removed the three delay chains (56 buffers),
@@ -149,7 +150,9 @@ checks only the reset X check has run on it (``scripts/reset_xcheck.sh`` by
 hand on the working tree of commit fb8f47b before the run: ``RESET XCHECK
 PASS``). The next
 run repeats the layout from a clean clone of a commit that includes commit
-f36edff; on the base outline the repeated antenna passes of detailed
+d4f7fa7, which gives the three chain removals one walk of the chains (each
+takes the same cells as before on this run's base global-route database:
+103, 0 and 98 buffers) and was not in this run's clone; on the base outline the repeated antenna passes of detailed
 routing are the first thing to read, since in run 35 the same flow routed
 in 67 minutes.
 
