@@ -180,6 +180,7 @@ After release 1.2 (the RTL freeze of commit fb8f47b, not signed off; run 35 laid
 | early ray | locks within the specification's 300,000 symbols on seeds 0 to 119 at three lanes (55,408 to 153,923 symbols) and 0 to 47 at four (40,730 to 61,731); the nominal channel's 10,000 symbols remain a listed miss on it |
 | acquisition | every one of seeds 0 to 699 at 3 dB above nominal locks within 10,000 symbols with the settled MSE below 16 (model test), and every one of seeds 0 to 2,999 at -6, 0 and +3 dB, with LOCK at 1,077 to 9,613 symbols and a settled MSE of at most 11 (`model/acquisition_spread.py`) |
 | layout | run 35 (commit 74a4911, a clean clone): setup +0.193 ns and hold +0.038 ns on the base outline and +0.294 ns and +0.026 ns on the reduced one after both ECO rounds; both whole sign-off runs failed only `rebuilt`, on run 34's timing models, and the reset X check failed on a forward reference. Run 36 (the RTL freeze of commit fb8f47b): unfinished, see its record |
+| open in the flow | setup repair at global route strings delay chains of up to 46 buffers, which the first ECO round now removes (run 36: the base outline's worst path from -0.31 to +0.02 ns on placement parasitics; the round has not yet finished on a routed database); on the base outline of run 36 detailed routing left one antenna violation after each pass and routed the whole design again for each repair, which is not yet understood |
 | reduced outline | derived again for the netlist of the RTL freeze: 240 rows (die 3,886.08 x 914.76 um), 56.03% by the starting definition (241 rows give 55.80%), run 36's synthesis |
 
 The top level's TopMetal2 straps are assumed to run east-west with one VDD
