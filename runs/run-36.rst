@@ -133,7 +133,8 @@ Where each outline stood when this record was written:
   setup repair (sizing and pin swaps, 0.3 ns margin) went from +0.189 to
   +0.306 ns on its own figures, and hold repair ended at +0.038 ns on
   ``lane[1].unit.tap_bank.macro/A_ADDR[2]``; 2,238 nets were being routed
-  again.
+  again when the reduced outline's command was stopped as well, for the
+  same CI run, so no figure after the first round exists.
 
 .. code-block:: none
 
